@@ -1326,33 +1326,40 @@ module shp_tb;
     end
   endtask
 
-  // Delay reciprocals: deferrals of about 100 units at rates whose mantissas select entries 36 and 219 of the table,
-  // in every lane. A wrong high bit of an entry moves the release out of the quiet pipe's bounds.
+  // Delay reciprocals: deferrals at rates whose mantissas select entries 219, 36 and 16 of the table, in every lane.
+  // A wrong high bit of an entry moves the release out of the quiet pipe's bounds. Entry 16 gets the longest delays,
+  // 144 to 156 units, since a select that drops mantissa bit 4 reads entry 0 there, which is only 6% longer, and the
+  // lateness has to clear the upper bound's slack.
   localparam int RECIP_TUNNEL = 1700;
+  localparam int RECIP_COUNT  = 12;
 
   function automatic int recip_rate(input int index);
-    int mantissas [2] = '{219, 36};
+    int mantissas [3] = '{219, 36, 16};
     return rate_code(8, mantissas[index / 4]);
+  endfunction
+
+  function automatic int recip_units(input int index);
+    return (index < 8) ? 96 + 4 * index : 144 + 4 * (index % 4);
   endfunction
 
   task automatic check_reciprocals();
     longint start;
     int     rate;
     for (int p = 0; p < PIPES; p++) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < RECIP_COUNT; i++) begin
         config_tunnel(p, RECIP_TUNNEL + i, recip_rate(i), SMALL_BURST);
       end
     end
     wait_cycles(8);
     start = cycle + 2;
     for (int p = 0; p < PIPES; p++) begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < RECIP_COUNT; i++) begin
         rate = tunnel_rate[p][RECIP_TUNNEL + i];
-        send(p, RECIP_TUNNEL + i, plain_tenant(p, i), length_for(96 + 4 * i, rate, burst_tokens(SMALL_BURST)),
+        send(p, RECIP_TUNNEL + i, plain_tenant(p, i), length_for(recip_units(i), rate, burst_tokens(SMALL_BURST)),
              start + 4 * i, OUTCOME_DEFER);
       end
     end
-    drain(9000, 8000);
+    drain(12000, 11000);
   endtask
 
   // directed steps from a file written by the reference model
