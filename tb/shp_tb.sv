@@ -2016,6 +2016,7 @@ module shp_tb;
     drain(3000);
     check_calendars_empty();
     check_reads_kept();
+    check_refresh();
   endtask
 
   // A ring read must leave the record alone. One decision in each lane leaves another tunnel's record in the
@@ -2031,6 +2032,34 @@ module shp_tb;
       for (int p = 0; p < PIPES; p++) begin
         for (int i = 0; i < 8; i++) begin
           check_tunnel_config(p, conform_tunnel(i), 1'b0);
+        end
+      end
+    end
+  endtask
+
+  // Refresh order. After the sweep, every 512th slot of a lane refreshes the lane's next endpoint, starting from
+  // endpoint 0. The run uses none of tunnels 0 to 11, so endpoints 0 to 2 of every lane still carry the stamps of
+  // their own refresh slots.
+  localparam int REFRESH_CYCLES  = 1024;
+  localparam int REFRESH_CHECKED = 3;
+
+  task automatic check_refresh();
+    logic [63:0] record;
+    longint      stamp;
+    longint      due;
+    if (pipe_time() < ready_return_latency + REFRESH_CYCLES * (REFRESH_CHECKED + 1)) begin
+      fail("testbench reads the refresh stamps before their refreshes are due");
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int e = 0; e < REFRESH_CHECKED; e++) begin
+          ring_read(p + 1, tunnel_address(4 * e + l), record);
+          stamp = unwrap_stamp(record_stamp(record), unit_at(pipe_time()));
+          due = ready_return_latency + REFRESH_CYCLES * (e + 1);
+          if (stamp < unit_at(due - 2 * SKEW) || stamp > unit_at(due + 2 * SKEW)) begin
+            fail($sformatf("pipe %0d lane %0d endpoint %0d: stamp at unit %0d, its refresh falls in units %0d to %0d",
+                           p, l, e, stamp, unit_at(due - 2 * SKEW), unit_at(due + 2 * SKEW)));
+          end
         end
       end
     end
