@@ -2121,6 +2121,7 @@ module shp_tb;
     string       fault;
     int          fault_node;
     int          fault_bit;
+    string       decoder_fault;
 
     decision_latency = 2048;
     stream_span = 1;
@@ -2143,6 +2144,15 @@ module shp_tb;
         return;
       end
       expected[fault_node] = 64'h1 << fault_bit;
+    end
+
+    // a slow word line that only the ascending elements of the test find
+    if ($value$plusargs("decoder_fault=%s", decoder_fault)) begin
+      if (!$value$plusargs("decoder_node=%d", fault_node) || !$value$plusargs("decoder_bit=%d", fault_bit)) begin
+        fail("+decoder_fault needs +decoder_node and +decoder_bit");
+        return;
+      end
+      expected[fault_node] |= 64'h1 << fault_bit;
     end
 
     // every memory faulty: no traffic
