@@ -61,18 +61,36 @@ calendar: bit 12 of the lag counter          needs a lag of 4,096 slots, about 5
 every cycle                                  cycle that follows a refill; sign-off's proof timed out
 ============================================ =========================================================================
 
-The partition's survivors have had no better test yet, and no reason was worked out for them:
+The partition's six survivors were each rebuilt by hand in a copy of the RTL, with the change in the named instance
+only, and run against the bench. Three of them now fail a run. The other three stay alive for the reasons given.
 
-* ``lane_recip``: bit 4 of the mantissa select stuck at one in lane 2's reciprocal table;
-* ``shp_pipe``: bit 0 of the memory test address register inverted;
-* ``cal_rem_scale``: bit 0 of the exponent constant inverted;
-* ``shp_calendar``: ``i2_valid_q`` stuck at one in the accept test;
-* ``shp_lane``: the refresh pointer advanced in every cycle in lane 3;
-* ``shp_lane``: ``phase_q`` inverted in the choice of the second write-back endpoint in lane 0.
+============================================ =========================================================================
+Mutant                                       Outcome
+============================================ =========================================================================
+``lane_recip``: bit 4 of the table select    caught by ``latency``. The select is the inverted mantissa, so entries
+stuck at one in lane 2                       16 lower are read and delays grow by up to 6%. A deferral of 144 units
+                                             or more at mantissa 16 leaves past the quiet pipe's bound
+``shp_pipe``: bit 0 of the memory test       caught by the lane SRAM ``bist`` run. The test still visits every word
+address register inverted                    but in the order 1, 0, 3, 2, so it misses the slow word line planted at
+                                             word 6 of lane 2's first SRAM in pipe 0, and that fail bit stays low
+``shp_lane``: the refresh pointer advanced   caught by ``ring_reset``. Refreshes come 1,024 cycles apart, so the
+in every cycle in lane 3                     pointer returns to the same endpoint, and endpoints 0 to 2 keep stamps
+                                             that are not those of their refresh slots
+``cal_rem_scale``: bit 0 of the exponent     acts only on a remaining delay of 2^23 to 2^24 units, which then never
+constant inverted (the term of bit 23)       shrinks, so the descriptor stays on the calendar. This shows only after
+                                             more than 2^23 units (537 million cycles), far beyond the runs
+``shp_calendar``: ``i2_valid_q`` stuck at    refuses an insertion for one cycle when stage 2 is empty and stages 1
+one in the accept test                       and 3 are full in the cycle of a heads prefetch or a blocked commit. The
+                                             insertion is taken in the next cycle, which the specification's bounds
+                                             allow, and no run reaches that state
+``shp_lane``: ``phase_q`` inverted in the    equivalent at the ports. The register is read only in refill cycles,
+choice of the second write-back endpoint     which always fall on phase one, and there it holds the same endpoint
+in lane 0                                    either way
+============================================ =========================================================================
 
 Known weaknesses
 ----------------
 
-* The mutants above stay alive, and the partition's six have no better test.
+* The mutants above that no run catches stay alive.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
