@@ -34,3 +34,52 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo {1.
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# pin strap ends
+# The top's solver feeds a partition at the centre of each supply pin, and the top's M8 straps come in VDD and VSS
+# pairs at a 6 um pitch. So the VDD straps stop short of the north edge and the VSS straps of the south edge, which
+# puts the two nets' pin centres half a pair pitch apart, each under an M8 strap of its own net.
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer $supply_pin_layer]
+foreach {net trims} $pin_strap_trims {
+    lassign $trims south north
+    set south [expr {round($south * $dbu)}]
+    set north [expr {round($north * $dbu)}]
+    set net_db [$block findNet $net]
+    foreach wire [$net_db getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[$via getTopLayer] ne $m7} continue
+                if {[$box yMin] < [$core yMin] + $south || [$box yMax] > [$core yMax] - $north} {
+                    odb::dbSBox_destroy $box
+                }
+            } elseif {[$box getTechLayer] eq $m7} {
+                set shape [list [$box getWireShapeType] [$box xMin] [expr {[$box yMin] + $south}] [$box xMax] \
+                    [expr {[$box yMax] - $north}]]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $wire $m7 {*}[lrange $shape 1 end] [lindex $shape 0]
+            }
+        }
+    }
+    foreach port [$net_db getBTerms] {
+        foreach pin [$port getBPins] {
+            set shapes {}
+            foreach box [$pin getBoxes] {
+                if {[$box getTechLayer] eq $m7} {
+                    lappend shapes [list [$box xMin] [expr {[$box yMin] + $south}] [$box xMax] [expr {[$box yMax] - $north}]]
+                }
+            }
+            if {![llength $shapes]} continue
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $port]
+            foreach shape $shapes {
+                odb::dbBox_create $pin $m7 {*}$shape
+            }
+            $pin setPlacementStatus FIRM
+        }
+    }
+}

@@ -30,6 +30,8 @@ set supply_pin_layer M7
 set strap_pitch 5.4
 set lane_strap_pitch 2.7
 set pin_strap_pitch 10.8
+# supply pin straps cut back at the south and north ends, in um, for the top's M8 pairs
+set pin_strap_trims {VDD {0 5.28} VSS {0.72 0}}
 
 # placement
 set place_density 0.72
