@@ -358,3 +358,17 @@ It is shared as 1.4% for the top, from the bumps to the partition pins and the t
 partition. The partition's straps compete with its signals for M5 and M6, while the top's M8 and M9 carry power only
 and can be made as wide as the drop needs. Sign-off takes its sources at the bumps, at several points over each bump's
 pad. The SRAMs' Liberty is typical only, so every power and drop figure that rests on it is an estimate.
+
+The partition's grid has M1 and M2 rails, M5 straps every 5.4 um (2.7 um over the lane columns), M6 straps every
+5.4 um, and M7 straps every 10.8 um for each net, which are its supply pins. The top has the same rails, M5 and M6
+straps, M7 straps every 10.8 um over its own logic, and an M8 and M9 mesh over the whole die. The mesh alternates VDD
+and VSS straps 2 um wide with 1 um gaps, which is the widest strap and the smallest gap that the design rules allow
+on those layers. Each bump pad (16 um) therefore lands on two or three straps of its own net.
+
+Sign-off's solver feeds a hardened partition at the centre of each of its supply pins, so the M8 straps are placed
+with a strap of each net centred on the partition's pin centres. The partition's VDD pin straps stop 5.28 um short of
+its north edge and its VSS pin straps 0.72 um short of its south edge. The two nets' pin centres then lie 3 um apart,
+half the mesh's pair pitch, and the rows north of the partitions see straps of both nets.
+
+Each tenant SRAM draws about 6.6 mW in a column 8.4 um wide. It gets M5 straps every 1.08 um, M6 straps every
+2.16 um and M7 straps every 2.4 um of its own, clear of the signal pins along its inner edge.

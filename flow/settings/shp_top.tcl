@@ -28,8 +28,8 @@ set clock_layers M4-M7
 
 # power grid
 set strap_pitch 5.4
-set mesh_pitch 25.0
-set mesh_width 1.6
+set mesh_pitch 6.0
+set mesh_width 2.0
 
 # placement
 set place_density 0.60
