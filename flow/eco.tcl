@@ -12,28 +12,34 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Only the ends that still fail after routing are repaired, and only the nets that change are routed again.
-set failing 0
-foreach scene {slow fast} {
-    foreach side {max min} {
-        if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} {
-            incr failing
+# Only the ends that still fail after routing are repaired, and only the nets that change are routed again. Setup
+# is repaired to 5 ps, since the new wires and their extraction can take back a few ps, and a second round follows
+# where they did.
+set rounds 0
+for {set round 0} {$round < 2} {incr round} {
+    set failing 0
+    foreach scene {slow fast} {
+        foreach side {max min} {
+            if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} {
+                incr failing
+            }
         }
     }
-}
-if {$failing} {
+    if {!$failing} break
+    puts "eco: round [expr {$round + 1}], $failing corner checks fail"
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -few_cells
+    repair_timing -setup -setup_margin 5 -few_cells
     repair_timing -hold -hold_margin 0 -hold_missed_only
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
     extract_parasitics -for_timing
+    incr rounds
 }
-puts "eco: $failing corner checks failed before the repair"
+puts "eco: $rounds rounds of repair, $failing corner checks failed before the last"
 global_connect
 stage_report eco
-layout_checks eco [expr {$failing ? "$build/reports/eco_drc.rpt" : "$build/reports/route_drc.rpt"}]
+layout_checks eco [expr {$rounds ? "$build/reports/eco_drc.rpt" : "$build/reports/route_drc.rpt"}]
 
 write_db $build/eco.odb
 write_def $build/eco.def

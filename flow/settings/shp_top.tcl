@@ -60,4 +60,6 @@ set setup_margin 25
 set hold_margin 10
 
 # routing starts from global routes within this setup slack, in ps
-set route_least_slack -10
+# The worst paths at global route run between ports and partition pins, where the top has only its port buffers to
+# work with, so the ECO stage after routing repairs what is left of them.
+set route_least_slack -15
