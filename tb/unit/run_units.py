@@ -52,6 +52,17 @@ BENCHES = {
               ["--assert"], [[]]),
 }
 
+# runs that fail on the frozen RTL, by bench and plusarg. Such a run is reported
+# with its log and must keep failing, so that a fix shows up as a failure here.
+KNOWN_MISSES = {}
+
+
+def known_miss(name, plusargs):
+    for (bench, plusarg), reason in KNOWN_MISSES.items():
+        if bench == name and plusarg in plusargs:
+            return reason
+    return None
+
 
 def run_bench(name, build_root, threads):
     top, files, options, runs = BENCHES[name]
@@ -62,19 +73,29 @@ def run_bench(name, build_root, threads):
     with open(folder / "build.log", "w") as log:
         done = subprocess.run(build, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if done.returncode:
-        return name, False, f"build failed, see {folder / 'build.log'}"
+        return name, False, f"build failed, see {folder / 'build.log'}", []
     notes = []
+    misses = []
     for index, plusargs in enumerate(runs):
         log_path = folder / f"run{index}.log"
         with open(log_path, "w") as log:
             done = subprocess.run([str(folder / "obj" / "bench"), *plusargs], cwd=ROOT, stdout=log,
                                   stderr=subprocess.STDOUT, timeout=600)
-        lines = [line for line in log_path.read_text().splitlines() if "BENCH" in line]
+        text = log_path.read_text().splitlines()
+        lines = [line for line in text if "BENCH" in line]
         passed = done.returncode == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS"
+        label = " ".join(plusargs) or "default"
+        reason = known_miss(name, plusargs)
+        if reason and passed:
+            return name, False, f"run {label} passes but is listed as a known miss, see {log_path}", misses
+        if reason:
+            errors = [line.strip() for line in text if "%Error" in line][:8]
+            misses.append((label, reason, log_path, errors))
+            continue
         if not passed:
-            return name, False, f"run {' '.join(plusargs) or '(default)'} failed, see {log_path}"
-        notes.append(" ".join(plusargs) or "default")
-    return name, True, ", ".join(notes)
+            return name, False, f"run {label} failed, see {log_path}", misses
+        notes.append(label)
+    return name, True, ", ".join(notes) or "known misses only", misses
 
 
 def main():
@@ -94,12 +115,18 @@ def main():
             try:
                 results.append(future.result())
             except Exception as error:
-                results.append(("?", False, f"could not run: {error}"))
+                results.append(("?", False, f"could not run: {error}", []))
     failed = 0
-    for name, passed, note in sorted(results):
+    missed = 0
+    for name, passed, note, misses in sorted(results):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {note}")
         failed += not passed
-    print(f"{len(results) - failed} passed, {failed} failed")
+        for label, reason, log_path, errors in misses:
+            print(f"KNOWN MISS {name} {label}: {reason}, see {log_path}")
+            for line in errors:
+                print(f"    {line}")
+            missed += 1
+    print(f"{len(results) - failed} passed, {failed} failed, {missed} known misses")
     sys.exit(1 if failed else 0)
 
 
