@@ -24,7 +24,7 @@ BENCHES = {
                  PKG + ["rtl/reg_fifo.sv"] + ICG + WRAPPERS + MACROS
                  + sorted(str(p.relative_to(ROOT)) for p in ROOT.glob("rtl/cal_*.sv"))
                  + ["rtl/shp_calendar.sv", "tb/unit/shp_calendar_tb.sv"],
-                 ["--timescale", "1ns/1ps"], [[]]),
+                 ["--timescale", "1ns/1ps"], [[], ["+long_deferral", "+verilator+error+limit+10"]]),
     "tenant_buckets": ("tenant_buckets_tb",
                        PKG + ICG + WRAPPERS + MACROS
                        + ["rtl/bank_table.sv", "rtl/bank_pipe.sv", "rtl/tenant_buckets.sv",
@@ -54,7 +54,10 @@ BENCHES = {
 
 # runs that fail on the frozen RTL, by bench and plusarg. Such a run is reported
 # with its log and must keep failing, so that a fix shows up as a failure here.
-KNOWN_MISSES = {}
+KNOWN_MISSES = {
+    ("calendar", "+long_deferral"): "deferrals of 2^18 units or more are released after the interface bound, "
+                                    "and from 2^24 units never",
+}
 
 
 def known_miss(name, plusargs):

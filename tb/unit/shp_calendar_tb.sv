@@ -10,6 +10,7 @@ module shp_calendar_tb
   localparam longint UNIT        = 64;
   localparam longint POSITIONS   = longint'(SLOTS);
   localparam longint LAP         = POSITIONS * SLOT_CYCLES;
+  localparam longint TURN        = (POSITIONS - 1) * SLOT_CYCLES;
 
   typedef struct {
     logic [DESC_W-1:0] desc;
@@ -77,14 +78,22 @@ module shp_calendar_tb
     forever #5 clk = ~clk;
   end
 
-  // time base as the pipe keeps it
+  // time base as the pipe keeps it. With skip set, a quiet calendar sees the
+  // time base move a unit per cycle, so each empty slot takes two cycles and
+  // every slot edge still comes; all other cycles run at the true rate.
+  bit     skip;
+  bit     quiet;
+  longint step;
+
+  assign step = (skip && quiet && now[UNIT_CYCLES_LOG2-1:0] == '1) ? UNIT : 1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now  <= '0;
       wall <= 0;
     end else begin
-      now  <= now + 1'b1;
-      wall <= wall + 1;
+      now  <= now + 20'(step);
+      wall <= wall + step;
     end
   end
 
@@ -112,6 +121,14 @@ module shp_calendar_tb
   longint  pointer;
   int      placed;
   int      far_checked;
+  int      occupied [SLOTS];
+  logic [7:0] slot_of [longint];
+  longint  first_inserted [longint];
+  int      laps_of [longint];
+  longint  rem_of [longint];
+  int      stuck;
+  bit      bound_check;
+  int      bound_checked;
 
   // helpers
   function automatic longint slot_ceil(longint cycle);
@@ -193,6 +210,10 @@ module shp_calendar_tb
           record.due       = wall + UNIT * longint'(ins_delay[l]);
           record.due_first = (shown[l].due_first < 0) ? record.due : shown[l].due_first;
           record.far       = (dut.lag_q >= 16'(SLOTS));
+          if (!first_inserted.exists(handle)) begin
+            first_inserted[handle] = wall;
+            laps_of[handle]        = 0;
+          end
           if (board.exists(handle)) begin
             fail($sformatf("handle %h inserted twice", handle));
           end
@@ -229,6 +250,10 @@ module shp_calendar_tb
         record = board[handle];
         board.delete(handle);
         extracted_count++;
+        if (slot_of.exists(handle)) begin
+          occupied[slot_of[handle]]--;
+          slot_of.delete(handle);
+        end
         held--;
         rem    = rem_value(ext_desc[REM_LSB +: REM_W]);
         target = slot_ceil(record.due);
@@ -256,7 +281,14 @@ module shp_calendar_tb
           fail($sformatf("handle %h late: out at %0d, due %0d, inserted %0d", handle, wall, record.due, record.inserted));
         end
         last_out = wall;
-        if (rem != 0 && rem <= redefer_limit) begin
+        if (rem != 0 && bound_check && rem_of.exists(handle) && rem >= rem_of[handle]) begin
+          stuck++;
+          fail($sformatf("handle %h due %0d: remaining delay %0d units not reduced by a lap, so never released",
+                         handle, record.due_first, rem));
+          first_inserted.delete(handle);
+          laps_of.delete(handle);
+          rem_of.delete(handle);
+        end else if (rem != 0 && rem <= redefer_limit) begin
           item_t item;
           item.desc              = ext_desc;
           item.desc[DESC_W-1:LINK_LSB] = '0;
@@ -265,11 +297,19 @@ module shp_calendar_tb
           item.not_before        = wall + 2;
           lane_queue[lane].push_back(item);
           deferred_again++;
+          laps_of[handle]++;
+          rem_of[handle] = rem;
         end else begin
           retired_count++;
           if (rem == 0 && wall < record.due_first) begin
             fail($sformatf("handle %h released before its first due time %0d", handle, record.due_first));
           end
+          if (rem == 0 && bound_check) begin
+            check_bound(handle, record);
+          end
+          first_inserted.delete(handle);
+          laps_of.delete(handle);
+          rem_of.delete(handle);
         end
       end
     end
@@ -317,6 +357,32 @@ module shp_calendar_tb
     end
   endtask
 
+  // release against the interface bound: two slots, 1/4096 of the delay, and
+  // 100 cycles for every lap waited beyond the first
+  task automatic check_bound(longint handle, record_t record);
+    longint inserted;
+    longint delay;
+    longint waited;
+    longint laps;
+    longint bound;
+    longint late;
+    string  verdict;
+    inserted = first_inserted[handle];
+    delay    = record.due_first - inserted;
+    waited   = wall - inserted;
+    laps     = (waited + TURN - 1) / TURN;
+    bound    = 2 * SLOT_CYCLES + (delay + 4095) / 4096 + 100 * (laps > 1 ? laps - 1 : 0);
+    late     = wall - record.due_first;
+    verdict  = (late > bound) ? ", LATE" : "";
+    bound_checked++;
+    $display("bound: delay %0d units, due %0d, released %0d, %0d laps, %0d deferrals, late %0d, bound %0d%s",
+             delay / UNIT, record.due_first, wall, laps, laps_of[handle], late, bound, verdict);
+    if (late > bound) begin
+      fail($sformatf("handle %h released %0d cycles after its due time %0d, bound %0d",
+                     handle, late, record.due_first, bound));
+    end
+  endtask
+
   // placement: the first slot starting at or after the due time, the next
   // slot to extract when that one is already taken, and the last slot of the
   // horizon with a remaining delay beyond it; slot j starts at cycle 128 (j + 1)
@@ -330,6 +396,8 @@ module shp_calendar_tb
         longint  ahead;
         handle = longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W]);
         placed++;
+        slot_of[handle] = dut.target;
+        occupied[dut.target]++;
         if (!board.exists(handle)) begin
           fail($sformatf("handle %h committed but not inserted", handle));
         end else if (dut.c_beyond_q) begin
@@ -355,6 +423,14 @@ module shp_calendar_tb
         pointer++;
       end
     end
+  end
+
+  // quiet: every insertion committed, nothing on its way out, and no entry in
+  // the slots around the pointer
+  always @(negedge clk) begin
+    quiet = rst_n && (queued_total() == 0) && (shown_valid.sum() with (int'(item)) == 0)
+         && (inserted_count == placed) && (ext_valid == '0)
+         && (occupied[8'(pointer - 1)] == 0) && (occupied[8'(pointer)] == 0) && (occupied[8'(pointer + 1)] == 0);
   end
 
   // occupancy never above the descriptors held
@@ -436,6 +512,39 @@ module shp_calendar_tb
     end
   endtask
 
+  // deferrals of many laps into an idle calendar, released against the
+  // interface bound, with a one-lap and an exactly rounded case beside them
+  task automatic long_deferral();
+    longint delays [$] = '{300, 40000, 262144, 524288, 1048576, 8388607, 17825792};
+    late_limit    = 2 * SLOT_CYCLES;
+    redefer_limit = longint'(1) << 40;
+    bound_check   = 1'b1;
+    skip          = 1'b1;
+    foreach (delays[i]) begin
+      queue_item(i % LANES, delays[i], wall + 100 * i);
+    end
+    drain(UNIT * 12_000_000, "long deferral");
+    $display("long deferral: %0d released, %0d deferrals, %0d remaining delays checked, %0d cycles simulated",
+             retired_count, deferred_again, rem_checked, $time / 10);
+    checks++;
+    if (bound_checked + stuck != delays.size()) begin
+      fail($sformatf("long deferral: %0d of %0d releases checked", bound_checked + stuck, delays.size()));
+    end
+  endtask
+
+  task automatic finish_bench(bit enough);
+    if (!enough) begin
+      fail("too few checks ran");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
+    end
+  endtask
+
   initial begin
     errors = 0;
     checks = 0;
@@ -456,6 +565,11 @@ module shp_calendar_tb
     do_reset();
     wait (init_done);
     cycles(300);
+
+    if ($test$plusargs("long_deferral")) begin
+      long_deferral();
+      finish_bench(rem_checked > 1000);
+    end
 
     // delays from zero to far beyond the horizon
     begin
@@ -818,16 +932,7 @@ module shp_calendar_tb
 
     $display("totals: %0d inserted, %0d extracted, %0d retired, %0d deferred again, %0d checks",
              inserted_count, extracted_count, retired_count, deferred_again, checks);
-    if (checks < 1000 || rem_checked < 5 || placed < 1000 || far_checked < 50) begin
-      fail("too few checks ran");
-    end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-      $fatal(1);
-    end
+    finish_bench(checks >= 1000 && rem_checked >= 5 && placed >= 1000 && far_checked >= 50);
   end
 
   // no descriptor or ready while the memory test runs
