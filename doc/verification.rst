@@ -9,9 +9,33 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar, ingress, lane (two seeds,
-including a run past one wrap of the time base), memory test controller with a planted fault, over-limit broadcast,
-release, ring nodes (two seeds), spine and tenant buckets (two seeds). All nine pass in about 45 seconds.
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (two runs), ingress, lane (two
+seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
+broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
+takes about 50 seconds, and the calendar bench about 60 seconds with its build. At two benches at a time the unit run
+takes about 85 seconds with or without that run, because the calendar bench runs beside the others.
+
+A run that fails on the frozen RTL is listed in the script as a known miss. It is reported as ``KNOWN MISS`` with the
+errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be removed
+together with the fix. The long deferral run is the only known miss.
+
+The long deferral run (``+long_deferral``) inserts seven descriptors into an idle calendar, follows each through every
+lap of its deferral and checks its release against the bound given in the Warthog-SHP interface, section Shaping.
+While no insertion or extraction is in flight and the slots around the pointer are empty, the bench's time base
+advances one unit a cycle. Every slot edge and every take still occurs, two cycles apart, and all other cycles run at
+the true rate. The releases of the cases up to 2^19 units match a run at the true rate to the cycle.
+
+============= ======= ============= =========== ================
+Delay (units) Laps    Late (cycles) Bound       Outcome
+============= ======= ============= =========== ================
+300           1       86            261         met
+40,000        79      5,107         8,681       met
+2^18          516     57,743        55,852      missed
+2^19          1,036   257,451       111,948     missed
+2^20          2,093   1,204,551     225,840     missed
+2^23 - 1      19,882  112,049,059   2,119,428   missed
+2^24 + 2^20   endless never         3.8 million never released
+============= ======= ============= =========== ================
 
 Top testbench
 -------------
@@ -94,3 +118,8 @@ Known weaknesses
 * The mutants above that no run catches stay alive.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
+* The calendar rounds a deferred descriptor's remaining delay up to a 16-bit mantissa again at every lap. A lap of 510
+  units then reduces the remaining delay by only 508 units from 2^17 units, 504 from 2^18, 496 from 2^19, 384 from 2^22
+  and 256 from 2^23, and not at all from 2^24. A deferral of 2^18 units is released 57,743 cycles after its due time
+  against a bound of 55,852, one of 2^23 - 1 units 112 million cycles after it (21% of its delay) against 2.1 million,
+  and a deferral of more than 2^24 + 510 units is never released. The calendar's long deferral run is a known miss.
