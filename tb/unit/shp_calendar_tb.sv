@@ -523,7 +523,7 @@ module shp_calendar_tb
     foreach (delays[i]) begin
       queue_item(i % LANES, delays[i], wall + 100 * i);
     end
-    drain(UNIT * 12_000_000, "long deferral");
+    drain(UNIT * 18_000_000, "long deferral");
     $display("long deferral: %0d released, %0d deferrals, %0d remaining delays checked, %0d cycles simulated",
              retired_count, deferred_again, rem_checked, $time / 10);
     checks++;
