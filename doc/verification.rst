@@ -123,3 +123,6 @@ Known weaknesses
   and 256 from 2^23, and not at all from 2^24. A deferral of 2^18 units is released 57,743 cycles after its due time
   against a bound of 55,852, one of 2^23 - 1 units 112 million cycles after it (21% of its delay) against 2.1 million,
   and a deferral of more than 2^24 + 510 units is never released. The calendar's long deferral run is a known miss.
+  Carrying the exact remaining delay (30 bits in place of 20, so 10 more bits in each store entry) met the bound in
+  every case of that run in a copy of the calendar alone. It is an RTL change after the freeze, and the lanes, the
+  partition and the top were not simulated with it.

@@ -12,15 +12,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Only the ends that still fail after routing are repaired, and only the nets that change are routed again. Setup
-# is repaired to 5 ps, since the new wires and their extraction can take back a few ps, and a second round follows
-# where they did.
+# Only the ends that fail after routing are repaired, and only the nets that change are routed again. Setup counts
+# as failing under the level's setup margin, which at the top covers what flat timing reads worse than the
+# partition's views, and a second round follows where the new wires took back what the first gained.
 set rounds 0
 for {set round 0} {$round < 2} {incr round} {
     set failing 0
     foreach scene {slow fast} {
         foreach side {max min} {
-            if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0} {
+            set least [expr {$side eq "max" ? $setup_margin * 1e-12 : 0}]
+            if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < $least} {
                 incr failing
             }
         }
@@ -28,7 +29,7 @@ for {set round 0} {$round < 2} {incr round} {
     if {!$failing} break
     puts "eco: round [expr {$round + 1}], $failing corner checks fail"
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -few_cells
+    repair_timing -setup -setup_margin $setup_margin -few_cells
     repair_timing -hold -hold_margin 0 -hold_missed_only
     detailed_placement
     global_route -end_incremental
