@@ -33,7 +33,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# The tenant SRAM stacks lie midway between bumps of one net, 50 um from each, so M7 pairs every 3.6 um help the mesh
+# carry the centre column's current to them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $pair_gap -pitch $mesh_pitch -offset $mesh_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $pair_gap -pitch $mesh_pitch -offset $mesh_x
 add_pdn_connect -grid core -layers {M1 M2}
