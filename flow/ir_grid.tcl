@@ -33,16 +33,33 @@ foreach {match kind name kilohms} [regexp -all -inline -line {^set_layer_rc -(la
     $layer setResistance [expr {$kilohms * 1e3 * $width}]
 }
 
-# virus power
+# virus power, or the workload's from a sign-off run's instance table (GRID_POWER), whose partitions draw
+# GRID_BLOCK_WATTS each
 set block [ord::get_db_block]
 set names {}
 foreach inst [$block getInsts] {
     dict set names [string map {\\ {}} [$inst getName]] [$inst getName]
 }
-set stream [open $out/virus_power.tsv]
-while {[gets $stream line] >= 0} {
-    lassign [split $line \t] name watts
-    set_pdnsim_inst_power -inst [dict get $names $name] -power $watts
+if {[info exists env(GRID_POWER)]} {
+    set stream [open $env(GRID_POWER)]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        set fields [split $line \t]
+        set name [lindex $fields 0]
+        set watts [lindex $fields 5]
+        if {[lindex $fields 1] in $blocks} {
+            set watts $env(GRID_BLOCK_WATTS)
+        }
+        if {$watts > 0} {
+            set_pdnsim_inst_power -inst [dict get $names $name] -power $watts
+        }
+    }
+} else {
+    set stream [open $out/virus_power.tsv]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line \t] name watts
+        set_pdnsim_inst_power -inst [dict get $names $name] -power $watts
+    }
 }
 close $stream
 
@@ -67,7 +84,35 @@ set report [open $out/grid_drop.txt w]
 foreach net {VDD VSS} {
     set supply [expr {$net eq "VDD" ? $volts : 0.0}]
     set options {}
-    if {[dict exists $sources $net]} {
+    if {[info exists env(GRID_POINTS)]} {
+        # sign-off's feed points, each a square of the strap's width on M9
+        set net_db [$block findNet $net]
+        foreach port [$net_db getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
+        set port [lindex [$net_db getBTerms] 0]
+        if {$port eq ""} {
+            set port [odb::dbBTerm_create $net_db ${net}_feed]
+        }
+        set pin [odb::dbBPin_create $port]
+        set m9 [$tech findLayer M9]
+        set dbu [$block getDbUnitsPerMicron]
+        set half [expr {round($mesh_width / 2 * $dbu)}]
+        set stream [open $env(GRID_POINTS)]
+        gets $stream
+        while {[gets $stream line] >= 0} {
+            lassign [split $line ,] bump point_net layer x y
+            if {$point_net eq $net} {
+                set x [expr {round($x * $dbu)}]
+                set y [expr {round($y * $dbu)}]
+                odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+            }
+        }
+        close $stream
+        $pin setPlacementStatus FIRM
+    } elseif {[dict exists $sources $net]} {
         set vsrc [open $out/$net.vsrc w]
         foreach bump [dict get $sources $net] {
             lassign $bump x y pad
