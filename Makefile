@@ -166,7 +166,7 @@ ci-flow-fails:
 	@rm -rf build/check_fail/shp_pipe && mkdir -p build/check_fail/shp_pipe
 	@cp -r build/shp_pipe/reports build/shp_pipe/logs build/shp_pipe/eco_figures.txt build/check_fail/shp_pipe/
 	@sed -i 's/^setup_wns_ps_slow .*/setup_wns_ps_slow -12.0/' build/check_fail/shp_pipe/eco_figures.txt
-	@grep -v '^shp_pipe:slack' signoff/pending > build/check_fail/pending
+	@{ grep -v '^shp_pipe:slack' signoff/pending || test $$? -eq 1; } > build/check_fail/pending
 	@if $(PYTHON) flow/flow_check.py shp_pipe --stage eco --build build/check_fail --pending build/check_fail/pending; then \
 	   echo "ci-flow-fails: the negative slack was not caught"; exit 1; \
 	 else echo "ci-flow-fails: caught, as it must be"; fi
