@@ -361,7 +361,9 @@ pad. The SRAMs' Liberty is typical only, so every power and drop figure that res
 
 The partition's grid has M1 and M2 rails, M5 straps every 5.4 um (2.7 um over the lane columns), M6 straps every
 5.4 um, and M7 straps every 10.8 um for each net, which are its supply pins. The top has the same rails, M5 and M6
-straps, M7 straps every 10.8 um over its own logic, and an M8 and M9 mesh over the whole die. The mesh alternates VDD
+straps, M7 straps every 3.6 um for each net over its own logic, and an M8 and M9 mesh over the whole die. The dense
+M7 serves the centre column, whose tenant SRAM stacks stand on bumps of one net and 50 um from the nearest bumps of
+the other. The mesh alternates VDD
 and VSS straps 2 um wide with 1 um gaps, which is the widest strap and the smallest gap that the design rules allow
 on those layers. Each bump pad (16 um) therefore lands on two or three straps of its own net.
 

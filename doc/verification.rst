@@ -65,9 +65,9 @@ Run                                Checks
 Mutants
 -------
 
-Sign-off draws 30 mutants from all of the RTL and 20 from its control logic. In the whole sign-off runs of the
-frozen RTL (runs record 008), the top catches 28 of 30 (93%, the bar is 85%) and 17 of 20 (85%, the bar is 70%),
-and the partition 27 of 30 (90%) and 17 of 20 (85%). The survivors at the top and the reasons they live are:
+Sign-off draws 30 mutants from all of the RTL and 20 from its control logic. In the whole sign-off runs of runs
+record 010 (runs 27 and 29), the top catches 28 of 30 (93%, the bar is 85%) and 17 of 20 (85%, the bar is 70%), and
+the partition 29 of 30 (97%) and 18 of 20 (90%). The survivors at the top and the reasons they live are:
 
 ============================================ =========================================================================
 Mutant                                       Why the bench does not catch it
@@ -86,7 +86,8 @@ every cycle                                  cycle that follows a refill; sign-o
 ============================================ =========================================================================
 
 The partition's six survivors were each rebuilt by hand in a copy of the RTL, with the change in the named instance
-only, and run against the bench. Three of them now fail a run. The other three stay alive for the reasons given.
+only, and run against the bench. Three of them now fail a run, as sign-off's run 27 confirms. The other three stay
+alive for the reasons given.
 
 ============================================ =========================================================================
 Mutant                                       Outcome

@@ -28,17 +28,17 @@ shp_top,bench_measure_end_ns,16109
 shp_top,bench_measure_start_ns,9444.1
 shp_top,bench_release_per_kcycle,996.2
 shp_top,bench_shaped_gbps,99.75
-shp_top,cell_area_um2,11524.8
+shp_top,cell_area_um2,11478.7
 shp_top,core_area_um2,173490
 shp_top,die_area_um2,175576
 shp_top,excepted_endpoints,752
 shp_top,exceptions,11
-shp_top,hold_slack_ns,0.006892
+shp_top,hold_slack_ns,0.005932
 shp_top,max_delays_ns,0.833
 shp_top,multicycles,23
 shp_top,period_ns,0.833
-shp_top,power_mw,454.777
-shp_top,setup_slack_ns,0.026483
+shp_top,power_mw,454.742
+shp_top,setup_slack_ns,0.033678
 shp_top,synth_cells,63123
 shp_top,timed_endpoints,92576
-shp_top,wire_length_um,553595
+shp_top,wire_length_um,549986

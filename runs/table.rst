@@ -37,6 +37,9 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 24  top   63,117     final     +4.5      0          +3.5     0        0     173,490  --    007
 25  pipe  69,256     final     +24.3     0          +8.2     0        0     32,265   66.3% 007
 26  top   63,117     final     +6.3      0          +6.8     0        0     173,490  --    007
+27  pipe  69,256     final     +24.3     0          +8.2     0        0     32,265   66.3% 010
+28  top   63,117     final     +20.5     0          +9.1     0        0     173,490  --    010
+29  top   63,117     final     +18.4     0          +6.9     0        0     173,490  --    010
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -45,3 +48,6 @@ RTL, and seed 1 is the flow's setting. The placed pictures are ``shp_pipe.placed
 Runs 19 to 26 share one RTL and differ in the partition's ``rel_ready`` budgets and the hold repair settings
 (record 007); runs 22 and 23 were judged by flat timing only, and their flow figures were not kept. The routed
 pictures are ``shp_pipe.final.png`` and ``shp_top.final.png``.
+
+Runs 27 to 29 keep the frozen RTL and change the power grid of both levels and the ECO stage (record 010). Run 29
+adds M7 straps to run 28's top.
