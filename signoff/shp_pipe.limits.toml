@@ -34,3 +34,9 @@ uncertainty_ns = [0.008, 0.025]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M7"
+
+# outline frozen at RTL freeze: 148.608 x 222.480 um, 1.5:1 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33059
+max = 33066

@@ -89,3 +89,9 @@ min = 992
 [[goal]]
 figure = "bench_conform_latency_cycles"
 max = 12
+
+# outline frozen at RTL freeze: 725.760 x 241.920 um, 3:1 over the four partitions in a row
+[[goal]]
+figure = "die_area_um2"
+min = 175558
+max = 175594
