@@ -15,7 +15,8 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
 .PHONY: all synth-pipe floorplan-pipe place-pipe abstract-pipe synth-top floorplan-top place-top \
         cts-pipe cts-top grt-pipe grt-top route-pipe route-top eco-pipe eco-top final-pipe final-top \
         gds-pipe gds-top finish-pipe finish-top flat ci-flow ci-flow-fails signoff \
-        early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop handoff
+        early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
+        grid-drop-fails handoff
 
 all: finish-pipe finish-top flat pictures report
 
@@ -182,7 +183,7 @@ signoff: finish-pipe finish-top flat
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
-	 $(MAKE) grid-drop || status=1; \
+	 $(MAKE) grid-drop grid-drop-fails || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
@@ -252,13 +253,29 @@ slvt-share-fails:
 	 else echo "slvt-share-fails: caught, as it must be"; fi
 
 # drop of the grid alone at the estimated virus power, from the placed layouts: the pipe first, whose total the top
-# takes for each pipe
+# takes for each pipe. The top is fed at sign-off's points, and each level is held to its share of the budget.
 grid-drop: place-pipe place-top
-	@for level in shp_pipe shp_top; do \
+	@status=0; \
+	 for level in shp_pipe shp_top; do \
+	   points=$$(test $$level = shp_top && echo build/shp_top/bump_sources.csv); \
 	   LEVEL=$$level $(layout_cmd) flow/power_virus.tcl > build/$$level/logs/power_virus.log 2>&1 || exit 1; \
-	   LEVEL=$$level $(picture_cmd) flow/ir_grid.tcl > build/$$level/logs/ir_grid.log 2>&1 || exit 1; \
-	   cat build/grid/$$level/virus_power.txt build/grid/$$level/grid_drop.txt; \
-	 done
+	   env LEVEL=$$level $${points:+GRID_POINTS=$$points} $(picture_cmd) flow/ir_grid.tcl \
+	     > build/$$level/logs/ir_grid.log 2>&1 || exit 1; \
+	   cat build/grid/$$level/virus_power.txt; \
+	   $(PYTHON) flow/grid_drop_check.py $$level || status=1; \
+	 done; \
+	 exit $$status
+
+# the grid-drop check must reject a top whose VSS drop at its own cells is raised above the share
+grid-drop-fails:
+	@mkdir -p build/check_fail
+	@sed -E 's/^VSS cells [0-9.]+%/VSS cells 2.800%/' build/grid/shp_top/grid_drop.txt > build/check_fail/grid_drop.txt
+	@if $(PYTHON) flow/grid_drop_check.py shp_top --report build/check_fail/grid_drop.txt \
+	     > build/check_fail/grid_drop.log; then \
+	   echo "grid-drop-fails: the raised drop was not caught"; exit 1; \
+	 elif grep -q "^FAIL shp_top: VSS cells 2.800% exceeds" build/check_fail/grid_drop.log; then \
+	   echo "grid-drop-fails: caught, as it must be"; \
+	 else echo "grid-drop-fails: the check failed for another reason"; exit 1; fi
 
 # committed views generated from the top's floorplan: the bump map and sign-off's supply sources
 handoff: floorplan-top
