@@ -5,7 +5,6 @@
     "rtl/cal_arbiter.sv",
     "rtl/cal_free_list.sv",
     "rtl/cal_out_queue.sv",
-    "rtl/cal_rem_scale.sv",
     "rtl/cal_slot_valid.sv",
     "rtl/clock_gate.sv",
     "rtl/ingress_skid.sv",

@@ -31,7 +31,8 @@ Burst code                       7 bits        4-bit exponent, 3-bit mantissa, 1
 Slot width                       128 cycles    see Calendar
 Calendar horizon                 256 slots     32,768 cycles, 27.3 us
 Calendar entries                 512           two store SRAMs of 256 words
-Remaining delay                  20 bits       4-bit exponent, 16-bit mantissa, in units, rounded up
+Remaining delay                  30 bits       exact, in units. The low 20 bits are in the store entry and the high 10
+                                               in flops beside the stores, see Calendar
 Tenant pending table             8 entries     one for each bank
 Tenant refresh                   32 to 64      cycles apart in a bank, so every tenant each 8,192 cycles at most
 ================================ ============= =========================================================================
@@ -49,7 +50,8 @@ Unit               Function
 ``pipe_ingress``   registers the descriptor, drops an unserved tunnel, takes a calendar reservation and steers the
                    descriptor to its lane's new queue
 ``shp_lane``       token bucket decision, one every two cycles, with forwarding for a repeated endpoint
-``shp_calendar``   256-slot timing wheel, deferred descriptor store with free lists, reinsertion to the owning lane
+``shp_calendar``   256-slot timing wheel, deferred descriptor store with free lists and the high bits of the
+                   remaining delays in flops, reinsertion to the owning lane
 ``shp_release``    release queues, round-robin release, over-limit bits, one charge for each release
 ``pipe_ring_node`` ring node and the pipe's registers
 ``mbist_collar``   one in each SRAM wrapper, applies the broadcast test command and keeps a sticky fail bit
@@ -118,9 +120,9 @@ Delay. A deferred descriptor's delay is ``ceil(debt / rate)`` units. The rate's 
 Refill rounding. Each update adds ``floor(elapsed x rate)`` tokens and drops the fraction. A bucket updated in every unit
 therefore earns one token a unit less than its rate at most, which is 2.34 Mb/s.
 
-Reinsertion. A reinserted descriptor carries its remaining delay in bits 127:108. If that is zero it is released, with
-its reservation handed back. Otherwise it is sent to the calendar again with the remaining delay, and its bucket is not
-touched.
+Reinsertion. A reinserted descriptor carries the low 20 bits of its remaining delay in bits 127:108 and the high 10 bits
+on ``reins_rem_high``. If the whole 30-bit value is zero it is released, with its reservation handed back. Otherwise it
+is sent to the calendar again with the remaining delay as its delay, and its bucket is not touched.
 
 Ring access. A write of an endpoint's configuration replaces rate and burst and sets the tokens to the burst and the
 stamp to the present time. A read returns the record as the decisions before it left it. Both take one slot.
@@ -148,9 +150,9 @@ Slot positions count from the extraction pointer, and the calendar keeps the lag
 a saturating count of slots, so no position is ever computed from wrapped times. An insertion at cycle ``t`` with a delay of ``d`` units targets the
 first slot that starts at or after cycle ``t + 64 d``. If that slot is at or behind the pointer, the descriptor goes to
 the next slot to be extracted. If it lies beyond the pointer plus 255, the descriptor goes to that last slot and keeps
-the difference, in units rounded up, as its remaining delay. A slot is extracted only once wall time has reached its
-start, so no descriptor leaves before it is due. While the lag is 256 slots or more, every insertion goes to the last
-slot with its whole delay as the remaining delay.
+the difference, rounded up to whole units, as its remaining delay. A slot is extracted only once wall time has reached
+its start, so no descriptor leaves before it is due. While the lag is 256 slots or more, every insertion goes to the
+last slot with its whole delay as the remaining delay.
 
 Taking a list. An insertion whose slot is taken after it read the slot's head goes to the next slot to be extracted,
 with that slot's head from the prefetch flops. One that commits in the cycle of the take joins the taken list. An entry
@@ -158,15 +160,41 @@ can therefore never be pushed onto a list that has already been walked, and a st
 pointer back.
 
 Store. The two 256x128 store SRAMs hold 512 entries. An entry is the descriptor with the link to the next entry of its
-slot in bits 107:99 and the remaining delay in bits 127:108. Lists are pushed at the head. Each store has a free list in
-flops. Extraction walks one list at a time, one entry a cycle, following links from SRAM output to SRAM address within
-the cycle, and sends each entry to the reinsertion queue of its lane. An insertion goes to the store that extraction
-does not read in that cycle, so each store sees at most one access a cycle. In a cycle with no extraction read, the
-insertion goes to the store with more free entries, to keep both stores usable. An insertion waits while only the store
-being read has free entries.
+slot in bits 107:99 and the low 20 bits of its remaining delay in bits 127:108. The high 10 bits of each entry are kept
+in flops beside its store, 256 words of 10 bits a store, which the commit writes with the entry. Lists are pushed at the
+head. Each store has a free list in flops. Extraction walks one list at a time, one entry a cycle, following links from
+SRAM output to SRAM address within the cycle, and sends each entry to the reinsertion queue of its lane. The walk
+registers the address of each entry it reads and picks the entry's high bits with that register in the next cycle, when
+the SRAM data arrives, so the flops add nothing to the walk's path. Both leave for the lane together, on ``ext_desc``
+and ``ext_rem_high``. An insertion goes to the store that extraction does not read in that cycle, so each store sees at
+most one access a cycle. In a cycle with no extraction read, the insertion goes to the store with more free entries, to
+keep both stores usable. An insertion waits while only the store being read has free entries.
 
 Reinsertions have priority over new descriptors in their lane, and a re-deferral uses an entry that its own extraction
 freed, so the wheel always drains.
+
+Remaining delay. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
+536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. An insertion beyond the
+horizon adds the pointer's lag and the phase within the slot, at most 512 units, and keeps what lies past the last
+slot's start, 510 units on. The remaining delay is therefore at most 536,838,146 units. The calendar keeps any delay of
+up to 2^30 - 3 units exactly in 30 bits, and each lap lowers the remaining delay by the whole lap.
+
+Twenty bits cannot hold it. A lap lowers the remaining delay by at most 510 units (255 slots of 2 units), so even the
+count of whole laps in the longest deferral needs 21 bits, and a value rounded to fewer bits stops shrinking once its
+rounding step exceeds a lap. The store entry has no spare bit (99 bits of descriptor, 9 of link and 20 of remaining
+delay), the chip is held at 52 SRAMs and the partition's outline is frozen. The high 10 bits are therefore kept in
+512 x 10 = 5,120 flops, written through an enable. A clock gate for each word would save about 800 um2, but 512 gated
+clocks a pipe made the simulation of the top about six times slower. Synthesis of the partition gives the cost:
+
+=============================== =========== =========== ==================
+Synthesis of ``shp_pipe``       Cells       Registers   Area, with SRAMs
+=============================== =========== =========== ==================
+Rounded remaining delay         69,282      17,073      18,754 um2
+Exact remaining delay           90,130      22,439      21,659 um2
+=============================== =========== =========== ==================
+
+Counted with scan flops, as for the outline, the cell area grows from 11,468 um2 to 14,764 um2, which fills the frozen
+core to 73% in place of 63%.
 
 Release
 ~~~~~~~

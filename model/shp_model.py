@@ -21,8 +21,8 @@ ENDPOINTS = 512
 CORE_HZ = 1.2e9
 
 LENGTH_MAX = 16383
-REM_MANT_BITS = 16
-REM_EXP_BITS = 4
+REM_BITS = 30
+REM_LOW_BITS = 20
 
 # descriptor fields
 LENGTH_LSB = 64
@@ -107,17 +107,14 @@ def delay_units_reciprocal(debt, code):
     return ceil_div(debt * reciprocal, 1 << (12 + exponent))
 
 
-def remaining_encode(units):
-    """Remaining delay as exponent and mantissa, rounded up."""
-    exponent = 0
-    while ceil_div(units, 1 << exponent) >= (1 << REM_MANT_BITS):
-        exponent += 1
-    assert exponent < (1 << REM_EXP_BITS)
-    return (exponent << REM_MANT_BITS) | ceil_div(units, 1 << exponent)
+def remaining_split(units):
+    """Remaining delay as (high, low): the bits kept beside the store and those in the entry."""
+    assert 0 <= units < (1 << REM_BITS)
+    return units >> REM_LOW_BITS, units & ((1 << REM_LOW_BITS) - 1)
 
 
-def remaining_decode(word):
-    return (word & ((1 << REM_MANT_BITS) - 1)) << (word >> REM_MANT_BITS)
+def remaining_join(high, low):
+    return (high << REM_LOW_BITS) | low
 
 
 def saturate(tokens):

@@ -63,16 +63,20 @@ class DelayTest(unittest.TestCase):
             # the table's rounding reaches 1/2068 at mantissa 255, not the 1/4096 that the documents give
             self.assertLessEqual(table, exact + exact // 2048 + 1)
 
-    def test_remaining_rounds_up(self):
-        for units in (0, 1, 65535, 65536, 65537, 131071, 1 << 29, 536838144):
-            word = m.remaining_encode(units)
-            value = m.remaining_decode(word)
-            self.assertGreaterEqual(value, units)
-            self.assertLess(word, 1 << 20)
-            if units >= 65536:
-                self.assertLessEqual(value - units, value >> 15)
-            else:
-                self.assertEqual(value, units)
+    def test_remaining_exact(self):
+        for units in (0, 1, 65537, (1 << 20) - 1, 1 << 20, 536838146, (1 << 30) - 1):
+            high, low = m.remaining_split(units)
+            self.assertLess(high, 1 << (m.REM_BITS - m.REM_LOW_BITS))
+            self.assertLess(low, 1 << m.REM_LOW_BITS)
+            self.assertEqual(m.remaining_join(high, low), units)
+
+    def test_largest_remaining_fits(self):
+        debt = 512 * m.LENGTH_MAX * m.TOKENS_PER_BYTE
+        delay = m.delay_units_reciprocal(debt, m.rate_code(0, 0))
+        base = 2 * 255 + 2          # a lag of 255 slots and the phase within a slot
+        beyond = 2 * 255            # the last slot's start
+        self.assertEqual(delay, 536838144)
+        self.assertLess(delay + base - beyond, 1 << m.REM_BITS)
 
 
 class BucketTest(unittest.TestCase):

@@ -3,27 +3,32 @@ module cal_out_queue
 #(
   parameter int LANES = 4
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  input  logic              push,
-  input  logic [DESC_W-1:0] push_desc,
+  input  logic                  push,
+  input  logic [DESC_W-1:0]     push_desc,
+  input  logic [REM_HIGH_W-1:0] push_rem_high,
 
-  output logic [LANES-1:0]  head_lane,
-  output logic [DESC_W-1:0] head_desc,
-  input  logic              pop,
+  output logic [LANES-1:0]      head_lane,
+  output logic [DESC_W-1:0]     head_desc,
+  output logic [REM_HIGH_W-1:0] head_rem_high,
+  input  logic                  pop,
 
-  output logic [1:0]        count
+  output logic [1:0]            count
 );
 
+  localparam int DATA_W = REM_HIGH_W + DESC_W;
+
+  logic [DATA_W-1:0] push_data;
   logic [LANES-1:0]  push_lane;
   logic [LANES-1:0]  head_lane_q;
-  logic [DESC_W-1:0] head_desc_q;
+  logic [DATA_W-1:0] head_data_q;
   logic [LANES-1:0]  spare0_lane_q;
-  logic [DESC_W-1:0] spare0_desc_q;
+  logic [DATA_W-1:0] spare0_data_q;
   logic [LANES-1:0]  spare1_lane_q;
-  logic [DESC_W-1:0] spare1_desc_q;
+  logic [DATA_W-1:0] spare1_data_q;
   logic [1:0]        spare_count_q;
   logic [1:0]        count_q;
   logic              head_open;
@@ -38,6 +43,7 @@ module cal_out_queue
   logic              spare1_clk;
   logic [TUNNEL_W-1:0] push_tunnel;
 
+  assign push_data   = {push_rem_high, push_desc};
   assign push_tunnel = push_desc[TUNNEL_LSB +: TUNNEL_W];
   assign push_lane   = LANES'(1) << (push_tunnel % TUNNEL_W'(LANES));
 
@@ -93,21 +99,22 @@ module cal_out_queue
   );
 
   always_ff @(posedge head_clk) begin
-    head_desc_q <= from_spare ? spare0_desc_q : push_desc;
+    head_data_q <= from_spare ? spare0_data_q : push_data;
   end
 
   always_ff @(posedge spare0_clk) begin
     spare0_lane_q <= (from_spare && (spare_count_q == 2'd2)) ? spare1_lane_q : push_lane;
-    spare0_desc_q <= (from_spare && (spare_count_q == 2'd2)) ? spare1_desc_q : push_desc;
+    spare0_data_q <= (from_spare && (spare_count_q == 2'd2)) ? spare1_data_q : push_data;
   end
 
   always_ff @(posedge spare1_clk) begin
     spare1_lane_q <= push_lane;
-    spare1_desc_q <= push_desc;
+    spare1_data_q <= push_data;
   end
 
-  assign head_lane = head_lane_q;
-  assign head_desc = head_desc_q;
-  assign count     = count_q;
+  assign head_lane     = head_lane_q;
+  assign head_desc     = head_data_q[DESC_W-1:0];
+  assign head_rem_high = head_data_q[DESC_W +: REM_HIGH_W];
+  assign count         = count_q;
 
 endmodule

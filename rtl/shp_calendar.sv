@@ -20,6 +20,7 @@ module shp_calendar
   // due descriptors to the lanes
   output logic [LANES-1:0]       ext_valid,
   output logic [DESC_W-1:0]      ext_desc,
+  output logic [REM_HIGH_W-1:0]  ext_rem_high,
   input  logic [LANES-1:0]       ext_ready,
 
   // entries holding a descriptor
@@ -34,16 +35,17 @@ module shp_calendar
   output logic [2:0]             bist_fail
 );
 
-  localparam int BODY_W     = LINK_LSB;
-  localparam int ENTRY_W    = LINK_W;
-  localparam int COUNT_W    = 10;
-  localparam int HALF_W     = 32;
-  localparam int FIELD_W    = ENTRY_W + COUNT_W;
-  localparam int LAG_W      = 16;
-  localparam int DUE_W      = 32;
-  localparam int BASE_W     = LAG_W + 3;
-  localparam int SLOT_LOG2  = UNIT_CYCLES_LOG2 + SLOT_UNITS_LOG2;
-  localparam int LAST_AHEAD = SLOTS - 2;
+  localparam int BODY_W      = LINK_LSB;
+  localparam int ENTRY_W     = LINK_W;
+  localparam int COUNT_W     = 10;
+  localparam int HALF_W      = 32;
+  localparam int FIELD_W     = ENTRY_W + COUNT_W;
+  localparam int LAG_W       = 16;
+  localparam int DUE_W       = 32;
+  localparam int BASE_W      = LAG_W + 3;
+  localparam int SLOT_LOG2   = UNIT_CYCLES_LOG2 + SLOT_UNITS_LOG2;
+  localparam int LAST_AHEAD  = SLOTS - 2;
+  localparam int STORE_WORDS = CAL_ENTRIES / 2;
 
   // due times are counted in units from the start of the next slot to extract,
   // plus one slot, so each slot taken lowers them by SLOT_UNITS
@@ -250,10 +252,7 @@ module shp_calendar
   logic [7:0]             r_slot_q;
   logic [7:0]             r_ahead_q;
   logic                   r_clk;
-  logic [30:0]            r_rem_value;
-  logic [REM_EXP_W-1:0]   r_rem_exponent;
-  logic [REM_MANT_W-1:0]  r_rem_mantissa;
-  logic                   r_rem_inexact;
+  logic [REM_W-1:0]       r_rem_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,14 +279,9 @@ module shp_calendar
     r_ahead_q  <= (take && (i2_ahead != '0)) ? i2_ahead - 1'b1 : i2_ahead;
   end
 
-  assign r_rem_value = r_far_q ? r_due_q : r_due_q - 31'(DUE_BEYOND) - 31'({r_taken_q, 1'b0});
-
-  cal_rem_scale u_rem_scale (
-    .value    (r_rem_value),
-    .exponent (r_rem_exponent),
-    .mantissa (r_rem_mantissa),
-    .inexact  (r_rem_inexact)
-  );
+  // exact, in units. Any delay up to 2^30 - 3 units fits, and the lanes
+  // defer by at most 536,838,144, so the carry out of REM_W is dropped.
+  assign r_rem_value = REM_W'(r_far_q ? r_due_q : r_due_q - 31'(DUE_BEYOND) - 31'({r_taken_q, 1'b0}));
 
   // the prefetch read of the heads SRAM goes ahead of an insertion
   assign r_move = run && r_valid_q && !fill_now && (!c_valid_q || commit);
@@ -295,9 +289,7 @@ module shp_calendar
   // stage 4, commit into the slot list
   logic [BODY_W-1:0]      c_body_q;
   logic                   c_beyond_q;
-  logic [REM_EXP_W-1:0]   c_rem_exponent_q;
-  logic [REM_MANT_W-1:0]  c_rem_mantissa_q;
-  logic                   c_rem_inexact_q;
+  logic [REM_W-1:0]       c_rem_q;
   logic [7:0]             c_slot_q;
   logic                   c_at_next_q;
   logic                   c_later_valid_q;
@@ -325,29 +317,16 @@ module shp_calendar
   always_ff @(posedge c_clk) begin
     c_body_q         <= r_body_q;
     c_beyond_q       <= r_beyond_q;
-    c_rem_exponent_q <= r_rem_exponent;
-    c_rem_mantissa_q <= r_rem_mantissa;
-    c_rem_inexact_q  <= r_rem_inexact;
+    c_rem_q          <= r_rem_value;
     c_slot_q         <= r_slot_q;
     c_at_next_q      <= (r_ahead_q == '0) || (take && (r_ahead_q == 8'd1));
     c_later_valid_q  <= later_valid || (commit && (target == r_slot_q));
   end
 
-  // rounding the remaining delay up
-  logic [REM_MANT_W:0]    c_rem_sum;
+  // remaining delay, zero within the horizon
   logic [REM_W-1:0]       c_rem;
 
-  assign c_rem_sum = {1'b0, c_rem_mantissa_q} + (REM_MANT_W+1)'(c_rem_inexact_q);
-
-  always_comb begin
-    if (!c_beyond_q) begin
-      c_rem = '0;
-    end else if (c_rem_sum[REM_MANT_W]) begin
-      c_rem = {c_rem_exponent_q + 1'b1, 1'b1, {(REM_MANT_W-1){1'b0}}};
-    end else begin
-      c_rem = {c_rem_exponent_q, c_rem_sum[REM_MANT_W-1:0]};
-    end
-  end
+  assign c_rem = c_beyond_q ? c_rem_q : '0;
 
   // a taken slot gives way to the next one
   logic                   at_next;
@@ -399,7 +378,7 @@ module shp_calendar
   assign link           = target_valid ? old_head : '0;
   assign new_head       = {store_pick, store_next[store_pick]};
   assign new_half       = {new_count, new_head};
-  assign new_entry      = {c_rem, link, c_body_q};
+  assign new_entry      = {c_rem[REM_LOW_W-1:0], link, c_body_q};
 
   always_ff @(posedge clk) begin
     if (c_fresh_q && !commit) begin
@@ -432,7 +411,7 @@ module shp_calendar
   logic [ENTRY_W-1:0]     walk_addr_q;
   logic                   link_live_q;
   logic                   read_pending_q;
-  logic                   read_store_q;
+  logic [ENTRY_W-1:0]     read_entry_q;
   logic [DESC_W-1:0]      arriving;
   logic [ENTRY_W-1:0]     walk_next;
   logic                   walk_store;
@@ -442,7 +421,7 @@ module shp_calendar
   logic [COUNT_W-1:0]     take_count;
   logic [ENTRY_W-1:0]     take_head;
 
-  assign arriving   = read_store_q ? store_rdata[1] : store_rdata[0];
+  assign arriving   = read_entry_q[ENTRY_W-1] ? store_rdata[1] : store_rdata[0];
   assign walk_next  = link_live_q ? arriving[LINK_LSB +: LINK_W] : walk_addr_q;
   assign walk_store = walk_next[ENTRY_W-1];
 
@@ -497,7 +476,7 @@ module shp_calendar
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_store_q <= walk_store;
+      read_entry_q <= walk_next;
     end
   end
 
@@ -561,6 +540,29 @@ module shp_calendar
       .bist_fail   (bist_fail[1 + k])
     );
   end
+
+  // high bits of the remaining delay, one word for each entry. The pick of
+  // the store follows the walk's SRAM output late in the cycle, so the next
+  // free entry of both stores is written, and the one not picked stays free
+  // until a later commit writes it again. The words take a write enable
+  // rather than a clock gate each, because 512 gated clocks made the
+  // simulations about five times slower.
+  logic [1:0][REM_HIGH_W-1:0] high_read;
+  logic [REM_HIGH_W-1:0]  read_high;
+
+  for (genvar k = 0; k < 2; k++) begin : g_high
+    logic [REM_HIGH_W-1:0] high_q [STORE_WORDS];
+
+    always_ff @(posedge clk) begin
+      if (commit && store_room[k]) begin
+        high_q[store_next[k]] <= c_rem[REM_W-1:REM_LOW_W];
+      end
+    end
+
+    assign high_read[k] = high_q[read_entry_q[7:0]];
+  end
+
+  assign read_high = high_read[read_entry_q[ENTRY_W-1]];
 
   // slot pointer and prefetched head words
   logic                   pipe_hold;
@@ -704,15 +706,17 @@ module shp_calendar
   cal_out_queue #(
     .LANES (LANES)
   ) u_out (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (read_pending_q),
-    .push_desc (arriving),
-    .head_lane (out_lane),
-    .head_desc (ext_desc),
-    .pop       (pop),
-    .count     (out_count)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (read_pending_q),
+    .push_desc     (arriving),
+    .push_rem_high (read_high),
+    .head_lane     (out_lane),
+    .head_desc     (ext_desc),
+    .head_rem_high (ext_rem_high),
+    .pop           (pop),
+    .count         (out_count)
   );
 
   assign ext_valid = out_lane & {LANES{!bist_active}};

@@ -18,6 +18,7 @@ module shp_lane
   // reinsertions from the calendar
   input  logic                 reins_valid,
   input  logic [DESC_W-1:0]    reins_desc,
+  input  logic [REM_HIGH_W-1:0] reins_rem_high,
   output logic                 reins_ready,
 
   // deferrals to the calendar
@@ -159,6 +160,7 @@ module shp_lane
   logic                                  reins_head_valid;
   logic [DESC_KEEP_W+REM_W:0]            reins_head;
   logic [$clog2(REINS_FIFO_DEPTH+1)-1:0] reins_fifo_count;
+  logic [REM_W-1:0]                      reins_rem;
 
   reg_fifo #(
     .WIDTH (DESC_KEEP_W),
@@ -176,6 +178,8 @@ module shp_lane
   );
 
   // a reinsertion is kept as {due, remaining delay, descriptor}
+  assign reins_rem = {reins_rem_high, reins_desc[REM_LSB +: REM_LOW_W]};
+
   reg_fifo #(
     .WIDTH (DESC_KEEP_W + REM_W + 1),
     .DEPTH (REINS_FIFO_DEPTH)
@@ -183,8 +187,7 @@ module shp_lane
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (reins_valid && init_done_q),
-    .in_data   ({(reins_desc[REM_LSB +: REM_W] == '0), reins_desc[REM_LSB +: REM_W],
-                 reins_desc[DESC_KEEP_W-1:0]}),
+    .in_data   ({(reins_rem == '0), reins_rem, reins_desc[DESC_KEEP_W-1:0]}),
     .in_ready  (reins_fifo_ready),
     .out_valid (reins_head_valid),
     .out_data  (reins_head),
@@ -690,16 +693,12 @@ module shp_lane
     end
   end
 
-  logic [30:0] remaining_units;
-
-  assign remaining_units = 31'(remaining_delay_q[REM_MANT_W-1:0]) << remaining_delay_q[REM_W-1:REM_MANT_W];
-
   always_ff @(posedge clk) begin
     if (debt_valid_q) begin
       product_reins_q     <= debt_reins_q;
       product_exponent_q  <= debt_exponent_q;
       product_q           <= 44'(debt_less_one_q) * 44'(debt_reciprocal_q) + 44'(debt_reciprocal_q);
-      product_remaining_q <= remaining_units[30] ? UNSIGNED_MAX : remaining_units[29:0];
+      product_remaining_q <= remaining_delay_q;
     end
   end
 

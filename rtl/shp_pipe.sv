@@ -84,6 +84,7 @@ module shp_pipe
 
   logic [LANES-1:0]                 reins_valid;
   logic [DESC_W-1:0]                reins_desc;
+  logic [REM_HIGH_W-1:0]            reins_rem_high;
   logic [LANES-1:0]                 reins_ready;
 
   logic [LANES-1:0]                 lane_rel_valid;
@@ -211,37 +212,38 @@ module shp_pipe
       .LANES   (LANES),
       .LANE_ID (l)
     ) u_lane (
-      .clk           (core_clk),
-      .rst_n         (rst_lane_q[l]),
-      .scan_en       (unit_scan_en),
-      .now           (now_q),
-      .init_done     (lane_init_done[l]),
-      .new_valid     (new_valid[l]),
-      .new_desc      (new_desc),
-      .new_ready     (new_ready[l]),
-      .reins_valid   (reins_valid[l]),
-      .reins_desc    (reins_desc),
-      .reins_ready   (reins_ready[l]),
-      .defer_valid   (defer_valid[l]),
-      .defer_desc    (defer_desc[l]),
-      .defer_delay   (defer_delay[l]),
-      .defer_ready   (defer_ready[l]),
-      .rel_valid     (lane_rel_valid[l]),
-      .rel_desc      (lane_rel_desc[l]),
-      .rel_ready     (lane_rel_ready[l]),
-      .credit_return (credit_return[l]),
-      .cfg_req       (cfg_req[l]),
-      .cfg_write     (cfg_write),
-      .cfg_endpoint  (cfg_endpoint),
-      .cfg_wdata     (cfg_wdata),
-      .cfg_ack       (cfg_ack[l]),
-      .cfg_rdata     (cfg_rdata[l]),
-      .bist_active   (bist_active_q),
-      .bist_valid    (bist_valid_q),
-      .bist_write    (bist_write_q),
-      .bist_addr     (bist_addr_q),
-      .bist_data     (bist_data_q),
-      .bist_fail     (lane_bist_fail[l])
+      .clk            (core_clk),
+      .rst_n          (rst_lane_q[l]),
+      .scan_en        (unit_scan_en),
+      .now            (now_q),
+      .init_done      (lane_init_done[l]),
+      .new_valid      (new_valid[l]),
+      .new_desc       (new_desc),
+      .new_ready      (new_ready[l]),
+      .reins_valid    (reins_valid[l]),
+      .reins_desc     (reins_desc),
+      .reins_rem_high (reins_rem_high),
+      .reins_ready    (reins_ready[l]),
+      .defer_valid    (defer_valid[l]),
+      .defer_desc     (defer_desc[l]),
+      .defer_delay    (defer_delay[l]),
+      .defer_ready    (defer_ready[l]),
+      .rel_valid      (lane_rel_valid[l]),
+      .rel_desc       (lane_rel_desc[l]),
+      .rel_ready      (lane_rel_ready[l]),
+      .credit_return  (credit_return[l]),
+      .cfg_req        (cfg_req[l]),
+      .cfg_write      (cfg_write),
+      .cfg_endpoint   (cfg_endpoint),
+      .cfg_wdata      (cfg_wdata),
+      .cfg_ack        (cfg_ack[l]),
+      .cfg_rdata      (cfg_rdata[l]),
+      .bist_active    (bist_active_q),
+      .bist_valid     (bist_valid_q),
+      .bist_write     (bist_write_q),
+      .bist_addr      (bist_addr_q),
+      .bist_data      (bist_data_q),
+      .bist_fail      (lane_bist_fail[l])
     );
   end
 
@@ -249,25 +251,26 @@ module shp_pipe
   shp_calendar #(
     .LANES (LANES)
   ) u_calendar (
-    .clk         (core_clk),
-    .rst_n       (rst_calendar_q),
-    .scan_en     (unit_scan_en),
-    .now         (now_q),
-    .init_done   (calendar_init_done),
-    .ins_valid   (defer_valid),
-    .ins_desc    (defer_desc),
-    .ins_delay   (defer_delay),
-    .ins_ready   (defer_ready),
-    .ext_valid   (reins_valid),
-    .ext_desc    (reins_desc),
-    .ext_ready   (reins_ready),
-    .used        (calendar_used),
-    .bist_active (bist_active_q),
-    .bist_valid  (bist_valid_q),
-    .bist_write  (bist_write_q),
-    .bist_addr   (bist_addr_q),
-    .bist_data   (bist_data_q),
-    .bist_fail   (calendar_bist_fail)
+    .clk          (core_clk),
+    .rst_n        (rst_calendar_q),
+    .scan_en      (unit_scan_en),
+    .now          (now_q),
+    .init_done    (calendar_init_done),
+    .ins_valid    (defer_valid),
+    .ins_desc     (defer_desc),
+    .ins_delay    (defer_delay),
+    .ins_ready    (defer_ready),
+    .ext_valid    (reins_valid),
+    .ext_desc     (reins_desc),
+    .ext_rem_high (reins_rem_high),
+    .ext_ready    (reins_ready),
+    .used         (calendar_used),
+    .bist_active  (bist_active_q),
+    .bist_valid   (bist_valid_q),
+    .bist_write   (bist_write_q),
+    .bist_addr    (bist_addr_q),
+    .bist_data    (bist_data_q),
+    .bist_fail    (calendar_bist_fail)
   );
 
   // release

@@ -15,9 +15,11 @@ package shp_pkg;
   localparam int LINK_LSB      = 99;
   localparam int LINK_W        = 9;
   localparam int REM_LSB       = 108;
-  localparam int REM_W         = 20;
-  localparam int REM_MANT_W    = 16;
-  localparam int REM_EXP_W     = 4;
+  localparam int REM_LOW_W     = 20;
+
+  // remaining delay in units, its high bits kept beside the calendar's store
+  localparam int REM_W         = 30;
+  localparam int REM_HIGH_W    = 10;
 
   // reserved bits on release
   localparam int FLAG_DEFERRED = 99;

@@ -62,15 +62,4 @@ package lane_model_pkg;
     return (quotient > UNSIGNED_MAX) ? UNSIGNED_MAX : quotient;
   endfunction
 
-  // remaining delay of a reinsertion
-  function automatic longint remaining_units(input int remaining);
-    longint units;
-    int     mantissa;
-    int     exponent;
-    mantissa = remaining % 65536;
-    exponent = (remaining / 65536) % 16;
-    units    = longint'(mantissa) <<< exponent;
-    return (units > UNSIGNED_MAX) ? UNSIGNED_MAX : units;
-  endfunction
-
 endpackage

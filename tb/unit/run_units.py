@@ -54,10 +54,7 @@ BENCHES = {
 
 # runs that fail on the frozen RTL, by bench and plusarg. Such a run is reported
 # with its log and must keep failing, so that a fix shows up as a failure here.
-KNOWN_MISSES = {
-    ("calendar", "+long_deferral"): "deferrals of 2^18 units or more are released after the interface bound, "
-                                    "and from 2^24 units never",
-}
+KNOWN_MISSES = {}
 
 
 def known_miss(name, plusargs):

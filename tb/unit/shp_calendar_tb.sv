@@ -8,6 +8,7 @@ module shp_calendar_tb
   localparam int     QUEUES      = 1 << $clog2(LANES);
   localparam longint SLOT_CYCLES = 128;
   localparam longint UNIT        = 64;
+  localparam int     SLOT_LOG2   = UNIT_CYCLES_LOG2 + SLOT_UNITS_LOG2;
   localparam longint POSITIONS   = longint'(SLOTS);
   localparam longint LAP         = POSITIONS * SLOT_CYCLES;
   localparam longint TURN        = (POSITIONS - 1) * SLOT_CYCLES;
@@ -25,6 +26,7 @@ module shp_calendar_tb
     longint            inserted;
     longint            due;
     longint            due_first;
+    longint            slot_start;
     bit                far;
   } record_t;
 
@@ -40,6 +42,7 @@ module shp_calendar_tb
   logic [LANES-1:0]             ins_ready;
   logic [LANES-1:0]             ext_valid;
   logic [DESC_W-1:0]            ext_desc;
+  logic [REM_HIGH_W-1:0]        ext_rem_high;
   logic [LANES-1:0]             ext_ready;
   logic [9:0]                   used;
   logic                         bist_active = 1'b0;
@@ -52,25 +55,26 @@ module shp_calendar_tb
   shp_calendar #(
     .LANES (LANES)
   ) dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .now         (now),
-    .init_done   (init_done),
-    .ins_valid   (ins_valid),
-    .ins_desc    (ins_desc),
-    .ins_delay   (ins_delay),
-    .ins_ready   (ins_ready),
-    .ext_valid   (ext_valid),
-    .ext_desc    (ext_desc),
-    .ext_ready   (ext_ready),
-    .used        (used),
-    .bist_active (bist_active),
-    .bist_valid  (bist_valid),
-    .bist_write  (bist_write),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_fail   (bist_fail)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .now          (now),
+    .init_done    (init_done),
+    .ins_valid    (ins_valid),
+    .ins_desc     (ins_desc),
+    .ins_delay    (ins_delay),
+    .ins_ready    (ins_ready),
+    .ext_valid    (ext_valid),
+    .ext_desc     (ext_desc),
+    .ext_rem_high (ext_rem_high),
+    .ext_ready    (ext_ready),
+    .used         (used),
+    .bist_active  (bist_active),
+    .bist_valid   (bist_valid),
+    .bist_write   (bist_write),
+    .bist_addr    (bist_addr),
+    .bist_data    (bist_data),
+    .bist_fail    (bist_fail)
   );
 
   initial begin
@@ -78,14 +82,17 @@ module shp_calendar_tb
     forever #5 clk = ~clk;
   end
 
-  // time base as the pipe keeps it. With skip set, a quiet calendar sees the
-  // time base move a unit per cycle, so each empty slot takes two cycles and
-  // every slot edge still comes; all other cycles run at the true rate.
-  bit     skip;
-  bit     quiet;
-  longint step;
+  // time base as the pipe keeps it. With skip set, a quiet calendar jumps to
+  // the next slot edge and then sees an edge in every cycle, so the wheel
+  // turns a slot a cycle and still takes each slot; all other cycles run at
+  // the true rate.
+  bit                   skip;
+  bit                   quiet;
+  longint               step;
+  logic [SLOT_LOG2-1:0] to_edge;
 
-  assign step = (skip && quiet && now[UNIT_CYCLES_LOG2-1:0] == '1) ? UNIT : 1;
+  assign to_edge = ~now[SLOT_LOG2-1:0];
+  assign step    = !(skip && quiet) ? 1 : (to_edge == '0) ? SLOT_CYCLES : longint'(to_edge);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,6 +133,8 @@ module shp_calendar_tb
   longint  first_inserted [longint];
   int      laps_of [longint];
   longint  rem_of [longint];
+  logic [DESC_W-1:0] original_of [longint];
+  int      releases_of [longint];
   int      stuck;
   bit      bound_check;
   int      bound_checked;
@@ -137,8 +146,8 @@ module shp_calendar_tb
     return (start < SLOT_CYCLES) ? SLOT_CYCLES : start;
   endfunction
 
-  function automatic longint rem_value(logic [REM_W-1:0] rem);
-    return longint'(rem[REM_MANT_W-1:0]) << rem[REM_W-1:REM_MANT_W];
+  function automatic longint rem_value(logic [REM_HIGH_W-1:0] high, logic [REM_LOW_W-1:0] low);
+    return longint'({high, low});
   endfunction
 
   task automatic fail(string text);
@@ -209,6 +218,7 @@ module shp_calendar_tb
           record.inserted  = wall;
           record.due       = wall + UNIT * longint'(ins_delay[l]);
           record.due_first = (shown[l].due_first < 0) ? record.due : shown[l].due_first;
+          record.slot_start = -1;
           record.far       = (dut.lag_q >= 16'(SLOTS));
           if (!first_inserted.exists(handle)) begin
             first_inserted[handle] = wall;
@@ -255,7 +265,7 @@ module shp_calendar_tb
           slot_of.delete(handle);
         end
         held--;
-        rem    = rem_value(ext_desc[REM_LSB +: REM_W]);
+        rem    = rem_value(ext_rem_high, ext_desc[REM_LSB +: REM_LOW_W]);
         target = slot_ceil(record.due);
         if (ext_desc[LINK_LSB-1:0] != record.desc[LINK_LSB-1:0]) begin
           fail($sformatf("handle %h body changed", handle));
@@ -270,9 +280,9 @@ module shp_calendar_tb
           fail($sformatf("handle %h out at %0d before its slot at %0d", handle, wall, target));
         end
         if (record.far) begin
-          check_far(handle, record);
+          check_far(handle, record, rem);
         end else if (rem != 0) begin
-          check_rem(handle, record);
+          check_rem(handle, record, rem);
         end
         if (rem == 0 && wall - slot_ceil(record.due > record.inserted ? record.due : record.inserted) > worst_late) begin
           worst_late = wall - slot_ceil(record.due > record.inserted ? record.due : record.inserted);
@@ -281,10 +291,10 @@ module shp_calendar_tb
           fail($sformatf("handle %h late: out at %0d, due %0d, inserted %0d", handle, wall, record.due, record.inserted));
         end
         last_out = wall;
-        if (rem != 0 && bound_check && rem_of.exists(handle) && rem >= rem_of[handle]) begin
+        if (rem != 0 && !record.far && rem_of.exists(handle) && rem >= rem_of[handle]) begin
           stuck++;
-          fail($sformatf("handle %h due %0d: remaining delay %0d units not reduced by a lap, so never released",
-                         handle, record.due_first, rem));
+          fail($sformatf("handle %h due %0d: remaining delay %0d units after %0d a lap before, so never released",
+                         handle, record.due_first, rem, rem_of[handle]));
           first_inserted.delete(handle);
           laps_of.delete(handle);
           rem_of.delete(handle);
@@ -307,6 +317,13 @@ module shp_calendar_tb
           if (rem == 0 && bound_check) begin
             check_bound(handle, record);
           end
+          if (original_of.exists(handle)) begin
+            releases_of[handle]++;
+            if (ext_desc[LINK_LSB-1:0] != original_of[handle][LINK_LSB-1:0]) begin
+              fail($sformatf("handle %h released with bits %h, sent with %h", handle, ext_desc[LINK_LSB-1:0],
+                             original_of[handle][LINK_LSB-1:0]));
+            end
+          end
           first_inserted.delete(handle);
           laps_of.delete(handle);
           rem_of.delete(handle);
@@ -315,44 +332,39 @@ module shp_calendar_tb
     end
   end
 
-  // remaining delay: rounded up, to the start of the slot being walked
-  task automatic check_rem(longint handle, record_t record);
-    logic [REM_W-1:0] rem;
-    longint           start;
-    longint           needed;
-    longint           value;
-    int               exponent;
-    rem      = ext_desc[REM_LSB +: REM_W];
-    value    = rem_value(rem);
-    exponent = int'(rem[REM_W-1:REM_MANT_W]);
-    if (exponent != 0 && rem[REM_MANT_W-1] == 1'b0) begin
-      fail($sformatf("handle %h rem %h not normalized", handle, rem));
+  // remaining delay: the due time less the start of the slot it was placed
+  // in, in units rounded up, and in an idle calendar that slot is the one
+  // being walked
+  task automatic check_rem(longint handle, record_t record, longint value);
+    longint expected;
+    longint start;
+    expected = (record.due - record.slot_start + UNIT - 1) / UNIT;
+    if (record.slot_start < 0 || value != expected) begin
+      fail($sformatf("handle %h rem %0d, due %0d from a slot at %0d needs %0d", handle, value, record.due,
+                     record.slot_start, expected));
+    end
+    if (wall < record.slot_start) begin
+      fail($sformatf("handle %h out at %0d before its slot at %0d", handle, wall, record.slot_start));
     end
     if (exact_mode) begin
-      start  = (wall / SLOT_CYCLES) * SLOT_CYCLES;
-      needed = (record.due - start + UNIT - 1) / UNIT;
+      start = (wall / SLOT_CYCLES) * SLOT_CYCLES;
       if (start - record.inserted < (POSITIONS - 2) * SLOT_CYCLES) begin
         fail($sformatf("handle %h deferred from %0d to a slot at %0d, short of the horizon", handle, record.inserted, start));
       end
-      if (value < needed || (exponent != 0 && value >= needed + (longint'(1) << exponent))) begin
-        fail($sformatf("handle %h rem %0d for %0d units", handle, value, needed));
+      if (UNIT * value >= record.due - start + UNIT) begin
+        fail($sformatf("handle %h rem %0d out at %0d, more than the %0d units left from its slot", handle, value,
+                       wall, (record.due - start + UNIT - 1) / UNIT));
       end
       rem_checked++;
     end
   endtask
 
-  // inserted with the pointer a lap or more behind: the whole delay, rounded up
-  task automatic check_far(longint handle, record_t record);
-    logic [REM_W-1:0] rem;
-    longint           delay;
-    longint           value;
-    int               exponent;
-    rem      = ext_desc[REM_LSB +: REM_W];
-    value    = rem_value(rem);
-    exponent = int'(rem[REM_W-1:REM_MANT_W]);
-    delay    = (record.due - record.inserted) / UNIT;
+  // inserted with the pointer a lap or more behind: the whole delay
+  task automatic check_far(longint handle, record_t record, longint value);
+    longint delay;
+    delay = (record.due - record.inserted) / UNIT;
     far_checked++;
-    if (value < delay || (exponent != 0 && value >= delay + (longint'(1) << exponent))) begin
+    if (value != delay) begin
       fail($sformatf("handle %h inserted a lap behind with delay %0d, rem %0d", handle, delay, value));
     end
   endtask
@@ -402,6 +414,7 @@ module shp_calendar_tb
           fail($sformatf("handle %h committed but not inserted", handle));
         end else if (dut.c_beyond_q) begin
           ahead = longint'(8'(dut.target - dut.slot_q));
+          board[handle].slot_start = SLOT_CYCLES * (pointer + ahead + 1);
           if (ahead < POSITIONS - 6 || ahead > POSITIONS - 2) begin
             fail($sformatf("handle %h beyond the horizon placed %0d slots ahead", handle, ahead));
           end
@@ -513,22 +526,41 @@ module shp_calendar_tb
   endtask
 
   // deferrals of many laps into an idle calendar, released against the
-  // interface bound, with a one-lap and an exactly rounded case beside them
+  // interface bound, with a one-lap case beside them. 2^20 + 2,000 units
+  // borrows from the high bits during its laps, and 2^24 + 511 is the
+  // shortest deferral that a remaining delay rounded to 16 significant bits
+  // never releases. 2^25 is the longest that keeps the run near a minute,
+  // and the default run takes 536,838,144 units, the lanes' longest, through
+  // one lap.
   task automatic long_deferral();
-    longint delays [$] = '{300, 40000, 262144, 524288, 1048576, 8388607, 17825792};
+    longint            delays [$] = '{300, 40000, 262144, 524288, 1048576, 1050576, 8388607, 16777727, 17825792,
+                                      33554432};
+    longint            longest;
+    logic [DESC_W-1:0] sent;
     late_limit    = 2 * SLOT_CYCLES;
     redefer_limit = longint'(1) << 40;
     bound_check   = 1'b1;
-    skip          = 1'b1;
+    longest       = 0;
     foreach (delays[i]) begin
       queue_item(i % LANES, delays[i], wall + 100 * i);
+      sent = lane_queue[i % LANES][$].desc;
+      original_of[longint'(sent[HANDLE_LSB +: HANDLE_W])] = sent;
+      longest = (delays[i] > longest) ? delays[i] : longest;
     end
-    drain(UNIT * 18_000_000, "long deferral");
+    @(negedge clk);
+    skip = 1'b1;
+    drain(UNIT * (longest + longest / 64), "long deferral");
     $display("long deferral: %0d released, %0d deferrals, %0d remaining delays checked, %0d cycles simulated",
              retired_count, deferred_again, rem_checked, $time / 10);
     checks++;
     if (bound_checked + stuck != delays.size()) begin
       fail($sformatf("long deferral: %0d of %0d releases checked", bound_checked + stuck, delays.size()));
+    end
+    foreach (original_of[handle]) begin
+      if (!releases_of.exists(handle) || releases_of[handle] != 1) begin
+        fail($sformatf("long deferral: handle %h released %0d times", handle,
+                       releases_of.exists(handle) ? releases_of[handle] : 0));
+      end
     end
   endtask
 
@@ -575,7 +607,7 @@ module shp_calendar_tb
     begin
       automatic longint delays [$] = '{0, 1, 2, 3, 7, 64, 200, 300, 508, 509, 510, 511, 512, 513, 600, 777,
                              1000, 1500, 70000, 131581, 131580, 131579, 131578, 131577,
-                             1048583, 268435455, 536870911, 1073741823};
+                             1048583, 268435455, 536838144, 536870911, 1073741823};
       foreach (delays[i]) begin
         queue_item(i % LANES, delays[i], wall + 37 * i);
       end

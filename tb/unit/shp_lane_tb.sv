@@ -9,32 +9,33 @@ module shp_lane_tb;
   // The 20-bit time starts 3,000 cycles below its wrap, so the stamps wrap early in the run.
   localparam longint NOW_OFFSET = (64'sd1 <<< 20) - 64'sd3000;
 
-  logic                 clk = 1'b0;
-  logic                 rst_n;
-  logic [19:0]          now;
-  logic                 init_done;
-  logic                 new_valid;
-  logic [DESC_W-1:0]    new_desc;
-  logic                 new_ready;
-  logic                 reins_valid;
-  logic [DESC_W-1:0]    reins_desc;
-  logic                 reins_ready;
-  logic                 defer_valid;
-  logic [DESC_W-1:0]    defer_desc;
-  logic [29:0]          defer_delay;
-  logic                 defer_ready;
-  logic                 rel_valid;
-  logic [DESC_W-1:0]    rel_desc;
-  logic                 rel_ready;
-  logic                 credit_return;
-  logic                 cfg_req;
-  logic                 cfg_write;
-  logic [8:0]           cfg_endpoint;
-  logic [19:0]          cfg_wdata;
-  logic                 cfg_ack;
-  logic [REC_W-1:0]     cfg_rdata;
-  logic                 bist_active;
-  logic [1:0]           bist_fail;
+  logic                  clk = 1'b0;
+  logic                  rst_n;
+  logic [19:0]           now;
+  logic                  init_done;
+  logic                  new_valid;
+  logic [DESC_W-1:0]     new_desc;
+  logic                  new_ready;
+  logic                  reins_valid;
+  logic [DESC_W-1:0]     reins_desc;
+  logic [REM_HIGH_W-1:0] reins_rem_high;
+  logic                  reins_ready;
+  logic                  defer_valid;
+  logic [DESC_W-1:0]     defer_desc;
+  logic [29:0]           defer_delay;
+  logic                  defer_ready;
+  logic                  rel_valid;
+  logic [DESC_W-1:0]     rel_desc;
+  logic                  rel_ready;
+  logic                  credit_return;
+  logic                  cfg_req;
+  logic                  cfg_write;
+  logic [8:0]            cfg_endpoint;
+  logic [19:0]           cfg_wdata;
+  logic                  cfg_ack;
+  logic [REC_W-1:0]      cfg_rdata;
+  logic                  bist_active;
+  logic [1:0]            bist_fail;
 
   always #1 clk = !clk;
 
@@ -45,43 +46,55 @@ module shp_lane_tb;
     .LANES   (LANES),
     .LANE_ID (LANE_ID)
   ) dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (1'b0),
-    .now           (now),
-    .init_done     (init_done),
-    .new_valid     (new_valid),
-    .new_desc      (new_desc),
-    .new_ready     (new_ready),
-    .reins_valid   (reins_valid),
-    .reins_desc    (reins_desc),
-    .reins_ready   (reins_ready),
-    .defer_valid   (defer_valid),
-    .defer_desc    (defer_desc),
-    .defer_delay   (defer_delay),
-    .defer_ready   (defer_ready),
-    .rel_valid     (rel_valid),
-    .rel_desc      (rel_desc),
-    .rel_ready     (rel_ready),
-    .credit_return (credit_return),
-    .cfg_req       (cfg_req),
-    .cfg_write     (cfg_write),
-    .cfg_endpoint  (cfg_endpoint),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_ack       (cfg_ack),
-    .cfg_rdata     (cfg_rdata),
-    .bist_active   (bist_active),
-    .bist_valid    (1'b0),
-    .bist_write    (1'b0),
-    .bist_addr     ('0),
-    .bist_data     (1'b0),
-    .bist_fail     (bist_fail)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .now            (now),
+    .init_done      (init_done),
+    .new_valid      (new_valid),
+    .new_desc       (new_desc),
+    .new_ready      (new_ready),
+    .reins_valid    (reins_valid),
+    .reins_desc     (reins_desc),
+    .reins_rem_high (reins_rem_high),
+    .reins_ready    (reins_ready),
+    .defer_valid    (defer_valid),
+    .defer_desc     (defer_desc),
+    .defer_delay    (defer_delay),
+    .defer_ready    (defer_ready),
+    .rel_valid      (rel_valid),
+    .rel_desc       (rel_desc),
+    .rel_ready      (rel_ready),
+    .credit_return  (credit_return),
+    .cfg_req        (cfg_req),
+    .cfg_write      (cfg_write),
+    .cfg_endpoint   (cfg_endpoint),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .bist_active    (bist_active),
+    .bist_valid     (1'b0),
+    .bist_write     (1'b0),
+    .bist_addr      ('0),
+    .bist_data      (1'b0),
+    .bist_fail      (bist_fail)
   );
 
   typedef struct {
     logic [DESC_W-1:0] desc;
     longint            cycle;
   } taken_t;
+
+  // a reinsertion with the high bits of its remaining delay
+  typedef struct {
+    logic [DESC_W-1:0]     desc;
+    logic [REM_HIGH_W-1:0] high;
+  } reins_t;
+
+  typedef struct {
+    reins_t reins;
+    longint cycle;
+  } reins_taken_t;
 
   typedef struct {
     logic [DESC_W-1:0] desc;
@@ -106,8 +119,8 @@ module shp_lane_tb;
   // traffic
   logic [DESC_W-1:0] new_to_send       [$];
   taken_t            new_taken         [$];
-  logic [DESC_W-1:0] reins_to_send     [$];
-  taken_t            reins_taken       [$];
+  reins_t            reins_to_send     [$];
+  reins_taken_t      reins_taken       [$];
   logic [DESC_W-1:0] expected_releases [$];
   defer_expect_t     expected_defers   [$];
   cfg_op_t           cfg_queue         [$];
@@ -181,7 +194,7 @@ module shp_lane_tb;
   int cover_sweep_forward      = 0;
   int cover_cfg_write_rate     = 0;
   int cover_saturate           = 0;
-  int cover_remaining_saturate = 0;
+  int cover_remaining_high     = 0;
   int cover_clamp              = 0;
   int cover_long_idle          = 0;
 
@@ -246,6 +259,27 @@ module shp_lane_tb;
     return desc;
   endfunction
 
+  function automatic reins_t make_reins(input logic [DESC_W-1:0] desc, input longint remaining);
+    reins_t reins;
+    reins.desc                       = desc;
+    reins.desc[REM_LSB +: REM_LOW_W] = REM_LOW_W'(remaining);
+    reins.high                       = REM_HIGH_W'(remaining >>> REM_LOW_W);
+    return reins;
+  endfunction
+
+  function automatic longint remaining_of(input reins_t reins);
+    return longint'({reins.high, reins.desc[REM_LSB +: REM_LOW_W]});
+  endfunction
+
+  // low bits only, high bits only, or any 30-bit value
+  function automatic longint random_remaining();
+    case ($urandom_range(3))
+      0:       return longint'($urandom_range(20'hF_FFFF, 1));
+      1:       return longint'($urandom_range(10'h3FF, 1)) <<< REM_LOW_W;
+      default: return longint'($urandom_range(30'h3FFF_FFFF, 1));
+    endcase
+  endfunction
+
   function automatic logic [63:0] model_record(input int endpoint);
     return {7'(model_burst[endpoint]), 13'(model_rate[endpoint]), 14'(model_stamp[endpoint]),
             30'(model_tokens[endpoint])};
@@ -294,15 +328,16 @@ module shp_lane_tb;
   // The decision stream is read from the lane's multiply stage registers. The slot was issued two
   // cycles earlier and read the present time one cycle earlier.
   function automatic void decision();
-    int     kind;
-    int     endpoint;
-    longint issue_cycle;
-    longint present_time;
-    bit     conform;
-    longint tokens_after;
-    taken_t taken;
-    int     remaining;
-    int     slots;
+    int           kind;
+    int           endpoint;
+    longint       issue_cycle;
+    longint       present_time;
+    bit           conform;
+    longint       tokens_after;
+    taken_t       taken;
+    reins_taken_t reinsertion;
+    longint       remaining;
+    int           slots;
 
     kind         = int'(dut.multiply_kind_q);
     endpoint     = int'(dut.multiply_endpoint_q);
@@ -459,18 +494,18 @@ module shp_lane_tb;
         if (reins_taken.size() == 0) begin
           fail("reinsertion decided that was never taken");
         end else begin
-          taken = reins_taken.pop_front();
-          if (endpoint_of(taken.desc) != endpoint) fail("reinsertion endpoint");
+          reinsertion = reins_taken.pop_front();
+          if (endpoint_of(reinsertion.reins.desc) != endpoint) fail("reinsertion endpoint");
           if (endpoint == ENDPOINTS_PER_LANE - 1) top_tunnel_reins++;
-          remaining = int'(taken.desc[REM_LSB +: REM_W]);
+          remaining = remaining_of(reinsertion.reins);
           if (remaining == 0) begin
             reins_release_count++;
             credits_expected++;
-            expected_releases.push_back({28'd0, 1'b1, taken.desc[98:0]});
+            expected_releases.push_back({28'd0, 1'b1, reinsertion.reins.desc[98:0]});
           end else begin
             reins_defer_count++;
-            if (remaining_units(remaining) == UNSIGNED_MAX) cover_remaining_saturate++;
-            expected_defers.push_back('{desc: {29'd0, taken.desc[98:0]}, delay: remaining_units(remaining)});
+            if (remaining >= (64'sd1 <<< REM_LOW_W)) cover_remaining_high++;
+            expected_defers.push_back('{desc: {29'd0, reinsertion.reins.desc[98:0]}, delay: remaining});
           end
         end
       end
@@ -485,7 +520,7 @@ module shp_lane_tb;
     bit                new_next;
     bit                reins_next;
     defer_expect_t     expected;
-    int                remaining;
+    reins_t            reins;
 
     cycle <= cycle + 1;
 
@@ -527,7 +562,7 @@ module shp_lane_tb;
         if (latency_armed && new_desc[63:0] == latency_handle) latency_taken = cycle;
       end
       if (reins_valid && reins_ready) begin
-        reins_taken.push_back('{desc: reins_desc, cycle: cycle});
+        reins_taken.push_back('{reins: '{desc: reins_desc, high: reins_rem_high}, cycle: cycle});
       end
 
       // decisions
@@ -577,10 +612,8 @@ module shp_lane_tb;
         if (keep_defers) defers_kept.push_back(defer_desc);
         if (int'($urandom_range(99)) < auto_reins_percent) begin
           desc                     = defer_desc;
-          remaining                = ($urandom_range(99) < due_percent) ? 0 : int'($urandom_range(1048575, 1));
-          desc[REM_LSB +: REM_W]   = REM_W'(remaining);
           desc[LINK_LSB +: LINK_W] = LINK_W'($urandom);
-          reins_to_send.push_back(desc);
+          reins_to_send.push_back(make_reins(desc, ($urandom_range(99) < due_percent) ? 0 : random_remaining()));
         end
       end
 
@@ -636,8 +669,10 @@ module shp_lane_tb;
 
       reins_next = reins_valid && !reins_ready;
       if (!reins_next && reins_to_send.size() > 0 && int'($urandom_range(99)) < reins_percent) begin
-        reins_desc <= reins_to_send.pop_front();
-        reins_next = 1;
+        reins          = reins_to_send.pop_front();
+        reins_desc     <= reins.desc;
+        reins_rem_high <= reins.high;
+        reins_next     = 1;
       end
       reins_valid <= reins_next;
 
@@ -717,18 +752,19 @@ module shp_lane_tb;
     void'($urandom(seed));
     for (int i = 0; i < 4; i++) history_cycle[i] = -100;
 
-    rst_n        = 1'b0;
-    bist_active  = 1'b0;
-    new_valid    = 1'b0;
-    new_desc     = '0;
-    reins_valid  = 1'b0;
-    reins_desc   = '0;
-    rel_ready    = 1'b0;
-    defer_ready  = 1'b0;
-    cfg_req      = 1'b0;
-    cfg_write    = 1'b0;
-    cfg_endpoint = '0;
-    cfg_wdata    = '0;
+    rst_n          = 1'b0;
+    bist_active    = 1'b0;
+    new_valid      = 1'b0;
+    new_desc       = '0;
+    reins_valid    = 1'b0;
+    reins_desc     = '0;
+    reins_rem_high = '0;
+    rel_ready      = 1'b0;
+    defer_ready    = 1'b0;
+    cfg_req        = 1'b0;
+    cfg_write      = 1'b0;
+    cfg_endpoint   = '0;
+    cfg_wdata      = '0;
 
     // configuration survives the reset sweep
     for (int endpoint = 0; endpoint < 512; endpoint++) begin
@@ -770,6 +806,37 @@ module shp_lane_tb;
     queue_cfg_read(8);
     wait_idle();
     $display("T1 ring access: %0d writes, %0d reads", cfg_write_count, cfg_read_count);
+
+    // remaining delay in the high bits: deferred with all 30 bits, released only when all are zero
+    begin
+      longint remaining [$];
+      int     releases_before;
+      int     defers_before;
+
+      remaining = '{64'sd1 <<< REM_LOW_W, 64'sh3FF0_0000, 0, 64'sh2AA0_0000, 64'sh1550_0000, 64'sh3FFF_FFFF,
+                    64'sh1FFF_8000, 0, 1, 64'sh000F_FFFF};
+      for (int b = REM_LOW_W; b < REM_W; b++) remaining.push_back(64'sd1 <<< b);
+      trace_debts = 1;
+      foreach (remaining[i]) begin
+        traced_delays.delete();
+        releases_before = release_out_count;
+        defers_before   = defer_out_count;
+        reins_to_send.push_back(make_reins(make_desc(72, 64), remaining[i]));
+        wait_idle();
+        checks++;
+        if (remaining[i] == 0 && (release_out_count != releases_before + 1 || defer_out_count != defers_before)) begin
+          fail($sformatf("remaining delay 0: %0d releases, %0d deferrals", release_out_count - releases_before,
+                         defer_out_count - defers_before));
+        end
+        if (remaining[i] != 0 && (release_out_count != releases_before || traced_delays.size() != 1 ||
+                                  traced_delays[0] != remaining[i])) begin
+          fail($sformatf("remaining delay %0d: %0d releases, deferred with %p", remaining[i],
+                         release_out_count - releases_before, traced_delays));
+        end
+      end
+      trace_debts = 0;
+      $display("T1b remaining delay in the high bits: %0d reinsertions, released only at zero", remaining.size());
+    end
 
     // one endpoint decided one and two slots apart, among twins in the other sram and the same sram
     endpoint_a = 60;
@@ -882,7 +949,7 @@ module shp_lane_tb;
     cycles(2);
     count_before = defer_out_count;
     for (int i = 0; i < 40; i++) send(70, random_length());
-    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_desc(70, 64) | (128'(i + 1) << REM_LSB));
+    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(70, 64), i + 1));
     cycles(500);
     if (defer_out_count != count_before) fail("deferrals flowed while defer_ready was low");
     $display("T4 defer_ready low: %0d deferrals held in the lane, %0d descriptors waiting in its queues",
@@ -893,7 +960,7 @@ module shp_lane_tb;
     cycles(2);
     count_before = release_out_count;
     for (int i = 0; i < 40; i++) send(72, random_length());
-    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_desc(72, 64));
+    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(72, 64), 0));
     cycles(400);
     if (release_out_count != count_before) fail("releases flowed while rel_ready was low");
     $display("T4 rel_ready low: %0d releases held in the lane", expected_releases.size());
@@ -1219,7 +1286,7 @@ module shp_lane_tb;
     if (cover_one_slot == 0 || cover_two_slots == 0 || cover_one_slot_unit == 0 || cover_two_slots_unit == 0 ||
         cover_twin == 0 || cover_same_sram == 0 || cover_cfg_write_forward == 0 || cover_cfg_read_forward == 0 ||
         cover_refresh_forward == 0 || cover_refresh_after == 0 || cover_sweep_forward == 0 ||
-        cover_cfg_write_rate == 0 || cover_clamp == 0 || cover_saturate == 0 || cover_remaining_saturate == 0 ||
+        cover_cfg_write_rate == 0 || cover_clamp == 0 || cover_saturate == 0 || cover_remaining_high == 0 ||
         cover_long_idle == 0 || cover_write_new[1] == 0 || cover_write_new[2] == 0 || cover_write_new_unit == 0 ||
         cover_write_refresh[1] == 0 || cover_write_refresh[2] == 0) begin
       fail("coverage hole");
@@ -1227,9 +1294,9 @@ module shp_lane_tb;
     $display("coverage: d1 %0d d1-unit %0d d2 %0d d2-unit %0d twin %0d same-SRAM %0d cfgw-fwd %0d cfgr-fwd %0d",
              cover_one_slot, cover_one_slot_unit, cover_two_slots, cover_two_slots_unit, cover_twin, cover_same_sram,
              cover_cfg_write_forward, cover_cfg_read_forward);
-    $display("coverage: refresh-fwd %0d/%0d sweep-fwd %0d cfgw-rate-unit %0d clamp %0d saturate %0d rem-saturate %0d long-idle %0d",
+    $display("coverage: refresh-fwd %0d/%0d sweep-fwd %0d cfgw-rate-unit %0d clamp %0d saturate %0d rem-high %0d long-idle %0d",
              cover_refresh_forward, cover_refresh_after, cover_sweep_forward, cover_cfg_write_rate, cover_clamp,
-             cover_saturate, cover_remaining_saturate, cover_long_idle);
+             cover_saturate, cover_remaining_high, cover_long_idle);
     $display("decisions: %0d new, %0d reinsertions, %0d refreshes, %0d sweeps, %0d ring reads, %0d ring writes",
              new_count, reins_count, refresh_count, sweep_count, cfg_read_count, cfg_write_count);
     $display("outputs: %0d releases, %0d deferrals, %0d credits; %0d checks, %0d cycles",
