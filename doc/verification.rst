@@ -12,42 +12,73 @@ Unit testbenches
 ``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (two runs), ingress, lane (two
 seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
-takes about 50 seconds, and the calendar bench about 60 seconds with its build. At two benches at a time the unit run
-takes about 85 seconds with or without that run, because the calendar bench runs beside the others.
+takes about 50 seconds, and the calendar bench about 65 seconds with its build. At two benches at a time the unit run
+takes about 80 seconds.
 
-A run that fails on the frozen RTL is listed in the script as a known miss. It is reported as ``KNOWN MISS`` with the
-errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be removed
-together with the fix. The long deferral run is the only known miss.
+A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
+the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
+removed together with the fix. No run is listed at present.
 
-The long deferral run (``+long_deferral``) inserts seven descriptors into an idle calendar, follows each through every
-lap of its deferral and checks its release against the bound given in the Warthog-SHP interface, section Shaping.
-While no insertion or extraction is in flight and the slots around the pointer are empty, the bench's time base
-advances one unit a cycle. Every slot edge and every take still occurs, two cycles apart, and all other cycles run at
-the true rate. The releases of the cases up to 2^19 units match a run at the true rate to the cycle.
+The calendar bench checks the remaining delay of every entry that leaves the calendar, all 30 bits of it
+(``ext_rem_high`` with bits 127:108), against the rule of the Warthog-SHP specification, section Calendar. It must
+equal the due time less the start of the slot the entry was placed in, rounded up to whole units, and an entry
+inserted while the pointer lags a lap or more must keep its whole delay. A descriptor sent back must come out of its
+next lap with a smaller remaining delay. The lane bench sends reinsertions whose remaining delay has only low bits,
+only high bits, all 30 bits or no bit set, and checks that only the last are released and the others are deferred
+with the whole value.
 
-============= ======= ============= =========== ================
+The long deferral run (``+long_deferral``) inserts ten descriptors into an idle calendar, follows each through every
+lap of its deferral, and checks that each is released once, with its descriptor bits as sent and within the bound
+given in the Warthog-SHP interface, section Shaping. 2^20 + 2,000 units borrows from the high bits during its laps,
+and 2^24 + 511 is the shortest deferral that the frozen RTL, which rounded the remaining delay to 16 significant bits
+at every lap, never released. The longest case is 2^25 units, which keeps the run near a minute. The lanes' longest
+delay, 536,838,144 units, goes through one lap in the default run. While no insertion or extraction is in flight and
+the slots around the pointer are empty, the bench's time base jumps to the next slot edge and then advances a slot a
+cycle. All other cycles run at the true rate. The releases of the cases up to 2^20 + 2,000 units match a run at the
+true rate to the cycle. On the frozen RTL the cases from 2^18 units missed the bound, by 57,743 cycles against 55,852
+at 2^18, and those from 2^24 + 511 units were never released.
+
+============= ======= ============= =========== =======
 Delay (units) Laps    Late (cycles) Bound       Outcome
-============= ======= ============= =========== ================
+============= ======= ============= =========== =======
 300           1       86            261         met
 40,000        79      5,107         8,681       met
-2^18          516     57,743        55,852      missed
-2^19          1,036   257,451       111,948     missed
-2^20          2,093   1,204,551     225,840     missed
-2^23 - 1      19,882  112,049,059   2,119,428   missed
-2^24 + 2^20   endless never         3.8 million never released
-============= ======= ============= =========== ================
+2^18          516     33,039        55,852      met
+2^19          1,031   65,963        111,448     met
+2^20          2,061   131,911       222,640     met
+2^20 + 2,000  2,064   132,067       222,972     met
+2^23 - 1      16,481  1,054,783     1,779,328   met
+2^24 + 511    32,963  2,109,659     3,558,608   met
+2^24 + 2^20   35,022  2,241,463     3,780,884   met
+2^25          65,923  4,219,091     7,116,744   met
+============= ======= ============= =========== =======
+
+Each lap costs about 64 cycles of lateness for an entry with nothing ahead of it, against the 100 that the bound
+allows.
 
 Top testbench
 -------------
 
-The bench list of both levels' design files holds twelve runs, about 20 seconds together.
+The bench list of both levels' design files holds eleven runs, about 20 seconds together. Sign-off allows twelve, so
+the two planted-fault memory test runs share one run, and the long deferrals follow the power virus in one run.
 
 ================================== ==================================================================================
 Run                                Checks
 ================================== ==================================================================================
-``workload``                       power virus: every pipe at one descriptor a cycle, each deferred once, payload
-                                   toggling every cycle, tunnels spread over the lanes, the top at four charges a
-                                   cycle; prints ``release_per_kcycle``
+``workload``                       throughput at one descriptor a cycle in every pipe, each deferred once, with
+                                   tunnels spread over the lanes and the top at four charges a cycle
+                                   (``release_per_kcycle``)
+``virus``                          power virus. Every pipe takes one descriptor a cycle, each deferred exactly once,
+                                   and the top takes four charges a cycle. The handle, length, tenant and endpoint at
+                                   each pipe's input are inverted every cycle and each lane bit in three cycles of
+                                   four, 98.5 of the 128 bits, while the reserved bits stay zero. A release counts as
+                                   deferred once when it is flagged as deferred, no earlier than its due time and
+                                   within half a lap of its arrival. The run fails below 992 releases in 1,000
+                                   cycles, or below 76.34% of the input bits changing a cycle (98.5 bits at 992
+                                   transfers in 1,000 cycles). It prints ``virus_release_per_kcycle``,
+                                   ``virus_desc_toggle_pct``, ``virus_deferred_once_pct`` and its window
+                                   (``measure_start_ns``, ``measure_end_ns``). Sign-off's power run is this run
+                                   without ``+long_deferral``, with ``ring_clk`` at 10 ns
 ``latency``                        conforming latency without contention (``conform_latency_cycles``); release round
                                    robin after a stall; deferrals whose rates select reciprocal entries 36 and 219
 ``forwarding``                     one SRAM word decided one and two decisions apart (R1)
@@ -58,8 +89,13 @@ Run                                Checks
 ``fill``                           every calendar reservation taken while descriptors wait at the input
 ``core_reset``, ``ring_reset``     each reset alone in mid-traffic, an access in the first cycle after it, the
                                    over-limit bits of every group after a core reset, ring reads that leave records
-``bist`` (three runs)              memory test of all 52 SRAMs through the ring under traffic with egress stalled; a
-                                   fault planted in a lane SRAM, in a tenant SRAM, and in every SRAM at once
+``bist`` (two runs)                memory test of all 52 SRAMs through the ring under traffic with egress stalled;
+                                   faults planted in a lane SRAM and a tenant SRAM with a slow word line in another
+                                   lane SRAM, then in every SRAM at once
+``virus +long_deferral``           after the power virus, four deferrals in every pipe of 1.0 to 3.1 laps of the
+                                   calendar, each in a lane of its own. The due time comes from the debt at the charge and the rate, and the
+                                   release must fall between it and the bound of the Warthog-SHP interface, section
+                                   Shaping (``long_deferral_max_laps``, ``long_deferral_margin_cycles``)
 ================================== ==================================================================================
 
 Mutants
@@ -119,11 +155,8 @@ Known weaknesses
 * The mutants above that no run catches stay alive.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
-* The calendar rounds a deferred descriptor's remaining delay up to a 16-bit mantissa again at every lap. A lap of 510
-  units then reduces the remaining delay by only 508 units from 2^17 units, 504 from 2^18, 496 from 2^19, 384 from 2^22
-  and 256 from 2^23, and not at all from 2^24. A deferral of 2^18 units is released 57,743 cycles after its due time
-  against a bound of 55,852, one of 2^23 - 1 units 112 million cycles after it (21% of its delay) against 2.1 million,
-  and a deferral of more than 2^24 + 510 units is never released. The calendar's long deferral run is a known miss.
-  Carrying the exact remaining delay (30 bits in place of 20, so 10 more bits in each store entry) met the bound in
-  every case of that run in a copy of the calendar alone. It is an RTL change after the freeze, and the lanes, the
-  partition and the top were not simulated with it.
+* No run of the top's testbench reaches a remaining delay of 2^20 units, which takes 67 million cycles, so the high
+  bits of the remaining delay are checked only by the calendar's unit bench. Its longest case is 2^25 units, and the
+  lanes' longest delay (536,838,144 units) is followed through one lap only.
+* The per-lap term of the release bound is checked for an entry with nothing ahead of it in its slot. An entry deep in
+  a crowded slot pays up to two cycles a lap for each entry ahead of it, which no run measures.

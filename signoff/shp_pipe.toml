@@ -7,9 +7,9 @@ def = "build/shp_pipe/final.def"
 gds = "build/shp_pipe/shp_pipe.gds"
 
 
-# the workload run with ring_clk at its signed-off 10 ns, so that configuration takes longer than the default watchdog
+# the power virus run with ring_clk at its signed-off 10 ns, so that configuration takes longer than the default watchdog
 [power]
-workload = "+test=workload +ring_ns=10 +max_cycles=200000"
+workload = "+test=virus +ring_ns=10 +max_cycles=200000"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 

@@ -23,6 +23,7 @@ module shp_tb;
   localparam int STREAM_DEFER    = 6;
   localparam int STREAM_SHARED   = 7;
   localparam int STREAM_CROWD    = 8;
+  localparam int STREAM_VIRUS    = 9;
 
   // configurations
   localparam int FAST_RATE   = (20 << 8);
@@ -203,6 +204,11 @@ module shp_tb;
   bit      rr_record [PIPES];
   int      rr_lanes [PIPES][$];
 
+  // the virus keeps its own scoreboard, and long deferrals note their release cycles
+  bit      virus_on = 1'b0;
+  bit      long_watch = 1'b0;
+  longint  long_released [logic [65:0]];
+
   // ring packets, six flits with flit 0 in the top bits
   typedef logic [95:0] packet_t;
   packet_t ring_rx [$];
@@ -344,6 +350,10 @@ module shp_tb;
     record_t r;
     logic [63:0] handle;
 
+    if (virus_on) begin
+      virus_admit(p, data);
+      return;
+    end
     handle = data[63:0];
     if (data[127:99] != '0) begin
       fail($sformatf("pipe %0d: testbench sent reserved bits", p));
@@ -378,6 +388,13 @@ module shp_tb;
 
     handle = data[63:0];
     released[p]++;
+    if (virus_on) begin
+      virus_retire(p, data);
+      return;
+    end
+    if (long_watch) begin
+      long_released[{2'(p), handle}] = cycle;
+    end
     if (bist_garbage) begin
       if (book.exists({2'(p), handle})) begin
         book.delete({2'(p), handle});
@@ -584,6 +601,9 @@ module shp_tb;
         tunnel = conform_tunnel(int'(k % 16));
         tenant = sum_tenant(4, int'($urandom % 8));
         length = 2 * (32 + int'($urandom % 700));
+      end
+      STREAM_VIRUS: begin
+        return virus_descriptor(p, k);
       end
       default: begin
       end
@@ -1190,6 +1210,335 @@ module shp_tb;
     end
     stop_streams();
     drain(3000);
+    check_calendars_empty();
+  endtask
+
+  // virus: every pipe at one descriptor a cycle, each deferred once, the payload inverted every cycle, the top at
+  // four charges a cycle
+
+  // Each pipe alternates between two descriptors that differ in the handle, length, tenant and endpoint (97 bits).
+  // The lane bits follow this order, so that every lane takes one descriptor of each endpoint in eight cycles and each
+  // lane bit changes in three cycles of four. Inverting both every cycle would leave two lanes idle, and two lanes
+  // cannot decide every descriptor twice at one a cycle. The reserved bits must stay zero.
+  localparam int  VIRUS_LANE [8]     = '{0, 3, 1, 2, 3, 0, 2, 1};
+  localparam real VIRUS_BITS         = 98.5;
+  localparam int  VIRUS_ENDPOINT     = 170;
+  localparam int  VIRUS_LENGTH       = 'h2aaa;
+  localparam int  VIRUS_WARMUP       = 2000;
+  localparam int  VIRUS_WINDOW       = 8000;
+  localparam int  LAP_CYCLES         = 255 * SLOT_CYCLES;
+
+  // A tunnel takes at most eight descriptors a unit, 5.6 million tokens, so at 2^23 tokens a unit its bucket is back
+  // at the burst in the next unit and every delay is one unit. Both lengths exceed the 128-byte burst, so the first
+  // decision always defers and the second always releases. A tenant is charged at most 22.4 million tokens a unit
+  // and refilled with 2^25, so it never goes over its limit.
+  localparam int  VIRUS_TUNNEL_RATE  = (23 << 8);
+  localparam int  VIRUS_TENANT_RATE  = (25 << 8);
+
+  // the input is held while desc_ready is low, so the floor is the share of the inverted bits at 992 descriptors in
+  // 1,000 cycles
+  localparam real VIRUS_TOGGLE_FLOOR = 100.0 * VIRUS_BITS * 0.992 / 128.0;
+
+  record_t      virus_wait [PIPES][TUNNELS][$];
+  longint       virus_taken [PIPES];
+  longint       virus_waiting [PIPES];
+  longint       virus_once [PIPES];
+  longint       virus_toggles [PIPES];
+  longint       virus_cycles;
+  logic [127:0] virus_last [PIPES];
+
+  // tenants of banks p and 7 - p
+  function automatic int virus_tenant(input int p);
+    return 8 * (85 + p) + p;
+  endfunction
+
+  function automatic int virus_tunnel(input int p, input bit inverted, input int lane);
+    return ((inverted ? ~(VIRUS_ENDPOINT + 5 * p) : (VIRUS_ENDPOINT + 5 * p)) & 'h1ff) * 4 + lane;
+  endfunction
+
+  function automatic logic [127:0] virus_descriptor(input int p, input longint k);
+    logic [127:0] word;
+    word = descriptor(virus_tunnel(p, 1'b0, 0), virus_tenant(p), VIRUS_LENGTH,
+                      64'h5555_5555_5555_5555 ^ (64'(p) << 60));
+    if (k % 2 == 1) begin
+      word[98:90] = ~word[98:90];
+      word[87:0] = ~word[87:0];
+    end
+    word[89:88] = 2'(VIRUS_LANE[k % 8]);
+    return word;
+  endfunction
+
+  function automatic void virus_admit(input int p, input logic [127:0] data);
+    record_t r;
+    if (data[127:99] != '0) begin
+      fail($sformatf("pipe %0d: testbench sent reserved bits", p));
+    end
+    r = predict(p, data, cycle);
+    if (r.outcome != OUTCOME_DEFER) begin
+      fail($sformatf("pipe %0d tunnel %0d: bench arithmetic gives outcome %0d at the first decision, deferral needed",
+                     p, data[98:88], r.outcome));
+    end
+    virus_wait[p][int'(data[98:88])].push_back(r);
+    virus_taken[p]++;
+    virus_waiting[p]++;
+    taken[p]++;
+  endfunction
+
+  // Descriptors of one tunnel are alike, so a release is matched with the waiting one that fell due first. The
+  // calendar never falls a lap behind in this run, so a second deferral needs a due time beyond the horizon, and
+  // such a descriptor leaves more than half a lap after arrival.
+  function automatic void virus_retire(input int p, input logic [127:0] data);
+    record_t r;
+    int      tunnel;
+    int      pick;
+
+    tunnel = int'(data[98:88]);
+    if (virus_wait[p][tunnel].size() == 0) begin
+      fail($sformatf("pipe %0d: release of tunnel %0d, none of whose descriptors waits", p, tunnel));
+      return;
+    end
+    pick = 0;
+    foreach (virus_wait[p][tunnel][i]) begin
+      if (virus_wait[p][tunnel][i].due_low < virus_wait[p][tunnel][pick].due_low) begin
+        pick = i;
+      end
+    end
+    r = virus_wait[p][tunnel][pick];
+    virus_wait[p][tunnel].delete(pick);
+    virus_waiting[p]--;
+
+    if (data[98:0] !== r.data[98:0] || data[127:101] !== '0 || data[100] !== 1'b0) begin
+      fail($sformatf("pipe %0d tunnel %0d: released %h, sent %h with its tenant under its limit", p, tunnel,
+                     data, r.data));
+    end else if (data[99] !== 1'b1) begin
+      fail($sformatf("pipe %0d tunnel %0d: released without a deferral", p, tunnel));
+    end else if (cycle < r.due_low) begin
+      fail($sformatf("pipe %0d tunnel %0d: released at %0d before its due time %0d", p, tunnel, cycle, r.due_low));
+    end else if (cycle - r.arrival >= LAP_CYCLES / 2) begin
+      fail($sformatf("pipe %0d tunnel %0d: released %0d cycles after arrival, so deferred more than once", p, tunnel,
+                     cycle - r.arrival));
+    end else begin
+      virus_once[p]++;
+    end
+
+    deferred_released += data[99];
+    min_due_slack = min_long(min_due_slack, cycle - r.due_low);
+    max_due_slack = max_long(max_due_slack, cycle - r.due_low);
+    released_bytes[p] += longint'(data[77:64]);
+    if (cycle >= window_start && cycle < window_end) begin
+      window_releases[p]++;
+      window_bytes[p] += longint'(data[77:64]);
+    end
+  endfunction
+
+  // bit changes at each pipe's descriptor input over the window
+  always @(posedge core_clk) begin
+    if (virus_on && window_end != 0 && cycle >= window_start && cycle < window_end) begin
+      for (int p = 0; p < PIPES; p++) begin
+        virus_toggles[p] += $countones(desc_data[p] ^ virus_last[p]);
+      end
+      virus_cycles++;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      virus_last[p] = desc_data[p];
+    end
+  end
+
+  function automatic longint virus_left();
+    longint count;
+    count = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      count += virus_waiting[p];
+    end
+    return count;
+  endfunction
+
+  task automatic run_virus();
+    real    lowest;
+    real    toggle;
+    real    lowest_toggle;
+    real    once;
+    real    lowest_once;
+    longint start;
+
+    decision_latency = 1024;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        config_tunnel(p, virus_tunnel(p, 1'b0, l), VIRUS_TUNNEL_RATE, SMALL_BURST);
+        config_tunnel(p, virus_tunnel(p, 1'b1, l), VIRUS_TUNNEL_RATE, SMALL_BURST);
+      end
+      config_tenant(virus_tenant(p), VIRUS_TENANT_RATE, WIDE_BURST, 0);
+      config_tenant(~virus_tenant(p) & 'h3ff, VIRUS_TENANT_RATE, WIDE_BURST, 0);
+      virus_taken[p] = 0;
+      virus_waiting[p] = 0;
+      virus_once[p] = 0;
+      virus_toggles[p] = 0;
+    end
+    virus_cycles = 0;
+    virus_on = 1'b1;
+    wait_cycles(8);
+
+    start_streams(STREAM_VIRUS);
+    wait_cycles(VIRUS_WARMUP);
+    open_window(VIRUS_WINDOW);
+    lowest = window_rate_min();
+    stop_streams();
+
+    start = cycle;
+    while ((!sources_idle() || virus_left() != 0) && cycle - start < 3000) begin
+      wait_cycles(16);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      for (int t = 0; t < TUNNELS; t++) begin
+        if (virus_wait[p][t].size() != 0) begin
+          fail($sformatf("pipe %0d tunnel %0d: %0d descriptors never released, the first taken at %0d", p, t,
+                         virus_wait[p][t].size(), virus_wait[p][t][0].arrival));
+        end
+      end
+    end
+
+    lowest_toggle = 100.0;
+    lowest_once = 100.0;
+    for (int p = 0; p < PIPES; p++) begin
+      toggle = 100.0 * real'(virus_toggles[p]) / 128.0 / real'(max_long(1, virus_cycles));
+      once = 100.0 * real'(virus_once[p]) / real'(max_long(1, virus_taken[p]));
+      $display("note: pipe %0d: %0.2f of 128 input bits changed a cycle (%0.2f%%), %0d of %0d deferred once", p,
+               real'(virus_toggles[p]) / real'(max_long(1, virus_cycles)), toggle, virus_once[p], virus_taken[p]);
+      lowest_toggle = (toggle < lowest_toggle) ? toggle : lowest_toggle;
+      lowest_once = (once < lowest_once) ? once : lowest_once;
+    end
+    $display("FIGURE virus_release_per_kcycle %0.1f", lowest);
+    $display("FIGURE virus_desc_toggle_pct %0.2f", lowest_toggle);
+    $display("FIGURE virus_deferred_once_pct %0.3f", lowest_once);
+    if (lowest < 992.0) begin
+      fail($sformatf("virus: %0.1f releases per 1,000 cycles, at least 992 needed", lowest));
+    end
+    if (lowest_toggle < VIRUS_TOGGLE_FLOOR) begin
+      fail($sformatf("virus: %0.2f%% of the descriptor bits change a cycle, at least %0.2f%% needed", lowest_toggle,
+                     VIRUS_TOGGLE_FLOOR));
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (virus_taken[p] == 0 || virus_once[p] != virus_taken[p]) begin
+        fail($sformatf("virus: pipe %0d deferred %0d of %0d descriptors exactly once", p, virus_once[p],
+                       virus_taken[p]));
+      end
+    end
+    virus_on = 1'b0;
+    check_calendars_empty();
+
+    // the bench list adds the long deferrals here, which the power run leaves out
+    if ($test$plusargs("long_deferral")) begin
+      run_long_deferral();
+    end
+  endtask
+
+  // long deferrals: one to three laps of the calendar in every pipe, each in a lane of its own, on quiet pipes
+
+  localparam int LONG_TUNNEL = 1900;
+  localparam int LONG_COUNT  = 4;
+  localparam int LONG_PHASE  = 24;
+  localparam int LONG_LIMIT  = 110000;
+
+  // delays in units, 510 to a lap
+  function automatic int long_units(input int p, input int index);
+    int units [LONG_COUNT] = '{520, 1040, 1560, 770};
+    return units[index] + 7 * p;
+  endfunction
+
+  function automatic int long_rate(input int p, input int index);
+    int mantissas [4] = '{0, 36, 132, 219};
+    return rate_code(8, mantissas[(p + index) % 4]);
+  endfunction
+
+  task automatic run_long_deferral();
+    logic [65:0] keys [$];
+    record_t     sent [$];
+    int          p;
+    int          tunnel;
+    longint      now;
+    longint      unit;
+    longint      delay;
+    longint      laps;
+    longint      due;
+    longint      bound;
+    longint      late;
+    longint      longest;
+    longint      margin;
+
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = LONG_LIMIT + 30000;
+    end
+    decision_latency = 16;
+    for (int q = 0; q < PIPES; q++) begin
+      for (int i = 0; i < LONG_COUNT; i++) begin
+        config_tunnel(q, LONG_TUNNEL + i, long_rate(q, i), SMALL_BURST);
+      end
+    end
+    config_plain_tenants(LONG_COUNT);
+    long_released.delete();
+    long_watch = 1'b1;
+
+    // arrivals 24 to 27 cycles into a unit, so that the first decision falls in that unit whatever the pipe's lag
+    wait_cycles(8);
+    while (pipe_time() % UNIT_CYCLES != LONG_PHASE - 2) begin
+      @(posedge core_clk);
+    end
+    for (int q = 0; q < PIPES; q++) begin
+      for (int i = 0; i < LONG_COUNT; i++) begin
+        send(q, LONG_TUNNEL + i, plain_tenant(q, i),
+             length_for(long_units(q, i), long_rate(q, i), burst_tokens(SMALL_BURST)), cycle + 2, OUTCOME_DEFER);
+      end
+    end
+    while (!sources_idle()) begin
+      @(posedge core_clk);
+    end
+    foreach (book[key]) begin
+      keys.push_back(key);
+      sent.push_back(book[key]);
+    end
+    drain(LONG_LIMIT, LONG_LIMIT);
+
+    // due time from the debt at the charge, with the tokens at the burst, and the rate
+    longest = 0;
+    margin = LONG_LIMIT;
+    foreach (keys[k]) begin
+      p = int'(keys[k][65:64]);
+      tunnel = int'(sent[k].data[98:88]);
+      now = sent[k].arrival - reset_cycle;
+      unit = unit_at(now - SKEW);
+      if (unit != unit_at(now + decision_latency)) begin
+        fail($sformatf("pipe %0d tunnel %0d: testbench let the first decision fall in either of two units", p,
+                       tunnel));
+      end
+      delay = delay_units(longint'(sent[k].data[77:64]) * TOKENS_PER_BYTE - burst_tokens(tunnel_burst[p][tunnel]),
+                          tunnel_rate[p][tunnel]);
+      laps = ceil_div(delay * UNIT_CYCLES, LAP_CYCLES);
+      due = reset_cycle + (unit + delay) * UNIT_CYCLES;
+      bound = due + SKEW + 2 * SLOT_CYCLES + ceil_div(delay * UNIT_CYCLES, 4096) + 100 * (laps - 1);
+      if (!long_released.exists(keys[k])) begin
+        fail($sformatf("pipe %0d tunnel %0d: deferral of %0d units never released", p, tunnel, delay));
+        continue;
+      end
+      late = long_released[keys[k]] - due;
+      $display("note: pipe %0d tunnel %0d: delay %0d units (%0.2f laps), released %0d cycles after due, %0d allowed",
+               p, tunnel, delay, real'(delay * UNIT_CYCLES) / real'(LAP_CYCLES), late, bound - due);
+      if (late < 0) begin
+        fail($sformatf("pipe %0d tunnel %0d: released at %0d, before its due time %0d", p, tunnel,
+                       long_released[keys[k]], due));
+      end
+      if (long_released[keys[k]] > bound) begin
+        fail($sformatf("pipe %0d tunnel %0d: released at %0d, %0d cycles after its due time, at most %0d allowed", p,
+                       tunnel, long_released[keys[k]], late, bound - due));
+      end
+      longest = max_long(longest, delay);
+      margin = min_long(margin, bound - long_released[keys[k]]);
+    end
+    if (keys.size() != PIPES * LONG_COUNT) begin
+      fail($sformatf("testbench sent %0d long deferrals, %0d intended", keys.size(), PIPES * LONG_COUNT));
+    end
+    $display("FIGURE long_deferral_max_laps %0.2f", real'(longest * UNIT_CYCLES) / real'(LAP_CYCLES));
+    $display("FIGURE long_deferral_margin_cycles %0d", margin);
+    long_watch = 1'b0;
     check_calendars_empty();
   endtask
 
@@ -2122,6 +2471,7 @@ module shp_tb;
     int          fault_node;
     int          fault_bit;
     string       decoder_fault;
+    string       second_fault;
 
     decision_latency = 2048;
     stream_span = 1;
@@ -2144,6 +2494,13 @@ module shp_tb;
         return;
       end
       expected[fault_node] = 64'h1 << fault_bit;
+    end
+    if ($value$plusargs("sram_fault2=%s", second_fault)) begin
+      if (!$value$plusargs("fault2_node=%d", fault_node) || !$value$plusargs("fault2_bit=%d", fault_bit)) begin
+        fail("+sram_fault2 needs +fault2_node and +fault2_bit");
+        return;
+      end
+      expected[fault_node] |= 64'h1 << fault_bit;
     end
 
     // a slow word line that only the ascending elements of the test find
@@ -2308,6 +2665,8 @@ module shp_tb;
       "ring_reset": run_ring_reset();
       "bist":       run_bist();
       "fill":       run_fill();
+      "virus":      run_virus();
+      "long_deferral": run_long_deferral();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

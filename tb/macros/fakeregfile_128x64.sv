@@ -37,11 +37,15 @@ module fakeregfile_128x64 (
     return result;
   endfunction
 
-  // +sram_fault=PATH plants a stuck-at-one data bit in the instance PATH, +sram_fault=all in every instance
+  // +sram_fault=PATH plants a stuck-at-one data bit in the instance PATH, +sram_fault=all in every instance, and
+  // +sram_fault2=PATH a second one
   initial begin
     stuck = 1'b0;
     if ($value$plusargs("sram_fault=%s", fault_path)) begin
       stuck = (fault_path == "all") || (plain_path(fault_path) == plain_path($sformatf("%m")));
+    end
+    if ($value$plusargs("sram_fault2=%s", fault_path)) begin
+      stuck |= (plain_path(fault_path) == plain_path($sformatf("%m")));
     end
   end
 
