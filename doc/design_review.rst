@@ -4,7 +4,7 @@ Warthog-SHP design review
 The plan was reviewed against the requirements before design work started, by working concrete cases through it. Each
 fault below was shown by a failing case. The fixes are part of the Warthog-SHP specification, and each entry names the
 test or run that covers it. Later changes to the architecture were reviewed the same way, and their findings follow in
-the second table.
+the second and third tables.
 
 Plan review
 -----------
@@ -212,3 +212,72 @@ Review of the changed plan
      - minor
      - The specification states that 992 holds for delays of up to 5 units.
      - testbench run ``workload`` (delays of one or two units)
+
+Review of the exact remaining delay
+-----------------------------------
+
+The calendar's remaining delay changed after the RTL freeze from a 16-bit float, rounded up at every lap, to an exact
+30-bit value, of which the store entry keeps 20 bits and 5,120 flops beside the stores keep 10. The changed plan was
+reviewed from the requirements, the plan and the Warthog-SHP specification and interface alone, without the RTL.
+The largest debt at the lowest rate, the pointer's lag, an egress stall, a commit in the cycle of a take, reset, the
+memory test, scan, throughput and the new paths' timing were worked through and passed. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The frozen core of 32,265 um2 holds 11,619 um2 of cells at 63%. The flops take the cells from 11,468 to
+       14,764 um2, a starting utilization of 73% against the requirement's 63%, and the partition from 69,282 to
+       90,130 synthesized cells.
+     - serious
+     - Open. The outline is a locked goal and stays. A store entry of 20 bits can hold the count of whole laps if an
+       entry is placed in its target slot modulo 256 and put back into the same slot, with one lap fewer, each time
+       that slot is extracted, since a lap is then exactly 256 slots. That needs the lag counted exactly for first
+       insertions and a re-placement path in the calendar, and was not built.
+     - floorplan check (starting utilization), listed as a miss
+   * - D2
+     - A re-deferral is measured from its reinsertion, so each lap costs the time from the slot's start to the
+       reinsertion, rounded up to a unit. An entry deep in a walk of 64 entries of one lane pays 128 cycles a lap,
+       against the bound's 100.
+     - moderate
+     - The interface states that the per-lap term holds for a descriptor with no other entry ahead of it in its slot
+       and its lane, and what each entry ahead adds.
+     - calendar unit run ``+long_deferral`` (one entry a slot); the contended case is not run
+   * - D3
+     - If the walk could hold between an entry's read and its hand-off, a commit could reuse the freed entry and
+       overwrite its high bits before they leave.
+     - moderate
+     - The walk reads only when the output queue has room, so the entry's data and high bits enter the queue in the
+       cycle after the read, the same edge at which a reusing commit writes. The specification states it.
+     - calendar unit test (every remaining delay checked exactly under random traffic)
+   * - D4
+     - A reinserted entry still holds its link in bits 107:99 when it is released.
+     - minor
+     - The release takes only bits 98:0 and the deferred flag, so bits 127:101 leave as zero. The specification
+       states it.
+     - every testbench run (reserved release bits checked on each release)
+   * - D5
+     - Power, drop and the clock tree were not estimated again for 5,366 more flops a partition.
+     - minor
+     - Sign-off's power and drop at the power virus and the clock insertion and skew are taken again on the rebuilt
+       layouts.
+     - sign-off ``power`` and ``ir``; flat timing with the clock targets
+   * - D6
+     - The outline table and the calendar's cost table give different synthesis figures for the rounded design.
+     - minor
+     - Both give the figures of the synthesis that froze the outline, with the run named.
+     - --
+   * - D7
+     - No run of the top's testbench reaches a remaining delay of 2^20 units or more, so a fault in the high bits
+       shows only inside the calendar.
+     - minor
+     - The calendar unit bench checks every remaining delay exactly, with cases that borrow from the high bits.
+       Mutants in the high bits may survive the top's testbench.
+     - calendar unit test and run ``+long_deferral``
+

@@ -125,7 +125,9 @@ that second decision it is released if its due time has come, and deferred again
 
 A descriptor is never released before its due time. Where its lane, the calendar and egress are free, it is released
 at most two calendar slots (256 cycles) plus 1/4096 of its delay after it, plus up to 100 cycles for each lap of the
-calendar (32,640 cycles) that it waits beyond the first. While egress stalls, the calendar's extraction stops and every
+calendar (32,640 cycles) that it waits beyond the first. The lane, the calendar and egress are free when no other
+descriptor is ahead of it in its slot, in its lane's queues or in egress. Each descriptor ahead of it in its slot's
+walk can add two cycles to each lap. While egress stalls, the calendar's extraction stops and every
 deferred descriptor is released later by as much.
 
 Each update of a bucket adds the whole tokens earned since its stamp, ``floor(elapsed x rate)``, and drops the fraction.

@@ -177,24 +177,32 @@ Remaining delay. The longest deferral is the largest debt at the lowest rate. 51
 536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. An insertion beyond the
 horizon adds the pointer's lag and the phase within the slot, at most 512 units, and keeps what lies past the last
 slot's start, 510 units on. The remaining delay is therefore at most 536,838,146 units. The calendar keeps any delay of
-up to 2^30 - 3 units exactly in 30 bits, and each lap lowers the remaining delay by the whole lap.
+up to 2^30 - 3 units exactly in 30 bits. Each lap lowers the remaining delay by the lap less the time from its
+slot's start to its reinsertion, rounded up to a unit, which is one unit for an entry with nothing ahead of it.
 
-Twenty bits cannot hold it. A lap lowers the remaining delay by at most 510 units (255 slots of 2 units), so even the
-count of whole laps in the longest deferral needs 21 bits, and a value rounded to fewer bits stops shrinking once its
-rounding step exceeds a lap. The store entry has no spare bit (99 bits of descriptor, 9 of link and 20 of remaining
-delay), the chip is held at 52 SRAMs and the partition's outline is frozen. The high 10 bits are therefore kept in
-512 x 10 = 5,120 flops, written through an enable. A clock gate for each word would save about 800 um2, but 512 gated
-clocks a pipe made the simulation of the top about six times slower. Synthesis of the partition gives the cost:
+Twenty bits do not hold it as the calendar works. A deferred entry goes back through its lane, so the next lap starts
+one reinsertion later and reaches at most 255 slots (510 units). The count of whole laps in the longest deferral then
+needs 21 bits, and a value rounded to fewer bits stops shrinking once its rounding step exceeds a lap. A lap count would
+fit in 20 bits only if the calendar put an entry back into its own slot each time the slot is extracted, so that a lap
+is exactly 256 slots (1,048,513 laps at most). That needs a second write of each such entry into its store and the
+lag counted exactly for first insertions, and it was not built. The store entry has no spare bit (99 bits of
+descriptor, 9 of link and 20 of remaining delay), the chip is held at 52 SRAMs and the partition's outline is frozen.
+The high 10 bits are therefore kept in 512 x 10 = 5,120 flops, written through an enable. A clock gate for each word
+would save about 800 um2, but 512 gated clocks a pipe made the simulation of the top about six times slower. Synthesis
+of the partition gives the cost:
 
 =============================== =========== =========== ==================
 Synthesis of ``shp_pipe``       Cells       Registers   Area, with SRAMs
 =============================== =========== =========== ==================
-Rounded remaining delay         69,282      17,073      18,754 um2
+Frozen RTL, rounded delay       69,282      17,073      18,754 um2
 Exact remaining delay           90,130      22,439      21,659 um2
 =============================== =========== =========== ==================
 
-Counted with scan flops, as for the outline, the cell area grows from 11,468 um2 to 14,764 um2, which fills the frozen
-core to 73% in place of 63%.
+Counted with scan flops, the cell area grows from 11,468 um2 to 14,764 um2. The outline was derived from the first
+synthesis (11,443 um2, see Floorplan), so the frozen core is now 73% full at the start in place of 63%, and that target
+of the requirements is missed. The entry is freed when the walk reads it, and its data and high bits enter the output
+queue in the next cycle without fail, because the walk reads only when that queue has room. A commit that reuses the
+entry writes it at the same edge, so the high bits that leave are always the entry's own.
 
 Release
 ~~~~~~~
