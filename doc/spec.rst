@@ -401,12 +401,17 @@ straps, M7 straps every 3.6 um for each net over its own logic, and an M8 and M9
 M7 serves the centre column, whose tenant SRAM stacks stand on bumps of one net and 50 um from the nearest bumps of
 the other. The mesh alternates VDD
 and VSS straps 2 um wide with 1 um gaps, which is the widest strap and the smallest gap that the design rules allow
-on those layers. Each bump pad (16 um) therefore lands on two or three straps of its own net.
+on those layers. Each bump pad (25 um) therefore lands on three or four straps of its own net.
 
-Sign-off's solver feeds a hardened partition at the centre of each of its supply pins, so the M8 straps are placed
-with a strap of each net centred on the partition's pin centres. The partition's VDD pin straps stop 5.28 um short of
-its north edge and its VSS pin straps 0.72 um short of its south edge. The two nets' pin centres then lie 3 um apart,
-half the mesh's pair pitch, and the rows north of the partitions see straps of both nets.
+Sign-off's solver feeds a hardened partition at the centre of each of its supply pin shapes. The partition's M7 pin
+straps run its full height and each is split into four pin shapes, centred on a grid of the mesh's pair pitch (6 um)
+from the core's middle, VSS 3 um above VDD. The top centres an M8 strap of each net on that grid, so every shape
+centre lies under a strap of its own net, and the partition's current enters the mesh at four heights, as it does
+through the straps themselves. With one shape a strap, the whole current entered at mid-height and the top read its
+worst drop at the partitions' pin centres.
+
+Clock buffers keep two free sites on each side after the clock tree is built. They draw the most current of any cell,
+and the tree packs them beside the SRAMs' clock pins.
 
 Each tenant SRAM draws about 6.6 mW in a column 8.4 um wide. It gets M5 straps every 1.08 um, M6 straps every
 2.16 um and M7 straps every 2.4 um of its own, clear of the signal pins along its inner edge.

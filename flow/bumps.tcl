@@ -1,5 +1,5 @@
 set bump_pitch 50.0
-set bump_pad 16.0
+set bump_pad 25.0
 
 # the largest array at the bump pitch that fits on the die, centred, VDD and VSS alternating in both directions
 set block [ord::get_db_block]

@@ -227,6 +227,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Clock buffers draw the most current of any cell, and the tree packs them beside the SRAMs' clock pins. So other
+# cells keep a few sites off them, which spreads that current over more of the rails.
+set clock_cells [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match clkbuf_* [$inst getName]] || [string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}
+}]
+set_placement_padding -instances $clock_cells -left $clock_buffer_padding -right $clock_buffer_padding
 detailed_placement
 check_placement -verbose
 

@@ -35,49 +35,43 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# pin strap ends
-# The top's solver feeds a partition at the centre of each supply pin, and the top's M8 straps come in VDD and VSS
-# pairs at a 6 um pitch. So the VDD straps stop short of the north edge and the VSS straps of the south edge, which
-# puts the two nets' pin centres half a pair pitch apart, each under an M8 strap of its own net.
+# pin shapes
+# The top's solver feeds a partition at the centre of each of its supply pin shapes, and the top's M8 straps come in
+# VDD and VSS pairs at a 6 um pitch. So each M7 pin strap is split into shapes centred on the pair grid, VSS half a
+# pair pitch above VDD, and the top centres an M8 strap of each net on them. Spread over the height, they also take
+# the partition's current where the top's straps bring it, not all at mid-height.
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer $supply_pin_layer]
-foreach {net trims} $pin_strap_trims {
-    lassign $trims south north
-    set south [expr {round($south * $dbu)}]
-    set north [expr {round($north * $dbu)}]
+set pin_step [expr {round($pin_segment_step * $dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach {net phase} $pin_segment_phases {
+    set pin_grid [expr {$core_middle + round($phase * $dbu)}]
     set net_db [$block findNet $net]
-    foreach wire [$net_db getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia]} {
-                set via [$box getBlockVia]
-                if {$via eq "NULL"} {
-                    set via [$box getTechVia]
-                }
-                if {[$via getTopLayer] ne $m7} continue
-                if {[$box yMin] < [$core yMin] + $south || [$box yMax] > [$core yMax] - $north} {
-                    odb::dbSBox_destroy $box
-                }
-            } elseif {[$box getTechLayer] eq $m7} {
-                set shape [list [$box getWireShapeType] [$box xMin] [expr {[$box yMin] + $south}] [$box xMax] \
-                    [expr {[$box yMax] - $north}]]
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $wire $m7 {*}[lrange $shape 1 end] [lindex $shape 0]
-            }
-        }
-    }
     foreach port [$net_db getBTerms] {
         foreach pin [$port getBPins] {
             set shapes {}
             foreach box [$pin getBoxes] {
                 if {[$box getTechLayer] eq $m7} {
-                    lappend shapes [list [$box xMin] [expr {[$box yMin] + $south}] [$box xMax] [expr {[$box yMax] - $north}]]
+                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
             }
             if {![llength $shapes]} continue
             odb::dbBPin_destroy $pin
             set pin [odb::dbBPin_create $port]
             foreach shape $shapes {
-                odb::dbBox_create $pin $m7 {*}$shape
+                lassign $shape strap_left strap_bottom strap_right strap_top
+                set centres {}
+                for {set index 0} {$index < $pin_segments} {incr index} {
+                    set ideal [expr {$strap_bottom + ($index + 0.5) * ($strap_top - $strap_bottom) / double($pin_segments)}]
+                    lappend centres [expr {$pin_grid + $pin_step * round(($ideal - $pin_grid) / double($pin_step))}]
+                }
+                for {set index 0} {$index < $pin_segments} {incr index} {
+                    set centre [lindex $centres $index]
+                    set low [expr {$index == 0 ? $strap_bottom : ([lindex $centres [expr {$index - 1}]] + $centre) / 2}]
+                    set high [expr {$index == $pin_segments - 1 ? $strap_top : ($centre + [lindex $centres [expr {$index + 1}]]) / 2}]
+                    set half [expr {min($centre - $low, $high - $centre)}]
+                    odb::dbBox_create $pin $m7 $strap_left [expr {$centre - $half}] $strap_right [expr {$centre + $half}]
+                }
             }
             $pin setPlacementStatus FIRM
         }

@@ -7,7 +7,7 @@ source flow/bumps.tcl
 
 # mesh placement
 # M8 and M9 alternate VDD and VSS straps 2 um wide with 1 um gaps, the widest straps and closest gaps that the rules
-# allow, so each 16 um pad covers at least two straps of its own net wherever it stands.
+# allow, so each 25 um pad covers at least three straps of its own net wherever it stands.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]

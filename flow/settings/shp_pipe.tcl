@@ -30,8 +30,10 @@ set supply_pin_layer M7
 set strap_pitch 5.4
 set lane_strap_pitch 2.7
 set pin_strap_pitch 10.8
-# supply pin straps cut back at the south and north ends, in um, for the top's M8 pairs
-set pin_strap_trims {VDD {0 5.28} VSS {0.72 0}}
+# supply pin shapes a strap, centred on the top's M8 pair grid, in um from the core's middle
+set pin_segments 4
+set pin_segment_step 6.0
+set pin_segment_phases {VDD 0.0 VSS 3.0}
 
 # placement
 set place_density 0.72
@@ -50,6 +52,8 @@ set clock_cluster_size 32
 set clock_max_skew 60
 set clock_max_slew 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# sites kept free on each side of a clock buffer
+set clock_buffer_padding 2
 
 # repair after the tree
 set setup_margin 10

@@ -48,6 +48,8 @@ set clock_cluster_size 32
 set clock_max_skew 60
 set clock_max_slew 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# sites kept free on each side of a clock buffer
+set clock_buffer_padding 2
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_span 90
 set clock_delay_buffer BUFx4_ASAP7_75t_L
