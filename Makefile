@@ -16,7 +16,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         cts-pipe cts-top grt-pipe grt-top route-pipe route-top eco-pipe eco-top final-pipe final-top \
         gds-pipe gds-top finish-pipe finish-top flat ci-flow ci-flow-fails signoff \
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
-        grid-drop-fails handoff
+        grid-drop-fails flat-drop flat-drop-fails ir-maps handoff
 
 all: finish-pipe finish-top flat pictures report
 
@@ -183,7 +183,7 @@ signoff: finish-pipe finish-top flat
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
-	 $(MAKE) grid-drop grid-drop-fails || status=1; \
+	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
@@ -276,6 +276,41 @@ grid-drop-fails:
 	 elif grep -q "^FAIL shp_top: VSS cells 2.800% exceeds" build/check_fail/grid_drop.log; then \
 	   echo "grid-drop-fails: caught, as it must be"; \
 	 else echo "grid-drop-fails: the check failed for another reason"; exit 1; fi
+
+# drop of both levels on one grid at sign-off's power: the four partitions flattened into the top, fed at the bumps,
+# against the 2.4% budget, beside sign-off's two levels added at the partitions' pin centres
+FLAT_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach sram,$(SRAMS),--lef $(PLATFORM_DIR)/lef/$(sram).lef)
+
+flat-drop:
+	@mkdir -p build/grid/flat
+	$(PYTHON) flow/ir_flat.py merge --out build/grid/flat $(FLAT_LEFS)
+	LEVEL=shp_top GRID_DEF=build/grid/flat/flat.def GRID_POWER=build/grid/flat/instances.tsv \
+	  GRID_BLOCK_WATTS=$$(cat build/grid/flat/block_watts.txt) GRID_POINTS=build/shp_top/bump_sources.csv \
+	  GRID_OUT=build/grid/flat GRID_SRAMS="$(SRAMS)" $(picture_cmd) flow/ir_grid.tcl > build/grid/flat/ir_grid.log 2>&1
+	$(PYTHON) flow/ir_flat.py summarize --out build/grid/flat
+
+# the flat drop check must report a miss when a partition cell's voltage is lowered past the budget
+flat-drop-fails:
+	@mkdir -p build/check_fail/flat
+	@cp build/grid/flat/VSS.voltage.csv build/check_fail/flat/VSS.voltage.csv
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$1 ~ /^u_pipe2__/ { $$6 = "0.030000"; done = 1 } { print }' \
+	   build/grid/flat/VDD.voltage.csv > build/check_fail/flat/VDD.voltage.csv
+	@if $(PYTHON) flow/ir_flat.py summarize --out build/check_fail/flat > build/check_fail/flat/summary.log; then \
+	   echo "flat-drop-fails: the lowered voltage was not caught"; exit 1; \
+	 elif grep -q "^VDD flat partitions .*MISS, over the 2.4% budget" build/check_fail/flat/summary.log; then \
+	   echo "flat-drop-fails: caught, as it must be"; \
+	 else echo "flat-drop-fails: the check failed for another reason"; exit 1; fi
+
+# IR maps of both levels from sign-off's drop solutions, blue at no drop to red at the level's limit
+ir-maps:
+	@for net in VDD VSS; do \
+	   lower=$$(echo $$net | tr A-Z a-z); \
+	   $(PYTHON) flow/ir_map.py build/signoff/shp_pipe/ir/$$net.voltage.csv runs/shp_pipe.ir_$$lower.virus.png \
+	     --net $$net --die 148.608 222.48 --limit-pct 1.0 --bin-um 2 --scale 3 || exit 1; \
+	   $(PYTHON) flow/ir_map.py build/signoff/shp_top/ir/$$net.voltage.csv runs/shp_top.ir_$$lower.virus.png \
+	     --net $$net --die 725.76 241.92 --limit-pct 1.4 --bin-um 3 --scale 2 || exit 1; \
+	 done
 
 # committed views generated from the top's floorplan: the bump map and sign-off's supply sources
 handoff: floorplan-top

@@ -2,6 +2,9 @@ set level $env(LEVEL)
 set build build/$level
 set platform $env(PLATFORM_DIR)
 source flow/settings/$level.tcl
+if {[info exists env(GRID_SRAMS)]} {
+    set srams $env(GRID_SRAMS)
+}
 set grid_def [expr {[info exists env(GRID_DEF)] ? $env(GRID_DEF) : "$build/placed.def"}]
 set out [expr {[info exists env(GRID_OUT)] ? $env(GRID_OUT) : "build/grid/$level"}]
 file mkdir $out
