@@ -216,7 +216,8 @@ def summarize(args):
         lines.append(f"{net} flat partitions {flat:.3f}% at {flat_at}, {verdict} the {BUDGET_PCT}% budget")
         lines.append(f"{net} flat top cells {top_cells:.3f}% at {top_at}")
         lines.append(f"{net} sign-off sum {centre + own:.3f}% = top {centre:.3f}% at the pin centre of {centre_at} "
-                     f"+ partition {own:.3f}% at {own_at}; flat reads {centre + own - flat:.3f} points less")
+                     f"+ partition {own:.3f}% at {own_at}; flat reads {abs(centre + own - flat):.3f} points "
+                     f"{'less' if centre + own >= flat else 'more'}")
     (Path(args.out) / "flat_drop.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if missed else 0

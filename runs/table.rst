@@ -40,6 +40,9 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 27  pipe  69,256     final     +24.3     0          +8.2     0        0     32,265   66.3% 010
 28  top   63,117     final     +20.5     0          +9.1     0        0     173,490  --    010
 29  top   63,117     final     +18.4     0          +6.9     0        0     173,490  --    010
+30  pipe  90,119     final     +21.3     0          +7.2     0        0     32,265   --    011
+31  pipe  90,119     final     +23.5     0          +7.3     0        0     32,265   76.8% 011
+32  top   63,123     final     +43.5     0          +6.1     0        0     173,490  --    011
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -51,3 +54,8 @@ pictures are ``shp_pipe.final.png`` and ``shp_top.final.png``.
 
 Runs 27 to 29 keep the frozen RTL and change the power grid of both levels and the ECO stage (record 010). Run 29
 adds M7 straps to run 28's top.
+
+Runs 30 to 32 carry the calendar's exact remaining delay and the drop work at the power virus (record 011). Run 30
+gave every partition SRAM straps of its own, read 2.25% of VDD drop at sign-off and was not taken. Runs 31 and 32
+passed sign-off.
+
