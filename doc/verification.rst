@@ -59,8 +59,9 @@ allows.
 Top testbench
 -------------
 
-The bench list of both levels' design files holds eleven runs, about 20 seconds together. Sign-off allows twelve, so
-the two planted-fault memory test runs share one run, and the long deferrals follow the power virus in one run.
+The bench list of both levels' design files holds twelve runs, about 20 seconds together, the most that sign-off
+takes. So the two planted-fault memory test runs share one run, the long deferrals follow the power virus, and the
+over-limit order check goes ahead of the memory test of every SRAM.
 
 ================================== ==================================================================================
 Run                                Checks
@@ -91,7 +92,9 @@ Run                                Checks
                                    over-limit bits of every group after a core reset, ring reads that leave records
 ``bist`` (two runs)                memory test of all 52 SRAMs through the ring under traffic with egress stalled;
                                    faults planted in a lane SRAM and a tenant SRAM with a slow word line in another
-                                   lane SRAM, then in every SRAM at once
+                                   lane SRAM, then in every SRAM at once, after the over-limit order check
+                                   (``+over_order``): tenants 11 to 31 of one group go over together and tenant 10
+                                   six charges later, whose bit must reach the pipes after tenant 31's
 ``virus +long_deferral``           after the power virus, four deferrals in every pipe of 1.0 to 3.1 laps of the
                                    calendar, each in a lane of its own. The due time comes from the debt at the charge and the rate, and the
                                    release must fall between it and the bound of the Warthog-SHP interface, section
@@ -102,28 +105,49 @@ Mutants
 -------
 
 Sign-off draws 30 mutants from all of the RTL and 20 from its control logic. In the whole sign-off runs of runs
-record 010 (runs 27 and 29), the top catches 28 of 30 (93%, the bar is 85%) and 17 of 20 (85%, the bar is 70%), and
-the partition 29 of 30 (97%) and 18 of 20 (90%). The survivors at the top and the reasons they live are:
+record 011 (runs 31 and 32), the top catches 28 of 30 (93%, the bar is 85%) and 17 of 20 (85%, the bar is 70%), and
+the partition 30 of 30 (100%) and 18 of 20 (90%). Each survivor was rebuilt by hand in a copy of the RTL, with the
+change in the named instance only. A survivor is caught by a run, proved equal at the ports of the module that holds
+it, or left open for the reason given. The survivors at the top are:
 
 ============================================ =========================================================================
-Mutant                                       Why the bench does not catch it
+Mutant                                       Outcome
 ============================================ =========================================================================
-``ovl_broadcast``: ``below_q[10]`` stuck     changes only the order of pending over-limit changes within one lap; a
-at one in the window's join test             change is sent sooner, never lost or stale, and the specification bounds
-                                             only the latest time
-``tenant_buckets``: ``!cfg_busy_q`` stuck    repeats a configuration access four cycles later with the same data; the
-at one                                       ring's response comes from the first, and only retirement is held longer
-calendar: bit 12 of the lag counter          needs a lag of 4,096 slots, about 524,000 cycles of stalled egress, far
-                                             beyond the bench's 40-second budget
-``cal_free_list``: bit 6 of the free count   the count only picks the store for an insertion, so the stores can drift
-                                             about 64 entries apart; allocation and every descriptor are unaffected
-``shp_lane``: ``decide_base_q`` loaded       equivalent at the ports, since the register is read only in the decide
-every cycle                                  cycle that follows a refill; sign-off's proof timed out
+``ovl_broadcast``: ``below_q[10]`` stuck     caught by the over-limit order check (``+over_order``). Tenants 11 to
+at one in the window's join test             31 of group 20 go over together, and tenant 10 goes over six charges
+                                             later, behind the last one sent. The broadcast sends the next pending
+                                             tenant after the last one sent, so tenant 10 must reach the pipes after
+                                             tenant 31. The mutant sends it 17 cycles before tenant 31
+``tenant_buckets``: ``!cfg_busy_q`` stuck    open. The tenant's configuration access is repeated with the same data
+at one                                       four cycles after the first, and retirement stays held in between, so
+                                             no charge falls between the two and the ring's answer comes from the
+                                             first. The repeated write moves the stamp one unit later only where the
+                                             two straddle a unit edge, and the next update starts from a full
+                                             bucket, so the tokens never show it. The repeat takes a second retire
+                                             slot, which shows only as an earlier fall of ``chg_ready`` in a bank
+                                             that is short of entries, and no bound of the interface rests on it
+calendar: bit 12 of the lag counter stuck    open. The count wraps from 4,095 slots to zero, so egress must stall
+at zero in pipe 0                            for 4,096 slots (524,288 cycles) with the list walk held. By the RTL,
+                                             only a stall that ends in the slot after the wrap shows at the ports.
+                                             The lag then reads 65,535, and every insertion is taken for one beyond
+                                             the horizon while the pointer takes 65,535 slots, one a cycle at best.
+                                             After any other stall the pointer stays 4,096 slots behind wall time,
+                                             every later insertion is timed correctly, and the descriptors already
+                                             waiting are released within the stall's allowance. An idle top with
+                                             egress stalled ran 602,048 cycles in 32 s, so the stall alone would take
+                                             28 s, beside the 18 to 20 s of the present runs
+``cal_free_list``: bit 6 of store 0's free   open. The count is off by 64 in every cycle without a release, and it
+count inverted where no entry is released,   only chooses the store of an insertion in a cycle without an extraction
+in pipe 3                                    read. Entries come from the free lists, never from a full store, and
+                                             lists keep their order, so every descriptor is released as before. Only
+                                             an insertion that waits for the store being read moves, within the
+                                             calendar's bounds
+``shp_lane``: ``decide_base_q`` loaded       proved equal at the lane's ports. The register is read only in the
+in every cycle in lane 0 of pipe 0           decide cycle that follows a refill, and the write-back registers that
+                                             take its sum are read only while their valid bits are set
 ============================================ =========================================================================
 
-The partition's six survivors were each rebuilt by hand in a copy of the RTL, with the change in the named instance
-only, and run against the bench. Three of them now fail a run, as sign-off's run 27 confirms. The other three stay
-alive for the reasons given.
+The partition's survivors, from earlier sign-offs and from runs 31 and 32, are:
 
 ============================================ =========================================================================
 Mutant                                       Outcome
@@ -137,22 +161,51 @@ address register inverted                    but in the order 1, 0, 3, 2, so it 
 ``shp_lane``: the refresh pointer advanced   caught by ``ring_reset``. Refreshes come 1,024 cycles apart, so the
 in every cycle in lane 3                     pointer returns to the same endpoint, and endpoints 0 to 2 keep stamps
                                              that are not those of their refresh slots
-``cal_rem_scale``: bit 0 of the exponent     acts only on a remaining delay of 2^23 to 2^24 units, which then never
-constant inverted (the term of bit 23)       shrinks, so the descriptor stays on the calendar. This shows only after
-                                             more than 2^23 units (537 million cycles), far beyond the runs
-``shp_calendar``: ``i2_valid_q`` stuck at    refuses an insertion for one cycle when stage 2 is empty and stages 1
-one in the accept test                       and 3 are full in the cycle of a heads prefetch or a blocked commit. The
-                                             insertion is taken in the next cycle, which the specification's bounds
-                                             allow, and no run reaches that state
-``shp_lane``: ``phase_q`` inverted in the    equivalent at the ports. The register is read only in refill cycles,
-choice of the second write-back endpoint     which always fall on phase one, and there it holds the same endpoint
-in lane 0                                    either way
+``shp_calendar``: ``i2_valid_q`` stuck at    open. It refuses an insertion for one cycle when stage 2 is empty and
+one in the accept test                       stages 1 and 3 are full in the cycle of a heads prefetch or a blocked
+                                             commit. The insertion is taken in the next cycle, and a deferral that is
+                                             one cycle later lies within the bounds of the Warthog-SHP interface,
+                                             section Shaping
+``shp_lane``: ``phase_q`` inverted in the    proved equal at the lane's ports. The register is read only in refill
+choice of the second write-back endpoint     cycles, which always fall on phase one, and there it holds the same
+in lane 0                                    endpoint either way
 ============================================ =========================================================================
+
+The mutant of the remaining-delay scaling went with that unit when the calendar came to carry the exact remaining
+delay.
+
+The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
+takes at most twelve runs.
+
+A mutant is proved equal by ``make mutant-proofs`` (``tools/mutant_proof.py``), at the ports of the module that holds
+it. A lane's ports carry all that the partition and the top see of it, so a proof of the lane covers both levels. The
+copy with the mutant carries it behind a generate condition on ``LANE_ID``, so only lane 0 has it. Both copies hold a
+memory's address and data at zero while the memory is idle, which it ignores, and the memory's pins are compared in
+every cycle. The equivalence checker compares the two from reset, with a budget of 15 minutes a proof. Where it gives
+no answer, an open proof stands in with the same budget:
+
+* a miter of the two copies from a start of zeros, proved by induction with signal correspondence;
+* for ``decide_base_q``, a relation between the two copies' registers, proved to hold after one step and to make the
+  ports agree, so the two agree from any state that both share. Every register is equal in both copies, except
+  ``decide_base_q``, ``writeback_tokens_q`` and ``writeback2_tokens_q``, which are equal while ``decide_valid_q``,
+  ``writeback_valid_q`` and ``writeback2_valid_q`` are set.
+
+============================== ========================================= ==========================================
+Mutant                         Equivalence checker                       Stand-in
+============================== ========================================= ==========================================
+``decide_base_q`` in lane 0    no answer after 623 s                     relation holds after one step, 65 s
+``phase_q`` in lane 0          no answer after 632 s                     equal by induction in 109 s
+============================== ========================================= ==========================================
+
+``make mutant-proof-fails`` shows each way of proving fail on a change that reaches the ports. The checker finds the
+broadcast mutant above unequal at ``ovl_over`` in 8 s. The induction finds a lane that leaves its sweep early
+unequal in the third cycle, and the one-step check fails on the ``decide_base_q`` mutant when no relation is stated.
 
 Known weaknesses
 ----------------
 
-* The mutants above that no run catches stay alive.
+* The mutants above that no run catches stay alive. The stand-in proofs of equal mutants start from zeros or from any
+  state both copies share, and do not cover registers without a reset that power up differently in the two copies.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
 * No run of the top's testbench reaches a remaining delay of 2^20 units, which takes 67 million cycles, so the high

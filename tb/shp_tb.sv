@@ -2553,6 +2553,8 @@ module shp_tb;
     end
   endtask
 
+  `include "shp_tb_over_order.svh"
+
   // main
 
   initial begin
@@ -2663,7 +2665,8 @@ module shp_tb;
       "stall":      run_stall();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "bist":       run_bist();
+      "bist":       begin if ($test$plusargs("over_order")) run_over_order(); run_bist(); end
+      "over_order": run_over_order();
       "fill":       run_fill();
       "virus":      run_virus();
       "long_deferral": run_long_deferral();
