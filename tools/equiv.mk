@@ -33,3 +33,30 @@ equiv-fails:
 	 elif grep -q "NOT-EQUIVALENT" build/checks/equiv_fail/shp_pipe/result.txt; then \
 	   echo "equiv-fails: caught, as it must be"; \
 	 else echo "equiv-fails: the check failed for another reason"; exit 1; fi
+
+# survivors of sign-off's mutants that are equal at the ports of their module, proved against the original RTL
+MUTANT_WORK ?= build/checks/mutants
+MUTANT_BUDGET ?= 900
+MUTANT_PROOFS ?= top102 pipe107
+
+mutant_proof = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/mutant_proof.py --work $(MUTANT_WORK) \
+               --source-root $(CHECK_SOURCES) --budget $(MUTANT_BUDGET) --threads $(CHECK_THREADS)
+
+.PHONY: mutant-proofs mutant-proof-fails
+
+mutant-proofs:
+	$(mutant_proof) $(MUTANT_PROOFS)
+
+# Each way of proving must fail on a change that shows at the ports: eqcheck on the broadcast's join test with bit 10
+# stuck, the induction on a lane that leaves its sweep early, and the one-step check on the decide base mutant with no
+# relation stated, where the register that it loads in every cycle must differ.
+mutant-proof-fails:
+	@status=0; \
+	 for case in "top3:eqcheck NOT-EQUIVALENT" "--stand-in-only top105:networks differ" \
+	             "--stand-in-only --no-relation top102:step fails"; do \
+	   run=$${case%%:*}; name=$${run##* }; \
+	   if $(mutant_proof) $$run; then echo "mutant-proof-fails: $$name passed"; status=1; \
+	   elif ! grep -q "$${case#*:}" $(MUTANT_WORK)/$$name/result.txt; then \
+	     echo "mutant-proof-fails: $$name failed for another reason"; status=1; fi; \
+	 done; \
+	 if [ $$status = 0 ]; then echo "mutant-proof-fails: all three caught, as they must be"; fi; exit $$status
