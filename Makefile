@@ -183,6 +183,7 @@ signoff: finish-pipe finish-top flat
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
+	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
 	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps || status=1; \
 	 exit $$status
 
