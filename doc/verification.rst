@@ -105,8 +105,9 @@ Mutants
 -------
 
 Sign-off draws 30 mutants from all of the RTL and 20 from its control logic. In the whole sign-off runs of runs
-record 011 (runs 31 and 32), the top catches 28 of 30 (93%, the bar is 85%) and 17 of 20 (85%, the bar is 70%), and
-the partition 30 of 30 (100%) and 18 of 20 (90%). Each survivor was rebuilt by hand in a copy of the RTL, with the
+record 011 (runs 31 and 32), the top caught 28 of 30 and 17 of 20, and the partition 30 of 30 and 18 of 20. With the
+over-limit order check added, the same layouts were signed off again: the top catches 29 of 30 (97%, the bar is 85%)
+and 17 of 20 (85%, the bar is 70%), and the partition 30 of 30 (100%) and 18 of 20 (90%). Each survivor was rebuilt by hand in a copy of the RTL, with the
 change in the named instance only. A survivor is caught by a run, proved equal at the ports of the module that holds
 it, or left open for the reason given. The survivors at the top are:
 

@@ -130,6 +130,17 @@ The "before" flat run used runs 27 and 29's layouts as sign-off had exported the
 ``make grid-drop`` now holds each level's grid-only figure to its share and fails above it, and ``make
 grid-drop-fails`` and ``make flat-drop-fails`` show both checks failing on a raised figure.
 
+Mutants
+-------
+
+Runs 31 and 32 left five survivors at the top and two in the partition. A new over-limit order check, run ahead of the
+memory test of every SRAM, catches the broadcast's join mutant, which sends a tenant's over-limit bit 17 cycles early.
+The lane's decide base load and its second write-back choice were proved equal at the lane's ports by ``make
+mutant-proofs``, where the equivalence checker gave no answer in 15 minutes and an induction and a one-step relation
+check stood in. Four stay open with their reasons in the verification record. The layouts of runs 31 and 32 were then
+signed off again with the new bench: SIGNOFF PASS at both levels, the top at 29 of 30 and 17 of 20, the partition at
+30 of 30 and 18 of 20, every other figure as before.
+
 Not done
 --------
 
