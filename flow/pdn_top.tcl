@@ -28,7 +28,8 @@ if {abs($pair_offset - $mesh_pitch / 2) > 0.01} {
 }
 
 # rails and straps of the top's own logic, M7 to reach the mesh, and the M8 and M9 mesh under the bumps
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+# The M9 straps are the block's supply pins, where the chip's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
