@@ -12,11 +12,12 @@ TOP_RTL := $(call design_files,shp_top)
 STAGE = $(PYTHON) flow/stage.py
 FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
 
-.PHONY: all synth-pipe floorplan-pipe place-pipe abstract-pipe synth-top floorplan-top place-top \
+.PHONY: all synth-pipe floorplan-pipe place-pipe abstract-pipe abstract-top synth-top floorplan-top place-top \
         cts-pipe cts-top grt-pipe grt-top route-pipe route-top eco-pipe eco-top final-pipe final-top \
         gds-pipe gds-top finish-pipe finish-top flat ci-flow ci-flow-fails signoff \
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
-        grid-drop-fails flat-drop flat-drop-fails ir-maps handoff
+        grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
+        abstract-top views-sdc-pipe views-sdc-top views views-fails
 
 all: finish-pipe finish-top flat pictures report
 
@@ -74,15 +75,16 @@ place-top: floorplan-top
 	   --env LEVEL THREADS --out build/shp_top/placed.odb build/shp_top/placed.def \
 	   -- $(layout_cmd) flow/place.tcl
 
-# the routed pipe as a block of the top: LEF, and Liberty from an SDC without drivers, one corner a session
-abstract-pipe: final-pipe
+# each routed level as a block: LEF, and Liberty from an SDC without drivers, one corner a session
+abstract-pipe abstract-top: abstract-%: final-%
 	@for corner in SS TT FF; do \
-	   CORNER=$$corner LEVEL=shp_pipe $(STAGE) --name abstract-pipe-$$corner --stamp build/shp_pipe/abstract_$$corner.stamp \
-	     --log build/shp_pipe/logs/abstract_$$corner.log \
-	     --in build/shp_pipe/final.odb build/shp_pipe/final_slow.spef build/shp_pipe/final_fast.spef flow/load.tcl \
-	          flow/abstract.tcl flow/settings/shp_pipe.tcl flow/sdc/shp_pipe.sdc flow/sdc/shp_pipe.abstract.sdc \
-	     --env LEVEL CORNER THREADS --out build/shp_pipe/shp_pipe.lef build/shp_pipe/shp_pipe_clock.txt \
-	          build/shp_pipe/shp_pipe_$$(echo $$corner | tr A-Z a-z).lib \
+	   CORNER=$$corner LEVEL=shp_$* $(STAGE) --name abstract-$*-$$corner --stamp build/shp_$*/abstract_$$corner.stamp \
+	     --log build/shp_$*/logs/abstract_$$corner.log \
+	     --in build/shp_$*/final.odb build/shp_$*/final_slow.spef build/shp_$*/final_fast.spef flow/load.tcl \
+	          flow/abstract.tcl flow/settings/shp_$*.tcl flow/sdc/shp_$*.sdc flow/sdc/shp_$*.abstract.sdc \
+	          $(call views,$*) \
+	     --env LEVEL CORNER THREADS --out build/shp_$*/shp_$*.lef build/shp_$*/shp_$*_clock.txt \
+	          build/shp_$*/shp_$*_$$(echo $$corner | tr A-Z a-z).lib \
 	     -- $(layout_cmd) flow/abstract.tcl || exit 1; \
 	 done
 
@@ -157,6 +159,30 @@ flat: final-pipe final-top
 	 done
 	$(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt)
 
+# hand-off views of both levels: one plain SDC a mode, written from the final database
+views-sdc-pipe views-sdc-top: views-sdc-%: final-%
+	@for mode in $(MODES); do \
+	   MODE=$$mode OUT=build/shp_$*/views_$$mode.sdc LEVEL=shp_$* $(STAGE) --name views-sdc-$*-$$mode \
+	     --stamp build/shp_$*/views_$$mode.stamp --log build/shp_$*/logs/views_$$mode.log \
+	     --in build/shp_$*/final.odb build/shp_$*/final_slow.spef flow/load.tcl flow/views.tcl \
+	          flow/settings/shp_$*.tcl flow/sdc/shp_$*.sdc flow/sdc/shp_$*.$$mode.sdc $(call views,$*) \
+	     --env LEVEL MODE OUT THREADS --out build/shp_$*/views_$$mode.sdc \
+	     -- $(layout_cmd) flow/views.tcl || exit 1; \
+	 done
+
+views: finish-pipe finish-top abstract-top views-sdc-pipe views-sdc-top
+	$(PYTHON) flow/views.py shp_pipe shp_top
+
+# the views check must reject a LEF without its ground pin
+views-fails: views
+	@rm -rf build/check_fail/views && mkdir -p build/check_fail/views
+	@cp -r build/views/shp_pipe build/check_fail/views/
+	@$(PYTHON) -c 'import re; path = "build/check_fail/views/shp_pipe/shp_pipe.lef"; text = open(path).read(); \
+	  open(path, "w").write(re.sub(r"\n  PIN VSS\n.*?\n  END VSS\n", "\n", text, count=1, flags=re.S))'
+	@if $(PYTHON) flow/views.py shp_pipe --check-only --out build/check_fail/views; then \
+	   echo "views-fails: the missing ground pin was not caught"; exit 1; \
+	 else echo "views-fails: caught, as it must be"; fi
+
 # CI: the flow at full size through detailed routing, its ECO and the final netlists at both levels, held to the
 # flow's own checks
 ci-flow: final-pipe final-top
@@ -173,7 +199,7 @@ ci-flow-fails:
 	 else echo "ci-flow-fails: caught, as it must be"; fi
 
 # every level to GDS, then the sign-off command on each and the project's own checks
-signoff: finish-pipe finish-top flat
+signoff: finish-pipe finish-top flat views
 	@status=0; \
 	 $(SIGNOFF) run signoff/shp_pipe.toml --out build/signoff/shp_pipe || status=1; \
 	 $(SIGNOFF) run signoff/shp_top.toml --out build/signoff/shp_top || status=1; \
@@ -184,7 +210,7 @@ signoff: finish-pipe finish-top flat
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
 	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
-	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps || status=1; \
+	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
