@@ -17,7 +17,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         gds-pipe gds-top finish-pipe finish-top flat ci-flow ci-flow-fails signoff \
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
-        abstract-top views-sdc-pipe views-sdc-top views views-fails
+        abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures
 
 all: finish-pipe finish-top flat pictures report
 
@@ -210,7 +210,7 @@ signoff: finish-pipe finish-top flat views
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
 	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
-	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails || status=1; \
+	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
@@ -343,3 +343,14 @@ ir-maps:
 handoff: floorplan-top
 	cp build/shp_top/bumps.csv doc/shp_top_bumps.csv
 	$(PYTHON) flow/power_sources.py
+
+# reset and memory test cycle counts at the top's ports, on the RTL, as the integration notes quote them
+reset-figures:
+	@rm -rf build/checks/reset && mkdir -p build/checks/reset
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Irtl --top-module reset_bench \
+	   --Mdir build/checks/reset/obj -o bench $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	     tb/integration/reset_bench.sv \
+	   > build/checks/reset/build.log 2>&1 || { tail -20 build/checks/reset/build.log; exit 1; }
+	@build/checks/reset/obj/bench +verilator+seed+1 > build/checks/reset/figures.txt 2>&1
+	@grep -v '^- \|^ *[0-9]*$$' build/checks/reset/figures.txt
+	@grep -q 'RESET BENCH DONE$$' build/checks/reset/figures.txt
