@@ -17,7 +17,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         gds-pipe gds-top finish-pipe finish-top flat ci-flow ci-flow-fails signoff \
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
-        abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures
+        abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails
 
 all: finish-pipe finish-top flat pictures report
 
@@ -210,7 +210,7 @@ signoff: finish-pipe finish-top flat views
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
 	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
-	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures || status=1; \
+	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures clock-check-fails || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
@@ -354,3 +354,20 @@ reset-figures:
 	@build/checks/reset/obj/bench +verilator+seed+1 > build/checks/reset/figures.txt 2>&1
 	@grep -v '^- \|^ *[0-9]*$$' build/checks/reset/figures.txt
 	@grep -q 'RESET BENCH DONE$$' build/checks/reset/figures.txt
+
+# the clock check must reject skew over the target and a missing ring_clk figure
+clock-check-fails:
+	@rm -rf build/check_fail/clock && mkdir -p build/check_fail/clock
+	@sed -e 's/^core_clk_skew_ps .*/core_clk_skew_ps 130.0/' -e '/^ring_clk_skew_ps /d' \
+	   build/shp_top/flat_figures_func.txt > build/check_fail/clock/flat_figures_func.txt
+	@$(PYTHON) flow/clock_check.py build/check_fail/clock/flat_figures_func.txt > build/check_fail/clock/check.log; \
+	 status=$$?; cat build/check_fail/clock/check.log; \
+	 if [ $$status -eq 0 ]; then echo "clock-check-fails: the skew was not caught"; exit 1; fi; \
+	 if grep -q 'FAIL .*lacks ring_clk_skew_ps' build/check_fail/clock/check.log; then \
+	   echo "clock-check-fails: caught, as it must be"; \
+	 else echo "clock-check-fails: the missing figure was not caught"; exit 1; fi
+	@sed -e 's/^core_clk_skew_ps .*/core_clk_skew_ps 130.0/' build/shp_top/flat_figures_func.txt \
+	   > build/check_fail/clock/flat_figures_func.txt
+	@if $(PYTHON) flow/clock_check.py build/check_fail/clock/flat_figures_func.txt | grep -q 'FAIL skew 130.0 ps'; then \
+	   echo "clock-check-fails: skew caught, as it must be"; \
+	 else echo "clock-check-fails: the skew was not caught"; exit 1; fi

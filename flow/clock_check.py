@@ -3,7 +3,7 @@
 
 Each argument is a figures file that flow/flat.tcl wrote for one mode (flat_figures_MODE.txt). Insertion delay and
 skew come from the func mode: from the top's core_clk pin to every register and SRAM clock pin of both levels, late
-arrival at the slow corner. A missing file or figure fails.
+arrival at the slow corner. The ring_clk figures are printed, with no target. A missing file or figure fails.
 """
 
 import re
@@ -13,7 +13,8 @@ from pathlib import Path
 INSERTION_PS = 650
 SKEW_PS = 120
 SLACKS = ("setup_wns_ps_slow", "setup_wns_ps_fast", "hold_wns_ps_slow", "hold_wns_ps_fast")
-CLOCK = ("core_clk_sinks", "core_clk_insertion_min_ps", "core_clk_insertion_max_ps", "core_clk_skew_ps")
+CLOCK = ("core_clk_sinks", "core_clk_insertion_min_ps", "core_clk_insertion_max_ps", "core_clk_skew_ps",
+         "ring_clk_sinks", "ring_clk_insertion_min_ps", "ring_clk_insertion_max_ps", "ring_clk_skew_ps")
 
 
 def read_figures(path):
@@ -59,6 +60,9 @@ def main():
             print(f"flat core_clk: {figures['core_clk_sinks']:.0f} sinks, insertion "
                   f"{figures['core_clk_insertion_min_ps']:.1f} to {figures['core_clk_insertion_max_ps']:.1f} ps, "
                   f"skew {figures['core_clk_skew_ps']:.1f} ps")
+            print(f"flat ring_clk: {figures['ring_clk_sinks']:.0f} sinks, insertion "
+                  f"{figures['ring_clk_insertion_min_ps']:.1f} to {figures['ring_clk_insertion_max_ps']:.1f} ps, "
+                  f"skew {figures['ring_clk_skew_ps']:.1f} ps, no target")
             if figures["core_clk_sinks"] < 1:
                 failures.append("no core_clk sink has an arrival")
             if figures["core_clk_insertion_max_ps"] > INSERTION_PS:

@@ -74,6 +74,20 @@ puts $figures "core_clk_sinks [llength $latest]"
 puts $figures "core_clk_insertion_min_ps [format %.1f [lindex $latest 0 0]]"
 puts $figures "core_clk_insertion_max_ps [format %.1f [lindex $latest end 0]]"
 puts $figures "core_clk_skew_ps [format %.1f [expr {[lindex $latest end 0] - [lindex $latest 0 0]}]]"
+
+# the ring clock's insertion to its registers of both levels, for the integration notes
+set ring_latest {}
+foreach pin [all_registers -clock ring_clk -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late ne "" && $late ne "INF"} {
+        lappend ring_latest $late
+    }
+}
+set ring_latest [lsort -real $ring_latest]
+puts $figures "ring_clk_sinks [llength $ring_latest]"
+puts $figures "ring_clk_insertion_min_ps [format %.1f [lindex $ring_latest 0]]"
+puts $figures "ring_clk_insertion_max_ps [format %.1f [lindex $ring_latest end]]"
+puts $figures "ring_clk_skew_ps [format %.1f [expr {[lindex $ring_latest end] - [lindex $ring_latest 0]}]]"
 close $figures
 
 set listing [open $reports/flat_insertion_$mode.rpt w]
