@@ -1,0 +1,486 @@
+Warthog-SHP integration
+=======================
+
+``shp_top`` is the egress tunnel shaper of a 3.2 Tb/s VXLAN gateway, delivered as one hard block in ASAP7 for
+``core_clk`` at 1.2 GHz (0.833 ns). It holds four identical ``shp_pipe`` partitions in a row over a spine, and a centre
+column between partitions 1 and 2 with the tenant buckets, the over-limit broadcast, the register ring controller,
+the memory test controller and the eight tenant SRAMs. In the chip, the encapsulation block abuts the north edge and
+sends one descriptor a cycle to each pipe, egress takes the releases across a channel on the south edge, and a ring
+master on the west edge configures and tests the block on ``ring_clk``. The block is supplied from bumps directly
+over it.
+
+Release 1.0 (commit ``10b768d``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 33 and
+the top in run 34, both SIGNOFF PASS, followed by ``signoff run --release`` at both levels (run record 012). One target
+of the requirements is missed, the partition's starting utilization (see Known weaknesses and open items). Ports, registers and their rules are in the Warthog-SHP interface, and sizes and their derivations in
+the Warthog-SHP specification.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels into ``build/views/shp_pipe/`` and ``build/views/shp_top/``, checks
+that netlist ports, LEF pins and Liberty pins agree, and writes a ``MANIFEST`` that lists every file with its size
+and SHA-256 and the commit it was built from. None of the views is committed.
+
+Released set: runs 33 and 34, commit ``10b768d``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - View
+     - File (``LEVEL`` is ``shp_pipe`` or ``shp_top``)
+     - Made from
+   * - Layout
+     - ``LEVEL.gds``
+     - GDS stage (``flow/gds.py``). KLayout merges the final DEF with the kit's cells, and the top's also with
+       the partition's GDS. It is the file that sign-off judged.
+   * - Abstract
+     - ``LEVEL.lef``
+     - abstract stage (``flow/abstract.tcl``) on the final database, with pins, supply pins and obstructions
+   * - Timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - abstract stage (``flow/abstract.tcl``), one corner a session on the final database and its parasitics,
+       from ``flow/sdc/LEVEL.abstract.sdc``, which has no driving cells
+   * - Netlist
+     - ``LEVEL.v``
+     - final stage (``flow/finish.tcl``), without fill and tap cells
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - final stage (``flow/finish.tcl``)
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``, ``LEVEL.mbist.sdc``
+     - views SDC stage (``flow/views.tcl``). The mode's SDC is read on the final database with its slow
+       parasitics and written as plain SDC, with the case values and the port budgets resolved against the
+       layout's clock arrival.
+   * - Manifest
+     - ``MANIFEST``
+     - ``flow/views.py``
+
+The kit has one set of extraction rules, so the slow and fast SPEF files are equal and the typical Liberty reads
+the slow one. The Liberty views are written in the flow's own mode, in which ``scan_en`` and ``test_mode`` are free
+and have no setup check, so their timing in scan shift must be taken from ``LEVEL.scan_shift.sdc``. The SRAM macros
+(``fakeram_256x64``, ``fakeram_256x128`` and ``fakeregfile_128x64``) are empty cells in both GDS files, because the
+kit has no layout for them, and the chip must merge their real layouts.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``shp_top`` (run 34)
+     - ``shp_pipe`` (run 33)
+   * - Die
+     - 725.760 x 241.920 um
+     - 148.608 x 222.480 um
+   * - Core, 1.08 um in from each edge
+     - 723.600 x 239.760 um
+     - 146.448 x 220.320 um
+   * - Signal routing
+     - M2 to M7
+     - M2 to M6
+   * - Supply pins
+     - M9 straps, 2 um wide, full height, 6 um pitch for each net, VSS 3 um east of VDD
+     - M7 straps every 10.8 um for each net, each in four pin shapes (56 shapes a net)
+   * - Obstructions
+     - every layer from M1 to M9 over the whole outline, so the chip reaches the block only at its pins and the
+       bumps land on the M9 supply pins
+     - every layer from M1 to M7 over the whole outline
+
+The outlines are frozen and are locked goals of sign-off (``build/shp_top/outline.txt``,
+``build/shp_pipe/outline.txt``). The top is three times as wide as it is tall. The partitions stand on a spine
+14.04 um tall, under a strip of rows 3.24 um tall for the descriptor port buffers, with 2.16 um channels between
+them. Partitions 2 and 3 are mirrored, so that every partition has its spine pins towards the centre column:
+
+===================== ====================== ===========
+Instance              Origin (um)            Orientation
+===================== ====================== ===========
+``u_pipe0``           (1.104, 15.120)        N
+``u_pipe1``           (151.872, 15.120)      N
+``u_pipe2``           (425.304, 15.120)      FN
+``u_pipe3``           (576.072, 15.120)      FN
+===================== ====================== ===========
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+Coordinates are pin centres in the final DEF of run 34. Every signal pin is 24 x 84 nm. The east edge has no pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Edge
+     - Ports
+     - Placement
+   * - North, M5
+     - ``desc_pN_valid``, ``desc_pN_ready``, ``desc_pN_data``
+     - straight above pipe N's own pins at a 0.432 um pitch: pipe 0 from x = 47.340 to 103.068 um, pipe 1 from
+       198.108 to 253.836, pipe 2 from 471.948 to 527.676, pipe 3 from 622.716 to 678.444. Valid, ready and data
+       bits 0 to 127 run west to east on pipes 0 and 1, and east to west on the mirrored pipes 2 and 3.
+   * - South, M5
+     - ``rel_pN_valid``, ``rel_pN_ready``, ``rel_pN_data``
+     - straight below pipe N's pins, at the same x as its descriptor pins
+   * - South, M5
+     - ``core_clk``
+     - x = 362.892 um, in the centre column
+   * - West, M4
+     - ring, ``ring_clk``, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - beside the spine at a 0.144 um pitch, from y = 1.212 um upwards: ``ring_in_data`` (1.212 to 3.372),
+       ``ring_in_valid``, ``ring_out_data`` (3.660 to 5.820), ``ring_out_valid``, ``ring_clk`` (6.108),
+       ``ring_rst_n``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` (6.828 to 9.420) and ``scan_out``
+       (9.564 to 12.156)
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of ``flow/sdc/shp_top.sdc`` are counted from the mean arrival of the port's clock at the block's own
+registers, midway between early and late, which the sign-off command's SDC procedure ``at_mean_arrival`` finds on
+the layout. An input budget is the latest arrival at the pin after that time, and an output budget is what the
+block leaves to the receiver after its pin. The minimum of 0 asks an input to hold, and an output to stay, until
+that mean arrival. Every input is driven by ``BUFx2_ASAP7_75t_R``. Every output drives 10 fF, except
+``desc_pN_ready``, which drives 5 fF outside scan shift. Both clocks have 25 ps of setup and 8 ps of hold
+uncertainty, and cells and wires a derate of 5% each way.
+
+================================================ ===== ===== ============================ =============
+Ports                                            Dir   Clock Functional and memory test   Scan shift
+================================================ ===== ===== ============================ =============
+``desc_pN_valid``, ``desc_pN_data``              in    core  330 ps                       5,000 ps
+``desc_pN_ready``                                out   core  330 ps                       5,000 ps
+``rel_pN_valid``, ``rel_pN_data``                out   core  375 ps                       5,000 ps
+``rel_pN_ready``                                 in    core  375 ps                       5,000 ps
+``ring_in_valid``, ``ring_in_data``              in    ring  5,000 ps                     5,000 ps
+``ring_out_valid``, ``ring_out_data``            out   ring  5,000 ps                     5,000 ps
+``core_rst_n``, core scan chains                 both  core  417 ps                       5,000 ps
+``scan_en``, ``test_mode``                       in    core  held by case values          5,000 ps
+``ring_rst_n``, ring scan chains                 both  ring  5,000 ps                     5,000 ps
+================================================ ===== ===== ============================ =============
+
+``ring_clk`` and ``core_clk`` are asynchronous. Inside the block they meet only in the ring nodes, whose crossings
+are bounded to 833 ps each way with no hold check. The pipes' scan chains pass from the west pins to the partitions
+unregistered and are given twelve core cycles by a multicycle path outside scan shift. ``rel_pN_data`` carries SRAM
+data and may be unknown while ``rel_pN_valid`` is low.
+
+The partition in the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``shp_pipe`` has its descriptor pins on the north edge (M5, 0.432 um pitch, x = 46.236 to 101.964 um) and all
+others on the south edge: the release pins under the descriptor pins, then the spine pins at a 0.288 um pitch from
+x = 102.684 to 130.620 um, ``core_clk`` at 126.876 and ``ring_clk`` at 127.164. Every partition port is registered
+inside the partition, and its budget is the top's plus what the top spends before the partition's pin
+(``flow/sdc/shp_pipe.sdc``, derived in the Warthog-SHP specification, section Partition port budgets):
+
+=========================================== ============ ============================================
+Partition ports                             Budget (ps)  Basis
+=========================================== ============ ============================================
+``desc_*``, in and out                      350          top's 330 and 20 ps reasoned
+``rel_valid``, ``rel_data``, out            395          top's 375 and 20 ps reasoned
+``rel_ready``, in                           465          top's 375 and 85 ps measured on a routed top
+``chg_*``, ``ovl_*``, ``bist_*``            500          spine segment, reasoned
+``ring_*``, ``ring_rst_n``, ring chain      5,000        half of ``ring_clk``
+``core_rst_n``, test controls, core chains  417          half of ``core_clk``, 5,000 in scan shift
+=========================================== ============ ============================================
+
+Clocks
+------
+
+``core_clk`` enters at the south edge of the centre column. The top's tree drives its own registers, and a trunk of
+``BUFx16f_ASAP7_75t_L`` buffers runs from the pin to each partition's ``core_clk`` pin. Delay buffers then even out
+the trunks and bring the top's registers to the partitions' own latency. Each SRAM clock pin hangs on an ungated
+``core_clk`` leaf of the register tree. ``ring_clk`` enters at the west edge and clocks only the ring side of the ring
+nodes, the ring's spine stages and the ring reset stages, 879 registers in all, which form the ring scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Figure
+     - Value
+     - Source
+   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (103,489
+       sinks), late arrival at SS
+     - 420.6 to 473.6 ps
+     - flat timing, runs 33 and 34, ``build/shp_top/flat_figures_func.txt``
+   * - ``core_clk`` skew over the same sinks (targets: 650 ps insertion, 120 ps skew)
+     - 52.9 ps
+     - the same
+   * - ``core_clk`` inside a partition, late arrival at SS from its own pin with no driver
+     - 272.0 to 314.7 ps, mean 291.6
+     - run 33, ``build/shp_pipe/shp_pipe_clock.txt``
+   * - ``ring_clk`` insertion from the top's pin to all 879 ring registers of both levels, late arrival at SS
+     - 353.9 to 385.2 ps, skew 31.3 ps
+     - the same
+   * - Mean arrival that the budgets count from, midway between early and late, SS, TT, FF
+     - ``core_clk`` 410.2, 304.5 and 244.0 ps, ``ring_clk`` 354.9, 273.2 and 227.2 ps
+     - sign-off of run 34
+   * - Setup slack at SS, hold slack at FF, both levels flat
+     - +23.5 ps, +6.0 ps
+     - flat timing, runs 33 and 34
+
+The insertion and skew of ``core_clk`` are the same in all three modes (``flat_figures_mbist.txt``,
+``flat_figures_scan_shift.txt``). The earliest sinks are lane registers of partition 0 and the latest are
+over-limit broadcast registers of the top (``build/shp_top/reports/flat_insertion_func.rpt``). The clock gates
+themselves sit higher in the tree and are not counted among the sinks. ``ring_clk`` has no insertion or skew
+target, and its figures are reported only.
+
+The budgets assume that the registers on the other side of the descriptor and release ports, in encapsulation and
+egress, are clocked at the top's mean arrival. The chip's tree must therefore deliver ``core_clk`` to those registers
+within the top's insertion range, and whatever they differ from it comes off the 330 ps and 375 ps budgets. The
+ring master is in the same position against the ``ring_clk`` figures, with 5 ns of budget.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is an ICG cell instantiated through ``rtl/clock_gate.sv``, and synthesis adds none. Its test enable
+is ``scan_en`` or ``test_mode``, so ``test_mode`` holds every gate open. All gates are on ``core_clk``: 107 in each
+partition (run 33) and 96 in the top's own logic (run 34). They gate the four insertion stages and the heads
+prefetch words of ``shp_calendar``, the calendar's output queue, free lists and slot-valid flops, the release queue
+slots and over-limit bit groups, the pending tables of the tenant banks (``bank_table``) and the pending groups of
+``ovl_broadcast``. No gate is on ``ring_clk``, and no SRAM clock pin is behind a gate.
+
+Resets
+------
+
+Each reset enters at the top through a two-flop synchronizer (``rtl/reset_sync.sv``) and is carried to the
+partitions by two spine stages (``rtl/spine_reset.sv``) and a port register. Every flop has a synchronous reset or
+none, so both clocks must run while a reset is low, and a reset must be held for at least four cycles of its clock.
+The reset pins may change at any time, and each domain can be reset alone.
+
+A core reset discards every descriptor in the pipes, clears the calendars and the over-limit bits, and sweeps every
+tunnel and tenant bucket to its burst with its stamp at the present time, keeping rates and bursts. A ring reset
+drops the flits and packets in the ring nodes. An access that the core side has already taken completes there
+without an acknowledge. Core traffic is not touched. The Warthog-SHP interface, section Resets and modes, gives
+the rules.
+
+The cycle figures below come from ``make reset-figures``, which runs the bench ``tb/integration/reset_bench.sv`` on
+the RTL in Verilator with ``core_clk`` at 0.833 ns and ``ring_clk`` at 10 ns, and writes
+``build/checks/reset/figures.txt``. The bench drives inputs and samples outputs on falling edges, and counts rising
+edges from the first one that samples the changed reset as edge 1. It gave the same figures with two seeds. The top
+testbench's runs ``core_reset`` and ``ring_reset`` agree: "desc_ready fell within 6 cycles of the reset and
+returned 1031 cycles after it".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Event
+     - Measured
+   * - ``core_rst_n`` falls: ``desc_pN_ready`` low
+     - from ``core_clk`` edge 7, every pipe
+   * - ``core_rst_n`` rises: each partition's sweep done
+     - edge 1,031
+   * - ``core_rst_n`` rises: ``desc_pN_ready`` high, first descriptor taken
+     - edge 1,032, every pipe (1,031 cycles after edge 1)
+   * - ``core_rst_n`` rises: top's tenant sweep done (top status bit 0)
+     - edge 136
+   * - Status read of pipe 3 sent as ``core_rst_n`` fell
+     - answered in 33 ``ring_clk`` cycles
+   * - Tunnel configuration read of pipe 3 sent as ``core_rst_n`` rose
+     - held until the sweep ended, answered 997 ns after the release (34 ring cycles once the sweep is done)
+   * - ``ring_rst_n`` rises: request at ``ring_in`` answered, top node and pipe 3
+     - first flit at ``ring_clk`` edge 4 or later. Edges 1 to 3 are lost, with no response and no stray packet
+   * - ``ring_rst_n`` pulses (20 of 5 cycles): ``desc_pN_ready``
+     - high throughout
+
+The interface promises the ring from the eighth ``ring_clk`` edge, four edges later than measured. Chip bring-up:
+
+1. Start both clocks with both resets low, and hold them for at least four cycles of each clock.
+2. Release the resets, in either order.
+3. Send the configuration of every tunnel and tenant through the ring. It may start at once, because a
+   configuration access waits for the sweep and status registers answer at once.
+4. Offer descriptors. None is taken before ``desc_pN_ready`` rises, 1,031 cycles after the release.
+
+Modes and test
+--------------
+
+The case values are those of ``flow/sdc/shp_top.sdc`` and ``flow/sdc/shp_pipe.sdc``, and the slacks those of the
+flat timing of runs 33 and 34 (``build/shp_top/flat_figures_MODE.txt``):
+
+=============== ============ ============ ============ ============== =====================================
+Mode            ``core_clk`` ``ring_clk`` ``scan_en``  ``test_mode``  Flat setup at SS, hold at FF
+=============== ============ ============ ============ ============== =====================================
+``func``        0.833 ns     10 ns        0            0              +23.5 ps, +6.0 ps
+``scan_shift``  10 ns        10 ns        1            1              +575.1 ps, +6.0 ps
+``mbist``       0.833 ns     10 ns        0            0              +23.5 ps, +6.0 ps
+=============== ============ ============ ============ ============== =====================================
+
+In ``mbist`` the partition's SDC also holds its ``bist_active`` port at 1. The top has no such port, so its
+``mbist`` constraints equal its ``func`` constraints. In scan shift the 833 ps bound on the ring node crossings
+stays, and it sets the slack.
+
+Scan
+~~~~
+
+Scan is full, with separate chains for each clock domain and no lockup latch. The chains shift with ``scan_en`` and
+``test_mode`` at 1 and both clocks at 10 ns (100 MHz). The top's 19 chains use ``scan_in[18:0]`` and
+``scan_out[18:0]`` on the west edge:
+
+=================== ============ =============== ========================================
+Top chains          Clock        Flops a chain   Through
+=================== ============ =============== ========================================
+0, 1                ``core_clk`` 7,168 and 7,169 the top's own logic
+2                   ``ring_clk`` 211             the top's own logic
+3 + 4N to 5 + 4N    ``core_clk`` 7,424           pipe N, its chains 0 to 2
+6 + 4N              ``ring_clk`` 167             pipe N, its chain 3
+=================== ============ =============== ========================================
+
+The chains come from ``build/shp_top/scan_chains.txt`` (run 34) and ``build/shp_pipe/scan_chains.txt`` (run 33).
+The scan check (``flow/scan_check.py``) shifted 14,848 bits through every chain of both final netlists and all 19
+passed. The longest chain takes 7,424 shift cycles, 74.24 us at 100 MHz. Chains that end on a flop without a reset
+leave their ``scan_out`` unknown until they are loaded (run record 081). The RTL ties ``scan_out`` low, because the
+chains are stitched in the layout.
+
+Memory test
+~~~~~~~~~~~
+
+``mbist_ctrl`` runs March C- over 256 addresses, with an all-zero and an all-one background, on all 52 SRAMs at
+once, and each SRAM's collar keeps a sticky fail bit. The test is run through the ring, and the register fields
+are in the Warthog-SHP interface, section Register ring:
+
+1. Write 1 to bit 0 of the top's register 0x1001 (position 0). This starts the test and destroys the contents of
+   every SRAM.
+2. From the test's first cycles every pipe holds ``desc_pN_ready``, ``rel_pN_valid`` and its charges low, until the
+   next core reset. A release that was waiting is dropped.
+3. Read the top's 0x1001 until bit 0 (running) is 0 and bit 1 (done since the last start) is 1. Each pipe's status
+   0x1000 shows bit 1 while the test runs.
+4. Read the fail bits: the top's 0x1002, bit b for tenant bank b, and 0x1001 of each pipe (positions 1 to 4), with
+   bits 2l and 2l + 1 for the two SRAMs of lane l, bit 8 for the slot heads and bits 9 and 10 for the two stores.
+   They stay set until the next test starts.
+5. Apply a core reset, then write the configuration of every tunnel and tenant again before traffic resumes.
+
+The reset bench measured the test at 2,569 ``core_clk`` cycles from start to done, with ``desc_pN_ready`` low from
+5 cycles after the start and high again 1,031 cycles after the following core reset. With faults planted in
+pipe 2's lane 1 SRAM 1 and pipe 1's slot heads it read 0x008 from pipe 2 and 0x100 from pipe 1, and zero from the
+rest. The top testbench runs the test twice in the sign-off bench list of run 34, on the RTL and on both netlists:
+under traffic with egress stalled at ``ring_clk`` 10 ns, with faults in a lane SRAM of pipe 2, in tenant bank 5 and
+a slow word line in a lane SRAM of pipe 0, and then with every SRAM faulty, after the over-limit order check.
+
+Supply
+------
+
+The block is fed from 75 bumps over it, 38 VDD and 37 VSS, with 25 um pads on a 50 um pitch in 5 rows (A to E) of
+15, alternating nets in both directions. Bump A1 (VDD) is at (12.880, 20.960) um from the block's origin, and the
+rows lie at y = 20.960, 70.960, 120.960, 170.960 and 220.960 um. The map is ``doc/shp_top_bumps.csv``, generated by
+``flow/bumps.tcl`` from the top's floorplan and copied by ``make handoff``. Each pad lands on three or four M9
+straps of its own net. Sign-off feeds the grid at five points along each such strap under the pad (760 VDD and
+730 VSS points).
+
+======== ============================================================ ===============================================
+Layer    ``shp_top`` (``flow/pdn_top.tcl``)                           ``shp_pipe`` (``flow/pdn_pipe.tcl``)
+======== ============================================================ ===============================================
+M8, M9   mesh over the whole die, straps 2 um wide with 1 um gaps,    none
+         VDD and VSS alternating at a 6 um pair pitch. The M9 straps
+         are the supply pins, and an M8 strap of each net lies over
+         every partition pin shape
+M7       pairs every 3.6 um over the top's own logic, and the         straps every 10.8 um for each net, the supply
+         partitions' pins joined to M8                                pins
+M5, M6   straps every 5.4 um                                          straps every 5.4 um, M5 every 2.7 um over the
+                                                                      lane columns
+M1, M2   rails on every row                                           rails on every row
+SRAMs    tenant SRAMs with M5 every 1.08 um, M6 every 2.16 um and     supply on M4, joined to M5
+         M7 every 2.4 um of their own
+======== ============================================================ ===============================================
+
+Static drop at the power virus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement is 3% static drop at 1.25 times the power-virus power, which is 2.4% at the virus power, because
+static drop is linear in current. It is split as 1.0% inside the partition and 1.4% for the top. The figures are
+static, with ideal supplies at the feed points, at TT and 0.70 V:
+
+================================================== ======= ======= ======= ==================
+Drop at the virus power                            VDD     VSS     Limit   Source
+================================================== ======= ======= ======= ==================
+Partition alone, sign-off                          0.543%  0.518%  1.0%    run 33
+Top, partitions fed at their pin centres, sign-off 0.891%  1.042%  1.4%    run 34
+Sign-off's two levels added at a pin centre        0.944%  0.956%  2.4%    runs 33 and 34
+Flat grid of both levels, worst partition point    0.944%  0.908%  2.4%    runs 33 and 34
+Flat grid of both levels, worst top cell           0.897%  1.027%  2.4%    runs 33 and 34
+================================================== ======= ======= ======= ==================
+
+The worst flat points are the slot heads SRAMs of partitions 1 (VDD) and 3 (VSS).
+
+Power
+~~~~~
+
+Sign-off's power is taken at TT on the final netlist with its parasitics, over 6,664.8 ns of the testbench's
+``virus`` run (every pipe at one descriptor a cycle, each deferred once, 76.6% of the input bits changing a cycle,
+the top at four charges a cycle). The activity comes from a run without cell delays, so glitch power is left out.
+
+================================== ===================== ==============================================
+Figure                             Partition             Top with its four partitions
+================================== ===================== ==============================================
+Power at the virus                 102.58 mW (run 33)    500.74 mW (run 34)
+SRAMs in it, estimated             47.13 mW              241.44 mW, 52.92 mW of it the tenant SRAMs
+Clock tree and leakage in it       12.13 mW, 1.53 mW     7.62 mW, 1.16 mW in the top's own logic
+Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 29)
+================================== ===================== ==============================================
+
+The ``workload`` run (one descriptor a cycle in every pipe, each deferred once) was last measured by sign-off on the
+layouts of runs 27 and 29. Sign-off has judged the virus since, and the workload was not measured on runs 31 to
+34. The top's own logic draws 90.43 mW of the 500.74 mW.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have a typical timing view only. Their own delays therefore carry twice the cells' derate (10% each way)
+in every mode's SDC, and sign-off marks every path through them as an estimate. Their power is their typical
+Liberty at the virus's activity, plus a fixed figure of the sign-off configuration (``signoff/shp_pipe.power.toml``)
+for each instance that brings it to the specification's figure: 0.142 mW for each ``fakeram_256x64`` and 2.642 mW
+for each ``fakeram_256x128`` (run record 008). ``fakeregfile_128x64`` stands at its Liberty's 6.6 mW. Nearly half of
+the chip's power (241.4 of 500.7 mW) and every drop figure above rest on these estimates.
+
+Known weaknesses and open items
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - Starting utilization
+     - The frozen partition core is 73.1% full at the start against the required 63% (76.8% routed, run 33),
+       because the calendar's exact remaining delay added 5,120 flops after the outline froze. It is listed in
+       ``signoff/pending`` as a miss (Warthog-SHP design review, D1, open).
+   * - Cells against the plan
+     - The chip has 487,305 routed cells (four partitions of 102,841 and the top's 75,941) against about 312,000 in
+       the plan. The partition synthesizes to 90,119 cells against about 70,000, and the top's own logic to 63,123
+       against about 32,000, within its locked limit of 64,000.
+   * - Open review findings
+     - In D2, the per-lap term of the release bound holds for an entry with nothing ahead of it. Each entry ahead
+       in a crowded slot adds up to two cycles a lap, and no run measures that case. In D6, the specification's
+       outline and calendar cost tables still give different synthesis figures for the rounded design (68,988 and
+       69,282 cells), with no run named. In D7, no top run reaches a remaining delay of 2^20 units, so the high
+       bits are checked only by the calendar's unit bench.
+   * - Surviving mutants
+     - Open at the top: a repeated tenant configuration access (``tenant_buckets``), bit 12 of the calendar's lag
+       counter, which needs an egress stall of 524,288 cycles, and bit 6 of a free count (``cal_free_list``). Open
+       in the partition: ``i2_valid_q`` stuck at one in the calendar's accept test. Two lane mutants are proved
+       equal at the lane's ports. The reasons are in the Warthog-SHP verification, section Mutants.
+   * - Bench-run limit
+     - Sign-off takes at most twelve testbench runs, about 20 s in all. The planted-fault memory tests share a
+       run, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
+       SRAM. Every run but the first memory test uses ``ring_clk`` at 1.7 ns.
+       ``core_reset`` run at ``ring_clk`` 10 ns fails the testbench's own 60-cycle ring access check, because it
+       counts an access that was held across the reset and sweep (101 ring cycles).
+   * - SRAMs
+     - Typical views only, so SRAM timing, power and drop are estimates. Their layouts are not in the GDS.
+   * - Physical checks
+     - Sign-off's DRC deck ran on 69 of 345 windows of the partition and 365 of 1,825 of the top, and markers in
+       rules that stock blocks also break are not judged. The kit has no LVS deck, so the metal was traced to the
+       cells' pins and no device was extracted.
+   * - Equivalence
+     - Both final netlists are proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out. In
+       sign-off's RTL check of the partition, 270 of 68,513 compare points rest on 20,000 random cycles.
+   * - Timing exceptions
+     - The multicycle paths on the pipes' scan pass-through are not proved by sign-off. The 20 ps and 500 ps
+       allowances of the partition budgets are reasoned, and only ``rel_ready`` was measured on a routed top.
+   * - Test
+     - No scan capture mode is constrained, and the project has made no test patterns. Scan is checked by
+       shifting only.
+   * - Supply
+     - Drop is static with ideal supplies at the feed points. Package and bump resistance, dynamic drop and
+       electromigration were not analysed.
