@@ -83,7 +83,7 @@ Plan review
      - serious
      - The split stays at 1.4% for the top and 1.0% for the partition. Sign-off feeds the grid at the bumps, and a
        grid-only drop run sizes the top's mesh before the outline is frozen.
-     - grid-only drop run, then sign-off's ir at both levels (not run yet)
+     - grid-only drop run, then sign-off's ir at both levels (runs 31 and 32 and the release runs)
    * - R13
      - The refill multiply did not fit one stage.
      - serious
@@ -98,7 +98,8 @@ Plan review
      - The platform's SRAM models could not serve.
      - moderate
      - The project's own behavioural models of the three macros.
-     - testbench on RTL and netlists; memory test in netlist simulation (not run yet)
+     - testbench on RTL and netlists; memory test of every SRAM in sign-off's netlist simulation (runs 31 and 32
+       and the release runs)
 
 Review of the changed plan
 --------------------------
@@ -272,7 +273,8 @@ memory test, scan, throughput and the new paths' timing were worked through and 
      - The outline table and the calendar's cost table give different synthesis figures for the rounded design.
      - minor
      - Both give the figures of the synthesis that froze the outline, with the run named.
-     - --
+     - Not applied. The outline table gives run 13 (68,988 cells), and the calendar's cost table gives 69,282 cells
+       for the frozen RTL from a synthesis that the run table does not record.
    * - D7
      - No run of the top's testbench reaches a remaining delay of 2^20 units or more, so a fault in the high bits
        shows only inside the calendar.

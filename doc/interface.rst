@@ -182,10 +182,11 @@ Resets and modes
 
 A core reset alone discards every descriptor in the pipes, clears the calendars, refills every tunnel and tenant bucket
 to its burst with its time stamp at the present time, and clears the pipes' over-limit bits and the top's pending
-updates. Rates and bursts are kept. The reset reaches the pipes through the top's synchronizer and the spine, six
-``core_clk`` cycles after ``core_rst_n`` is asserted, and leaves them six cycles after it is released. From then until
-the sweep of the bucket memories ends (1,030 cycles after the pipes leave reset), ``desc_pN_ready``, ``rel_pN_valid``
-and the charges are low, and no descriptor is taken. A descriptor taken in the six cycles before the reset arrives is
+updates. Rates and bursts are kept. The reset reaches the pipes through the top's synchronizer and the spine:
+``desc_pN_ready`` is low from the seventh ``core_clk`` edge that samples ``core_rst_n`` low. Until the sweep of the
+bucket memories ends after the release, ``desc_pN_ready``, ``rel_pN_valid`` and the charges are low, and no descriptor
+is taken. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the
+first. A descriptor taken in the six cycles before the reset arrives is
 discarded with the others in flight. A ring access to the core domain that is waiting or in progress is held and completed after the
 sweep, so the ring does not hang.
 

@@ -198,7 +198,8 @@ Frozen RTL, rounded delay       69,282      17,073      18,754 um2
 Exact remaining delay           90,130      22,439      21,659 um2
 =============================== =========== =========== ==================
 
-Counted with scan flops, the cell area grows from 11,468 um2 to 14,764 um2. The outline was derived from the first
+The cell counts include the 11 SRAMs, so run 31 of the run table, which leaves them out, counts 90,119. Counted with
+scan flops, the cell area grows from 11,468 um2 to 14,764 um2. The outline was derived from the first
 synthesis (11,443 um2, see Floorplan), so the frozen core is now 73% full at the start in place of 63%, and that target
 of the requirements is missed. The entry is freed when the walk reads it, and its data and high bits enter the output
 queue in the next cycle without fail, because the walk reads only when that queue has room. A commit that reuses the
@@ -388,16 +389,17 @@ The 20 ps and 500 ps allowances are reasoned. The 85 ps of ``rel_ready`` was mea
 Power
 -----
 
-Signals use M1 to M6 in the partition and M1 to M7 at the top. M8 and M9 carry power only. The requirement of 3% static
-drop at 1.25 times the power-virus power is 2.4% at the virus power itself, because static drop is linear in current.
-It is shared as 1.4% for the top, from the bumps to the partition pins and the top's cells, and 1.0% inside the
-partition. The partition's straps compete with its signals for M5 and M6, while the top's M8 and M9 carry power only
-and can be made as wide as the drop needs. Sign-off takes its sources at the bumps, at several points over each bump's
-pad. The SRAMs' Liberty is typical only, so every power and drop figure that rests on it is an estimate.
+Signals use M2 to M6 in the partition and M2 to M7 at the top, with M1 left to the cells. M8 and M9 carry power only.
+The requirement of 3% static drop at 1.25 times the power-virus power is 2.4% at the virus power itself, because static
+drop is linear in current. It is shared as 1.4% for the top, from the bumps to the partition pins and the top's cells,
+and 1.0% inside the partition. The partition's straps compete with its signals for M5 and M6, while the top's M8 and M9
+carry power only and can be made as wide as the drop needs. Sign-off takes its sources at the bumps, at several points
+over each bump's pad. The SRAMs' Liberty is typical only, so every power and drop figure that rests on it is an
+estimate.
 
 The partition's grid has M1 and M2 rails, M5 straps every 5.4 um (2.7 um over the lane columns), M6 straps every
 5.4 um, and M7 straps every 10.8 um for each net, which are its supply pins. The top has the same rails, M5 and M6
-straps, M7 straps every 3.6 um for each net over its own logic, and an M8 and M9 mesh over the whole die. The dense
+straps, M7 straps every 3.6 um for each net over its own logic, and an M8 and M9 mesh over the whole die, whose M9 straps are the top's supply pins. The dense
 M7 serves the centre column, whose tenant SRAM stacks stand on bumps of one net and 50 um from the nearest bumps of
 the other. The mesh alternates VDD
 and VSS straps 2 um wide with 1 um gaps, which is the widest strap and the smallest gap that the design rules allow

@@ -202,6 +202,21 @@ Mutant                         Equivalence checker                       Stand-i
 broadcast mutant above unequal at ``ovl_over`` in 8 s. The induction finds a lane that leaves its sweep early
 unequal in the third cycle, and the one-step check fails on the ``decide_base_q`` mutant when no relation is stated.
 
+Reset and hand-off checks
+-------------------------
+
+``make reset-figures`` runs a bench of ``shp_top`` alone on the RTL (``tb/integration/reset_bench.sv``) that counts
+the clock edges after each reset until each port takes a transfer, the ring's first usable cycle after a ring reset,
+and the length of the memory test. It fails only on a wrong ring response, and its figures are quoted in the
+Warthog-SHP integration notes.
+
+``make views`` checks that each level's netlist ports, LEF pins and Liberty pins at every corner agree, that the LEF
+has both supply pins and obstructions, that the Liberty has its supply pins, that both SPEF files name the level, that
+each mode's SDC defines both clocks, propagates them and holds ``scan_en`` and ``test_mode`` at the mode's values, and
+that the GDS has the level as its only top cell. ``make views-fails`` shows it rejecting a LEF without its ground pin.
+``make clock-check-fails`` shows the flat clock check rejecting skew over the target and a missing ``ring_clk``
+figure.
+
 Known weaknesses
 ----------------
 
@@ -214,3 +229,7 @@ Known weaknesses
   lanes' longest delay (536,838,144 units) is followed through one lap only.
 * The per-lap term of the release bound is checked for an entry with nothing ahead of it in its slot. An entry deep in
   a crowded slot pays up to two cycles a lap for each entry ahead of it, which no run measures.
+* The top testbench's ring access check allows 60 ring cycles, which suits the 1.7 ns ring clock of the sign-off
+  runs. Run ``core_reset`` with ``+ring_ns=10`` fails it, because an access held across the reset and the sweep takes
+  101 ring cycles, which the Warthog-SHP interface, section Resets and modes, allows. The check does not scale with
+  the ring clock.
