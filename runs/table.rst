@@ -43,6 +43,8 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 30  pipe  90,119     final     +21.3     0          +7.2     0        0     32,265   --    011
 31  pipe  90,119     final     +23.5     0          +7.3     0        0     32,265   76.8% 011
 32  top   63,123     final     +43.5     0          +6.1     0        0     173,490  --    011
+33  pipe  90,119     final     +23.5     0          +7.3     0        0     32,265   76.8% 012
+34  top   63,123     final     +43.5     0          +6.0     0        0     173,490  --    012
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -59,3 +61,5 @@ Runs 30 to 32 carry the calendar's exact remaining delay and the drop work at th
 gave every partition SRAM straps of its own, read 2.25% of VDD drop at sign-off and was not taken. Runs 31 and 32
 passed sign-off.
 
+Runs 33 and 34 are the release run of commit ``10b768d``: one ``make signoff`` from a clean checkout, with the
+top's M9 straps as its supply pins, then ``signoff run --release`` at both levels (record 012).
