@@ -4,7 +4,7 @@ Warthog-SHP design review
 The plan was reviewed against the requirements before design work started, by working concrete cases through it. Each
 fault below was shown by a failing case. The fixes are part of the Warthog-SHP specification, and each entry names the
 test or run that covers it. Later changes to the architecture were reviewed the same way, and their findings follow in
-the second and third tables.
+the tables after it.
 
 Plan review
 -----------
@@ -283,3 +283,93 @@ memory test, scan, throughput and the new paths' timing were worked through and 
        Mutants in the high bits may survive the top's testbench.
      - calendar unit test and run ``+long_deferral``
 
+
+Review of the lap count
+-----------------------
+
+The exact remaining delay was replaced by a count of whole laps in the store entry. An entry is placed in its target
+slot modulo 256, and each time that slot is extracted an entry with laps left is put back into the same slot with one
+lap fewer. The changed calendar was reviewed from the requirements and the Warthog-SHP specification and interface
+alone, without the RTL. The largest debt at the lowest rate, a full slot, the pointer's lag, an egress stall, a reset in
+the middle of a walk, the memory test, scan, throughput and the timing of the new paths were worked through. The
+faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The lag gate was stated for first insertions only. A descriptor deferred while the pointer lags by more than
+       16,381 slots, at the largest delay, has a distance of 2^28 slots or more, and its lap count wraps, so it
+       leaves up to 2^20 laps early.
+     - moderate
+     - Every insertion from a lane, deferrals included, waits in the arbiter while the lag is 256 slots or more, and
+       its distance is taken from the pointer at that stage. The specification states the lap count's range from
+       that lag.
+     - calendar unit run with the pointer held back by a stalled output; a simulation assertion on the lap count's
+       width in every unit and testbench run
+   * - E2
+     - A take between the slot computation and the head read leaves the distance one slot long. An entry 256 slots
+       out lands in the slot just taken and waits a lap too many.
+     - moderate
+     - Each take after the slot is formed lowers the distance held for the head read, and an entry whose slot is
+       taken before its head read goes to the next slot to be extracted.
+     - calendar unit run of distances of 255, 256 and 257 slots started at every cycle of a slot
+   * - E3
+     - The cost of the lap count was not given, so the area claim could not be checked.
+     - minor
+     - The cost table gives its synthesis, with the run named.
+     - synthesis of run 35
+   * - E4
+     - The distance formula left open whether the pointer's lag and the slot phase are sampled in one cycle. Read
+       apart, a first insertion can land one slot long.
+     - minor
+     - Lag and phase are registered together at the arbiter, and the bound of 256 cycles after the due time is
+       checked on every release.
+     - calendar unit tests (release against the bound for every entry); testbench run ``stall``
+   * - E5
+     - The slot count must hold 512 entries in one slot, which needs 10 bits, not 9.
+     - minor
+     - The slot head keeps a 10-bit count. The specification states it.
+     - calendar unit run of 64 entries in one slot; testbench run ``fill``
+   * - E6
+     - The re-placement's commit waits on store room, which the walk changes in the same cycle. Computed in that
+       cycle, it forms a loop between the walk and the commit.
+     - minor
+     - The walk's read decision is formed from registers only, the output queue's room among them, so the commit
+       picks its store after that decision without a loop.
+     - sign-off timing (``slack``) of the partition
+   * - E7
+     - The memory test uses the store SRAMs. A re-placement in flight at its start would write into a store under
+       test.
+     - minor
+     - The memory test stops the arbiter, the pipeline, the walk and the takes in its first cycle, and a core reset
+       follows it.
+     - testbench run ``bist``
+   * - E8
+     - An entry going round again waits in the output queue behind a due descriptor of a stalled lane. While the
+       pointer passes empty slots for a whole lap, its slot is taken a second time, and it comes out a lap late.
+     - moderate
+     - No take while the output queue holds an entry, so a stalled lane stops extraction, as the interface states
+       for egress stalls.
+     - calendar unit run with a lane's output held for more than a lap
+   * - E9
+     - Text left from the exact remaining delay: re-deferral, the second decision, the unit table, the sizes table and
+       the count of entries holding a descriptor.
+     - minor
+     - The specification and interface were brought in line with the lap count.
+     - read again after the change
+
+The exact remaining delay's findings are settled as follows. D1 is closed: the lap count takes the partition back to
+65,596 synthesized cells, and the floorplan check reads the starting utilization of run 35 within its window. D2 is
+closed, because a lap no longer goes through a lane. An entry pays its place in a walk once, in its last lap, and the
+interface states two cycles for each entry ahead of it. D3 is closed with the high bits. D6 stands as a record of the
+frozen RTL's figure, since the synthesis behind the 69,282 cells is not in the run table, and the new row of the cost
+table names run 35. D7 is narrowed: the testbench's ``long_deferral`` run reaches 3.1 laps, so re-placement is
+exercised at the top, but lap counts above 3 are checked only by the calendar's unit bench, whose longest case is
+2^25 units.

@@ -120,15 +120,15 @@ A descriptor is decided when a lane takes it. The lane first adds the tokens ear
 elapsed units times rate, and clamps the sum to the burst. It then charges the length. If the tokens before the charge
 were at least the length, the descriptor conforms and goes to release. Otherwise it is deferred with a debt equal to the
 negative token count after the charge, and becomes due when the rate has repaid that debt. Each descriptor is charged
-exactly once. A deferred descriptor waits on the calendar and is decided a second time when its slot is extracted. At
-that second decision it is released if its due time has come, and deferred again, without a charge, if it has not.
+exactly once. A deferred descriptor waits on the calendar until the slot of its due time is extracted, and its lane then
+releases it without touching its bucket.
 
 A descriptor is never released before its due time. Where its lane, the calendar and egress are free, it is released
-at most two calendar slots (256 cycles) plus 1/4096 of its delay after it, plus up to 100 cycles for each lap of the
-calendar (32,640 cycles) that it waits beyond the first. The lane, the calendar and egress are free when no other
-descriptor is ahead of it in its slot, in its lane's queues or in egress. Each descriptor ahead of it in its slot's
-walk can add two cycles to each lap. While egress stalls, the calendar's extraction stops and every
-deferred descriptor is released later by as much.
+at most two calendar slots (256 cycles) plus 1/4096 of its delay after it, however many laps of the calendar (32,768
+cycles each) it waits. The lane, the calendar and egress are free when no other descriptor is ahead of it in its slot,
+in its lane's queues or in egress. Each descriptor ahead of it in the walk of its slot, and each one walked while the
+calendar's pointer lags behind wall time, can add two cycles. While egress stalls, the calendar's extraction stops and
+every deferred descriptor is released later by as much.
 
 Each update of a bucket adds the whole tokens earned since its stamp, ``floor(elapsed x rate)``, and drops the fraction.
 Two updates of one bucket within 4 cycles see an elapsed time of 0 or 1 unit.
@@ -279,7 +279,7 @@ Address             Access   Description
 0x1001              R        memory test fail bits, one for each memory, sticky until the next test starts:
                              bits 2l and 2l+1 for lane l, then the slot heads and the two stores
 0x1002              R        dropped descriptors with an unserved tunnel, 32 bits, cleared by a core reset
-0x1003              R        calendar: bits 9:0 entries holding a descriptor, bits 25:16 reservations
+0x1003              R        calendar: bits 9:0 entries in use, less any going round again, bits 25:16 reservations
 =================== ======== =============================================================================
 
 Top registers (position 0)

@@ -31,8 +31,7 @@ Burst code                       7 bits        4-bit exponent, 3-bit mantissa, 1
 Slot width                       128 cycles    see Calendar
 Calendar horizon                 256 slots     32,768 cycles, 27.3 us
 Calendar entries                 512           two store SRAMs of 256 words
-Remaining delay                  30 bits       exact, in units. The low 20 bits are in the store entry and the high 10
-                                               in flops beside the stores, see Calendar
+Lap count                        20 bits       whole laps of 256 slots, in the store entry, see Calendar
 Tenant pending table             8 entries     one for each bank
 Tenant refresh                   32 to 64      cycles apart in a bank, so every tenant each 8,192 cycles at most
 ================================ ============= =========================================================================
@@ -50,8 +49,8 @@ Unit               Function
 ``pipe_ingress``   registers the descriptor, drops an unserved tunnel, takes a calendar reservation and steers the
                    descriptor to its lane's new queue
 ``shp_lane``       token bucket decision, one every two cycles, with forwarding for a repeated endpoint
-``shp_calendar``   256-slot timing wheel, deferred descriptor store with free lists and the high bits of the
-                   remaining delays in flops, reinsertion to the owning lane
+``shp_calendar``   256-slot timing wheel, deferred descriptor store with free lists, re-placement of entries with
+                   laps left, reinsertion of due descriptors to the owning lane
 ``shp_release``    release queues, round-robin release, over-limit bits, one charge for each release
 ``pipe_ring_node`` ring node and the pipe's registers
 ``mbist_collar``   one in each SRAM wrapper, applies the broadcast test command and keeps a sticky fail bit
@@ -75,7 +74,7 @@ passes its second decision, which needs a lane. If new descriptors could fill th
 deferral would find no entry and block the lane that the reinsertions need. Every new descriptor therefore takes a
 reservation before it enters a lane. There are 512 reservations, one for each entry. A reservation is handed back when
 the descriptor conforms at its first decision or is released at a later one. A descriptor that is deferred keeps it for
-as long as it waits, and a re-deferral needs no new one. The reservations count every descriptor between ingress and
+until it is released. The reservations count every descriptor between ingress and
 release that is not known to conform, so a deferral always finds a free entry.
 
 Lane
@@ -120,9 +119,8 @@ Delay. A deferred descriptor's delay is ``ceil(debt / rate)`` units. The rate's 
 Refill rounding. Each update adds ``floor(elapsed x rate)`` tokens and drops the fraction. A bucket updated in every unit
 therefore earns one token a unit less than its rate at most, which is 2.34 Mb/s.
 
-Reinsertion. A reinserted descriptor carries the low 20 bits of its remaining delay in bits 127:108 and the high 10 bits
-on ``reins_rem_high``. If the whole 30-bit value is zero it is released, with its reservation handed back. Otherwise it
-is sent to the calendar again with the remaining delay as its delay, and its bucket is not touched.
+Reinsertion. A descriptor that the calendar hands back is due, because the calendar keeps every entry until its last
+lap. The lane releases it and hands its reservation back, and its bucket is not touched.
 
 Ring access. A write of an endpoint's configuration replaces rate and burst and sets the tokens to the burst and the
 stamp to the present time. A read returns the record as the decisions before it left it. Both take one slot.
@@ -147,63 +145,79 @@ and would not cover a single stall of the list walk or a full store. W = 128 lea
 27.3 us holds a deferral of a 64-byte packet at a rate down to 19 Mb/s in one lap.
 
 Slot positions count from the extraction pointer, and the calendar keeps the lag of the pointer behind wall time as
-a saturating count of slots, so no position is ever computed from wrapped times. An insertion at cycle ``t`` with a delay of ``d`` units targets the
-first slot that starts at or after cycle ``t + 64 d``. If that slot is at or behind the pointer, the descriptor goes to
-the next slot to be extracted. If it lies beyond the pointer plus 255, the descriptor goes to that last slot and keeps
-the difference, rounded up to whole units, as its remaining delay. A slot is extracted only once wall time has reached
-its start, so no descriptor leaves before it is due. While the lag is 256 slots or more, every insertion goes to the
-last slot with its whole delay as the remaining delay.
+a count of slots, so no position is ever computed from wrapped times. An insertion at cycle ``t`` with a delay of ``d``
+units targets the first slot that starts at or after cycle ``t + 64 d``. Its distance ``a`` from the pointer, in slots,
+is the lag plus the delay and the phase within the slot, rounded up to whole slots. If that slot is at or behind the
+pointer, the descriptor goes to the next slot to be extracted. Otherwise it goes to slot ``(pointer + a) mod 256`` with
+``floor(a / 256)`` whole laps in bits 127:108 of its entry. A slot is extracted only once wall time has reached its start,
+so no descriptor leaves before it is due. The lag counts exactly up to 65,535 slots and then saturates, which can
+only make a release later. New descriptors wait while the lag is 256 slots or more, so ``a`` stays below 2^28 slots and
+its lap count fits in 20 bits.
 
 Taking a list. An insertion whose slot is taken after it read the slot's head goes to the next slot to be extracted,
 with that slot's head from the prefetch flops. One that commits in the cycle of the take joins the taken list. An entry
 can therefore never be pushed onto a list that has already been walked, and a stream of insertions cannot hold the
-pointer back.
+pointer back. A take also waits while the output queue holds an entry, so a stalled lane stops extraction.
 
 Store. The two 256x128 store SRAMs hold 512 entries. An entry is the descriptor with the link to the next entry of its
-slot in bits 107:99 and the low 20 bits of its remaining delay in bits 127:108. The high 10 bits of each entry are kept
-in flops beside its store, 256 words of 10 bits a store, which the commit writes with the entry. Lists are pushed at the
-head. Each store has a free list in flops. Extraction walks one list at a time, one entry a cycle, following links from
-SRAM output to SRAM address within the cycle, and sends each entry to the reinsertion queue of its lane. The walk
-registers the address of each entry it reads and picks the entry's high bits with that register in the next cycle, when
-the SRAM data arrives, so the flops add nothing to the walk's path. Both leave for the lane together, on ``ext_desc``
-and ``ext_rem_high``. An insertion goes to the store that extraction does not read in that cycle, so each store sees at
-most one access a cycle. In a cycle with no extraction read, the insertion goes to the store with more free entries, to
-keep both stores usable. An insertion waits while only the store being read has free entries.
+slot in bits 107:99 and its count of whole laps in bits 127:108. Lists are pushed at the head. Each store has a free
+list in flops. Extraction walks one list at a time, one entry a cycle, following links from SRAM output to SRAM address
+within the cycle, and puts each entry into the output queue of three places. An insertion goes to the store that
+extraction does not read in that cycle, so each store sees at most one access a cycle. In a cycle with no extraction
+read, the insertion goes to the store with more free entries, to keep both stores usable. An insertion waits while only
+the store being read has free entries.
 
-Reinsertions have priority over new descriptors in their lane, and a re-deferral uses an entry that its own extraction
-freed, so the wheel always drains.
+Re-placement. An entry whose lap count is not zero is not handed to its lane. It enters the output queue with the walked
+slot in bits 106:99, where its link was, and from the head of the queue it takes stage 0 of the insertion pipeline
+ahead of the lanes. It passes the pipeline with its slot fixed and its lap count lowered by one, and is pushed onto the
+new list of the same slot, which the pointer reaches again exactly 256 slots later. An entry with ``L`` laps is
+therefore extracted at slot ``pointer + a`` and never on an earlier pass. Its path through the calendar is:
 
-Remaining delay. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
-536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. An insertion beyond the
-horizon adds the pointer's lag and the phase within the slot, at most 512 units, and keeps what lies past the last
-slot's start, 510 units on. The remaining delay is therefore at most 536,838,146 units. The calendar keeps any delay of
-up to 2^30 - 3 units exactly in 30 bits. Each lap lowers the remaining delay by the lap less the time from its
-slot's start to its reinsertion, rounded up to a unit, which is one unit for an entry with nothing ahead of it.
+=========== ======================================================================================================
+Cycle       Work
+=========== ======================================================================================================
+walk        the entry is read from its store, and the entry is freed
+queue       SRAM data enters the output queue, with the walked slot
+stage 0     the queue's head is taken ahead of the lanes, lap count less one
+stage 1     fields registered, no due time is formed
+stage 2     slot distance from the pointer as it stands, ``slot - pointer`` modulo 256
+stage 3     head read of the slot (the heads SRAM's read port)
+commit      heads write and store write of the entry into a free entry of the store not being walked
+=========== ======================================================================================================
 
-Twenty bits do not hold it as the calendar works. A deferred entry goes back through its lane, so the next lap starts
-one reinsertion later and reaches at most 255 slots (510 units). The count of whole laps in the longest deferral then
-needs 21 bits, and a value rounded to fewer bits stops shrinking once its rounding step exceeds a lap. A lap count would
-fit in 20 bits only if the calendar put an entry back into its own slot each time the slot is extracted, so that a lap
-is exactly 256 slots (1,048,513 laps at most). That needs a second write of each such entry into its store and the
-lag counted exactly for first insertions, and it was not built. The store entry has no spare bit (99 bits of
-descriptor, 9 of link and 20 of remaining delay), the chip is held at 52 SRAMs and the partition's outline is frozen.
-The high 10 bits are therefore kept in 512 x 10 = 5,120 flops, written through an enable. A clock gate for each word
-would save about 800 um2, but 512 gated clocks a pipe made the simulation of the top about six times slower. Synthesis
-of the partition gives the cost:
+A re-placement takes the same pipeline slot, head read and store write as an insertion, so a walk of ``n`` entries with
+laps costs ``n`` insertion slots that the lanes cannot use, and the walk runs at one entry a cycle while the pipeline
+accepts one. The pipeline gives way for one cycle to each prefetch read (one in two slots), and a commit waits one cycle
+when all free entries are in the store that the walk reads in that cycle, so the walk takes one to two cycles an entry.
+A walk of 64 entries of one lane, each with laps, takes 64 to 128 cycles and holds the new descriptors of every lane
+back by as many insertion slots. No slot is taken while the output queue holds an entry, so a re-placement reaches its
+commit long before its slot comes round again, even behind a lane that stalls. The store never blocks a re-placement: every entry in flight
+holds a reservation, and the 512 reservations match the 512 entries, so a free entry exists for each entry in the
+pipeline, and the walk stops when the output queue is full, which leaves both stores to the commit.
+
+Reinsertions have priority over new descriptors in their lane, so the wheel always drains.
+
+Lap count. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
+536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. With a lag of at most 255
+slots and the phase, ``a`` is at most 268,419,329 slots, which is 1,048,513 laps, inside 20 bits. Since the lap count is
+exact and a lap is exactly 256 slots, a deferral is late only by the pointer's lag and its place in its last walk, and
+no rounding accumulates over laps.
+
+Earlier, the calendar handed every entry back to its lane at each pass and the lane sent it again with the remaining
+delay, which needed 30 bits in each entry and 5,120 flops beside the stores. Synthesis of the partition gives the cost
+of the three forms:
 
 =============================== =========== =========== ==================
 Synthesis of ``shp_pipe``       Cells       Registers   Area, with SRAMs
 =============================== =========== =========== ==================
 Frozen RTL, rounded delay       69,282      17,073      18,754 um2
 Exact remaining delay           90,130      22,439      21,659 um2
+Lap count in the entry          65,596      16,568      18,493 um2
 =============================== =========== =========== ==================
 
-The cell counts include the 11 SRAMs, so run 31 of the run table, which leaves them out, counts 90,119. Counted with
-scan flops, the cell area grows from 11,468 um2 to 14,764 um2. The outline was derived from the first
-synthesis (11,443 um2, see Floorplan), so the frozen core is now 73% full at the start in place of 63%, and that target
-of the requirements is missed. The entry is freed when the walk reads it, and its data and high bits enter the output
-queue in the next cycle without fail, because the walk reads only when that queue has room. A commit that reuses the
-entry writes it at the same edge, so the high bits that leave are always the entry's own.
+The cell counts include the 11 SRAMs, and the last row is the synthesis of run 35. The outline was derived from the first synthesis (11,443 um2 of cells, see
+Floorplan). The entry is freed when the walk reads it, and its data enters the output queue in the next cycle without
+fail, because the walk reads only when that queue has room.
 
 Release
 ~~~~~~~
