@@ -9,25 +9,25 @@ module cal_out_queue
 
   input  logic                  push,
   input  logic [DESC_W-1:0]     push_desc,
-  input  logic [REM_HIGH_W-1:0] push_rem_high,
+  input  logic                  push_again,
 
-  output logic [LANES-1:0]      head_lane,
+  output logic [LANES:0]        head_lane,
   output logic [DESC_W-1:0]     head_desc,
-  output logic [REM_HIGH_W-1:0] head_rem_high,
   input  logic                  pop,
 
-  output logic [1:0]            count
+  output logic [1:0]            count,
+  output logic                  again_held
 );
 
-  localparam int DATA_W = REM_HIGH_W + DESC_W;
+  localparam int DATA_W = DESC_W;
 
   logic [DATA_W-1:0] push_data;
-  logic [LANES-1:0]  push_lane;
-  logic [LANES-1:0]  head_lane_q;
+  logic [LANES:0]    push_lane;
+  logic [LANES:0]    head_lane_q;
   logic [DATA_W-1:0] head_data_q;
-  logic [LANES-1:0]  spare0_lane_q;
+  logic [LANES:0]    spare0_lane_q;
   logic [DATA_W-1:0] spare0_data_q;
-  logic [LANES-1:0]  spare1_lane_q;
+  logic [LANES:0]    spare1_lane_q;
   logic [DATA_W-1:0] spare1_data_q;
   logic [1:0]        spare_count_q;
   logic [1:0]        count_q;
@@ -43,9 +43,10 @@ module cal_out_queue
   logic              spare1_clk;
   logic [TUNNEL_W-1:0] push_tunnel;
 
-  assign push_data   = {push_rem_high, push_desc};
+  // an entry with laps left goes back to the calendar, shown as one more lane
+  assign push_data   = push_desc;
   assign push_tunnel = push_desc[TUNNEL_LSB +: TUNNEL_W];
-  assign push_lane   = LANES'(1) << (push_tunnel % TUNNEL_W'(LANES));
+  assign push_lane   = push_again ? (LANES + 1)'(1) << LANES : (LANES + 1)'(1) << (push_tunnel % TUNNEL_W'(LANES));
 
   // the head is the port register, two spares behind it
   assign head_open     = (head_lane_q == '0) || pop;
@@ -113,8 +114,10 @@ module cal_out_queue
   end
 
   assign head_lane     = head_lane_q;
-  assign head_desc     = head_data_q[DESC_W-1:0];
-  assign head_rem_high = head_data_q[DESC_W +: REM_HIGH_W];
+  assign head_desc     = head_data_q;
   assign count         = count_q;
+  assign again_held    = head_lane_q[LANES]
+                      || ((spare_count_q != 2'd0) && spare0_lane_q[LANES])
+                      || ((spare_count_q == 2'd2) && spare1_lane_q[LANES]);
 
 endmodule

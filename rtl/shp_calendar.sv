@@ -20,7 +20,6 @@ module shp_calendar
   // due descriptors to the lanes
   output logic [LANES-1:0]       ext_valid,
   output logic [DESC_W-1:0]      ext_desc,
-  output logic [REM_HIGH_W-1:0]  ext_rem_high,
   input  logic [LANES-1:0]       ext_ready,
 
   // entries holding a descriptor
@@ -44,14 +43,11 @@ module shp_calendar
   localparam int DUE_W       = 32;
   localparam int BASE_W      = LAG_W + 3;
   localparam int SLOT_LOG2   = UNIT_CYCLES_LOG2 + SLOT_UNITS_LOG2;
-  localparam int LAST_AHEAD  = SLOTS - 2;
-  localparam int STORE_WORDS = CAL_ENTRIES / 2;
 
   // due times are counted in units from the start of the next slot to extract,
   // plus one slot, so each slot taken lowers them by SLOT_UNITS
   localparam int SLOT_UNITS  = 1 << SLOT_UNITS_LOG2;
   localparam int DUE_BEHIND  = SLOT_UNITS;
-  localparam int DUE_BEYOND  = (LAST_AHEAD + 1) * SLOT_UNITS;
 
   // run control
   logic init_q;
@@ -87,6 +83,9 @@ module shp_calendar
   logic                   c_valid_q;
   logic [7:0]             target;
   logic                   later_valid;
+  logic [LANES:0]         out_lane;
+  logic [DESC_W-1:0]      out_head;
+  logic                   again_take;
 
   // slots reached by wall time and not yet taken
   logic                   slot_edge;
@@ -127,23 +126,41 @@ module shp_calendar
     .clk     (clk),
     .rst_n   (rst_n),
     .request (ins_valid),
-    .advance (accept),
+    .advance (lane_accept),
     .grant   (grant)
   );
 
   // stage 0 looks only at registers. The commit is certain while both stores
   // have an entry ready, and with a store full the stages may run one short.
+  // An entry going round again comes first, and new descriptors wait while the
+  // pointer is a lap or more behind, so that their lap count fits the entry.
+  logic                   again_valid;
+  logic                   lag_far;
+  logic                   lane_open;
+  logic                   lane_accept;
+
+  assign again_valid = out_lane[LANES];
+  assign lag_far     = (lag_q >= LAG_W'(SLOTS));
   assign accept_open = run && (!i1_valid_q || !i2_valid_q || !r_valid_q
                             || (!fill_now && (!c_valid_q || (store_room == 2'b11))));
-  assign accept      = accept_open && (ins_valid != '0);
-  assign ins_ready   = grant & {LANES{accept_open}};
+  assign lane_open   = accept_open && !again_valid && !lag_far;
+  assign again_take  = accept_open && again_valid;
+  assign lane_accept = lane_open && (ins_valid != '0);
+  assign accept      = again_take || lane_accept;
+  assign ins_ready   = grant & {LANES{lane_open}};
 
+  // a round again carries its slot and its laps less one in place of a delay
   always_comb begin
     pick_body  = '0;
     pick_delay = '0;
-    for (int l = 0; l < LANES; l++) begin
-      pick_body  |= ins_desc[l][BODY_W-1:0] & {BODY_W{grant[l]}};
-      pick_delay |= ins_delay[l] & {30{grant[l]}};
+    if (again_valid) begin
+      pick_body  = out_head[BODY_W-1:0];
+      pick_delay = {2'b00, out_head[LINK_LSB +: 8], out_head[LAPS_LSB +: LAPS_W] - 1'b1};
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        pick_body  |= ins_desc[l][BODY_W-1:0] & {BODY_W{grant[l]}};
+        pick_delay |= ins_delay[l] & {30{grant[l]}};
+      end
     end
   end
 
@@ -152,7 +169,7 @@ module shp_calendar
   logic [29:0]            i1_delay_q;
   logic [BASE_W-1:0]      i1_base_q;
   logic                   i1_taken_q;
-  logic                   i1_far_q;
+  logic                   i1_again_q;
   logic [BASE_W-1:0]      base;
   logic                   i1_clk;
   logic signed [DUE_W-1:0] i1_due;
@@ -177,14 +194,13 @@ module shp_calendar
   assign base = BASE_W'({lag_q, {SLOT_UNITS_LOG2{1'b0}}}) + BASE_W'(phase_units);
 
   // takes during stages 0 and 1 are counted and allowed for in stage 2, so a
-  // take drives no wide select. With the pointer a lap or more behind, the
-  // last slot's start has passed, so the insertion keeps its whole delay.
+  // take drives no wide select
   always_ff @(posedge i1_clk) begin
     i1_body_q  <= pick_body;
     i1_delay_q <= pick_delay;
-    i1_base_q  <= (lag_q >= LAG_W'(SLOTS)) ? '0 : base;
+    i1_base_q  <= base;
     i1_taken_q <= take;
-    i1_far_q   <= (lag_q >= LAG_W'(SLOTS));
+    i1_again_q <= again_valid;
   end
 
   assign i1_due  = DUE_W'(i1_delay_q) + DUE_W'(i1_base_q);
@@ -194,10 +210,9 @@ module shp_calendar
   logic [BODY_W-1:0]      i2_body_q;
   logic signed [DUE_W-1:0] i2_due_q;
   logic [1:0]             i2_taken_q;
-  logic                   i2_far_q;
+  logic                   i2_again_q;
   logic                   i2_clk;
   logic                   i2_behind;
-  logic                   i2_beyond;
   logic [7:0]             i2_ahead;
   logic [7:0]             i2_slot;
   logic                   r_move;
@@ -219,25 +234,27 @@ module shp_calendar
 
   always_ff @(posedge i2_clk) begin
     i2_body_q  <= i1_body_q;
-    i2_due_q   <= i1_due;
+    i2_due_q   <= i1_again_q ? DUE_W'(i1_delay_q) : i1_due;
     i2_taken_q <= 2'(i1_taken_q) + 2'(take);
-    i2_far_q   <= i1_far_q;
+    i2_again_q <= i1_again_q;
   end
 
-  // the due time counts from the pointer as it stood in stage 0
-  assign i2_behind   = !i2_far_q && (i2_due_q <= $signed(DUE_W'(DUE_BEHIND)) + $signed(DUE_W'({i2_taken_q, 1'b0})));
-  assign i2_beyond   = i2_far_q || (i2_due_q > $signed(DUE_W'(DUE_BEYOND)) + $signed(DUE_W'({i2_taken_q, 1'b0})));
-  assign i2_ahead    = i2_behind ? 8'd0 : i2_beyond ? 8'(LAST_AHEAD)
-                     : i2_due_q[8:1] - 8'(!i2_due_q[0]) - 8'(i2_taken_q);
+  // The due time counts from the pointer as it stood in stage 0. Its distance
+  // in slots is split into the slot and the laps, whose count stage 3 forms.
+  // A round again keeps its slot, and its distance is taken from the pointer
+  // as it stands.
+  assign i2_behind = !i2_again_q && (i2_due_q <= $signed(DUE_W'(DUE_BEHIND)) + $signed(DUE_W'({i2_taken_q, 1'b0})));
 
-  // the same sum with one carry chain: the base is picked while the due time settles
   always_comb begin
-    if (i2_behind) begin
-      i2_slot = slot_q;
-    end else if (i2_beyond) begin
-      i2_slot = slot_q + 8'(LAST_AHEAD);
+    if (i2_again_q) begin
+      i2_ahead = i2_due_q[LAPS_W +: 8] - slot_q;
+      i2_slot  = i2_due_q[LAPS_W +: 8];
+    end else if (i2_behind) begin
+      i2_ahead = 8'd0;
+      i2_slot  = slot_q;
     end else begin
-      i2_slot = (slot_q - 8'(i2_taken_q) - 8'(!i2_due_q[0])) + i2_due_q[8:1];
+      i2_ahead = i2_due_q[8:1] - 8'(!i2_due_q[0]) - 8'(i2_taken_q);
+      i2_slot  = (slot_q - 8'(i2_taken_q) - 8'(!i2_due_q[0])) + i2_due_q[8:1];
     end
   end
 
@@ -247,12 +264,15 @@ module shp_calendar
   logic [BODY_W-1:0]      r_body_q;
   logic [30:0]            r_due_q;
   logic [1:0]             r_taken_q;
-  logic                   r_far_q;
-  logic                   r_beyond_q;
+  logic                   r_again_q;
+  logic                   r_behind_q;
   logic [7:0]             r_slot_q;
   logic [7:0]             r_ahead_q;
   logic                   r_clk;
-  logic [REM_W-1:0]       r_rem_value;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [29:0]            r_distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [LAPS_W-1:0]      r_laps;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,23 +293,23 @@ module shp_calendar
     r_body_q   <= i2_body_q;
     r_due_q    <= i2_due_q[30:0];
     r_taken_q  <= i2_taken_q;
-    r_far_q    <= i2_far_q;
-    r_beyond_q <= i2_beyond;
+    r_again_q  <= i2_again_q;
+    r_behind_q <= i2_behind;
     r_slot_q   <= i2_slot;
     r_ahead_q  <= (take && (i2_ahead != '0)) ? i2_ahead - 1'b1 : i2_ahead;
   end
 
-  // exact, in units. Any delay up to 2^30 - 3 units fits, and the lanes
-  // defer by at most 536,838,144, so the carry out of REM_W is dropped.
-  assign r_rem_value = REM_W'(r_far_q ? r_due_q : r_due_q - 31'(DUE_BEYOND) - 31'({r_taken_q, 1'b0}));
+  // whole laps of the distance in slots. The lanes defer by at most
+  // 536,838,144 units and the lag stays under a lap, so the count fits.
+  assign r_distance = r_due_q[30:1] - 30'(!r_due_q[0]) - 30'(r_taken_q);
+  assign r_laps     = r_again_q ? r_due_q[LAPS_W-1:0] : r_behind_q ? '0 : r_distance[8 +: LAPS_W];
 
   // the prefetch read of the heads SRAM goes ahead of an insertion
   assign r_move = run && r_valid_q && !fill_now && (!c_valid_q || commit);
 
   // stage 4, commit into the slot list
   logic [BODY_W-1:0]      c_body_q;
-  logic                   c_beyond_q;
-  logic [REM_W-1:0]       c_rem_q;
+  logic [LAPS_W-1:0]      c_laps_q;
   logic [7:0]             c_slot_q;
   logic                   c_at_next_q;
   logic                   c_later_valid_q;
@@ -316,17 +336,11 @@ module shp_calendar
 
   always_ff @(posedge c_clk) begin
     c_body_q         <= r_body_q;
-    c_beyond_q       <= r_beyond_q;
-    c_rem_q          <= r_rem_value;
+    c_laps_q         <= r_laps;
     c_slot_q         <= r_slot_q;
     c_at_next_q      <= (r_ahead_q == '0) || (take && (r_ahead_q == 8'd1));
     c_later_valid_q  <= later_valid || (commit && (target == r_slot_q));
   end
-
-  // remaining delay, zero within the horizon
-  logic [REM_W-1:0]       c_rem;
-
-  assign c_rem = c_beyond_q ? c_rem_q : '0;
 
   // a taken slot gives way to the next one
   logic                   at_next;
@@ -378,7 +392,7 @@ module shp_calendar
   assign link           = target_valid ? old_head : '0;
   assign new_head       = {store_pick, store_next[store_pick]};
   assign new_half       = {new_count, new_head};
-  assign new_entry      = {c_rem[REM_LOW_W-1:0], link, c_body_q};
+  assign new_entry      = {c_laps_q, link, c_body_q};
 
   always_ff @(posedge clk) begin
     if (c_fresh_q && !commit) begin
@@ -416,6 +430,7 @@ module shp_calendar
   logic [ENTRY_W-1:0]     walk_next;
   logic                   walk_store;
   logic [1:0]             out_count;
+  logic                   out_again_held;
   logic                   walk_free;
   logic                   take_forward;
   logic [COUNT_W-1:0]     take_count;
@@ -474,9 +489,13 @@ module shp_calendar
     end
   end
 
+  // the pointer has moved past the walked slot
+  logic [7:0]             read_slot_q;
+
   always_ff @(posedge clk) begin
     if (issue) begin
       read_entry_q <= walk_next;
+      read_slot_q  <= slot_q - 1'b1;
     end
   end
 
@@ -541,29 +560,6 @@ module shp_calendar
     );
   end
 
-  // high bits of the remaining delay, one word for each entry. The pick of
-  // the store follows the walk's SRAM output late in the cycle, so the next
-  // free entry of both stores is written, and the one not picked stays free
-  // until a later commit writes it again. The words take a write enable
-  // rather than a clock gate each, because 512 gated clocks made the
-  // simulations about five times slower.
-  logic [1:0][REM_HIGH_W-1:0] high_read;
-  logic [REM_HIGH_W-1:0]  read_high;
-
-  for (genvar k = 0; k < 2; k++) begin : g_high
-    logic [REM_HIGH_W-1:0] high_q [STORE_WORDS];
-
-    always_ff @(posedge clk) begin
-      if (commit && store_room[k]) begin
-        high_q[store_next[k]] <= c_rem[REM_W-1:REM_LOW_W];
-      end
-    end
-
-    assign high_read[k] = high_q[read_entry_q[7:0]];
-  end
-
-  assign read_high = high_read[read_entry_q[ENTRY_W-1]];
-
   // slot pointer and prefetched head words
   logic                   pipe_hold;
   logic                   fill_pending_q;
@@ -583,7 +579,10 @@ module shp_calendar
   // true. Every wait starts at the commit or at a prefetch read.
   assign pipe_hold = (c_valid_q && !commit) || (r_valid_q && fill_now);
 
-  assign take = run && walk_free && lag_any_q && !pipe_hold;
+  // No take while the output queue holds an entry going round again. One that
+  // waited there for a whole lap behind a stalled lane would otherwise find its
+  // slot taken again and come out a lap late.
+  assign take = run && walk_free && lag_any_q && !pipe_hold && !out_again_held;
 
   // the valid flop of the next slot, kept in a register with this cycle's
   // commit and take applied
@@ -700,27 +699,30 @@ module shp_calendar
     .bist_fail   (bist_fail[0])
   );
 
-  // output to the lanes
-  logic [LANES-1:0]       out_lane;
+  // output to the lanes, or round again with the walked slot in the link's place
+  logic                   arriving_again;
+
+  assign arriving_again = (arriving[LAPS_LSB +: LAPS_W] != '0);
 
   cal_out_queue #(
     .LANES (LANES)
   ) u_out (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .push          (read_pending_q),
-    .push_desc     (arriving),
-    .push_rem_high (read_high),
-    .head_lane     (out_lane),
-    .head_desc     (ext_desc),
-    .head_rem_high (ext_rem_high),
-    .pop           (pop),
-    .count         (out_count)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (read_pending_q),
+    .push_desc  ({arriving[DESC_W-1:LINK_LSB+8], read_slot_q, arriving[BODY_W-1:0]}),
+    .push_again (arriving_again),
+    .head_lane  (out_lane),
+    .head_desc  (out_head),
+    .pop        (pop),
+    .count      (out_count),
+    .again_held (out_again_held)
   );
 
-  assign ext_valid = out_lane & {LANES{!bist_active}};
-  assign pop       = ((ext_valid & ext_ready) != '0);
+  assign ext_desc  = out_head;
+  assign ext_valid = out_lane[LANES-1:0] & {LANES{!bist_active}};
+  assign pop       = ((ext_valid & ext_ready) != '0) || again_take;
 
   // occupancy, a cycle behind the store
   logic [9:0] used_q;
@@ -741,5 +743,23 @@ module shp_calendar
   end
 
   assign used = used_q;
+
+`ifndef SYNTHESIS
+  // a random start holds any state until the first reset, so the checks wait for one
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a lap count cut to its field would release the entry laps early
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && r_move && !r_again_q && !r_behind_q) begin
+      assert (r_distance[29:28] == 2'b00) else $error("shp_calendar: lap count beyond its field");
+    end
+  end
+`endif
 
 endmodule

@@ -18,7 +18,6 @@ module shp_lane
   // reinsertions from the calendar
   input  logic                 reins_valid,
   input  logic [DESC_W-1:0]    reins_desc,
-  input  logic [REM_HIGH_W-1:0] reins_rem_high,
   output logic                 reins_ready,
 
   // deferrals to the calendar
@@ -158,9 +157,8 @@ module shp_lane
   logic [$clog2(NEW_FIFO_DEPTH+1)-1:0]   new_fifo_count;
   logic                                  reins_fifo_ready;
   logic                                  reins_head_valid;
-  logic [DESC_KEEP_W+REM_W:0]            reins_head;
+  logic [DESC_KEEP_W-1:0]                reins_head;
   logic [$clog2(REINS_FIFO_DEPTH+1)-1:0] reins_fifo_count;
-  logic [REM_W-1:0]                      reins_rem;
 
   reg_fifo #(
     .WIDTH (DESC_KEEP_W),
@@ -177,17 +175,15 @@ module shp_lane
     .count     (new_fifo_count)
   );
 
-  // a reinsertion is kept as {due, remaining delay, descriptor}
-  assign reins_rem = {reins_rem_high, reins_desc[REM_LSB +: REM_LOW_W]};
-
+  // the calendar hands back only due descriptors
   reg_fifo #(
-    .WIDTH (DESC_KEEP_W + REM_W + 1),
+    .WIDTH (DESC_KEEP_W),
     .DEPTH (REINS_FIFO_DEPTH)
   ) u_reins_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (reins_valid && init_done_q),
-    .in_data   ({(reins_rem == '0), reins_rem, reins_desc[DESC_KEEP_W-1:0]}),
+    .in_data   (reins_desc[DESC_KEEP_W-1:0]),
     .in_ready  (reins_fifo_ready),
     .out_valid (reins_head_valid),
     .out_data  (reins_head),
@@ -204,11 +200,9 @@ module shp_lane
   logic [DEFER_COUNT_W-1:0]   defer_used_q;
   logic                       release_room;
   logic                       defer_room;
-  logic                       reins_due;
 
   assign release_room = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH));
   assign defer_room   = (defer_used_q < DEFER_COUNT_W'(DEFER_DEPTH));
-  assign reins_due    = reins_head[DESC_KEEP_W + REM_W];
 
   // The ring request is registered before issue to keep the partition's ports off the issue path.
   // The ring node holds endpoint and kind while the request is high.
@@ -226,7 +220,7 @@ module shp_lane
   assign issue_cfg     = issue_slot && init_done_q && cfg_start;
   assign issue_refresh = issue_slot && init_done_q && !cfg_start && refresh_pending_q;
   assign issue_reins   = issue_slot && init_done_q && !cfg_start && !refresh_pending_q && reins_head_valid &&
-                         (reins_due ? release_room : defer_room);
+                         release_room;
   assign issue_new     = issue_slot && init_done_q && !cfg_start && !refresh_pending_q && !reins_head_valid &&
                          new_head_valid && release_room && defer_room;
 
@@ -366,9 +360,6 @@ module shp_lane
   logic [DESC_KEEP_W-1:0] desc_read_q;
   logic [DESC_KEEP_W-1:0] desc_decide_q;
   logic [DESC_KEEP_W-1:0] desc_delay_q;
-  logic [REM_W-1:0]       remaining_read_q;
-  logic [REM_W-1:0]       remaining_decide_q;
-  logic [REM_W-1:0]       remaining_delay_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,16 +397,13 @@ module shp_lane
   // descriptors, two cycles a register
   always_ff @(posedge clk) begin
     if (issue_reins || issue_new) begin
-      desc_read_q      <= issue_reins ? reins_head[DESC_KEEP_W-1:0] : new_head;
-      remaining_read_q <= issue_reins ? reins_head[DESC_KEEP_W +: REM_W] : '0;
+      desc_read_q <= issue_reins ? reins_head : new_head;
     end
     if (multiply_valid_q) begin
-      desc_decide_q      <= desc_read_q;
-      remaining_decide_q <= remaining_read_q;
+      desc_decide_q <= desc_read_q;
     end
     if (decide_valid_q) begin
-      desc_delay_q      <= desc_decide_q;
-      remaining_delay_q <= remaining_decide_q;
+      desc_delay_q <= desc_decide_q;
     end
   end
 
@@ -582,17 +570,15 @@ module shp_lane
 
   logic decide_new;
   logic decide_reins;
-  logic decide_due;
   logic release_write;
   logic release_push;
   logic defer_start;
 
   assign decide_new    = decide_valid_q && (decide_kind_q == KIND_NEW);
   assign decide_reins  = decide_valid_q && (decide_kind_q == KIND_REINS);
-  assign decide_due    = (remaining_decide_q == '0);
   assign release_write = decide_new || decide_reins;
-  assign release_push  = (decide_new && conform) || (decide_reins && decide_due);
-  assign defer_start   = (decide_new && !conform) || (decide_reins && !decide_due);
+  assign release_push  = (decide_new && conform) || decide_reins;
+  assign defer_start   = decide_new && !conform;
 
   // write-back registers, one slot and two slots back
   always_ff @(posedge clk) begin
@@ -663,15 +649,12 @@ module shp_lane
   );
 
   logic        debt_valid_q;
-  logic        debt_reins_q;
   logic [29:0] debt_less_one_q;
   logic [13:0] debt_reciprocal_q;
   logic [4:0]  debt_exponent_q;
   logic        product_valid_q;
-  logic        product_reins_q;
   logic [4:0]  product_exponent_q;
   logic [43:0] product_q;
-  logic [29:0] product_remaining_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -686,7 +669,6 @@ module shp_lane
   // the inverted tokens are the debt less one
   always_ff @(posedge clk) begin
     if (decide_valid_q) begin
-      debt_reins_q      <= decide_reins;
       debt_less_one_q   <= ~tokens_after[29:0];
       debt_reciprocal_q <= reciprocal;
       debt_exponent_q   <= decide_rate_q[12:8];
@@ -695,10 +677,8 @@ module shp_lane
 
   always_ff @(posedge clk) begin
     if (debt_valid_q) begin
-      product_reins_q     <= debt_reins_q;
       product_exponent_q  <= debt_exponent_q;
       product_q           <= 44'(debt_less_one_q) * 44'(debt_reciprocal_q) + 44'(debt_reciprocal_q);
-      product_remaining_q <= remaining_delay_q;
     end
   end
 
@@ -713,8 +693,7 @@ module shp_lane
   assign quotient          = product_q >> quotient_shift;
   assign quotient_fraction = ((product_q & ~({44{1'b1}} << quotient_shift)) != '0);
   assign quotient_rounded  = quotient + 44'(quotient_fraction);
-  assign delay             = product_reins_q ? product_remaining_q :
-                             ((quotient_rounded[43:30] != '0) ? UNSIGNED_MAX : quotient_rounded[29:0]);
+  assign delay             = (quotient_rounded[43:30] != '0) ? UNSIGNED_MAX : quotient_rounded[29:0];
 
   logic [DESC_KEEP_W+29:0]  defer_head;
   logic                     defer_fifo_ready;
@@ -746,10 +725,10 @@ module shp_lane
   logic defer_unneeded;
   logic defer_done;
 
-  assign release_reserve  = issue_new || (issue_reins && reins_due);
+  assign release_reserve  = issue_new || issue_reins;
   assign release_unneeded = decide_new && !conform;
   assign release_done     = rel_valid && rel_ready;
-  assign defer_reserve    = issue_new || (issue_reins && !reins_due);
+  assign defer_reserve    = issue_new;
   assign defer_unneeded   = decide_new && conform;
   assign defer_done       = defer_valid && defer_ready;
 
@@ -768,7 +747,7 @@ module shp_lane
   // simulation checks
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
-  assign unused = ^{now[UNIT_CYCLES_LOG2-1:0], new_desc[DESC_W-1:DESC_KEEP_W], reins_desc[REM_LSB-1:DESC_KEEP_W],
+  assign unused = ^{now[UNIT_CYCLES_LOG2-1:0], new_desc[DESC_W-1:DESC_KEEP_W], reins_desc[DESC_W-1:DESC_KEEP_W],
                     new_fifo_count, reins_fifo_count, defer_fifo_ready, release_count, defer_count};
   // verilator lint_on UNUSEDSIGNAL
 

@@ -84,7 +84,6 @@ module shp_pipe
 
   logic [LANES-1:0]                 reins_valid;
   logic [DESC_W-1:0]                reins_desc;
-  logic [REM_HIGH_W-1:0]            reins_rem_high;
   logic [LANES-1:0]                 reins_ready;
 
   logic [LANES-1:0]                 lane_rel_valid;
@@ -222,7 +221,6 @@ module shp_pipe
       .new_ready      (new_ready[l]),
       .reins_valid    (reins_valid[l]),
       .reins_desc     (reins_desc),
-      .reins_rem_high (reins_rem_high),
       .reins_ready    (reins_ready[l]),
       .defer_valid    (defer_valid[l]),
       .defer_desc     (defer_desc[l]),
@@ -262,7 +260,6 @@ module shp_pipe
     .ins_ready    (defer_ready),
     .ext_valid    (reins_valid),
     .ext_desc     (reins_desc),
-    .ext_rem_high (reins_rem_high),
     .ext_ready    (reins_ready),
     .used         (calendar_used),
     .bist_active  (bist_active_q),

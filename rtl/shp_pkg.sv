@@ -14,12 +14,8 @@ package shp_pkg;
   // reserved bits while a descriptor waits in the calendar
   localparam int LINK_LSB      = 99;
   localparam int LINK_W        = 9;
-  localparam int REM_LSB       = 108;
-  localparam int REM_LOW_W     = 20;
-
-  // remaining delay in units, its high bits kept beside the calendar's store
-  localparam int REM_W         = 30;
-  localparam int REM_HIGH_W    = 10;
+  localparam int LAPS_LSB      = 108;
+  localparam int LAPS_W        = 20;
 
   // reserved bits on release
   localparam int FLAG_DEFERRED = 99;
