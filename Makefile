@@ -17,7 +17,8 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         gds-pipe gds-top finish-pipe finish-top flat ci-flow ci-flow-fails signoff \
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
-        abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails
+        abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
+        pass-through-check pass-through-check-fails
 
 all: finish-pipe finish-top flat pictures report
 
@@ -210,7 +211,8 @@ signoff: finish-pipe finish-top flat views
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
 	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
-	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures clock-check-fails || status=1; \
+	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures clock-check-fails \
+	   pass-through-check pass-through-check-fails || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
@@ -354,6 +356,25 @@ reset-figures:
 	@build/checks/reset/obj/bench +verilator+seed+1 > build/checks/reset/figures.txt 2>&1
 	@grep -v '^- \|^ *[0-9]*$$' build/checks/reset/figures.txt
 	@grep -q 'RESET BENCH DONE$$' build/checks/reset/figures.txt
+
+# the multicycle paths through the pipes' scan pass-through, checked on the final top in
+# each functional mode, and a top register moved behind the pins must be caught
+pass-through-check:
+	@for mode in func mbist; do \
+	   MODE=$$mode $(layout_cmd) flow/pass_through.tcl > build/shp_top/logs/pass_through_$$mode.log 2>&1; \
+	   grep '^pass-through ' build/shp_top/logs/pass_through_$$mode.log; \
+	   grep -q "^pass-through $$mode: PASS$$" build/shp_top/logs/pass_through_$$mode.log || exit 1; \
+	 done
+
+pass-through-check-fails:
+	@rm -rf build/check_fail/pass_through && mkdir -p build/check_fail/pass_through
+	@PASS_THROUGH_BAD=1 MODE=func $(layout_cmd) flow/pass_through.tcl > build/check_fail/pass_through/check.log 2>&1; \
+	 grep '^pass-through ' build/check_fail/pass_through/check.log; \
+	 if grep -q 'moved from net' build/check_fail/pass_through/check.log \
+	    && grep -q 'FAIL .*, D pin of register' build/check_fail/pass_through/check.log \
+	    && grep -q '0 passed on, 1 failed' build/check_fail/pass_through/check.log; then \
+	   echo "pass-through-check-fails: caught, as it must be"; \
+	 else echo "pass-through-check-fails: the moved register was not caught"; exit 1; fi
 
 # the clock check must reject skew over the target and a missing ring_clk figure
 clock-check-fails:

@@ -476,7 +476,8 @@ Known weaknesses and open items
      - Both final netlists are proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out. In
        sign-off's RTL check of the partition, 270 of 68,513 compare points rest on 20,000 random cycles.
    * - Timing exceptions
-     - The multicycle paths on the pipes' scan pass-through are not proved by sign-off. The 20 ps and 500 ps
+     - The multicycle paths on the pipes' scan pass-through are proved by the project's own pass-through check, not by
+       sign-off, whose exceptions check still lists them. The 20 ps and 500 ps
        allowances of the partition budgets are reasoned, and only ``rel_ready`` was measured on a routed top.
    * - Test
      - No scan capture mode is constrained, and the project has made no test patterns. Scan is checked by

@@ -217,6 +217,12 @@ that the GDS has the level as its only top cell. ``make views-fails`` shows it r
 ``make clock-check-fails`` shows the flat clock check rejecting skew over the target and a missing ``ring_clk``
 figure.
 
+``make pass-through-check`` loads both final netlists and the top's constraints in ``func`` and in ``mbist``, traces
+every pipe scan pin that the twelve-cycle multicycle paths pass through, and lists the endpoints reached. It passes
+only when each endpoint is a scan output port of the top or the scan input of a flop whose scan enable the mode holds
+at 0. ``make pass-through-check-fails`` moves the D pin of a top register onto the net behind ``u_pipe0/scan_out[0]``
+and shows the check naming that register.
+
 Known weaknesses
 ----------------
 
@@ -233,3 +239,5 @@ Known weaknesses
   runs. Run ``core_reset`` with ``+ring_ns=10`` fails it, because an access held across the reset and the sweep takes
   101 ring cycles, which the Warthog-SHP interface, section Resets and modes, allows. The check does not scale with
   the ring clock.
+* The pass-through check finds the scan pins by name and runs on the final top only. No endpoint it has seen was
+  another pipe's pass-through pin, so the branch that accepts one has not been exercised.

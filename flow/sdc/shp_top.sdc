@@ -131,7 +131,9 @@ set_output_delay {*}$ring_ref -min 0 $ring_scan_out
 # shift paths outside shift mode
 if {$mode ne "scan_shift"} {
     # The pipes' chains pass from the west edge to the far pipes unregistered. They switch only in scan shift,
-    # at 10 ns, so outside that mode they get the shift period of twelve core cycles.
+    # at 10 ns, so outside that mode they get the shift period of twelve core cycles. The pass-through check
+    # shows on the final top, in func and mbist, that every endpoint behind these pins is a scan pin held by
+    # scan enable.
     set pass_through [get_pins {u_pipe*/scan_in[*] u_pipe*/scan_out[*]}]
     set_multicycle_path 12 -setup -through $pass_through
     # hold stays at the launching edge for the twelve-cycle setup above
