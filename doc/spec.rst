@@ -199,9 +199,10 @@ Reinsertions have priority over new descriptors in their lane, so the wheel alwa
 
 Lap count. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
 536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. With a lag of at most 255
-slots and the phase, ``a`` is at most 268,419,329 slots, which is 1,048,513 laps, inside 20 bits. Since the lap count is
+slots and the phase, ``a`` is at most 268,419,327 slots, which is 1,048,512 laps, inside 20 bits. Since the lap count is
 exact and a lap is exactly 256 slots, a deferral is late only by the pointer's lag and its place in its last walk, and
-no rounding accumulates over laps.
+no rounding accumulates over laps. An entry with laps whose target slot is taken while it is in the pipeline goes to
+the next slot with its lap count unchanged, as in Taking a list, and leaves one slot later.
 
 Earlier, the calendar handed every entry back to its lane at each pass and the lane sent it again with the remaining
 delay, which needed 30 bits in each entry and 5,120 flops beside the stores. Synthesis of the partition gives the cost

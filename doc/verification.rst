@@ -9,52 +9,69 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (two runs), ingress, lane (two
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (six runs), ingress, lane (two
 seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
-takes about 50 seconds, and the calendar bench about 65 seconds with its build. At two benches at a time the unit run
-takes about 80 seconds.
+takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
 removed together with the fix. No run is listed at present.
 
-The calendar bench checks the remaining delay of every entry that leaves the calendar, all 30 bits of it
-(``ext_rem_high`` with bits 127:108), against the rule of the Warthog-SHP specification, section Calendar. It must
-equal the due time less the start of the slot the entry was placed in, rounded up to whole units, and an entry
-inserted while the pointer lags a lap or more must keep its whole delay. A descriptor sent back must come out of its
-next lap with a smaller remaining delay. The lane bench sends reinsertions whose remaining delay has only low bits,
-only high bits, all 30 bits or no bit set, and checks that only the last are released and the others are deferred
-with the whole value.
+The calendar bench follows every descriptor through the lap count of the Warthog-SHP specification, section Calendar.
+Its first placement must go to the expected slot with the expected lap count, each re-placement must keep the slot and
+lose one lap, and each walk must hand out only entries that are due or carry exactly the laps left to their target.
+Every extraction must come once, to the right lane with its body unchanged and no lap left, on the walk it was placed
+for, never before the start of its due slot, and within the bound of the Warthog-SHP interface, section Shaping. The
+bound counts the slot-rounded due time, 256 cycles, 1/4096 of the delay, two cycles for each entry walked since that
+slot started, and each cycle in which a stalled lane held the output queue. While the lag is 256 slots or more, no
+lane may be offered an insertion. The runs:
 
-The long deferral run (``+long_deferral``) inserts ten descriptors into an idle calendar, follows each through every
-lap of its deferral, and checks that each is released once, with its descriptor bits as sent and within the bound
-given in the Warthog-SHP interface, section Shaping. 2^20 + 2,000 units borrows from the high bits during its laps,
-and 2^24 + 511 is the shortest deferral that the frozen RTL, which rounded the remaining delay to 16 significant bits
-at every lap, never released. The longest case is 2^25 units, which keeps the run near a minute. The lanes' longest
-delay, 536,838,144 units, goes through one lap in the default run. While no insertion or extraction is in flight and
-the slots around the pointer are empty, the bench's time base jumps to the next slot edge and then advances a slot a
-cycle. All other cycles run at the true rate. The releases of the cases up to 2^20 + 2,000 units match a run at the
-true rate to the cycle. On the frozen RTL the cases from 2^18 units missed the bound, by 57,743 cycles against 55,852
-at 2^18, and those from 2^24 + 511 units were never released.
+================== ================================================================================================
+Run                Case
+================== ================================================================================================
+default            random traffic, delays from 0 to 4 laps around whole laps, the lanes' longest delay through placement
+                   and two or three passes, a stall of 4,688 slots and the catch-up
+``long_deferral``  ten descriptors in an idle calendar, followed through every lap (table below)
+``one_slot``       64 entries of one lane in one slot, each with one to four laps, the walks timed
+``take_race``      distances of 255, 256 and 257 slots started at every cycle of a slot, so that a take meets the
+                   insertion at each stage
+``forced_lag``     the output held until the pointer lags 296 slots, with an insertion at a lag of 255 slots and the
+                   lanes' longest delay (1,048,512 laps), and one lane held for more than a lap with an entry going round
+                   again queued behind it
+``walk_reset``     resets after 1, 100, 300 and 500 of 512 walked entries, then a clean restart
+================== ================================================================================================
+
+The lane bench checks that every reinsertion is released without touching its bucket, whatever bits 127:99 hold, and
+that reinsertions still reach release while the deferral queue is full.
+
+The long deferral run (``+long_deferral``) inserts ten descriptors into an idle calendar and checks that each is
+released once, with its descriptor bits as sent and within the bound. The longest case is 2^25 units (65,536 laps),
+which keeps the run near a minute. While no insertion or extraction is in flight and the slots around the pointer are
+empty, the bench's time base jumps to the next slot edge and then advances a slot a cycle. All other cycles run at the
+true rate. Every case left 3 cycles after the start of its due slot, so the lateness below is the rounding of the due
+time up to a slot and no lap adds to it. With the remaining delay rounded at every lap, the frozen RTL missed the bound
+from 2^18 units and never released 2^24 + 511 units or more.
 
 ============= ======= ============= =========== =======
 Delay (units) Laps    Late (cycles) Bound       Outcome
 ============= ======= ============= =========== =======
-300           1       86            261         met
-40,000        79      5,107         8,681       met
-2^18          516     33,039        55,852      met
-2^19          1,031   65,963        111,448     met
-2^20          2,061   131,911       222,640     met
-2^20 + 2,000  2,064   132,067       222,972     met
-2^23 - 1      16,481  1,054,783     1,779,328   met
-2^24 + 511    32,963  2,109,659     3,558,608   met
-2^24 + 2^20   35,022  2,241,463     3,780,884   met
-2^25          65,923  4,219,091     7,116,744   met
+300           0       86            263         met
+40,000        78      115           883         met
+2^18          512     15            4,354       met
+2^19          1,024   43            8,450       met
+2^20          2,048   71            16,642      met
+2^20 + 2,000  2,051   99            16,674      met
+2^23 - 1      16,383  63            131,330     met
+2^24 + 511    32,769  91            262,410     met
+2^24 + 2^20   34,816  55            278,786     met
+2^25          65,536  83            524,546     met
 ============= ======= ============= =========== =======
 
-Each lap costs about 64 cycles of lateness for an entry with nothing ahead of it, against the 100 that the bound
-allows.
+An entry whose target slot is taken between its slot computation and its commit goes to the next slot with its lap
+count unchanged, so it leaves one slot late. The ``take_race`` run met this four times at a distance of 256 slots, and
+the default run twice during a catch-up, once two slots late. Each stayed within the bound, and the bench allows the
+lateness only in that form.
 
 Top testbench
 -------------
@@ -230,11 +247,14 @@ Known weaknesses
   state both copies share, and do not cover registers without a reset that power up differently in the two copies.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
-* No run of the top's testbench reaches a remaining delay of 2^20 units, which takes 67 million cycles, so the high
-  bits of the remaining delay are checked only by the calendar's unit bench. Its longest case is 2^25 units, and the
-  lanes' longest delay (536,838,144 units) is followed through one lap only.
-* The per-lap term of the release bound is checked for an entry with nothing ahead of it in its slot. An entry deep in
-  a crowded slot pays up to two cycles a lap for each entry ahead of it, which no run measures.
+* The top testbench's ``long_deferral`` run reaches 3.1 laps. Lap counts above that are checked only by the calendar's
+  unit bench, whose longest followed case is 2^25 units (65,536 laps). Lap counts above 65,536 are checked at placement
+  and in the first two or three passes only.
+* The unit bench gives exact delays, so the bound's 1/4096 term is never used there, and it reads internal signals of
+  the calendar, so a renamed signal breaks its build.
+* With the decrement of the held slot distance on a take removed from the calendar's RTL, every unit run still passes.
+  The change moves only the source of the slot's head (prefetch flops, SRAM word or held copy) in a cycle where the
+  benches see the same head either way. No run separates the two.
 * The top testbench's ring access check allows 60 ring cycles, which suits the 1.7 ns ring clock of the sign-off
   runs. Run ``core_reset`` with ``+ring_ns=10`` fails it, because an access held across the reset and the sweep takes
   101 ring cycles, which the Warthog-SHP interface, section Resets and modes, allows. The check does not scale with

@@ -21,8 +21,11 @@ ENDPOINTS = 512
 CORE_HZ = 1.2e9
 
 LENGTH_MAX = 16383
-REM_BITS = 30
-REM_LOW_BITS = 20
+
+# calendar
+SLOTS = 256
+SLOT_UNITS = SLOT_CYCLES // UNIT_CYCLES
+LAPS_BITS = 20
 
 # descriptor fields
 LENGTH_LSB = 64
@@ -105,16 +108,6 @@ def delay_units_reciprocal(debt, code):
     exponent, mantissa = rate_fields(code)
     reciprocal = ceil_div(1 << 20, 256 + mantissa)
     return ceil_div(debt * reciprocal, 1 << (12 + exponent))
-
-
-def remaining_split(units):
-    """Remaining delay as (high, low): the bits kept beside the store and those in the entry."""
-    assert 0 <= units < (1 << REM_BITS)
-    return units >> REM_LOW_BITS, units & ((1 << REM_LOW_BITS) - 1)
-
-
-def remaining_join(high, low):
-    return (high << REM_LOW_BITS) | low
 
 
 def saturate(tokens):
@@ -253,6 +246,11 @@ class PipeModel:
             prediction.due_high = (late.stamp + max(1, delay_late)) * UNIT_CYCLES
         return prediction
 
+    def reinsert(self, tunnel):
+        """A descriptor handed back by the calendar is due: it is released, and its bucket is not touched."""
+        assert tunnel < self.served
+        return Prediction("release")
+
 
 def refill_signed(elapsed, code):
     """Refill extended to negative elapsed time, for the virtual token bound."""
@@ -265,8 +263,61 @@ def refill_signed(elapsed, code):
 # calendar placement
 
 def target_slot_start(insert_cycle, delay):
-    """Start cycle of the slot that an insertion targets, before the horizon rule."""
+    """Start cycle of the slot that an insertion targets."""
     return ceil_div(insert_cycle + delay * UNIT_CYCLES, SLOT_CYCLES) * SLOT_CYCLES
+
+
+def slot_distance(lag, phase_cycles, delay):
+    """Distance in slots from the pointer of an insertion made phase_cycles into a slot, with the pointer lag slots
+    behind: the lag plus the delay and the phase, rounded up to whole slots.  Zero is the next slot to extract, which
+    also takes every insertion that is already due."""
+    due_units = delay + lag * SLOT_UNITS + ceil_div(phase_cycles, UNIT_CYCLES)
+    return max(0, ceil_div(due_units, SLOT_UNITS) - 1)
+
+
+def placement(pointer, distance):
+    """Slot and whole laps of an entry placed distance slots from the pointer."""
+    laps = distance // SLOTS
+    assert laps < (1 << LAPS_BITS)
+    return (pointer + distance) % SLOTS, laps
+
+
+@dataclass
+class CalendarModel:
+    """Slot lists of the calendar in whole slots.  A take walks the pointer's slot: an entry with laps left goes back
+    into the same slot with one lap fewer, and the others are due and leave in walk order.  An entry whose slot is
+    taken between its slot computation and its commit goes to the next slot to extract with its laps unchanged."""
+    pointer: int = 0
+    lists: dict = field(default_factory=dict)
+
+    def insert(self, name, distance, taken_before_commit=0):
+        """Place an entry distance slots from the pointer.  taken_before_commit counts the takes between its slot
+        computation and its commit, which the caller then makes with take()."""
+        slot, laps = placement(self.pointer, distance)
+        if taken_before_commit and (slot - self.pointer) % SLOTS < taken_before_commit:
+            slot = (self.pointer + taken_before_commit) % SLOTS
+        self.lists.setdefault(slot, []).insert(0, [name, laps])
+        return slot, laps
+
+    def take(self):
+        walked = self.lists.pop(self.pointer, [])
+        due = [name for name, laps in walked if laps == 0]
+        again = [[name, laps - 1] for name, laps in walked if laps > 0]
+        if again:
+            self.lists[self.pointer] = again[::-1]
+        self.pointer = (self.pointer + 1) % SLOTS
+        return due
+
+    def held(self):
+        return sum(len(entries) for entries in self.lists.values())
+
+
+def release_bound(due_cycle, delay_cycles, ahead=0, walked_lagging=0, stall_cycles=0):
+    """Latest release of a deferred descriptor after the interface's shaping bound: two slots and 1/4096 of its
+    delay after its due time, however many laps it waits, two cycles for each entry ahead of it in its slot's walk or
+    walked while the pointer lags, and every cycle that egress stalls."""
+    return (due_cycle + 2 * SLOT_CYCLES + ceil_div(delay_cycles, 4096) + 2 * (ahead + walked_lagging)
+            + stall_cycles)
 
 
 def release_window(due_low, due_high, delay_high, skew=16, slack=112):
@@ -274,7 +325,8 @@ def release_window(due_low, due_high, delay_high, skew=16, slack=112):
 
     The latest adds the pipe's lag behind the testbench's count, the unit in
     which the decision fell, one slot, the reciprocal table's rounding (up to
-    1/2068 of the delay) and the reinsertion path.
+    1/2068 of the delay) and the path back through the lane, which releases
+    every descriptor that the calendar hands back.
     """
     excess = ceil_div(delay_high * UNIT_CYCLES, 2048)
     return due_low, skew + due_high + UNIT_CYCLES + SLOT_CYCLES + excess + slack

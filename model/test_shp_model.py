@@ -63,20 +63,78 @@ class DelayTest(unittest.TestCase):
             # the table's rounding reaches 1/2068 at mantissa 255, not the 1/4096 that the documents give
             self.assertLessEqual(table, exact + exact // 2048 + 1)
 
-    def test_remaining_exact(self):
-        for units in (0, 1, 65537, (1 << 20) - 1, 1 << 20, 536838146, (1 << 30) - 1):
-            high, low = m.remaining_split(units)
-            self.assertLess(high, 1 << (m.REM_BITS - m.REM_LOW_BITS))
-            self.assertLess(low, 1 << m.REM_LOW_BITS)
-            self.assertEqual(m.remaining_join(high, low), units)
-
-    def test_largest_remaining_fits(self):
+    def test_largest_lap_count_fits(self):
         debt = 512 * m.LENGTH_MAX * m.TOKENS_PER_BYTE
         delay = m.delay_units_reciprocal(debt, m.rate_code(0, 0))
-        base = 2 * 255 + 2          # a lag of 255 slots and the phase within a slot
-        beyond = 2 * 255            # the last slot's start
         self.assertEqual(delay, 536838144)
-        self.assertLess(delay + base - beyond, 1 << m.REM_BITS)
+        # a lag of 255 slots is the most that an insertion sees, with the phase at its largest
+        distance = m.slot_distance(m.SLOTS - 1, m.SLOT_CYCLES - 1, delay)
+        self.assertEqual(distance, 268419327)
+        self.assertLess(distance, 1 << 28)
+        self.assertEqual(m.placement(0, distance)[1], 1048512)
+
+
+class CalendarTest(unittest.TestCase):
+
+    def test_distance_follows_target_slot(self):
+        rng = random.Random(3)
+        for _ in range(5000):
+            lag = rng.randrange(0, m.SLOTS)
+            phase = rng.randrange(0, m.SLOT_CYCLES)
+            delay = rng.choice([rng.randrange(0, 4), rng.randrange(0, 3000), rng.randrange(0, 1 << 29)])
+            # the pointer at slot 0, which starts at cycle 128, with lag slots started since
+            insert_cycle = lag * m.SLOT_CYCLES + phase
+            first = m.target_slot_start(insert_cycle, delay) // m.SLOT_CYCLES - 1
+            self.assertEqual(m.slot_distance(lag, phase, delay), max(0, first))
+
+    def test_laps_of_distance(self):
+        self.assertEqual(m.placement(10, 255), (9, 0))
+        self.assertEqual(m.placement(10, 256), (10, 1))
+        self.assertEqual(m.placement(10, 257), (11, 1))
+        self.assertEqual(m.placement(0, 0), (0, 0))
+
+    def test_lap_count_beyond_field(self):
+        with self.assertRaises(AssertionError):
+            m.placement(0, 1 << 28)
+
+    def test_release_on_its_pass(self):
+        rng = random.Random(5)
+        calendar = m.CalendarModel()
+        wanted = {}
+        for name in range(300):
+            distance = rng.choice([0, 1, 255, 256, 257, 511, 512, 513, rng.randrange(0, 5000)])
+            calendar.insert(name, distance)
+            wanted[name] = distance
+        takes = 0
+        while calendar.held():
+            for name in calendar.take():
+                self.assertEqual(takes, wanted.pop(name))
+            takes += 1
+        self.assertEqual(wanted, {})
+
+    def test_replaced_in_walk_order(self):
+        calendar = m.CalendarModel()
+        for name in range(64):
+            calendar.insert(name, m.SLOTS * (1 + name % 4))
+        released = []
+        for _ in range(5 * m.SLOTS + 1):
+            released.extend(calendar.take())
+        self.assertEqual(sorted(released), list(range(64)))
+        # each pass pushes the walked entries back at the head, so the order turns round every lap
+        self.assertEqual(released[:16], [name for name in range(64) if name % 4 == 0])
+        self.assertEqual(released[16:32], [name for name in range(63, -1, -1) if name % 4 == 1])
+
+    def test_slot_taken_before_commit(self):
+        calendar = m.CalendarModel(pointer=7)
+        self.assertEqual(calendar.insert("a", 256, taken_before_commit=1), (8, 1))
+        self.assertEqual(calendar.insert("b", 257, taken_before_commit=1), (8, 1))
+        self.assertEqual(calendar.insert("c", 255, taken_before_commit=1), (6, 0))
+        self.assertEqual(calendar.insert("d", 0, taken_before_commit=2), (9, 0))
+
+    def test_release_bound(self):
+        self.assertEqual(m.release_bound(1000, 4096), 1000 + 256 + 1)
+        self.assertEqual(m.release_bound(1000, 4097, ahead=3, walked_lagging=2, stall_cycles=50),
+                         1000 + 256 + 2 + 10 + 50)
 
 
 class BucketTest(unittest.TestCase):
@@ -133,6 +191,15 @@ class PipeTest(unittest.TestCase):
         pipe.configure(1, m.rate_code(8, 0), m.burst_code(0, 0), 0)
         self.assertEqual(pipe.arrive(1, 100, 1000).outcome, "conform")
         self.assertEqual(pipe.arrive(1, 26, 1001).outcome, "unknown")
+
+    def test_reinsertion_released(self):
+        pipe = m.PipeModel(skew=0, latency=0)
+        pipe.configure(1, m.rate_code(0, 0), m.burst_code(0, 0), 0)
+        pipe.arrive(1, m.LENGTH_MAX, 0)
+        before = (pipe.early[1].tokens, pipe.early[1].stamp, pipe.late[1].tokens, pipe.late[1].stamp)
+        self.assertEqual(pipe.reinsert(1).outcome, "release")
+        self.assertEqual((pipe.early[1].tokens, pipe.early[1].stamp, pipe.late[1].tokens, pipe.late[1].stamp),
+                         before)
 
     def test_due_bounds(self):
         pipe = m.PipeModel(skew=0, latency=0)

@@ -24,7 +24,9 @@ BENCHES = {
                  PKG + ["rtl/reg_fifo.sv"] + ICG + WRAPPERS + MACROS
                  + sorted(str(p.relative_to(ROOT)) for p in ROOT.glob("rtl/cal_*.sv"))
                  + ["rtl/shp_calendar.sv", "tb/unit/shp_calendar_tb.sv"],
-                 ["--timescale", "1ns/1ps"], [[], ["+long_deferral", "+verilator+error+limit+10"]]),
+                 ["--timescale", "1ns/1ps"],
+                 [[], ["+long_deferral", "+verilator+error+limit+10"], ["+one_slot"], ["+take_race"], ["+forced_lag"],
+                  ["+walk_reset"]]),
     "tenant_buckets": ("tenant_buckets_tb",
                        PKG + ICG + WRAPPERS + MACROS
                        + ["rtl/bank_table.sv", "rtl/bank_pipe.sv", "rtl/tenant_buckets.sv",

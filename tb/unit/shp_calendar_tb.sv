@@ -11,23 +11,28 @@ module shp_calendar_tb
   localparam int     SLOT_LOG2   = UNIT_CYCLES_LOG2 + SLOT_UNITS_LOG2;
   localparam longint POSITIONS   = longint'(SLOTS);
   localparam longint LAP         = POSITIONS * SLOT_CYCLES;
-  localparam longint TURN        = (POSITIONS - 1) * SLOT_CYCLES;
+  localparam longint LAG_MAX     = 65535;
+  localparam longint DELAY_MAX   = 536838144;
 
   typedef struct {
     logic [DESC_W-1:0] desc;
     longint            delay;
-    longint            due_first;
     longint            not_before;
   } item_t;
 
+  // target and walked are absolute slots, counted in takes since reset
   typedef struct {
     logic [DESC_W-1:0] desc;
     int                lane;
     longint            inserted;
     longint            due;
-    longint            due_first;
-    longint            slot_start;
-    bit                far;
+    longint            due_start;
+    longint            stall_from;
+    longint            target;
+    longint            walked;
+    int                laps;
+    int                first_laps;
+    int                passes;
   } record_t;
 
   logic                         clk;
@@ -42,7 +47,6 @@ module shp_calendar_tb
   logic [LANES-1:0]             ins_ready;
   logic [LANES-1:0]             ext_valid;
   logic [DESC_W-1:0]            ext_desc;
-  logic [REM_HIGH_W-1:0]        ext_rem_high;
   logic [LANES-1:0]             ext_ready;
   logic [9:0]                   used;
   logic                         bist_active = 1'b0;
@@ -66,7 +70,6 @@ module shp_calendar_tb
     .ins_ready    (ins_ready),
     .ext_valid    (ext_valid),
     .ext_desc     (ext_desc),
-    .ext_rem_high (ext_rem_high),
     .ext_ready    (ext_ready),
     .used         (used),
     .bist_active  (bist_active),
@@ -116,38 +119,52 @@ module shp_calendar_tb
   int      held;
   int      inserted_count;
   int      extracted_count;
-  int      retired_count;
-  int      deferred_again;
-  int      rem_checked;
+  int      unplaced;
+  int      placed;
+  int      replaced;
+  int      walks_checked;
+  int      late_placed;
+  int      late_at [longint];
+  int      bound_checked;
   longint  ready_ratio;
-  bit      exact_mode;
+  logic [LANES-1:0] lane_hold;
   longint  late_limit;
   longint  worst_late;
+  longint  worst_margin;
+  longint  worst_due_margin;
   longint  last_out;
-  longint  redefer_limit;
+  bit      verbose;
   longint  pointer;
-  int      placed;
-  int      far_checked;
+  longint  issue_slot;
   int      occupied [SLOTS];
   logic [7:0] slot_of [longint];
-  longint  first_inserted [longint];
-  int      laps_of [longint];
-  longint  rem_of [longint];
-  logic [DESC_W-1:0] original_of [longint];
-  int      releases_of [longint];
-  int      stuck;
-  bit      bound_check;
-  int      bound_checked;
+
+  // walks and egress stalls charged to a release
+  longint  walked_total;
+  longint  stall_total;
+  longint  stall_mark;
+  longint  walked_at [longint];
+  longint  next_start;
+
+  // pointer lag, in slots
+  longint  lag_seen;
+  bit      lag_reported;
+  longint  held_cycles;
+  longint  accept_lag_max;
+
+  // walks, and the stages a take met
+  longint  walk_start;
+  longint  walk_slot;
+  int      walk_count;
+  longint  walk_cycles [longint];
+  int      walk_entries [longint];
+  int      take_met [5];
 
   // helpers
   function automatic longint slot_ceil(longint cycle);
     longint start;
     start = ((cycle + SLOT_CYCLES - 1) / SLOT_CYCLES) * SLOT_CYCLES;
     return (start < SLOT_CYCLES) ? SLOT_CYCLES : start;
-  endfunction
-
-  function automatic longint rem_value(logic [REM_HIGH_W-1:0] high, logic [REM_LOW_W-1:0] low);
-    return longint'({high, low});
   endfunction
 
   task automatic fail(string text);
@@ -172,10 +189,18 @@ module shp_calendar_tb
     item_t item;
     item.desc       = make_desc(lane);
     item.delay      = delay;
-    item.due_first  = -1;
     item.not_before = not_before;
     lane_queue[lane].push_back(item);
   endtask
+
+  function automatic longint last_handle(int lane);
+    return longint'(lane_queue[lane][$].desc[HANDLE_LSB +: HANDLE_W]);
+  endfunction
+
+  // delay that lands an insertion at cycle inserted in absolute slot target
+  function automatic longint delay_to(longint target, longint inserted);
+    return (SLOT_CYCLES * (target + 1) - inserted) / UNIT;
+  endfunction
 
   function automatic int lane_of(logic [TUNNEL_W-1:0] tunnel);
     return int'(tunnel) % LANES;
@@ -201,28 +226,42 @@ module shp_calendar_tb
       ins_valid[l] = shown_valid[l];
       ins_desc[l]  = shown_valid[l] ? shown[l].desc : '0;
       ins_delay[l] = shown_valid[l] ? 30'(shown[l].delay) : '0;
-      ext_ready[l] = (longint'($urandom) % 1000) < ready_ratio;
+      ext_ready[l] = !lane_hold[l] && ((longint'($urandom) % 1000) < ready_ratio);
     end
   end
 
-  // insertions taken
+  // insertions taken, none while the pointer is a lap or more behind
   always @(posedge clk) begin
     if (rst_n) begin
+      if (lag_seen >= POSITIONS) begin
+        if (ins_valid != '0) begin
+          held_cycles++;
+        end
+        if (ins_ready != '0) begin
+          fail($sformatf("ins_ready %b with the pointer %0d slots behind", ins_ready, lag_seen));
+        end
+      end
       for (int l = 0; l < LANES; l++) begin
         if (ins_valid[l] && ins_ready[l]) begin
           record_t record;
           longint  handle;
-          handle           = longint'(ins_desc[l][HANDLE_LSB +: HANDLE_W]);
-          record.desc      = ins_desc[l];
-          record.lane      = l;
-          record.inserted  = wall;
-          record.due       = wall + UNIT * longint'(ins_delay[l]);
-          record.due_first = (shown[l].due_first < 0) ? record.due : shown[l].due_first;
-          record.slot_start = -1;
-          record.far       = (dut.lag_q >= 16'(SLOTS));
-          if (!first_inserted.exists(handle)) begin
-            first_inserted[handle] = wall;
-            laps_of[handle]        = 0;
+          handle            = longint'(ins_desc[l][HANDLE_LSB +: HANDLE_W]);
+          record.desc       = ins_desc[l];
+          record.lane       = l;
+          record.inserted   = wall;
+          record.due        = wall + UNIT * longint'(ins_delay[l]);
+          record.due_start  = slot_ceil(record.due);
+          record.stall_from = stall_mark;
+          record.target     = -1;
+          record.walked     = -1;
+          record.laps       = -1;
+          record.first_laps = -1;
+          record.passes     = 0;
+          if (!walked_at.exists(record.due_start)) begin
+            walked_at[record.due_start] = (record.due_start < next_start) ? walked_total : -1;
+          end
+          if (lag_seen > accept_lag_max) begin
+            accept_lag_max = lag_seen;
           end
           if (board.exists(handle)) begin
             fail($sformatf("handle %h inserted twice", handle));
@@ -230,6 +269,7 @@ module shp_calendar_tb
           board[handle]  = record;
           shown_valid[l] = 1'b0;
           inserted_count++;
+          unplaced++;
         end
       end
       if ((ins_ready & ~ins_valid) != '0) begin
@@ -241,14 +281,19 @@ module shp_calendar_tb
     end
   end
 
-  // extractions: exactly once, never early, remaining delay right
+  // extractions: exactly once, on the pass they were placed for, never before
+  // the slot starts, and within the interface bound. The bound counts from
+  // the slot start and adds two cycles for each entry walked since then and
+  // every stalled egress cycle since the pointer was last in step.
   always @(posedge clk) begin
     if (rst_n && ((ext_valid & ext_ready) != '0)) begin
       longint  handle;
       record_t record;
       int      lane;
-      longint  rem;
-      longint  target;
+      longint  walked;
+      longint  stalled;
+      longint  bound;
+      longint  late;
       handle = longint'(ext_desc[HANDLE_LSB +: HANDLE_W]);
       lane   = $clog2(int'(ext_valid));
       checks++;
@@ -260,190 +305,207 @@ module shp_calendar_tb
         record = board[handle];
         board.delete(handle);
         extracted_count++;
-        if (slot_of.exists(handle)) begin
-          occupied[slot_of[handle]]--;
-          slot_of.delete(handle);
-        end
         held--;
-        rem    = rem_value(ext_rem_high, ext_desc[REM_LSB +: REM_LOW_W]);
-        target = slot_ceil(record.due);
         if (ext_desc[LINK_LSB-1:0] != record.desc[LINK_LSB-1:0]) begin
           fail($sformatf("handle %h body changed", handle));
         end
         if (lane != lane_of(ext_desc[TUNNEL_LSB +: TUNNEL_W]) || lane != record.lane) begin
           fail($sformatf("handle %h on lane %0d, tunnel lane %0d", handle, lane, lane_of(ext_desc[TUNNEL_LSB +: TUNNEL_W])));
         end
-        if (wall + UNIT * rem < record.due) begin
-          fail($sformatf("handle %h early: out at %0d with rem %0d, due %0d", handle, wall, rem, record.due));
+        if (ext_desc[LAPS_LSB +: LAPS_W] != '0) begin
+          fail($sformatf("handle %h extracted with %0d laps left", handle, ext_desc[LAPS_LSB +: LAPS_W]));
         end
-        if (rem == 0 && wall < target) begin
-          fail($sformatf("handle %h out at %0d before its slot at %0d", handle, wall, target));
+        if (record.target < 0 || record.walked != record.target || record.passes != record.first_laps + 1) begin
+          fail($sformatf("handle %h extracted after %0d passes from slot %0d, placed for slot %0d with %0d laps",
+                         handle, record.passes, record.walked, record.target, record.first_laps));
         end
-        if (record.far) begin
-          check_far(handle, record, rem);
-        end else if (rem != 0) begin
-          check_rem(handle, record, rem);
+        if (wall < record.due_start) begin
+          fail($sformatf("handle %h out at %0d before its slot at %0d (due %0d)", handle, wall, record.due_start,
+                         record.due));
         end
-        if (rem == 0 && wall - slot_ceil(record.due > record.inserted ? record.due : record.inserted) > worst_late) begin
-          worst_late = wall - slot_ceil(record.due > record.inserted ? record.due : record.inserted);
+        walked  = (walked_at.exists(record.due_start) && walked_at[record.due_start] >= 0)
+                ? walked_total - walked_at[record.due_start] : 0;
+        stalled = stall_total - record.stall_from;
+        bound   = 2 * SLOT_CYCLES + (record.due - record.inserted + 4095) / 4096 + 2 * walked + stalled;
+        late    = wall - record.due_start;
+        bound_checked++;
+        if (late > worst_late) begin
+          worst_late = late;
         end
-        if (rem == 0 && wall > slot_ceil(record.due > record.inserted ? record.due : record.inserted) + late_limit) begin
-          fail($sformatf("handle %h late: out at %0d, due %0d, inserted %0d", handle, wall, record.due, record.inserted));
+        if (bound - late < worst_margin) begin
+          worst_margin = bound - late;
+        end
+        if (record.due + bound - wall < worst_due_margin) begin
+          worst_due_margin = record.due + bound - wall;
+        end
+        if (verbose) begin
+          $display("release: delay %0d units, %0d laps, due %0d, slot at %0d, out %0d, late %0d, bound %0d",
+                   (record.due - record.inserted) / UNIT, record.first_laps, record.due, record.due_start, wall,
+                   late, bound);
+        end
+        if (late > bound) begin
+          fail($sformatf("handle %h out at %0d, %0d cycles after its slot at %0d, bound %0d (%0d walked, %0d stalled)",
+                         handle, wall, late, record.due_start, bound, walked, stalled));
+        end
+        if (late > late_limit) begin
+          fail($sformatf("handle %h out at %0d, %0d cycles after its slot at %0d, limit %0d", handle, wall, late,
+                         record.due_start, late_limit));
         end
         last_out = wall;
-        if (rem != 0 && !record.far && rem_of.exists(handle) && rem >= rem_of[handle]) begin
-          stuck++;
-          fail($sformatf("handle %h due %0d: remaining delay %0d units after %0d a lap before, so never released",
-                         handle, record.due_first, rem, rem_of[handle]));
-          first_inserted.delete(handle);
-          laps_of.delete(handle);
-          rem_of.delete(handle);
-        end else if (rem != 0 && rem <= redefer_limit) begin
-          item_t item;
-          item.desc              = ext_desc;
-          item.desc[DESC_W-1:LINK_LSB] = '0;
-          item.delay             = rem;
-          item.due_first         = record.due_first;
-          item.not_before        = wall + 2;
-          lane_queue[lane].push_back(item);
-          deferred_again++;
-          laps_of[handle]++;
-          rem_of[handle] = rem;
-        end else begin
-          retired_count++;
-          if (rem == 0 && wall < record.due_first) begin
-            fail($sformatf("handle %h released before its first due time %0d", handle, record.due_first));
-          end
-          if (rem == 0 && bound_check) begin
-            check_bound(handle, record);
-          end
-          if (original_of.exists(handle)) begin
-            releases_of[handle]++;
-            if (ext_desc[LINK_LSB-1:0] != original_of[handle][LINK_LSB-1:0]) begin
-              fail($sformatf("handle %h released with bits %h, sent with %h", handle, ext_desc[LINK_LSB-1:0],
-                             original_of[handle][LINK_LSB-1:0]));
-            end
-          end
-          first_inserted.delete(handle);
-          laps_of.delete(handle);
-          rem_of.delete(handle);
-        end
       end
     end
   end
 
-  // remaining delay: the due time less the start of the slot it was placed
-  // in, in units rounded up, and in an idle calendar that slot is the one
-  // being walked
-  task automatic check_rem(longint handle, record_t record, longint value);
-    longint expected;
-    longint start;
-    expected = (record.due - record.slot_start + UNIT - 1) / UNIT;
-    if (record.slot_start < 0 || value != expected) begin
-      fail($sformatf("handle %h rem %0d, due %0d from a slot at %0d needs %0d", handle, value, record.due,
-                     record.slot_start, expected));
+  // placement: the first slot starting at or after the due time, or the next
+  // slot to extract once that one is taken; slot j starts at cycle 128 (j + 1).
+  // An entry with laps whose slot is taken after stage 2 goes to the next slot
+  // with its laps and is counted late. A re-placement keeps its slot and loses
+  // a lap.
+  task automatic placement();
+    longint     handle;
+    longint     position;
+    longint     expected;
+    int         laps;
+    logic [7:0] target;
+    handle   = longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W]);
+    target   = dut.target;
+    laps     = int'(dut.c_laps_q);
+    position = pointer + longint'(8'(target - 8'(pointer))) + POSITIONS * longint'(laps);
+    placed++;
+    if (!board.exists(handle)) begin
+      fail($sformatf("handle %h committed but not inserted", handle));
+      return;
     end
-    if (wall < record.slot_start) begin
-      fail($sformatf("handle %h out at %0d before its slot at %0d", handle, wall, record.slot_start));
-    end
-    if (exact_mode) begin
-      start = (wall / SLOT_CYCLES) * SLOT_CYCLES;
-      if (start - record.inserted < (POSITIONS - 2) * SLOT_CYCLES) begin
-        fail($sformatf("handle %h deferred from %0d to a slot at %0d, short of the horizon", handle, record.inserted, start));
+    if (board[handle].target < 0) begin
+      unplaced--;
+      expected = board[handle].due_start / SLOT_CYCLES - 1;
+      if (expected < pointer) begin
+        expected = pointer;
       end
-      if (UNIT * value >= record.due - start + UNIT) begin
-        fail($sformatf("handle %h rem %0d out at %0d, more than the %0d units left from its slot", handle, value,
-                       wall, (record.due - start + UNIT - 1) / UNIT));
-      end
-      rem_checked++;
-    end
-  endtask
-
-  // inserted with the pointer a lap or more behind: the whole delay
-  task automatic check_far(longint handle, record_t record, longint value);
-    longint delay;
-    delay = (record.due - record.inserted) / UNIT;
-    far_checked++;
-    if (value != delay) begin
-      fail($sformatf("handle %h inserted a lap behind with delay %0d, rem %0d", handle, delay, value));
-    end
-  endtask
-
-  // release against the interface bound: two slots, 1/4096 of the delay, and
-  // 100 cycles for every lap waited beyond the first
-  task automatic check_bound(longint handle, record_t record);
-    longint inserted;
-    longint delay;
-    longint waited;
-    longint laps;
-    longint bound;
-    longint late;
-    string  verdict;
-    inserted = first_inserted[handle];
-    delay    = record.due_first - inserted;
-    waited   = wall - inserted;
-    laps     = (waited + TURN - 1) / TURN;
-    bound    = 2 * SLOT_CYCLES + (delay + 4095) / 4096 + 100 * (laps > 1 ? laps - 1 : 0);
-    late     = wall - record.due_first;
-    verdict  = (late > bound) ? ", LATE" : "";
-    bound_checked++;
-    $display("bound: delay %0d units, due %0d, released %0d, %0d laps, %0d deferrals, late %0d, bound %0d%s",
-             delay / UNIT, record.due_first, wall, laps, laps_of[handle], late, bound, verdict);
-    if (late > bound) begin
-      fail($sformatf("handle %h released %0d cycles after its due time %0d, bound %0d",
-                     handle, late, record.due_first, bound));
-    end
-  endtask
-
-  // placement: the first slot starting at or after the due time, the next
-  // slot to extract when that one is already taken, and the last slot of the
-  // horizon with a remaining delay beyond it; slot j starts at cycle 128 (j + 1)
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      pointer = 0;
-    end else begin
-      if (dut.commit) begin
-        longint  handle;
-        longint  expected;
-        longint  ahead;
-        handle = longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W]);
-        placed++;
-        slot_of[handle] = dut.target;
-        occupied[dut.target]++;
-        if (!board.exists(handle)) begin
-          fail($sformatf("handle %h committed but not inserted", handle));
-        end else if (dut.c_beyond_q) begin
-          ahead = longint'(8'(dut.target - dut.slot_q));
-          board[handle].slot_start = SLOT_CYCLES * (pointer + ahead + 1);
-          if (ahead < POSITIONS - 6 || ahead > POSITIONS - 2) begin
-            fail($sformatf("handle %h beyond the horizon placed %0d slots ahead", handle, ahead));
+      if (position != expected) begin
+        if (laps > 0 && target == 8'(pointer) && position > expected && position - expected <= 2) begin
+          late_placed++;
+          $display("%0d: handle %h for slot %0d put in the next slot with %0d laps, %0d slot late (pointer %0d, inserted %0d)",
+                   wall, handle, expected, laps, position - expected, pointer, board[handle].inserted);
+          if (late_at.exists(expected - pointer)) begin
+            late_at[expected - pointer]++;
+          end else begin
+            late_at[expected - pointer] = 1;
           end
         end else begin
-          expected = slot_ceil(board[handle].due) / SLOT_CYCLES - 1;
-          if (expected < pointer) begin
-            expected = pointer;
-          end
-          if (expected > pointer + POSITIONS - 2 || 8'(expected) != dut.target) begin
-            fail($sformatf("handle %h due %0d placed in slot %0d, expected %0d (pointer %0d)",
-                           handle, board[handle].due, dut.target, expected, pointer));
-          end
+          fail($sformatf("handle %h due %0d placed in slot %0d with %0d laps for slot %0d, expected %0d (pointer %0d)",
+                         handle, board[handle].due, target, laps, position, expected, pointer));
         end
+      end
+      board[handle].target     = position;
+      board[handle].first_laps = laps;
+      board[handle].laps       = laps;
+    end else begin
+      replaced++;
+      if (target != 8'(board[handle].walked) || laps != board[handle].laps - 1 || position != board[handle].target) begin
+        fail($sformatf("handle %h walked in slot %0d with %0d laps, re-placed in slot %0d with %0d laps", handle,
+                       board[handle].walked, board[handle].laps, target, laps));
+      end
+      board[handle].laps = laps;
+    end
+    slot_of[handle] = target;
+    occupied[target]++;
+  endtask
+
+  // walked entries: from their own list, with the laps left to the target
+  task automatic walk_arrival();
+    logic [DESC_W-1:0] entry;
+    longint            handle;
+    longint            target;
+    int                laps;
+    entry  = dut.arriving;
+    handle = longint'(entry[HANDLE_LSB +: HANDLE_W]);
+    laps   = int'(entry[LAPS_LSB +: LAPS_W]);
+    walks_checked++;
+    if (!board.exists(handle)) begin
+      fail($sformatf("handle %h walked but not held", handle));
+      return;
+    end
+    target = board[handle].target;
+    if (!slot_of.exists(handle) || slot_of[handle] != 8'(issue_slot) || target < issue_slot
+        || (target - issue_slot) % POSITIONS != 0 || longint'(laps) != (target - issue_slot) / POSITIONS) begin
+      fail($sformatf("handle %h walked in slot %0d with %0d laps, placed for slot %0d", handle, issue_slot, laps,
+                     target));
+    end
+    if (slot_of.exists(handle)) begin
+      occupied[slot_of[handle]]--;
+      slot_of.delete(handle);
+    end
+    board[handle].walked = issue_slot;
+    board[handle].laps   = laps;
+    board[handle].passes++;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pointer    = 0;
+      walk_count = 0;
+    end else begin
+      if (dut.read_pending_q) begin
+        walk_arrival();
+      end
+      if (dut.commit) begin
+        placement();
+      end
+      if (dut.issue) begin
+        walked_total++;
+        walk_count++;
+        issue_slot = pointer - 1;
+        walk_cycles[walk_slot]  = wall - walk_start;
+        walk_entries[walk_slot] = walk_count;
+      end
+      if (ext_valid != '0 && (ext_valid & ext_ready) == '0) begin
+        stall_total++;
       end
       if (dut.take) begin
         if (8'(pointer) != dut.slot_q) begin
           fail("slot pointer out of step");
         end
+        take_met[0] += int'(dut.lane_accept);
+        take_met[1] += int'(dut.i1_valid_q);
+        take_met[2] += int'(dut.i2_valid_q);
+        take_met[3] += int'(dut.r_valid_q);
+        take_met[4] += int'(dut.c_valid_q);
+        walk_slot  = pointer;
+        walk_start = wall;
+        walk_count = 0;
         pointer++;
       end
     end
   end
 
-  // quiet: every insertion committed, nothing on its way out, and no entry in
-  // the slots around the pointer
+  // lag, slot starts, and quiet: every insertion committed, nothing in flight
+  // or on its way out, and no entry in the next two slots
   always @(negedge clk) begin
-    quiet = rst_n && (queued_total() == 0) && (shown_valid.sum() with (int'(item)) == 0)
-         && (inserted_count == placed) && (ext_valid == '0)
-         && (occupied[8'(pointer - 1)] == 0) && (occupied[8'(pointer)] == 0) && (occupied[8'(pointer + 1)] == 0);
+    if (!rst_n) begin
+      lag_seen   = 0;
+      next_start = SLOT_CYCLES;
+      stall_mark = stall_total;
+    end else begin
+      lag_seen = wall / SLOT_CYCLES - pointer;
+      if (!lag_reported && longint'(dut.lag_q) != ((lag_seen > LAG_MAX) ? LAG_MAX : lag_seen)) begin
+        lag_reported = 1'b1;
+        fail($sformatf("lag %0d slots, %0d slots started and %0d taken", dut.lag_q, wall / SLOT_CYCLES, pointer));
+      end
+      while (next_start <= wall) begin
+        if (walked_at.exists(next_start) && walked_at[next_start] < 0) begin
+          walked_at[next_start] = walked_total;
+        end
+        next_start += SLOT_CYCLES;
+      end
+      if (lag_seen <= 1) begin
+        stall_mark = stall_total;
+      end
+    end
+    quiet = rst_n && (queued_total() == 0) && (shown_valid.sum() with (int'(item)) == 0) && (unplaced == 0)
+         && (ext_valid == '0) && !dut.i1_valid_q && !dut.i2_valid_q && !dut.r_valid_q && !dut.c_valid_q
+         && !dut.walk_active_q && !dut.read_pending_q && (dut.out_count == 2'd0)
+         && (occupied[8'(pointer)] == 0) && (occupied[8'(pointer + 1)] == 0);
   end
 
   // occupancy never above the descriptors held
@@ -466,18 +528,23 @@ module shp_calendar_tb
     return total;
   endfunction
 
-  task automatic drain(longint limit, string name);
+  // keep is the number of long deferrals allowed to stay
+  task automatic drain(longint limit, string name, int keep = 0);
     longint start;
     start = wall;
-    while ((board.size() != 0 || held != 0 || queued_total() != 0) && wall - start < limit) begin
+    while ((board.size() > keep || held > keep || queued_total() != 0) && wall - start < limit) begin
       @(posedge clk);
     end
     cycles(8);
-    if (board.size() != 0 || held != 0 || queued_total() != 0) begin
-      fail($sformatf("%s: %0d descriptors still held after %0d cycles", name, board.size() + queued_total(), limit));
+    if (board.size() > keep || held > keep || queued_total() != 0) begin
+      fail($sformatf("%s: %0d descriptors still held after %0d cycles", name, board.size() + queued_total() - keep,
+                     limit));
     end
-    if (used != 0) begin
-      fail($sformatf("%s: used %0d when empty", name, used));
+    if (int'(used) != keep) begin
+      fail($sformatf("%s: used %0d with %0d held", name, used, keep));
+    end
+    if (board.size() == 0) begin
+      walked_at.delete();
     end
   endtask
 
@@ -495,9 +562,51 @@ module shp_calendar_tb
       end
     end
     board.delete();
+    slot_of.delete();
+    walked_at.delete();
+    walk_cycles.delete();
+    walk_entries.delete();
+    for (int s = 0; s < SLOTS; s++) begin
+      occupied[s] = 0;
+    end
     held = 0;
+    unplaced = 0;
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // after a reset: nothing offered before init_done, and an insertion in its
+  // first cycle is taken
+  task automatic restart(string name);
+    item_t item;
+    @(posedge clk);
+    #1;
+    while (!init_done) begin
+      if (ins_ready != '0) begin
+        fail($sformatf("%s: ins_ready before init_done", name));
+      end
+      @(posedge clk);
+      #1;
+    end
+    checks++;
+    if (used != 0) begin
+      fail($sformatf("%s: used %0d after the reset", name, used));
+    end
+    item.desc       = make_desc(2);
+    item.delay      = 3;
+    item.not_before = 0;
+    shown[2]        = item;
+    shown_valid[2]  = 1'b1;
+    held++;
+    ins_valid[2]    = 1'b1;
+    ins_desc[2]     = item.desc;
+    ins_delay[2]    = 30'd3;
+    @(posedge clk);
+    #1;
+    checks++;
+    if (shown_valid[2]) begin
+      fail($sformatf("%s: insertion in the first cycle after init_done not taken", name));
+    end
   endtask
 
   // directed and random phases
@@ -525,49 +634,267 @@ module shp_calendar_tb
     end
   endtask
 
-  // deferrals of many laps into an idle calendar, released against the
-  // interface bound, with a one-lap case beside them. 2^20 + 2,000 units
-  // borrows from the high bits during its laps, and 2^24 + 511 is the
-  // shortest deferral that a remaining delay rounded to 16 significant bits
-  // never releases. 2^25 is the longest that keeps the run near a minute,
-  // and the default run takes 536,838,144 units, the lanes' longest, through
-  // one lap.
+  task automatic report(string name, int from);
+    $display("%s: %0d extracted, %0d re-placements and %0d late placements so far, worst %0d cycles after the slot start, %0d under the bound, %0d counted from the due time",
+             name, extracted_count - from, replaced, late_placed, worst_late, worst_margin, worst_due_margin);
+  endtask
+
+  // many-lap deferrals into an idle calendar. 262,144 and 1,048,576 units are
+  // whole laps from a slot start, and 2^25 keeps the run near a minute.
   task automatic long_deferral();
-    longint            delays [$] = '{300, 40000, 262144, 524288, 1048576, 1050576, 8388607, 16777727, 17825792,
-                                      33554432};
-    longint            longest;
-    logic [DESC_W-1:0] sent;
-    late_limit    = 2 * SLOT_CYCLES;
-    redefer_limit = longint'(1) << 40;
-    bound_check   = 1'b1;
-    longest       = 0;
+    longint delays [$] = '{300, 40000, 262144, 524288, 1048576, 1050576, 8388607, 16777727, 17825792,
+                           33554432};
+    longint longest;
+    late_limit = 2 * SLOT_CYCLES;
+    verbose    = 1'b1;
+    longest    = 0;
     foreach (delays[i]) begin
       queue_item(i % LANES, delays[i], wall + 100 * i);
-      sent = lane_queue[i % LANES][$].desc;
-      original_of[longint'(sent[HANDLE_LSB +: HANDLE_W])] = sent;
       longest = (delays[i] > longest) ? delays[i] : longest;
     end
     @(negedge clk);
     skip = 1'b1;
     drain(UNIT * (longest + longest / 64), "long deferral");
-    $display("long deferral: %0d released, %0d deferrals, %0d remaining delays checked, %0d cycles simulated",
-             retired_count, deferred_again, rem_checked, $time / 10);
+    $display("long deferral: %0d released, %0d re-placements, %0d walks checked, %0d cycles simulated",
+             extracted_count, replaced, walks_checked, $time / 10);
     checks++;
-    if (bound_checked + stuck != delays.size()) begin
-      fail($sformatf("long deferral: %0d of %0d releases checked", bound_checked + stuck, delays.size()));
+    if (bound_checked != delays.size()) begin
+      fail($sformatf("long deferral: %0d of %0d releases checked", bound_checked, delays.size()));
     end
-    foreach (original_of[handle]) begin
-      if (!releases_of.exists(handle) || releases_of[handle] != 1) begin
-        fail($sformatf("long deferral: handle %h released %0d times", handle,
-                       releases_of.exists(handle) ? releases_of[handle] : 0));
+  endtask
+
+  // 64 entries of one lane in one slot with one to four laps; the second round
+  // adds that lane's new descriptors during the walks and a slow egress
+  task automatic one_slot_laps();
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      longint slot;
+      int     from;
+      int     extra;
+      ready_ratio = (round == 0) ? 1000 : 600;
+      start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+      slot  = start / SLOT_CYCLES + 8;
+      from  = extracted_count;
+      extra = 0;
+      walk_cycles.delete();
+      walk_entries.delete();
+      for (int i = 0; i < 64; i++) begin
+        longint inserted;
+        inserted = start + 13 * longint'(i);
+        queue_item(0, delay_to(slot + POSITIONS * longint'(1 + i % 4), inserted), inserted);
+      end
+      if (round == 1) begin
+        for (int pass = 0; pass < 5; pass++) begin
+          for (int k = 0; k < 24; k++) begin
+            queue_item(0, 1 + longint'($urandom) % 6,
+                       SLOT_CYCLES * (slot + 1 + POSITIONS * longint'(pass)) - 16 + 4 * longint'(k));
+            extra++;
+          end
+        end
+      end
+      drain(6 * LAP, "one slot");
+      checks++;
+      if (extracted_count - from != 64 + extra) begin
+        fail($sformatf("one slot: %0d of %0d extracted", extracted_count - from, 64 + extra));
+      end
+      for (int pass = 0; pass < 5; pass++) begin
+        longint at;
+        at = slot + POSITIONS * longint'(pass);
+        checks++;
+        if (!walk_entries.exists(at) || walk_entries[at] < 64 - 16 * pass) begin
+          fail($sformatf("one slot: pass %0d walked %0d entries, expected %0d", pass,
+                         walk_entries.exists(at) ? walk_entries[at] : 0, 64 - 16 * pass));
+        end else begin
+          $display("one slot: round %0d pass %0d walked %0d entries in %0d cycles", round, pass, walk_entries[at],
+                   walk_cycles[at]);
+          if (round == 0 && walk_cycles[at] > 2 * longint'(walk_entries[at]) + 4) begin
+            fail($sformatf("one slot: %0d entries walked in %0d cycles", walk_entries[at], walk_cycles[at]));
+          end
+        end
+      end
+      report($sformatf("one slot round %0d", round), from);
+    end
+    ready_ratio = 1000;
+  endtask
+
+  // distances of 255 to 257 slots started at every cycle of a slot, in slots
+  // of both parities, so a take meets the insertion in every stage
+  task automatic take_race();
+    longint distances [3] = '{255, 256, 257};
+    longint start;
+    int     from;
+    late_limit = 2 * SLOT_CYCLES;
+    start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+    from  = extracted_count;
+    for (int t = 0; t < 768; t++) begin
+      longint inserted;
+      inserted = start + SLOT_CYCLES * longint'(t) + longint'(t % 256) / 2;
+      queue_item(t % LANES, delay_to(inserted / SLOT_CYCLES + distances[t / 256], inserted), inserted);
+    end
+    drain(8 * LAP, "take race");
+    checks++;
+    if (extracted_count - from != 768) begin
+      fail($sformatf("take race: %0d of 768 extracted", extracted_count - from));
+    end
+    $display("take race: takes met an insertion in stage 0 %0d, stage 1 %0d, stage 2 %0d, stage 3 %0d, commit %0d times",
+             take_met[0], take_met[1], take_met[2], take_met[3], take_met[4]);
+    foreach (take_met[s]) begin
+      checks++;
+      if (take_met[s] == 0) begin
+        fail($sformatf("take race: no take met an insertion in stage %0d", s));
       end
     end
+    foreach (late_at[distance]) begin
+      $display("take race: %0d placed a slot late at %0d slots from the pointer at the commit", late_at[distance],
+               distance);
+    end
+    report("take race", from);
+  endtask
+
+  // egress held until the pointer is over a lap behind: an insertion at a lag
+  // of 255 is taken and later ones wait. The one at 255 carries the lanes'
+  // longest delay and is cleared by the reset at the end.
+  task automatic forced_lag();
+    longint stop;
+    longint longest;
+    int     from;
+    int     taken_before;
+    late_limit = 1 << 30;
+    from = extracted_count;
+    ready_ratio = 0;
+    for (int i = 0; i < 16; i++) begin
+      queue_item(i % LANES, 4, wall);
+    end
+    for (int i = 0; i < 24; i++) begin
+      queue_item(i % LANES, 40 + 100 * longint'(i), wall + 10 + longint'(i));
+    end
+    stop = wall + 2 * LAP;
+    while (lag_seen < POSITIONS - 1 && wall < stop) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    queue_item(1, DELAY_MAX, wall);
+    longest = last_handle(1);
+    while (lag_seen < POSITIONS && wall < stop) begin
+      @(posedge clk);
+    end
+    checks++;
+    if (!board.exists(longest) || accept_lag_max != POSITIONS - 1) begin
+      fail($sformatf("forced lag: no insertion taken at a lag of %0d slots, the highest was %0d", POSITIONS - 1,
+                     accept_lag_max));
+    end
+    taken_before = inserted_count;
+    for (int i = 0; i < 40; i++) begin
+      queue_item(i % LANES, longint'($urandom) % 1500, wall + 50 * longint'(i));
+    end
+    while (lag_seen < POSITIONS + 40 && wall < stop + LAP) begin
+      @(posedge clk);
+    end
+    checks++;
+    if (inserted_count != taken_before || held_cycles < 32 * SLOT_CYCLES) begin
+      fail($sformatf("forced lag: %0d taken and %0d cycles held above a lag of %0d", inserted_count - taken_before,
+                     held_cycles, POSITIONS));
+    end
+    $display("forced lag: pointer %0d slots behind, insertions held for %0d cycles", lag_seen, held_cycles);
+    ready_ratio = 1000;
+    drain(8 * LAP, "forced lag", 1);
+    checks++;
+    if (!board.exists(longest) || board[longest].first_laps < 1048000) begin
+      fail("forced lag: longest deferral not placed with its laps");
+    end else begin
+      $display("forced lag: the lanes' longest delay taken %0d slots behind, placed for slot %0d with %0d laps",
+               POSITIONS - 1, board[longest].target, board[longest].first_laps);
+    end
+    report("forced lag", from);
+    do_reset();
+    restart("forced lag");
+    drain(LAP, "forced lag restart");
+
+    // one lane held for over a lap with an entry going round again behind its
+    // due descriptor, so the pointer must stop rather than take that slot again
+    begin
+      longint start;
+      longint slot;
+      longint lapped;
+      start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+      slot  = start / SLOT_CYCLES + 4;
+      from  = extracted_count;
+      queue_item(0, delay_to(slot + POSITIONS, start), start);
+      lapped = last_handle(0);
+      queue_item(2, delay_to(slot, start + 8), start + 8);
+      while (wall < SLOT_CYCLES * (slot + 1) - 4) begin
+        @(posedge clk);
+      end
+      lane_hold[2] = 1'b1;
+      cycles(int'(300 * SLOT_CYCLES));
+      checks++;
+      if (!board.exists(lapped) || board[lapped].passes != 1 || lag_seen < POSITIONS) begin
+        fail($sformatf("lane hold: entry with a lap walked %0d times, pointer %0d slots behind",
+                       board.exists(lapped) ? board[lapped].passes : -1, lag_seen));
+      end
+      queue_item(1, 10, wall);
+      queue_item(3, 700, wall);
+      cycles(200);
+      $display("lane hold: lane 2 held %0d cycles, pointer %0d slots behind, entry with a lap still in the output queue",
+               300 * SLOT_CYCLES + 200, lag_seen);
+      lane_hold = '0;
+      drain(4 * LAP, "lane hold");
+      checks++;
+      if (extracted_count - from != 4) begin
+        fail($sformatf("lane hold: %0d of 4 extracted", extracted_count - from));
+      end
+      report("lane hold", from);
+    end
+  endtask
+
+  // a reset in the walk of a full slot, half of it with a lap left
+  task automatic walk_reset();
+    int points [4] = '{1, 100, 300, 500};
+    late_limit = 2 * LAP;
+    foreach (points[round]) begin
+      longint start;
+      longint stop;
+      int     from;
+      ready_ratio = (round % 2 == 0) ? 1000 : 400;
+      start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+      for (int i = 0; i < ENTRIES; i++) begin
+        queue_item(i % LANES, delay_to(start / SLOT_CYCLES + 6 + POSITIONS * longint'(i % 2), start + longint'(i)),
+                   start + longint'(i));
+      end
+      stop = start + 2 * LAP;
+      while (!(walk_slot == start / SLOT_CYCLES + 6 && walk_count >= points[round]) && wall < stop) begin
+        @(posedge clk);
+      end
+      checks++;
+      if (wall >= stop) begin
+        fail($sformatf("walk reset: walk of %0d entries not seen", points[round]));
+      end
+      $display("walk reset: reset after %0d of %0d entries walked, %0d re-placed", walk_count, ENTRIES, replaced);
+      do_reset();
+      restart("walk reset");
+      from = extracted_count;
+      start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+      for (int i = 0; i < 64; i++) begin
+        queue_item(i % LANES, delay_to(start / SLOT_CYCLES + 4 + POSITIONS * longint'(i % 3), start + longint'(i)),
+                   start + longint'(i));
+      end
+      random_items(400, 4000);
+      drain(6 * LAP, "walk reset");
+      checks++;
+      if (extracted_count - from != 465) begin
+        fail($sformatf("walk reset: %0d of 465 extracted after the reset", extracted_count - from));
+      end
+      report("walk reset", from);
+    end
+    ready_ratio = 1000;
   endtask
 
   task automatic finish_bench(bit enough);
     if (!enough) begin
       fail("too few checks ran");
     end
+    $display("totals: %0d inserted, %0d extracted, %0d placed, %0d re-placed, %0d walks, %0d releases against the bound, %0d checks",
+             inserted_count, extracted_count, placed, replaced, walks_checked, bound_checked, checks);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -581,14 +908,14 @@ module shp_calendar_tb
     errors = 0;
     checks = 0;
     placed = 0;
-    far_checked = 0;
     next_handle = 64'h100;
     held = 0;
     ready_ratio = 1000;
-    exact_mode = 1'b1;
+    lane_hold = '0;
     late_limit = 200;
     worst_late = 0;
-    redefer_limit = 2000;
+    worst_margin = 1 << 30;
+    worst_due_margin = 1 << 30;
     for (int l = 0; l < LANES; l++) begin
       ins_valid[l] = 1'b0;
       shown_valid[l] = 1'b0;
@@ -600,24 +927,38 @@ module shp_calendar_tb
 
     if ($test$plusargs("long_deferral")) begin
       long_deferral();
-      finish_bench(rem_checked > 1000);
+      finish_bench(walks_checked > 100000);
+    end
+    if ($test$plusargs("one_slot")) begin
+      one_slot_laps();
+      finish_bench(bound_checked >= 248 && replaced >= 320);
+    end
+    if ($test$plusargs("take_race")) begin
+      take_race();
+      finish_bench(bound_checked == 768 && replaced >= 500);
+    end
+    if ($test$plusargs("forced_lag")) begin
+      forced_lag();
+      finish_bench(bound_checked >= 80 && held_cycles > 0);
+    end
+    if ($test$plusargs("walk_reset")) begin
+      walk_reset();
+      finish_bench(bound_checked >= 1800 && replaced >= 200);
     end
 
-    // delays from zero to far beyond the horizon
+    // delays from zero to four laps, around whole laps in particular
     begin
-      automatic longint delays [$] = '{0, 1, 2, 3, 7, 64, 200, 300, 508, 509, 510, 511, 512, 513, 600, 777,
-                             1000, 1500, 70000, 131581, 131580, 131579, 131578, 131577,
-                             1048583, 268435455, 536838144, 536870911, 1073741823};
+      automatic longint delays [$] = '{0, 1, 2, 3, 7, 64, 200, 300, 508, 509, 510, 511, 512, 513, 514, 600, 777,
+                                       1000, 1020, 1021, 1022, 1023, 1024, 1025, 1026, 1500, 1534, 1535, 1536,
+                                       1537, 1538, 2046, 2047, 2048, 2049, 2050};
       foreach (delays[i]) begin
         queue_item(i % LANES, delays[i], wall + 37 * i);
       end
     end
-    drain(4 * LAP, "delays");
-    $display("delays: %0d extracted, %0d deferred again, %0d rem checked, worst late %0d",
-             extracted_count, deferred_again, rem_checked, worst_late);
+    drain(6 * LAP, "delays");
+    report("delays", 0);
 
     // back-to-back insertions into one slot, and into the two slots of one word
-    exact_mode = 1'b0;
     worst_late = 0;
     base = wall;
     count = extracted_count;
@@ -725,7 +1066,7 @@ module shp_calendar_tb
     random_items(1000, 1000);
     cycles(100);
     ready_ratio = 1000;
-    drain(4 * LAP, "catch up");
+    drain(6 * LAP, "catch up");
     $display("catch up: done, worst late %0d", worst_late);
 
     // a walk of 200 entries overruns the start of the next slot while
@@ -746,8 +1087,8 @@ module shp_calendar_tb
     end
 
     // egress stopped for 600,000 cycles, longer than a lap and than half the
-    // time base: insertions meanwhile keep their whole delay, and the pointer
-    // catches up afterwards without a freeze
+    // time base: insertions wait while the pointer is a lap or more behind,
+    // and the pointer catches up afterwards without a freeze
     late_limit = 700000;
     ready_ratio = 0;
     for (int i = 0; i < 8; i++) begin
@@ -762,7 +1103,11 @@ module shp_calendar_tb
       queue_item(i % LANES, longint'($urandom) % 2000, wall);
     end
     cycles(200);
-    $display("long stall: pointer %0d slots behind", dut.lag_q);
+    $display("long stall: pointer %0d slots behind, insertions held for %0d cycles", dut.lag_q, held_cycles);
+    checks++;
+    if (held_cycles < 500000) begin
+      fail($sformatf("long stall: insertions held for only %0d cycles", held_cycles));
+    end
     ready_ratio = 1000;
     base = wall;
     while (dut.lag_q > 1 && wall - base < 20000) begin
@@ -773,8 +1118,7 @@ module shp_calendar_tb
       fail("long stall: pointer did not catch up within 20000 cycles");
     end
     $display("long stall: caught up in %0d cycles", wall - base);
-    drain(4 * LAP, "long stall");
-    $display("long stall: %0d whole delays checked", far_checked);
+    drain(6 * LAP, "long stall");
 
     // sustained: one insertion and one extraction a cycle, about 128 in flight
     late_limit = 4 * SLOT_CYCLES;
@@ -869,7 +1213,7 @@ module shp_calendar_tb
       end
     end
     ready_ratio = 1000;
-    drain(2 * LAP, "fill");
+    drain(4 * LAP, "fill");
     $display("fill: done, %0d extracted in all", extracted_count);
 
     // all 512 entries in one slot: its walk overruns four slots while every
@@ -891,6 +1235,34 @@ module shp_calendar_tb
     end
     drain(LAP, "one full slot");
     $display("one full slot: done, %0d placements checked", placed);
+    report("default", 0);
+
+    // the longest deferrals through placement and two passes, cleared by the
+    // reset below
+    late_limit = 200;
+    begin
+      automatic longint delays [$] = '{70000, 131580, 131581, 1048583, 268435455, DELAY_MAX};
+      longint handles [$];
+      foreach (delays[i]) begin
+        queue_item(i % LANES, delays[i], wall + 37 * i);
+        handles.push_back(last_handle(i % LANES));
+      end
+      cycles(int'(2 * LAP + 4 * SLOT_CYCLES));
+      foreach (handles[i]) begin
+        checks++;
+        if (!board.exists(handles[i]) || board[handles[i]].passes < 2
+            || board[handles[i]].first_laps - board[handles[i]].laps < board[handles[i]].passes - 1) begin
+          fail($sformatf("longest: delay %0d units, %0d passes with %0d of %0d laps left", delays[i],
+                         board.exists(handles[i]) ? board[handles[i]].passes : -1,
+                         board.exists(handles[i]) ? board[handles[i]].laps : -1,
+                         board.exists(handles[i]) ? board[handles[i]].first_laps : -1));
+        end else begin
+          $display("longest: delay %0d units placed for slot %0d with %0d laps, %0d left after %0d passes",
+                   delays[i], board[handles[i]].target, board[handles[i]].first_laps, board[handles[i]].laps,
+                   board[handles[i]].passes);
+        end
+      end
+    end
 
     // random traffic, then a reset in mid-traffic
     late_limit = 3000;
@@ -898,34 +1270,7 @@ module shp_calendar_tb
     random_items(1200, 3000);
     cycles(2500);
     do_reset();
-    @(posedge clk);
-    #1;
-    while (!init_done) begin
-      if (ins_ready != '0) begin
-        fail("reset: ins_ready before init_done");
-      end
-      @(posedge clk);
-      #1;
-    end
-    begin
-      item_t item;
-      item.desc = make_desc(2);
-      item.delay = 3;
-      item.due_first = -1;
-      item.not_before = 0;
-      shown[2] = item;
-      shown_valid[2] = 1'b1;
-      held++;
-      ins_valid[2] = 1'b1;
-      ins_desc[2] = item.desc;
-      ins_delay[2] = 30'd3;
-    end
-    @(posedge clk);
-    #1;
-    checks++;
-    if (shown_valid[2]) begin
-      fail("reset: insertion in the first cycle after init_done not taken");
-    end
+    restart("reset");
     count = extracted_count;
     drain(LAP, "reset");
     if (extracted_count - count != 1) begin
@@ -962,9 +1307,7 @@ module shp_calendar_tb
     wait (init_done);
     cycles(20);
 
-    $display("totals: %0d inserted, %0d extracted, %0d retired, %0d deferred again, %0d checks",
-             inserted_count, extracted_count, retired_count, deferred_again, checks);
-    finish_bench(checks >= 1000 && rem_checked >= 5 && placed >= 1000 && far_checked >= 50);
+    finish_bench(checks >= 1000 && placed >= 1000 && replaced >= 100 && bound_checked >= 1000 && held_cycles > 0);
   end
 
   // no descriptor or ready while the memory test runs

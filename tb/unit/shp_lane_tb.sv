@@ -18,7 +18,6 @@ module shp_lane_tb;
   logic                  new_ready;
   logic                  reins_valid;
   logic [DESC_W-1:0]     reins_desc;
-  logic [REM_HIGH_W-1:0] reins_rem_high;
   logic                  reins_ready;
   logic                  defer_valid;
   logic [DESC_W-1:0]     defer_desc;
@@ -56,7 +55,6 @@ module shp_lane_tb;
     .new_ready      (new_ready),
     .reins_valid    (reins_valid),
     .reins_desc     (reins_desc),
-    .reins_rem_high (reins_rem_high),
     .reins_ready    (reins_ready),
     .defer_valid    (defer_valid),
     .defer_desc     (defer_desc),
@@ -85,17 +83,6 @@ module shp_lane_tb;
     longint            cycle;
   } taken_t;
 
-  // a reinsertion with the high bits of its remaining delay
-  typedef struct {
-    logic [DESC_W-1:0]     desc;
-    logic [REM_HIGH_W-1:0] high;
-  } reins_t;
-
-  typedef struct {
-    reins_t reins;
-    longint cycle;
-  } reins_taken_t;
-
   typedef struct {
     logic [DESC_W-1:0] desc;
     longint            delay;
@@ -119,8 +106,8 @@ module shp_lane_tb;
   // traffic
   logic [DESC_W-1:0] new_to_send       [$];
   taken_t            new_taken         [$];
-  reins_t            reins_to_send     [$];
-  reins_taken_t      reins_taken       [$];
+  logic [DESC_W-1:0] reins_to_send     [$];
+  taken_t            reins_taken       [$];
   logic [DESC_W-1:0] expected_releases [$];
   defer_expect_t     expected_defers   [$];
   cfg_op_t           cfg_queue         [$];
@@ -134,7 +121,6 @@ module shp_lane_tb;
   bit release_hold       = 0;
   bit defer_hold         = 0;
   int auto_reins_percent = 0;
-  int due_percent        = 50;
   bit keep_defers        = 0;
 
   // ring access in progress
@@ -174,7 +160,6 @@ module shp_lane_tb;
   int     conform_count       = 0;
   int     defer_count         = 0;
   int     reins_release_count = 0;
-  int     reins_defer_count   = 0;
   int     release_out_count   = 0;
   int     defer_out_count     = 0;
   int     credits_expected    = 0;
@@ -194,7 +179,7 @@ module shp_lane_tb;
   int cover_sweep_forward      = 0;
   int cover_cfg_write_rate     = 0;
   int cover_saturate           = 0;
-  int cover_remaining_high     = 0;
+  int cover_calendar_bits      = 0;
   int cover_clamp              = 0;
   int cover_long_idle          = 0;
 
@@ -259,25 +244,14 @@ module shp_lane_tb;
     return desc;
   endfunction
 
-  function automatic reins_t make_reins(input logic [DESC_W-1:0] desc, input longint remaining);
-    reins_t reins;
-    reins.desc                       = desc;
-    reins.desc[REM_LSB +: REM_LOW_W] = REM_LOW_W'(remaining);
-    reins.high                       = REM_HIGH_W'(remaining >>> REM_LOW_W);
+  // the calendar hands a descriptor back with its walked slot and its link's
+  // top bit in bits 107:99 and no laps left in bits 127:108
+  function automatic logic [DESC_W-1:0] make_reins(input logic [DESC_W-1:0] desc);
+    logic [DESC_W-1:0] reins;
+    reins                        = desc;
+    reins[LINK_LSB +: LINK_W]    = LINK_W'($urandom);
+    reins[LAPS_LSB +: LAPS_W]    = '0;
     return reins;
-  endfunction
-
-  function automatic longint remaining_of(input reins_t reins);
-    return longint'({reins.high, reins.desc[REM_LSB +: REM_LOW_W]});
-  endfunction
-
-  // low bits only, high bits only, or any 30-bit value
-  function automatic longint random_remaining();
-    case ($urandom_range(3))
-      0:       return longint'($urandom_range(20'hF_FFFF, 1));
-      1:       return longint'($urandom_range(10'h3FF, 1)) <<< REM_LOW_W;
-      default: return longint'($urandom_range(30'h3FFF_FFFF, 1));
-    endcase
   endfunction
 
   function automatic logic [63:0] model_record(input int endpoint);
@@ -335,8 +309,7 @@ module shp_lane_tb;
     bit           conform;
     longint       tokens_after;
     taken_t       taken;
-    reins_taken_t reinsertion;
-    longint       remaining;
+    taken_t       reinsertion;
     int           slots;
 
     kind         = int'(dut.multiply_kind_q);
@@ -495,18 +468,12 @@ module shp_lane_tb;
           fail("reinsertion decided that was never taken");
         end else begin
           reinsertion = reins_taken.pop_front();
-          if (endpoint_of(reinsertion.reins.desc) != endpoint) fail("reinsertion endpoint");
+          if (endpoint_of(reinsertion.desc) != endpoint) fail("reinsertion endpoint");
           if (endpoint == ENDPOINTS_PER_LANE - 1) top_tunnel_reins++;
-          remaining = remaining_of(reinsertion.reins);
-          if (remaining == 0) begin
-            reins_release_count++;
-            credits_expected++;
-            expected_releases.push_back({28'd0, 1'b1, reinsertion.reins.desc[98:0]});
-          end else begin
-            reins_defer_count++;
-            if (remaining >= (64'sd1 <<< REM_LOW_W)) cover_remaining_high++;
-            expected_defers.push_back('{desc: {29'd0, reinsertion.reins.desc[98:0]}, delay: remaining});
-          end
+          if (reinsertion.desc[DESC_W-1:LINK_LSB] != '0) cover_calendar_bits++;
+          reins_release_count++;
+          credits_expected++;
+          expected_releases.push_back({28'd0, 1'b1, reinsertion.desc[98:0]});
         end
       end
 
@@ -520,7 +487,6 @@ module shp_lane_tb;
     bit                new_next;
     bit                reins_next;
     defer_expect_t     expected;
-    reins_t            reins;
 
     cycle <= cycle + 1;
 
@@ -562,7 +528,7 @@ module shp_lane_tb;
         if (latency_armed && new_desc[63:0] == latency_handle) latency_taken = cycle;
       end
       if (reins_valid && reins_ready) begin
-        reins_taken.push_back('{reins: '{desc: reins_desc, high: reins_rem_high}, cycle: cycle});
+        reins_taken.push_back('{desc: reins_desc, cycle: cycle});
       end
 
       // decisions
@@ -611,9 +577,7 @@ module shp_lane_tb;
         end
         if (keep_defers) defers_kept.push_back(defer_desc);
         if (int'($urandom_range(99)) < auto_reins_percent) begin
-          desc                     = defer_desc;
-          desc[LINK_LSB +: LINK_W] = LINK_W'($urandom);
-          reins_to_send.push_back(make_reins(desc, ($urandom_range(99) < due_percent) ? 0 : random_remaining()));
+          reins_to_send.push_back(make_reins(defer_desc));
         end
       end
 
@@ -669,10 +633,8 @@ module shp_lane_tb;
 
       reins_next = reins_valid && !reins_ready;
       if (!reins_next && reins_to_send.size() > 0 && int'($urandom_range(99)) < reins_percent) begin
-        reins          = reins_to_send.pop_front();
-        reins_desc     <= reins.desc;
-        reins_rem_high <= reins.high;
-        reins_next     = 1;
+        reins_desc <= reins_to_send.pop_front();
+        reins_next = 1;
       end
       reins_valid <= reins_next;
 
@@ -746,6 +708,7 @@ module shp_lane_tb;
   int seed;
   int count_before;
   int reads_before;
+  int reins_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -758,7 +721,6 @@ module shp_lane_tb;
     new_desc       = '0;
     reins_valid    = 1'b0;
     reins_desc     = '0;
-    reins_rem_high = '0;
     rel_ready      = 1'b0;
     defer_ready    = 1'b0;
     cfg_req        = 1'b0;
@@ -807,35 +769,37 @@ module shp_lane_tb;
     wait_idle();
     $display("T1 ring access: %0d writes, %0d reads", cfg_write_count, cfg_read_count);
 
-    // remaining delay in the high bits: deferred with all 30 bits, released only when all are zero
+    // reinsertions on an endpoint in debt are released whatever bits 127:99 hold, and the ring reads around
+    // them show the bucket was not charged
     begin
-      longint remaining [$];
-      int     releases_before;
-      int     defers_before;
+      logic [28:0]       upper [$];
+      logic [DESC_W-1:0] desc;
+      int                releases_before;
+      int                defers_before;
 
-      remaining = '{64'sd1 <<< REM_LOW_W, 64'sh3FF0_0000, 0, 64'sh2AA0_0000, 64'sh1550_0000, 64'sh3FFF_FFFF,
-                    64'sh1FFF_8000, 0, 1, 64'sh000F_FFFF};
-      for (int b = REM_LOW_W; b < REM_W; b++) remaining.push_back(64'sd1 <<< b);
-      trace_debts = 1;
-      foreach (remaining[i]) begin
-        traced_delays.delete();
-        releases_before = release_out_count;
-        defers_before   = defer_out_count;
-        reins_to_send.push_back(make_reins(make_desc(72, 64), remaining[i]));
+      queue_cfg_write(70, (4 << 8), (0 << 3));
+      wait_idle();
+      send(70, 16383);
+      queue_cfg_read(70);
+      wait_idle();
+      upper = '{29'd0, 29'h1FFF_FFFF, 29'd1, 29'h1FF, 29'd1 << LINK_W, 29'h1FFF_FE00, 29'h1555_5555, 29'h0AAA_AAAA};
+      foreach (upper[i]) begin
+        desc                       = make_desc(70, 16383);
+        desc[DESC_W-1:LINK_LSB]    = upper[i];
+        releases_before            = release_out_count;
+        defers_before              = defer_out_count;
+        reins_to_send.push_back(desc);
         wait_idle();
         checks++;
-        if (remaining[i] == 0 && (release_out_count != releases_before + 1 || defer_out_count != defers_before)) begin
-          fail($sformatf("remaining delay 0: %0d releases, %0d deferrals", release_out_count - releases_before,
-                         defer_out_count - defers_before));
-        end
-        if (remaining[i] != 0 && (release_out_count != releases_before || traced_delays.size() != 1 ||
-                                  traced_delays[0] != remaining[i])) begin
-          fail($sformatf("remaining delay %0d: %0d releases, deferred with %p", remaining[i],
-                         release_out_count - releases_before, traced_delays));
+        if (release_out_count != releases_before + 1 || defer_out_count != defers_before) begin
+          fail($sformatf("reinsertion with bits 127:99 %h: %0d releases, %0d deferrals", upper[i],
+                         release_out_count - releases_before, defer_out_count - defers_before));
         end
       end
-      trace_debts = 0;
-      $display("T1b remaining delay in the high bits: %0d reinsertions, released only at zero", remaining.size());
+      queue_cfg_read(70);
+      wait_idle();
+      $display("T1b reinsertions: %0d released on an endpoint in debt, none deferred, bucket not charged",
+               upper.size());
     end
 
     // one endpoint decided one and two slots apart, among twins in the other sram and the same sram
@@ -932,8 +896,9 @@ module shp_lane_tb;
       if (new_to_send.size() > 16) cycles(int'($urandom_range(20)));
     end
     wait_idle();
-    $display("T3 random: %0d new (%0d conform, %0d deferred), %0d reinsertions (%0d released, %0d deferred)",
-             new_count, conform_count, defer_count, reins_count, reins_release_count, reins_defer_count);
+    $display("T3 random: %0d new (%0d conform, %0d deferred), %0d reinsertions, all released",
+             new_count, conform_count, defer_count, reins_count);
+    if (reins_release_count != reins_count) fail("reinsertion not released");
 
     // deferral and release back-pressure
     new_percent        = 100;
@@ -949,18 +914,25 @@ module shp_lane_tb;
     cycles(2);
     count_before = defer_out_count;
     for (int i = 0; i < 40; i++) send(70, random_length());
-    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(70, 64), i + 1));
-    cycles(500);
+    cycles(300);
+    // the deferral places are all taken now, and reinsertions still go to release
+    if (dut.defer_room || new_to_send.size() == 0) fail("deferrals not backed up into the new queue");
+    reins_before = reins_release_count;
+    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(70, 64)));
+    cycles(200);
     if (defer_out_count != count_before) fail("deferrals flowed while defer_ready was low");
-    $display("T4 defer_ready low: %0d deferrals held in the lane, %0d descriptors waiting in its queues",
-             expected_defers.size(), new_taken.size() + reins_taken.size());
+    if (reins_release_count - reins_before != 6 || reins_taken.size() != 0 || expected_releases.size() != 0) begin
+      fail($sformatf("%0d of 6 reinsertions released while the deferrals were held", reins_release_count - reins_before));
+    end
+    $display("T4 defer_ready low: %0d deferrals held in the lane, %0d descriptors waiting in its queues, %0d reinsertions released",
+             expected_defers.size(), new_taken.size(), reins_release_count - reins_before);
     defer_hold = 0;
     wait_idle();
     release_hold = 1;
     cycles(2);
     count_before = release_out_count;
     for (int i = 0; i < 40; i++) send(72, random_length());
-    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(72, 64), 0));
+    for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(72, 64)));
     cycles(400);
     if (release_out_count != count_before) fail("releases flowed while rel_ready was low");
     $display("T4 rel_ready low: %0d releases held in the lane", expected_releases.size());
@@ -1047,7 +1019,6 @@ module shp_lane_tb;
     queue_cfg_write(74, (8 << 8), (0 << 3));
     wait_idle();
     auto_reins_percent = 100;
-    due_percent        = 100;
     for (int i = 0; i < 4000; i++) send(74, random_length());
     cycles(300);
     throughput_decisions = 0;
@@ -1059,7 +1030,6 @@ module shp_lane_tb;
     if (throughput_decisions < 4080) fail("throughput below 99.6% of the slots");
     wait_idle();
     auto_reins_percent = 0;
-    due_percent        = 50;
 
     // memory test stops issue
     reads_before = cfg_read_count;
@@ -1286,7 +1256,7 @@ module shp_lane_tb;
     if (cover_one_slot == 0 || cover_two_slots == 0 || cover_one_slot_unit == 0 || cover_two_slots_unit == 0 ||
         cover_twin == 0 || cover_same_sram == 0 || cover_cfg_write_forward == 0 || cover_cfg_read_forward == 0 ||
         cover_refresh_forward == 0 || cover_refresh_after == 0 || cover_sweep_forward == 0 ||
-        cover_cfg_write_rate == 0 || cover_clamp == 0 || cover_saturate == 0 || cover_remaining_high == 0 ||
+        cover_cfg_write_rate == 0 || cover_clamp == 0 || cover_saturate == 0 || cover_calendar_bits == 0 ||
         cover_long_idle == 0 || cover_write_new[1] == 0 || cover_write_new[2] == 0 || cover_write_new_unit == 0 ||
         cover_write_refresh[1] == 0 || cover_write_refresh[2] == 0) begin
       fail("coverage hole");
@@ -1294,9 +1264,9 @@ module shp_lane_tb;
     $display("coverage: d1 %0d d1-unit %0d d2 %0d d2-unit %0d twin %0d same-SRAM %0d cfgw-fwd %0d cfgr-fwd %0d",
              cover_one_slot, cover_one_slot_unit, cover_two_slots, cover_two_slots_unit, cover_twin, cover_same_sram,
              cover_cfg_write_forward, cover_cfg_read_forward);
-    $display("coverage: refresh-fwd %0d/%0d sweep-fwd %0d cfgw-rate-unit %0d clamp %0d saturate %0d rem-high %0d long-idle %0d",
+    $display("coverage: refresh-fwd %0d/%0d sweep-fwd %0d cfgw-rate-unit %0d clamp %0d saturate %0d cal-bits %0d long-idle %0d",
              cover_refresh_forward, cover_refresh_after, cover_sweep_forward, cover_cfg_write_rate, cover_clamp,
-             cover_saturate, cover_remaining_high, cover_long_idle);
+             cover_saturate, cover_calendar_bits, cover_long_idle);
     $display("decisions: %0d new, %0d reinsertions, %0d refreshes, %0d sweeps, %0d ring reads, %0d ring writes",
              new_count, reins_count, refresh_count, sweep_count, cfg_read_count, cfg_write_count);
     $display("outputs: %0d releases, %0d deferrals, %0d credits; %0d checks, %0d cycles",
