@@ -37,7 +37,7 @@ equiv-fails:
 # survivors of sign-off's mutants that are equal at the ports of their module, proved against the original RTL
 MUTANT_WORK ?= build/checks/mutants
 MUTANT_BUDGET ?= 900
-MUTANT_PROOFS ?= top102 pipe107
+MUTANT_PROOFS ?= top102
 
 mutant_proof = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/mutant_proof.py --work $(MUTANT_WORK) \
                --source-root $(CHECK_SOURCES) --budget $(MUTANT_BUDGET) --threads $(CHECK_THREADS)

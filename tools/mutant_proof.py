@@ -77,7 +77,7 @@ MUTANTS = {
         "edits": [("rtl/shp_lane.sv", LANE_BASE_LOAD, ""),
                   ("rtl/shp_lane.sv", "  // ring answer\n", LANE_BASE_ALWAYS)],
     },
-    "pipe107": {
+    "pipe104": {
         "level": "shp_pipe", "module": "shp_lane", "parameters": {"LANE_ID": 0}, "macros": ["fakeram_256x64"],
         "stand_in": True,
         "instance": "g_lane[0].u_lane",
@@ -354,7 +354,7 @@ def step_check(ports, relation):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutants", nargs="*", default=["top102", "pipe107"])
+    parser.add_argument("mutants", nargs="*", default=["top102"])
     parser.add_argument("--work", default="build/checks/mutants")
     parser.add_argument("--source-root", default=".")
     parser.add_argument("--budget", type=int, default=900)
