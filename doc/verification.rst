@@ -192,6 +192,34 @@ in lane 0                                    endpoint either way
 The mutant of the remaining-delay scaling went with that unit when the calendar came to carry the exact remaining
 delay.
 
+The lap count changed the RTL, so sign-off drew new mutants in runs 35 and 36 (record 013). The partition caught 30 of
+30 and 18 of 20, and the top 28 of 30 (93%) and 17 of 20 (85%). Their survivors:
+
+============================================ =========================================================================
+Mutant                                       Outcome
+============================================ =========================================================================
+top 6, ``tenant_buckets``: ``!cfg_busy_q``   open, as above
+stuck at one
+top 12, ``cal_out_queue``: the first spare   caught by the calendar unit run ``+forced_lag``. A lane is held for more
+place left out of ``again_held`` in pipe 3   than a lap with an entry going round again in that place, the pointer
+                                             takes the entry's slot a second time, and the bench reports an entry
+                                             walked once more than it was placed for. The top testbench never holds a
+                                             lane for a lap
+top 95, calendar: bit 12 of the lag counter  open, as above
+stuck at zero in pipe 0
+top 101, ``cal_free_list``: bit 6 of store   open, as above
+0's free count inverted in pipe 3
+top 102, ``shp_lane``: ``decide_base_q``     proved equal at the lane's ports (``top102`` below)
+loaded in every cycle in lane 0 of pipe 0
+partition 90, ``shp_calendar``:              open, as above. The accept test now also admits an entry going round
+``i2_valid_q`` stuck at one in the accept    again, which is refused for the same cycle and taken in the next, one
+test                                         cycle later and within the bound
+partition 104, ``shp_lane``: ``phase_q``     open. Proved equal on the lane of release 1.0, but on the new lane
+inverted in the choice of the second         neither the equivalence checker (no answer after 741 s), the induction
+write-back endpoint in lane 0                (none after 900 s and after 1,800 s) nor a PDR run of the same miter
+                                             (none after 850 s) decided it, so it is no longer claimed equal
+============================================ =========================================================================
+
 The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
 takes at most twelve runs.
 
@@ -211,8 +239,9 @@ no answer, an open proof stands in with the same budget:
 ============================== ========================================= ==========================================
 Mutant                         Equivalence checker                       Stand-in
 ============================== ========================================= ==========================================
-``decide_base_q`` in lane 0    no answer after 623 s                     relation holds after one step, 65 s
-``phase_q`` in lane 0          no answer after 632 s                     equal by induction in 109 s
+``decide_base_q`` in lane 0    no answer after 693 s                     relation holds after one step
+``phase_q`` in lane 0          no answer after 632 s                     equal by induction in 109 s, release 1.0
+``pipe104``, ``phase_q``        no answer after 741 s                     no answer after 900 s and 1,800 s
 ============================== ========================================= ==========================================
 
 ``make mutant-proof-fails`` shows each way of proving fail on a change that reaches the ports. The checker finds the
