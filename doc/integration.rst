@@ -9,10 +9,11 @@ sends one descriptor a cycle to each pipe, egress takes the releases across a ch
 master on the west edge configures and tests the block on ``ring_clk``. The block is supplied from bumps directly
 over it.
 
-Release 1.0 (commit ``10b768d``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 33 and
-the top in run 34, both SIGNOFF PASS, followed by ``signoff run --release`` at both levels (run record 012). One target
-of the requirements is missed, the partition's starting utilization (see Known weaknesses and open items). Ports, registers and their rules are in the Warthog-SHP interface, and sizes and their derivations in
-the Warthog-SHP specification.
+Release 1.1 (commit ``c9710b4``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 37 and
+the top in run 38, both SIGNOFF PASS, followed by ``signoff run --release`` at both levels (run record 014). It carries
+the calendar's lap count, which brought the partition back to 62.0% starting utilization on its frozen outline. Release
+1.0 (commit ``10b768d``, runs 33 and 34, record 012) missed that target at 73.1%. Ports, registers and their rules are
+in the Warthog-SHP interface, and sizes and their derivations in the Warthog-SHP specification.
 
 Hand-off views
 --------------
@@ -21,7 +22,7 @@ Hand-off views
 that netlist ports, LEF pins and Liberty pins agree, and writes a ``MANIFEST`` that lists every file with its size
 and SHA-256 and the commit it was built from. None of the views is committed.
 
-Released set: runs 33 and 34, commit ``10b768d``
+Released set: runs 37 and 38, commit ``c9710b4``
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +71,8 @@ Outline and pins
    :widths: 34 33 33
 
    * - Item
-     - ``shp_top`` (run 34)
-     - ``shp_pipe`` (run 33)
+     - ``shp_top`` (run 38)
+     - ``shp_pipe`` (run 37)
    * - Die
      - 725.760 x 241.920 um
      - 148.608 x 222.480 um
@@ -106,7 +107,7 @@ Instance              Origin (um)            Orientation
 Pins of the top
 ~~~~~~~~~~~~~~~
 
-Coordinates are pin centres in the final DEF of run 34. Every signal pin is 24 x 84 nm. The east edge has no pin.
+Coordinates are pin centres in the final DEF of run 38. Every signal pin is 24 x 84 nm. The east edge has no pin.
 
 .. list-table::
    :header-rows: 1
@@ -199,25 +200,25 @@ nodes, the ring's spine stages and the ring reset stages, 879 registers in all, 
    * - Figure
      - Value
      - Source
-   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (103,489
+   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (80,005
        sinks), late arrival at SS
-     - 420.6 to 473.6 ps
-     - flat timing, runs 33 and 34, ``build/shp_top/flat_figures_func.txt``
+     - 374.9 to 422.8 ps
+     - flat timing, runs 37 and 38, ``build/shp_top/flat_figures_func.txt``
    * - ``core_clk`` skew over the same sinks (targets: 650 ps insertion, 120 ps skew)
-     - 52.9 ps
+     - 48.0 ps
      - the same
    * - ``core_clk`` inside a partition, late arrival at SS from its own pin with no driver
-     - 272.0 to 314.7 ps, mean 291.6
-     - run 33, ``build/shp_pipe/shp_pipe_clock.txt``
+     - 229.6 to 267.7 ps, mean 252.5
+     - run 37, ``build/shp_pipe/shp_pipe_clock.txt``
    * - ``ring_clk`` insertion from the top's pin to all 879 ring registers of both levels, late arrival at SS
-     - 353.9 to 385.2 ps, skew 31.3 ps
+     - 420.8 to 435.6 ps, skew 14.8 ps
      - the same
    * - Mean arrival that the budgets count from, midway between early and late, SS, TT, FF
-     - ``core_clk`` 410.2, 304.5 and 244.0 ps, ``ring_clk`` 354.9, 273.2 and 227.2 ps
-     - sign-off of run 34
+     - ``core_clk`` 365.5, 271.0 and 216.9 ps, ``ring_clk`` 417.9, 320.3 and 264.6 ps
+     - sign-off of run 38
    * - Setup slack at SS, hold slack at FF, both levels flat
-     - +23.5 ps, +6.0 ps
-     - flat timing, runs 33 and 34
+     - +24.7 ps, +6.5 ps
+     - flat timing, runs 37 and 38
 
 The insertion and skew of ``core_clk`` are the same in all three modes (``flat_figures_mbist.txt``,
 ``flat_figures_scan_shift.txt``). The earliest sinks are lane registers of partition 0 and the latest are
@@ -235,7 +236,7 @@ Clock gating
 
 Every clock gate is an ICG cell instantiated through ``rtl/clock_gate.sv``, and synthesis adds none. Its test enable
 is ``scan_en`` or ``test_mode``, so ``test_mode`` holds every gate open. All gates are on ``core_clk``: 107 in each
-partition (run 33) and 96 in the top's own logic (run 34). They gate the four insertion stages and the heads
+partition (run 37) and 96 in the top's own logic (run 38). They gate the four insertion stages and the heads
 prefetch words of ``shp_calendar``, the calendar's output queue, free lists and slot-valid flops, the release queue
 slots and over-limit bit groups, the pending tables of the tenant banks (``bank_table``) and the pending groups of
 ``ovl_broadcast``. No gate is on ``ring_clk``, and no SRAM clock pin is behind a gate.
@@ -296,14 +297,14 @@ Modes and test
 --------------
 
 The case values are those of ``flow/sdc/shp_top.sdc`` and ``flow/sdc/shp_pipe.sdc``, and the slacks those of the
-flat timing of runs 33 and 34 (``build/shp_top/flat_figures_MODE.txt``):
+flat timing of runs 37 and 38 (``build/shp_top/flat_figures_MODE.txt``):
 
 =============== ============ ============ ============ ============== =====================================
 Mode            ``core_clk`` ``ring_clk`` ``scan_en``  ``test_mode``  Flat setup at SS, hold at FF
 =============== ============ ============ ============ ============== =====================================
-``func``        0.833 ns     10 ns        0            0              +23.5 ps, +6.0 ps
-``scan_shift``  10 ns        10 ns        1            1              +575.1 ps, +6.0 ps
-``mbist``       0.833 ns     10 ns        0            0              +23.5 ps, +6.0 ps
+``func``        0.833 ns     10 ns        0            0              +24.7 ps, +6.5 ps
+``scan_shift``  10 ns        10 ns        1            1              +564.7 ps, +7.2 ps
+``mbist``       0.833 ns     10 ns        0            0              +24.7 ps, +6.5 ps
 =============== ============ ============ ============ ============== =====================================
 
 In ``mbist`` the partition's SDC also holds its ``bist_active`` port at 1. The top has no such port, so its
@@ -322,13 +323,13 @@ Top chains          Clock        Flops a chain   Through
 =================== ============ =============== ========================================
 0, 1                ``core_clk`` 7,168 and 7,169 the top's own logic
 2                   ``ring_clk`` 211             the top's own logic
-3 + 4N to 5 + 4N    ``core_clk`` 7,424           pipe N, its chains 0 to 2
+3 + 4N to 5 + 4N    ``core_clk`` 5,467           pipe N, its chains 0 to 2
 6 + 4N              ``ring_clk`` 167             pipe N, its chain 3
 =================== ============ =============== ========================================
 
-The chains come from ``build/shp_top/scan_chains.txt`` (run 34) and ``build/shp_pipe/scan_chains.txt`` (run 33).
-The scan check (``flow/scan_check.py``) shifted 14,848 bits through every chain of both final netlists and all 19
-passed. The longest chain takes 7,424 shift cycles, 74.24 us at 100 MHz. Chains that end on a flop without a reset
+The chains come from ``build/shp_top/scan_chains.txt`` (run 38) and ``build/shp_pipe/scan_chains.txt`` (run 37).
+The scan check (``flow/scan_check.py``) shifted 14,338 bits through every chain of both final netlists and all 19
+passed. The longest chain takes 7,169 shift cycles, 71.69 us at 100 MHz. Chains that end on a flop without a reset
 leave their ``scan_out`` unknown until they are loaded (run record 081). The RTL ties ``scan_out`` low, because the
 chains are stitched in the layout.
 
@@ -353,7 +354,7 @@ are in the Warthog-SHP interface, section Register ring:
 The reset bench measured the test at 2,569 ``core_clk`` cycles from start to done, with ``desc_pN_ready`` low from
 5 cycles after the start and high again 1,031 cycles after the following core reset. With faults planted in
 pipe 2's lane 1 SRAM 1 and pipe 1's slot heads it read 0x008 from pipe 2 and 0x100 from pipe 1, and zero from the
-rest. The top testbench runs the test twice in the sign-off bench list of run 34, on the RTL and on both netlists:
+rest. The top testbench runs the test twice in the sign-off bench list of run 38, on the RTL and on both netlists:
 under traffic with egress stalled at ``ring_clk`` 10 ns, with faults in a lane SRAM of pipe 2, in tenant bank 5 and
 a slow word line in a lane SRAM of pipe 0, and then with every SRAM faulty, after the over-limit order check.
 
@@ -393,14 +394,15 @@ static, with ideal supplies at the feed points, at TT and 0.70 V:
 ================================================== ======= ======= ======= ==================
 Drop at the virus power                            VDD     VSS     Limit   Source
 ================================================== ======= ======= ======= ==================
-Partition alone, sign-off                          0.543%  0.518%  1.0%    run 33
-Top, partitions fed at their pin centres, sign-off 0.891%  1.042%  1.4%    run 34
-Sign-off's two levels added at a pin centre        0.944%  0.956%  2.4%    runs 33 and 34
-Flat grid of both levels, worst partition point    0.944%  0.908%  2.4%    runs 33 and 34
-Flat grid of both levels, worst top cell           0.897%  1.027%  2.4%    runs 33 and 34
+Partition alone, sign-off                          0.543%  0.635%  1.0%    run 37
+Top, partitions fed at their pin centres, sign-off 0.826%  0.948%  1.4%    run 38
+Sign-off's two levels added at a pin centre        0.899%  1.022%  2.4%    runs 37 and 38
+Flat grid of both levels, worst partition point    0.923%  1.141%  2.4%    runs 37 and 38
+Flat grid of both levels, worst top cell           0.861%  0.944%  2.4%    runs 37 and 38
 ================================================== ======= ======= ======= ==================
 
-The worst flat points are the slot heads SRAMs of partitions 1 (VDD) and 3 (VSS).
+The worst flat points are the slot heads SRAM of partition 1 (VDD) and the clock buffer beside the store SRAMs of
+partition 3 (VSS, ``sram_clock_buffer_109986``).
 
 Power
 ~~~~~
@@ -412,15 +414,16 @@ the top at four charges a cycle). The activity comes from a run without cell del
 ================================== ===================== ==============================================
 Figure                             Partition             Top with its four partitions
 ================================== ===================== ==============================================
-Power at the virus                 102.58 mW (run 33)    500.74 mW (run 34)
-SRAMs in it, estimated             47.13 mW              241.44 mW, 52.92 mW of it the tenant SRAMs
-Clock tree and leakage in it       12.13 mW, 1.53 mW     7.62 mW, 1.16 mW in the top's own logic
+Power at the virus                 90.79 mW (run 37)     452.90 mW (run 38)
+SRAMs in it, estimated             47.14 mW              241.48 mW, 52.92 mW of it the tenant SRAMs
+Clock tree and leakage in it       8.97 mW, 1.49 mW      7.75 mW, 1.14 mW in the top's own logic
 Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 29)
 ================================== ===================== ==============================================
 
 The ``workload`` run (one descriptor a cycle in every pipe, each deferred once) was last measured by sign-off on the
 layouts of runs 27 and 29. Sign-off has judged the virus since, and the workload was not measured on runs 31 to
-34. The top's own logic draws 90.43 mW of the 500.74 mW.
+38. The top's own logic draws 89.73 mW of the 452.90 mW. The clock tree figures add the clock buffers and the clock
+gates from sign-off's power of each instance (``build/signoff/LEVEL/power/instances.tsv``).
 
 Estimates
 ~~~~~~~~~
@@ -430,7 +433,7 @@ in every mode's SDC, and sign-off marks every path through them as an estimate. 
 Liberty at the virus's activity, plus a fixed figure of the sign-off configuration (``signoff/shp_pipe.power.toml``)
 for each instance that brings it to the specification's figure: 0.142 mW for each ``fakeram_256x64`` and 2.642 mW
 for each ``fakeram_256x128`` (run record 008). ``fakeregfile_128x64`` stands at its Liberty's 6.6 mW. Nearly half of
-the chip's power (241.4 of 500.7 mW) and every drop figure above rest on these estimates.
+the chip's power (241.5 of 452.9 mW) and every drop figure above rest on these estimates.
 
 Known weaknesses and open items
 -------------------------------
@@ -442,24 +445,24 @@ Known weaknesses and open items
    * - Item
      - State
    * - Starting utilization
-     - The frozen partition core is 73.1% full at the start against the required 63% (76.8% routed, run 33),
-       because the calendar's exact remaining delay added 5,120 flops after the outline froze. It is listed in
-       ``signoff/pending`` as a miss (Warthog-SHP design review, D1, open).
+     - Met. The frozen partition core is 62.0% full at the start (65.0% routed, run 37), inside the floorplan
+       check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design review, D1, closed).
    * - Cells against the plan
-     - The chip has 487,305 routed cells (four partitions of 102,841 and the top's 75,941) against about 312,000 in
-       the plan. The partition synthesizes to 90,119 cells against about 70,000, and the top's own logic to 63,123
+     - The chip has 378,700 routed cells (four partitions of 75,910 and the top's 75,060) against about 312,000 in
+       the plan. The partition synthesizes to 65,579 cells against about 70,000, and the top's own logic to 63,123
        against about 32,000, within its locked limit of 64,000.
    * - Open review findings
-     - In D2, the per-lap term of the release bound holds for an entry with nothing ahead of it. Each entry ahead
-       in a crowded slot adds up to two cycles a lap, and no run measures that case. In D6, the specification's
-       outline and calendar cost tables still give different synthesis figures for the rounded design (68,988 and
-       69,282 cells), with no run named. In D7, no top run reaches a remaining delay of 2^20 units, so the high
-       bits are checked only by the calendar's unit bench.
+     - D6 stands as a record: the calendar cost table's figure for the frozen RTL (69,282 cells) comes from a
+       synthesis that the run table does not record. D7 is narrowed: the top testbench reaches 3.1 laps, and lap
+       counts above that are checked only by the calendar's unit bench. An entry with laps whose slot is taken
+       while it is in the calendar's pipeline leaves one slot later, within the bound.
    * - Surviving mutants
      - Open at the top: a repeated tenant configuration access (``tenant_buckets``), bit 12 of the calendar's lag
        counter, which needs an egress stall of 524,288 cycles, and bit 6 of a free count (``cal_free_list``). Open
-       in the partition: ``i2_valid_q`` stuck at one in the calendar's accept test. Two lane mutants are proved
-       equal at the lane's ports. The reasons are in the Warthog-SHP verification, section Mutants.
+       in the partition: ``i2_valid_q`` stuck at one in the calendar's accept test, and ``phase_q`` inverted in a
+       lane, whose proof of equality was not decided on the new lane. The top's ``decide_base_q`` mutant is proved
+       equal at the lane's ports, and the new ``again_held`` mutant is caught by a calendar unit run. The reasons
+       are in the Warthog-SHP verification, section Mutants.
    * - Bench-run limit
      - Sign-off takes at most twelve testbench runs, about 20 s in all. The planted-fault memory tests share a
        run, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
@@ -474,7 +477,7 @@ Known weaknesses and open items
        cells' pins and no device was extracted.
    * - Equivalence
      - Both final netlists are proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out. In
-       sign-off's RTL check of the partition, 270 of 68,513 compare points rest on 20,000 random cycles.
+       sign-off's RTL check of the partition, 239 of 50,900 compare points rest on 20,000 random cycles.
    * - Timing exceptions
      - The multicycle paths on the pipes' scan pass-through are proved by the project's own pass-through check, not by
        sign-off, whose exceptions check still lists them. The 20 ps and 500 ps

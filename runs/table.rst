@@ -47,6 +47,8 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 34  top   63,123     final     +43.5     0          +6.0     0        0     173,490  --    012
 35  pipe  65,579     final     +24.7     0          +9.6     0        0     32,265   65.0% 013
 36  top   63,123     final     +43.7     0          +7.2     0        0     173,490  --    013
+37  pipe  65,579     final     +24.7     0          +9.6     0        0     32,265   65.0% 014
+38  top   63,123     final     +43.7     0          +7.2     0        0     173,490  --    014
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -68,3 +70,6 @@ top's M9 straps as its supply pins, then ``signoff run --release`` at both level
 
 Runs 35 and 36 carry the calendar's lap count in the store entry (record 013). The partition's starting utilization
 is 62.0%, inside the floorplan check's window around 63%.
+
+Runs 37 and 38 are the release run of commit ``c9710b4``: one ``make signoff`` from a clean checkout, then
+``signoff run --release`` at both levels (record 014). Their layouts are identical to those of runs 35 and 36.
