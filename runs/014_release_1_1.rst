@@ -63,6 +63,13 @@ CI
 ``.ci/run`` ran on a clean clone of the same content with an empty ``HOME`` and ended with exit status 0 after
 27 minutes.
 
+Release 1.0
+-----------
+
+A clean clone of commit ``10b768d`` was rebuilt with ``make all`` on the same machine, so its commit still builds. It
+gave the figures of runs 33 and 34: 102,841 and 75,941 routed cells, flow setup +23.5 and +43.5 ps, and flat
+``core_clk`` insertion 420.6 to 473.6 ps with 52.9 ps of skew. Its sign-off was not run again.
+
 Not checked
 -----------
 
