@@ -6,8 +6,11 @@ SRAMS = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 export PLATFORM_DIR LIB_DIR
 
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-PIPE_RTL := $(call design_files,shp_pipe)
-TOP_RTL := $(call design_files,shp_top)
+# the base layouts are built from release 1.1's RTL, the patch from the present RTL
+PIPE_RTL := $(shell $(PYTHON) flow/base_rtl.py --list shp_pipe)
+TOP_RTL := $(shell $(PYTHON) flow/base_rtl.py --list shp_top)
+PIPE_NEW_RTL := $(call design_files,shp_pipe)
+TOP_NEW_RTL := $(call design_files,shp_top)
 
 STAGE = $(PYTHON) flow/stage.py
 FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
@@ -18,12 +21,12 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
         abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
-        pass-through-check pass-through-check-fails
+        pass-through-check pass-through-check-fails base-rtl-check base-rtl-check-fails
 
 all: finish-pipe finish-top flat pictures report
 
 # synthesis
-synth-pipe:
+synth-pipe: base-rtl-check
 	@mkdir -p build/shp_pipe
 	@TOP=shp_pipe OUT=build/shp_pipe MACROS="$(SRAMS)" KEEP_MODULES="" BLACKBOXES="" \
 	 RTL_FILES="$(PIPE_RTL)" SDC=flow/sdc/shp_pipe.sdc \
@@ -32,7 +35,7 @@ synth-pipe:
 	   --env TOP MACROS KEEP_MODULES BLACKBOXES SYNTH_EFFORT THREADS \
 	   --out build/shp_pipe/synth.v build/shp_pipe/stages/hints.lec -- $(synth_cmd)
 
-synth-top:
+synth-top: base-rtl-check
 	@mkdir -p build/shp_top
 	@TOP=shp_top OUT=build/shp_top MACROS="fakeregfile_128x64" KEEP_MODULES="" BLACKBOXES="shp_pipe" \
 	 RTL_FILES="$(TOP_RTL)" SDC=flow/sdc/shp_top.sdc \
@@ -40,6 +43,22 @@ synth-top:
 	   --in $(TOP_RTL) $(SYNTH_SCRIPT) flow/sdc/shp_top.sdc designs/shp_top.json \
 	   --env TOP MACROS KEEP_MODULES BLACKBOXES SYNTH_EFFORT THREADS \
 	   --out build/shp_top/synth.v build/shp_top/stages/hints.lec -- $(synth_cmd)
+
+# every file of the base's RTL must equal release 1.1's
+base-rtl-check:
+	@$(PYTHON) flow/base_rtl.py shp_pipe shp_top
+
+# the check must reject a base file that differs from the release by one line
+base-rtl-check-fails:
+	@rm -rf build/check_fail/base_rtl && mkdir -p build/check_fail/base_rtl
+	@cp -r designs rtl build/check_fail/base_rtl/
+	@file=$$($(PYTHON) flow/base_rtl.py --list shp_pipe | tr ' ' '\n' | grep lane.sv | head -1); \
+	 echo "// changed" >> build/check_fail/base_rtl/$$file
+	@if $(PYTHON) flow/base_rtl.py shp_pipe --root build/check_fail/base_rtl > build/check_fail/base_rtl/check.log; then \
+	   echo "base-rtl-check-fails: the changed file was not caught"; exit 1; \
+	 elif grep -q '^FAIL shp_pipe: rtl/.*lane.sv differs from' build/check_fail/base_rtl/check.log; then \
+	   echo "base-rtl-check-fails: caught, as it must be"; \
+	 else cat build/check_fail/base_rtl/check.log; echo "base-rtl-check-fails: failed for another reason"; exit 1; fi
 
 # floorplan, scan flops, power grid
 floorplan-pipe: synth-pipe
@@ -350,7 +369,7 @@ handoff: floorplan-top
 reset-figures:
 	@rm -rf build/checks/reset && mkdir -p build/checks/reset
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Irtl --top-module reset_bench \
-	   --Mdir build/checks/reset/obj -o bench $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	   --Mdir build/checks/reset/obj -o bench $(TOP_NEW_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
 	     tb/integration/reset_bench.sv \
 	   > build/checks/reset/build.log 2>&1 || { tail -20 build/checks/reset/build.log; exit 1; }
 	@build/checks/reset/obj/bench +verilator+seed+1 > build/checks/reset/figures.txt 2>&1
