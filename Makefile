@@ -69,13 +69,13 @@ floorplan-pipe: synth-pipe
 	   --env LEVEL THREADS --out build/shp_pipe/floorplan.odb build/shp_pipe/floorplan.def \
 	   -- sh -c "$(PYTHON) flow/outline.py shp_pipe && $(layout_cmd) flow/floorplan.tcl"
 
-floorplan-top: synth-top abstract-pipe
-	@LEVEL=shp_top $(STAGE) --name floorplan-top --stamp build/shp_top/floorplan.stamp \
+floorplan-top: synth-top abstract-pipe-base
+	@LEVEL=shp_top BLOCK_VIEWS=$(BASE_VIEWS) $(STAGE) --name floorplan-top --stamp build/shp_top/floorplan.stamp \
 	   --log build/shp_top/logs/floorplan.log \
-	   --in build/shp_top/synth.v build/shp_pipe/shp_pipe.lef build/shp_pipe/shp_pipe_ss.lib \
+	   --in build/shp_top/synth.v $(PIPE_BASE_VIEWS) \
 	        $(call FLOW_TCL,shp_top) flow/floorplan.tcl flow/outline.py \
 	        flow/macros_top.tcl flow/pins_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/sdc/shp_top.sdc \
-	   --env LEVEL THREADS --out build/shp_top/floorplan.odb build/shp_top/floorplan.def \
+	   --env LEVEL BLOCK_VIEWS THREADS --out build/shp_top/floorplan.odb build/shp_top/floorplan.def \
 	   -- sh -c "$(PYTHON) flow/outline.py shp_top && $(layout_cmd) flow/floorplan.tcl"
 
 # placement, scan stitching, placed timing
@@ -88,14 +88,30 @@ place-pipe: floorplan-pipe
 	   -- $(layout_cmd) flow/place.tcl
 
 place-top: floorplan-top
-	@LEVEL=shp_top $(STAGE) --name place-top --stamp build/shp_top/place.stamp \
+	@LEVEL=shp_top BLOCK_VIEWS=$(BASE_VIEWS) $(STAGE) --name place-top --stamp build/shp_top/place.stamp \
 	   --log build/shp_top/logs/place.log \
 	   --in build/shp_top/floorplan.odb $(call FLOW_TCL,shp_top) flow/place.tcl flow/scan_stitch.tcl \
-	        flow/sdc/shp_top.sdc $(PIPE_VIEWS) \
-	   --env LEVEL THREADS --out build/shp_top/placed.odb build/shp_top/placed.def \
+	        flow/sdc/shp_top.sdc $(PIPE_BASE_VIEWS) \
+	   --env LEVEL BLOCK_VIEWS THREADS --out build/shp_top/placed.odb build/shp_top/placed.def \
 	   -- $(layout_cmd) flow/place.tcl
 
-# each routed level as a block: LEF, and Liberty from an SDC without drivers, one corner a session
+# each routed level as a block: LEF, and Liberty from an SDC without drivers, one corner a session. The top's own
+# layout is built on the views of the pipe's base, and everything after it on those of the pipe's final layout.
+BASE_VIEWS = build/%s/base_views
+PIPE_BASE_VIEWS = $(foreach view,shp_pipe.lef shp_pipe_ss.lib shp_pipe_ff.lib shp_pipe_clock.txt,build/shp_pipe/base_views/$(view))
+
+abstract-pipe-base: base-pipe
+	@for corner in SS TT FF; do \
+	   CORNER=$$corner LEVEL=shp_pipe FINAL=base $(STAGE) --name abstract-pipe-base-$$corner \
+	     --stamp build/shp_pipe/abstract_base_$$corner.stamp --log build/shp_pipe/logs/abstract_base_$$corner.log \
+	     --in build/shp_pipe/base.odb build/shp_pipe/base_slow.spef build/shp_pipe/base_fast.spef flow/load.tcl \
+	          flow/abstract.tcl flow/settings/shp_pipe.tcl flow/sdc/shp_pipe.sdc flow/sdc/shp_pipe.abstract.sdc \
+	     --env LEVEL CORNER FINAL THREADS --out build/shp_pipe/base_views/shp_pipe.lef \
+	          build/shp_pipe/base_views/shp_pipe_clock.txt \
+	          build/shp_pipe/base_views/shp_pipe_$$(echo $$corner | tr A-Z a-z).lib \
+	     -- $(layout_cmd) flow/abstract.tcl || exit 1; \
+	 done
+
 abstract-pipe abstract-top: abstract-%: final-%
 	@for corner in SS TT FF; do \
 	   CORNER=$$corner LEVEL=shp_$* $(STAGE) --name abstract-$*-$$corner --stamp build/shp_$*/abstract_$$corner.stamp \
@@ -114,38 +130,52 @@ STAGE_TCL = flow/load.tcl flow/report.tcl flow/settings/shp_$(1).tcl flow/sdc/sh
 PIPE_VIEWS = build/shp_pipe/shp_pipe.lef build/shp_pipe/shp_pipe_ss.lib build/shp_pipe/shp_pipe_ff.lib \
              build/shp_pipe/shp_pipe_clock.txt
 views = $(if $(filter top,$(1)),$(PIPE_VIEWS))
+base_views = $(if $(filter top,$(1)),$(PIPE_BASE_VIEWS))
 
 cts-pipe cts-top: cts-%: place-%
-	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name cts-$* --stamp build/shp_$*/cts.stamp --log build/shp_$*/logs/cts.log \
-	   --in build/shp_$*/placed.odb $(call STAGE_TCL,$*) flow/cts.tcl $(call views,$*) \
-	   --env LEVEL CORNERS THREADS --out build/shp_$*/cts.odb build/shp_$*/cts.def \
+	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name cts-$* --stamp build/shp_$*/cts.stamp --log build/shp_$*/logs/cts.log \
+	   --in build/shp_$*/placed.odb $(call STAGE_TCL,$*) flow/cts.tcl $(call base_views,$*) \
+	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/cts.odb build/shp_$*/cts.def \
 	   -- $(layout_cmd) flow/cts.tcl
 
 grt-pipe grt-top: grt-%: cts-%
-	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name grt-$* --stamp build/shp_$*/grt.stamp --log build/shp_$*/logs/grt.log \
-	   --in build/shp_$*/cts.odb $(call STAGE_TCL,$*) flow/grt.tcl $(call views,$*) \
-	   --env LEVEL CORNERS THREADS --out build/shp_$*/grt.odb build/shp_$*/grt_figures.txt \
+	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name grt-$* --stamp build/shp_$*/grt.stamp --log build/shp_$*/logs/grt.log \
+	   --in build/shp_$*/cts.odb $(call STAGE_TCL,$*) flow/grt.tcl $(call base_views,$*) \
+	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/grt.odb build/shp_$*/grt_figures.txt \
 	   -- $(layout_cmd) flow/grt.tcl
 
 route-pipe route-top: route-%: grt-%
-	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name route-$* --stamp build/shp_$*/route.stamp --log build/shp_$*/logs/route.log \
-	   --in build/shp_$*/grt.odb build/shp_$*/grt_figures.txt $(call STAGE_TCL,$*) flow/route.tcl $(call views,$*) \
-	   --env LEVEL CORNERS THREADS --out build/shp_$*/route.odb build/shp_$*/route.def \
+	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name route-$* --stamp build/shp_$*/route.stamp --log build/shp_$*/logs/route.log \
+	   --in build/shp_$*/grt.odb build/shp_$*/grt_figures.txt $(call STAGE_TCL,$*) flow/route.tcl $(call base_views,$*) \
+	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/route.odb build/shp_$*/route.def \
 	   -- $(layout_cmd) flow/route.tcl
 
 eco-pipe eco-top: eco-%: route-%
-	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name eco-$* --stamp build/shp_$*/eco.stamp --log build/shp_$*/logs/eco.log \
-	   --in build/shp_$*/route.odb $(call STAGE_TCL,$*) flow/eco.tcl $(call views,$*) \
-	   --env LEVEL CORNERS THREADS --out build/shp_$*/eco.odb build/shp_$*/eco.def \
+	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name eco-$* --stamp build/shp_$*/eco.stamp --log build/shp_$*/logs/eco.log \
+	   --in build/shp_$*/route.odb $(call STAGE_TCL,$*) flow/eco.tcl $(call base_views,$*) \
+	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/eco.odb build/shp_$*/eco.def \
 	   -- $(layout_cmd) flow/eco.tcl
 
-final-pipe final-top: final-%: eco-%
-	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name final-$* --stamp build/shp_$*/final.stamp --log build/shp_$*/logs/final.log \
-	   --in build/shp_$*/eco.odb $(call STAGE_TCL,$*) flow/finish.tcl $(call views,$*) \
-	   --env LEVEL CORNERS THREADS \
-	   --out build/shp_$*/final.odb build/shp_$*/final.def build/shp_$*/final.v build/shp_$*/final_slow.spef \
-	         build/shp_$*/final_fast.spef \
+# the routed base of each level, filled and extracted
+base-pipe base-top: base-%: eco-%
+	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" FINAL=base $(STAGE) --name base-$* \
+	   --stamp build/shp_$*/base.stamp --log build/shp_$*/logs/base.log \
+	   --in build/shp_$*/eco.odb $(call STAGE_TCL,$*) flow/finish.tcl $(call base_views,$*) \
+	   --env LEVEL BLOCK_VIEWS CORNERS FINAL THREADS \
+	   --out build/shp_$*/base.odb build/shp_$*/base.def build/shp_$*/base.v build/shp_$*/base_slow.spef \
+	         build/shp_$*/base_fast.spef \
 	   -- $(layout_cmd) flow/finish.tcl
+
+# the top's final layout is its base, timed on the views of the pipe's final layout
+final-top: base-top abstract-pipe
+	@LEVEL=shp_top CORNERS="$(CORNERS)" $(STAGE) --name final-top --stamp build/shp_top/final.stamp \
+	   --log build/shp_top/logs/final.log \
+	   --in build/shp_top/base.odb build/shp_top/base_slow.spef build/shp_top/base_fast.spef $(call STAGE_TCL,top) \
+	        flow/retime.tcl $(PIPE_VIEWS) \
+	   --env LEVEL CORNERS THREADS \
+	   --out build/shp_top/final.odb build/shp_top/final.def build/shp_top/final.v build/shp_top/final_slow.spef \
+	         build/shp_top/final_fast.spef \
+	   -- $(layout_cmd) flow/retime.tcl
 
 # GDS by KLayout from the final DEF and the kit's cells; the SRAMs have no layout
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
