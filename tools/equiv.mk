@@ -37,7 +37,7 @@ equiv-fails:
 # survivors of sign-off's mutants that are equal at the ports of their module, proved against the original RTL
 MUTANT_WORK ?= build/checks/mutants
 MUTANT_BUDGET ?= 900
-MUTANT_PROOFS ?= top102
+MUTANT_PROOFS ?= top102 pipe104
 
 mutant_proof = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/mutant_proof.py --work $(MUTANT_WORK) \
                --source-root $(CHECK_SOURCES) --budget $(MUTANT_BUDGET) --threads $(CHECK_THREADS)
@@ -48,15 +48,16 @@ mutant-proofs:
 	$(mutant_proof) $(MUTANT_PROOFS)
 
 # Each way of proving must fail on a change that shows at the ports: eqcheck on the broadcast's join test with bit 10
-# stuck, the induction on a lane that leaves its sweep early, and the one-step check on the decide base mutant with no
-# relation stated, where the register that it loads in every cycle must differ.
+# stuck, the induction on a lane that leaves its sweep early, the one-step check on the decide base mutant with no
+# relation stated, where the register that it loads in every cycle must differ, and the one-step check with the
+# phase invariant of mutant 104 on a lane whose second write-back endpoint comes a slot early.
 mutant-proof-fails:
 	@status=0; \
 	 for case in "top3:eqcheck NOT-EQUIVALENT" "--stand-in-only top105:networks differ" \
-	             "--stand-in-only --no-relation top102:step fails"; do \
+	             "--stand-in-only --no-relation top102:step fails" "--stand-in-only pipe104_early:step fails"; do \
 	   run=$${case%%:*}; name=$${run##* }; \
 	   if $(mutant_proof) $$run; then echo "mutant-proof-fails: $$name passed"; status=1; \
 	   elif ! grep -q "$${case#*:}" $(MUTANT_WORK)/$$name/result.txt; then \
 	     echo "mutant-proof-fails: $$name failed for another reason"; status=1; fi; \
 	 done; \
-	 if [ $$status = 0 ]; then echo "mutant-proof-fails: all three caught, as they must be"; fi; exit $$status
+	 if [ $$status = 0 ]; then echo "mutant-proof-fails: all four caught, as they must be"; fi; exit $$status

@@ -51,6 +51,8 @@ LANE_SECOND_ALWAYS = """  if (LANE_ID == 0) begin : g_mutant_second
 
   // release queue, bit 99 set on a reinsertion
 """
+LANE_SECOND_EARLY = LANE_SECOND_ALWAYS.replace("if (phase_q) begin\n        writeback2_endpoint_q <= writeback_endpoint_q",
+                                               "if (!phase_q) begin\n        writeback2_endpoint_q <= decide_endpoint_q")
 LANE_SWEEP = """      if (issue_sweep) begin
         sweep_count_q <= sweep_count_q + 1'b1;
         if (sweep_count_q == 9'd511) begin
@@ -62,6 +64,15 @@ LANE_SWEEP_DONE = LANE_SWEEP[:-1] + """ else if (LANE_ID == 0) begin
         init_done_q <= 1'b1;
       end
 """
+# Issue takes only phase-0 cycles, so refills fall on phase 1, the only phase in which the two copies agree on the
+# second write-back endpoint. On phase 0 the mutant's copy holds the newer endpoint, which it takes on phase 1.
+PHASE_INVARIANT = ["!{read_valid_q} || {phase_q}", "!{multiply_valid_q} || !{phase_q}",
+                   "!{refill_valid_q} || {phase_q}"]
+SECOND_ENDPOINT = [
+    "!({phase_q} && {writeback2_valid_q}) || ({a.writeback2_endpoint_q} == {b.writeback2_endpoint_q})",
+    "!(!{phase_q} && {writeback_valid_q}) || ({b.writeback2_endpoint_q} == {writeback_endpoint_q})",
+]
+
 BROADCAST_JOIN = "below_q[{window_word_q[b][1:0], 3'(b)}]"
 BROADCAST_WINDOW = "  for (genvar b = 0; b < BANKS; b++) begin : g_window\n"
 BROADCAST_JOINED = "  logic [GROUP_W-1:0] below_joined;\n  assign below_joined = below_q | GROUP_W'(1 << 10);\n\n"
@@ -82,8 +93,20 @@ MUTANTS = {
         "stand_in": True,
         "instance": "g_lane[0].u_lane",
         "change": "phase_q inverted as the load condition of writeback2_endpoint_q",
+        "relation": {"writeback2_endpoint_q": None},
+        "invariant": PHASE_INVARIANT + SECOND_ENDPOINT,
         "edits": [("rtl/shp_lane.sv", LANE_SECOND_LOAD, ""),
                   ("rtl/shp_lane.sv", "  // release queue, bit 99 set on a reinsertion\n", LANE_SECOND_ALWAYS)],
+    },
+    "pipe104_early": {
+        "level": "shp_pipe", "module": "shp_lane", "parameters": {"LANE_ID": 0}, "macros": ["fakeram_256x64"],
+        "stand_in": True,
+        "instance": "g_lane[0].u_lane",
+        "change": "writeback2_endpoint_q taken from the decide stage, one slot early",
+        "relation": {"writeback2_endpoint_q": None},
+        "invariant": PHASE_INVARIANT + SECOND_ENDPOINT,
+        "edits": [("rtl/shp_lane.sv", LANE_SECOND_LOAD, ""),
+                  ("rtl/shp_lane.sv", "  // release queue, bit 99 set on a reinsertion\n", LANE_SECOND_EARLY)],
     },
     "top105": {
         "level": "shp_top", "module": "shp_lane", "parameters": {"LANE_ID": 0}, "macros": ["fakeram_256x64"],
@@ -242,7 +265,8 @@ def stand_in(name, mutant, arguments, files, work):
         (work / f"{side}.ys").write_text("\n".join(script) + "\n")
     if "relation" in mutant:
         relation = {} if arguments.no_relation else mutant["relation"]
-        return step(work, relation)
+        invariant = [] if arguments.no_relation else mutant.get("invariant", [])
+        return step(work, relation, invariant)
     miter = ["script original.ys", "design -stash original", "script mutant.ys", "design -stash mutant",
              "design -copy-from original -as original original", "design -copy-from mutant -as mutant mutant",
              "miter -equiv -flatten -ignore_gold_x original mutant miter", "hierarchy -top miter",
@@ -268,9 +292,10 @@ def stand_in(name, mutant, arguments, files, work):
 
 # A relation between the two copies' registers, stated for the mutant, is proved inductive in one step: each
 # register equal in both, but those named, which are equal while their guard register is set. With the registers cut
-# open into ports, the step is one combinational problem. The relation holds in any state that both copies share, so
-# from there on their ports agree.
-def step(work, relation):
+# open into ports, the step is one combinational problem. An invariant may add terms over the registers of either
+# copy. The step also shows that a reset cycle from any state that both copies share leads into the relation, which
+# then holds from reset on, so their ports agree.
+def step(work, relation, invariant=()):
     for side in ("original", "mutant"):
         script = [f"script {side}.ys", "dffunmap", "expose -evert-dff t:$dff", "opt_clean",
                   f"write_verilog -noattr {side}_step.v"]
@@ -282,7 +307,10 @@ def step(work, relation):
                               (work / f"{side}_step.v").read_text(), re.M) for side in ("original", "mutant")}
     if sorted(ports["original"]) != sorted(ports["mutant"]):
         return "the two copies have other ports or registers", "different"
-    (work / "step_check.v").write_text(step_check(ports["original"], relation))
+    try:
+        (work / "step_check.v").write_text(step_check(ports["original"], relation, invariant))
+    except KeyError as error:
+        return f"the invariant names {error}, which is no register of the lane", "failed"
     script = ["read_verilog original_step.v mutant_step.v step_check.v", "hierarchy -top step_check", "proc",
               "flatten", "setundef -undriven -zero", "opt -fast", "techmap", "opt -fast", "abc -g AND", "opt_clean",
               "write_aiger -zinit step.aig"]
@@ -292,16 +320,19 @@ def step(work, relation):
     run([os.environ.get("YOSYS_ABC", "yosys-abc"), "-c", "read_aiger step.aig; print_stats; iprove -v"],
         work / "iprove.log", work)
     output = (work / "iprove.log").read_text(errors="replace")
-    stated = ", ".join(f"{register} while {guard}" for register, guard in relation.items()) or "none"
+    stated = ", ".join(f"{register} while {guard}" if guard else register
+                       for register, guard in relation.items()) or "none"
+    if invariant:
+        stated += f"; invariant of {len(invariant)} terms"
     if "UNSATISFIABLE" in output:
-        return (f"step: the relation holds in one step and the ports agree, from any state that both copies share "
-                f"(guarded: {stated})"), "proved"
+        return (f"step: the relation holds in one step and after a reset, and the ports agree, from any state that "
+                f"both copies share (guarded: {stated})"), "proved"
     if "SATISFIABLE" in output:
         return f"step fails: the relation breaks or a port differs (guarded: {stated})", "different"
     return "step: no answer", "undecided"
 
 
-def step_check(ports, relation):
+def step_check(ports, relation, invariant=()):
     def plain(name):
         return name.lstrip("\\")
 
@@ -336,18 +367,37 @@ def step_check(ports, relation):
         lines += [f"  {module} u_{side} (", ",\n".join(pins), "  );"]
 
     now = [f"(!s{state_index[guard]} || (a{state_index[register]} == b{state_index[register]}))"
-           for register, guard in relation.items()]
+           for register, guard in relation.items() if guard]
     following = []
     for register, k in next_index.items():
         if register in relation:
-            following.append(f"(!an{next_index[relation[register]]} || (an{k} == bn{k}))")
+            if relation[register]:
+                following.append(f"(!an{next_index[relation[register]]} || (an{k} == bn{k}))")
         else:
             following.append(f"(an{k} == bn{k})")
+
+    # invariant terms, once on the present registers and once on the next
+    def term(expression, present):
+        def name(match):
+            side, register = match.group(1), match.group(2)
+            if present:
+                k = state_index[register]
+                return f"{side or ('a' if register in relation else 's')}{k}"
+            return f"{'b' if side == 'b' else 'a'}n{next_index[register]}"
+        return "(" + re.sub(r"\{(?:(a|b)\.)?([^{}]+)\}", name, expression) + ")"
+
+    now += [term(expression, True) for expression in invariant]
+    following += [term(expression, False) for expression in invariant]
+
+    # a reset cycle from a shared state
+    reset = next(k for k, (_, name) in enumerate(shared) if plain(name) == "rst_n")
+    same = [f"(a{k} == b{k})" for k, (_, name) in enumerate(states) if plain(name)[:-2] in relation]
     agree = [f"(ao{k} == bo{k})" for k in range(len(results))]
     lines.append("  wire related = " + (" &&\n    ".join(now) or "1'b1") + ";")
     lines.append("  wire related_next = " + " &&\n    ".join(following) + ";")
     lines.append("  wire agree = " + " &&\n    ".join(agree) + ";")
-    lines.append("  assign bad = related && !(related_next && agree);")
+    lines.append("  wire shared_reset = !i" + str(reset) + "[0] && " + (" && ".join(same) or "1'b1") + ";")
+    lines.append("  assign bad = (related && !(related_next && agree)) || (shared_reset && !related_next);")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
