@@ -214,10 +214,13 @@ loaded in every cycle in lane 0 of pipe 0
 partition 90, ``shp_calendar``:              open, as above. The accept test now also admits an entry going round
 ``i2_valid_q`` stuck at one in the accept    again, which is refused for the same cycle and taken in the next, one
 test                                         cycle later and within the bound
-partition 104, ``shp_lane``: ``phase_q``     open. Proved equal on the lane of release 1.0, but on the new lane
-inverted in the choice of the second         neither the equivalence checker (no answer after 741 s), the induction
-write-back endpoint in lane 0                (none after 900 s and after 1,800 s) nor a PDR run of the same miter
-                                             (none after 850 s) decided it, so it is no longer claimed equal
+partition 104, ``shp_lane``: ``phase_q``     proved equal at the lane's ports (``pipe104`` below). The mutant loads
+inverted in the choice of the second         the second write-back endpoint on phase 1 rather than phase 0, so in a
+write-back endpoint in lane 0                phase-0 cycle it already holds the newer endpoint, and in a phase-1
+                                             cycle both copies hold the older one. Forwarding compares it only in
+                                             refill cycles, and these always fall on phase 1 because slots issue
+                                             only on phase 0. No bench can catch it: the lane unit bench, both
+                                             seeds, passes with the mutant in a copy of the RTL
 ============================================ =========================================================================
 
 The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
@@ -231,22 +234,34 @@ every cycle. The equivalence checker compares the two from reset, with a budget 
 no answer, an open proof stands in with the same budget:
 
 * a miter of the two copies from a start of zeros, proved by induction with signal correspondence;
-* for ``decide_base_q``, a relation between the two copies' registers, proved to hold after one step and to make the
-  ports agree, so the two agree from any state that both share. Every register is equal in both copies, except
-  ``decide_base_q``, ``writeback_tokens_q`` and ``writeback2_tokens_q``, which are equal while ``decide_valid_q``,
-  ``writeback_valid_q`` and ``writeback2_valid_q`` are set.
+* for ``decide_base_q`` and ``phase_q``, a relation between the two copies' registers, proved to hold after one step
+  and after a reset cycle from any state that both share, and to make the ports agree, so the two agree from reset.
+  For ``decide_base_q`` every register is equal in both copies, except ``decide_base_q``, ``writeback_tokens_q`` and
+  ``writeback2_tokens_q``, which are equal while ``decide_valid_q``, ``writeback_valid_q`` and ``writeback2_valid_q``
+  are set.
+* for ``phase_q``, every register but ``writeback2_endpoint_q`` is equal in both copies, and an invariant is stated
+  with the relation: ``read_valid_q`` and ``refill_valid_q`` are set only on phase 1 and ``multiply_valid_q`` only on
+  phase 0, both copies hold the same second endpoint on phase 1 while ``writeback2_valid_q`` is set, and the mutant's
+  copy equals ``writeback_endpoint_q`` on phase 0 while ``writeback_valid_q`` is set. Without the phase terms, or
+  without the valid guards, the step fails (both run by hand).
 
 ============================== ========================================= ==========================================
 Mutant                         Equivalence checker                       Stand-in
 ============================== ========================================= ==========================================
 ``decide_base_q`` in lane 0    no answer after 693 s                     relation holds after one step
 ``phase_q`` in lane 0          no answer after 632 s                     equal by induction in 109 s, release 1.0
-``pipe104``, ``phase_q``        no answer after 741 s                     no answer after 900 s and 1,800 s
+``pipe104``, ``phase_q``       no answer after 626 s                     relation and invariant hold, 5 s
 ============================== ========================================= ==========================================
+
+Both proofs of the lane are in the default set of ``make mutant-proofs``. The ``pipe104`` figures come from that
+target on this revision, with one thread. Before it, the induction of the miter gave no answer after 900 s and
+1,800 s, and a PDR run of the same miter none after 850 s.
 
 ``make mutant-proof-fails`` shows each way of proving fail on a change that reaches the ports. The checker finds the
 broadcast mutant above unequal at ``ovl_over`` in 8 s. The induction finds a lane that leaves its sweep early
-unequal in the third cycle, and the one-step check fails on the ``decide_base_q`` mutant when no relation is stated.
+unequal in the third cycle. The one-step check fails on the ``decide_base_q`` mutant when no relation is stated, and
+with the relation and invariant of ``pipe104`` on a lane that takes its second write-back endpoint from the decide
+stage, one slot early.
 
 Reset and hand-off checks
 -------------------------
@@ -272,8 +287,9 @@ and shows the check naming that register.
 Known weaknesses
 ----------------
 
-* The mutants above that no run catches stay alive. The stand-in proofs of equal mutants start from zeros or from any
-  state both copies share, and do not cover registers without a reset that power up differently in the two copies.
+* The mutants above that no run catches stay alive. The stand-in proofs of equal mutants start from zeros or from a
+  reset of any state both copies share, and do not cover registers without a reset that power up differently in the
+  two copies. The invariant of ``pipe104`` is written by hand and holds only because the step proves it.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
 * The top testbench's ``long_deferral`` run reaches 3.1 laps. Lap counts above that are checked only by the calendar's
