@@ -290,7 +290,9 @@ The interface promises the ring from the eighth ``ring_clk`` edge, four edges la
 1. Start both clocks with both resets low, and hold them for at least four cycles of each clock.
 2. Release the resets, in either order.
 3. Send the configuration of every tunnel and tenant through the ring. It may start at once, because a
-   configuration access waits for the sweep and status registers answer at once.
+   configuration access waits for the sweep and status registers answer at once. A ring master's time-out must
+   allow for an access held by a core reset, whose bound is derived in the Warthog-SHP verification, section Top
+   testbench.
 4. Offer descriptors. None is taken before ``desc_pN_ready`` rises, 1,031 cycles after the release.
 
 Modes and test
@@ -466,9 +468,9 @@ Known weaknesses and open items
    * - Bench-run limit
      - Sign-off takes at most twelve testbench runs, about 20 s in all. The planted-fault memory tests share a
        run, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
-       SRAM. Every run but the first memory test uses ``ring_clk`` at 1.7 ns.
-       ``core_reset`` run at ``ring_clk`` 10 ns fails the testbench's own 60-cycle ring access check, because it
-       counts an access that was held across the reset and sweep (101 ring cycles).
+       SRAM. Every run but the first memory test uses ``ring_clk`` at 1.7 ns. CI runs ``core_reset`` again at
+       the specified 10 ns, where its access held across the reset and sweep takes 101 ``ring_clk`` cycles
+       against a bound of 148.
    * - SRAMs
      - Typical views only, so SRAM timing, power and drop are estimates. Their layouts are not in the GDS.
    * - Physical checks

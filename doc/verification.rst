@@ -118,6 +118,29 @@ Run                                Checks
                                    Shaping (``long_deferral_max_laps``, ``long_deferral_margin_cycles``)
 ================================== ==================================================================================
 
+Every ring access is timed from its first request flit to the end of its response. An access takes at most 60
+``ring_clk`` cycles (the Warthog-SHP interface, section Register ring). A configuration access that a core reset holds
+waits at most from the first ``core_clk`` edge that samples ``core_rst_n`` low until the sweep ends at the 1,032nd
+edge that samples it high (section Resets and modes). For a reset held for L edges that is L + 1,031 core cycles,
+after which the access goes on at the next ``ring_clk`` edge. The bench allows such an access this many ``ring_clk``
+cycles, with T the clock periods, and any other access 60::
+
+    60 + 1 + ceil((L + 1031) * T_core / T_ring)
+
+An access counts as held if it starts or ends during a core reset or its sweep, or a reset is applied while it
+waits. Every core reset of the bench lasts 8 edges:
+
+============ ====== ================= ====================================================================
+``ring_clk`` Bound  Longest measured  Run
+============ ====== ================= ====================================================================
+10 ns        148    101               ``make ring-reset-bound`` (``core_reset``, CI)
+1.7 ns       571    527               ``core_reset`` of the bench list, built by the same rule, run by hand
+============ ====== ================= ====================================================================
+
+``make ring-reset-bound-fails`` runs ``core_reset`` at 10 ns with ``+ring_hold=100``, which makes the bench wait 100
+``ring_clk`` cycles more before it takes the response of an access held by a reset. The run must fail with exactly
+one error, that access at 201 cycles against 148. Both targets are part of ``make ci``.
+
 Mutants
 -------
 
@@ -300,9 +323,8 @@ Known weaknesses
 * With the decrement of the held slot distance on a take removed from the calendar's RTL, every unit run still passes.
   The change moves only the source of the slot's head (prefetch flops, SRAM word or held copy) in a cycle where the
   benches see the same head either way. No run separates the two.
-* The top testbench's ring access check allows 60 ring cycles, which suits the 1.7 ns ring clock of the sign-off
-  runs. Run ``core_reset`` with ``+ring_ns=10`` fails it, because an access held across the reset and the sweep takes
-  101 ring cycles, which the Warthog-SHP interface, section Resets and modes, allows. The check does not scale with
-  the ring clock.
+* The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
+  for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
+  the bound stretches an access in the bench, not in the design.
 * The pass-through check finds the scan pins by name and runs on the final top only. No endpoint it has seen was
   another pipe's pass-through pin, so the branch that accepts one has not been exercised.

@@ -1,5 +1,5 @@
 # function checks, then the layout flow beside them
-.PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks
+.PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails
 
 CI_OUT = build/ci
 
@@ -8,6 +8,38 @@ unit:
 
 model-test:
 	$(PYTHON) -m unittest discover -s model
+
+# the top testbench at the specified 10 ns ring_clk, where the ring access held by the core reset is longest in
+# ring cycles
+TOP_BENCH = build/checks/top_bench
+BENCH_JOBS ?= 2
+
+$(TOP_BENCH)/obj/bench: $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv tb/tb_model_pkg.sv \
+                        tb/shp_tb.sv tb/shp_tb_over_order.svh
+	@mkdir -p $(TOP_BENCH)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	   -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j $(BENCH_JOBS) -Irtl -Itb --top-module shp_tb \
+	   --Mdir $(TOP_BENCH)/obj -o bench $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	   tb/tb_model_pkg.sv tb/shp_tb.sv > $(TOP_BENCH)/build.log 2>&1 || { tail -20 $(TOP_BENCH)/build.log; exit 1; }
+
+ring-reset-bound: $(TOP_BENCH)/obj/bench
+	@$(TOP_BENCH)/obj/bench +verilator+seed+1 +test=core_reset +ring_ns=10 +max_cycles=200000 \
+	   > $(TOP_BENCH)/core_reset_ring10.log 2>&1
+	@grep 'longest ring access\|^error:\|^BENCH' $(TOP_BENCH)/core_reset_ring10.log
+	@grep -q '^BENCH PASS$$' $(TOP_BENCH)/core_reset_ring10.log
+
+# the access held by the core reset, kept 100 ring cycles longer, must fail the bound
+ring-reset-bound-fails: $(TOP_BENCH)/obj/bench
+	@$(TOP_BENCH)/obj/bench +verilator+seed+1 +test=core_reset +ring_ns=10 +max_cycles=200000 +ring_hold=100 \
+	   > $(TOP_BENCH)/core_reset_ring10_hold.log 2>&1
+	@grep '^error:.*ring\|^BENCH' $(TOP_BENCH)/core_reset_ring10_hold.log
+	@if grep -q '^BENCH PASS' $(TOP_BENCH)/core_reset_ring10_hold.log; then \
+	   echo "ring-reset-bound-fails: the long access was not caught"; exit 1; \
+	 elif [ "$$(grep -c '^error:' $(TOP_BENCH)/core_reset_ring10_hold.log)" = 1 ] && \
+	      grep -q '^error:.*took [0-9]* ring_clk cycles, at most 148 allowed across a core reset' \
+	        $(TOP_BENCH)/core_reset_ring10_hold.log; then \
+	   echo "ring-reset-bound-fails: caught, as it must be"; \
+	 else echo "ring-reset-bound-fails: the run failed for another reason"; exit 1; fi
 
 function-pipe function-top: function-%:
 	$(SIGNOFF) run signoff/shp_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-$*
@@ -19,5 +51,5 @@ ci-layout: ci-flow
 
 ci-checks: equiv-pipe equiv-top equiv-fails scan-check scan-check-fails fourstate-check fourstate-check-fails slvt-share
 
-ci: tool-check unit model-test
+ci: tool-check unit model-test ring-reset-bound ring-reset-bound-fails
 	$(MAKE) -j3 function-pipe function-top ci-layout

@@ -805,6 +805,17 @@ module shp_tb;
     packet = ring_rx.pop_front();
   endtask
 
+  // An access takes at most 60 ring_clk cycles. One that a core reset holds waits from the first edge that samples
+  // the reset low to the end of the sweep, 1,031 cycles after the first edge that samples it high, and goes on at
+  // the next ring_clk edge.
+  localparam int RING_ACCESS_LIMIT = 60;
+  localparam int SWEEP_CYCLES = 1031;
+  int core_reset_edges = 8;
+
+  function automatic longint ring_held_limit();
+    return RING_ACCESS_LIMIT + 1 + longint'($ceil(real'(core_reset_edges + SWEEP_CYCLES) * core_period / ring_period));
+  endfunction
+
   task automatic ring_access(input int node, input bit write, input logic [15:0] address,
                              input logic [63:0] wdata, output logic [63:0] rdata, output bit error);
     packet_t     request;
@@ -812,7 +823,10 @@ module shp_tb;
     bit          timed_out;
     realtime     start;
     longint      ring_cycles;
-    bit          counted;
+    longint      reset_before;
+    longint      limit;
+    bit          held;
+    int          hold;
 
     if (ring_rx.size() != 0) begin
       fail($sformatf("ring: %0d unexpected packets at ring_out", ring_rx.size()));
@@ -820,7 +834,8 @@ module shp_tb;
     end
     request = ring_packet(node, write ? 1 : 0, address, wdata);
     start = $realtime;
-    counted = !sweeping && !core_in_reset;
+    reset_before = reset_assert_cycle;
+    held = sweeping || core_in_reset;
     ring_send(request);
     ring_wait(response, 20000, timed_out);
     rdata = '0;
@@ -829,9 +844,18 @@ module shp_tb;
       fail($sformatf("ring: no response from node %0d to %s of %h", node, write ? "write" : "read", address));
       return;
     end
+    held = held || sweeping || core_in_reset || reset_assert_cycle != reset_before;
+
+    // +ring_hold=N keeps an access that a core reset held N ring_clk cycles longer, to see the check fail
+    if (held && $value$plusargs("ring_hold=%d", hold)) begin
+      repeat (hold) @(posedge ring_clk);
+    end
     ring_cycles = longint'(($realtime - start) / ring_period);
-    if (counted && !sweeping && !core_in_reset) begin
-      ring_max_latency = max_long(ring_max_latency, ring_cycles);
+    ring_max_latency = max_long(ring_max_latency, ring_cycles);
+    limit = held ? ring_held_limit() : RING_ACCESS_LIMIT;
+    if (ring_cycles > limit) begin
+      fail($sformatf("ring: %s of node %0d address %h took %0d ring_clk cycles, at most %0d allowed%s",
+                     write ? "write" : "read", node, address, ring_cycles, limit, held ? " across a core reset" : ""));
     end
     if (response[95:93] != 3'd0 || response[92:91] != (write ? 2'd3 : 2'd2) || response[89:80] != '0) begin
       fail($sformatf("ring: response header %h to %s of node %0d address %h", flit(response, 0),
@@ -1020,6 +1044,7 @@ module shp_tb;
     end
     @(posedge core_clk);
     reset_assert_cycle = cycle;
+    core_reset_edges = cycles;
     core_in_reset = 1'b1;
     sweeping = 1'b1;
     foreach (book[key]) begin
@@ -1107,10 +1132,8 @@ module shp_tb;
                max_quiet_lateness);
     end
     if (ring_max_latency != 0) begin
-      $display("note: longest ring access %0d ring_clk cycles", ring_max_latency);
-    end
-    if (ring_period >= 9.9 && ring_max_latency > 60) begin
-      fail($sformatf("a ring access took %0d ring_clk cycles, at most 60 allowed", ring_max_latency));
+      $display("note: longest ring access %0d ring_clk cycles, %0d allowed, %0d across a core reset", ring_max_latency,
+               RING_ACCESS_LIMIT, ring_held_limit());
     end
     if (ready_fall_latency != 0 || ready_return_latency != 0) begin
       $display("note: desc_ready fell within %0d cycles of the reset and returned %0d cycles after it",
