@@ -18,7 +18,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
         abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
-        pass-through-check pass-through-check-fails
+        pass-through-check pass-through-check-fails pass-through-check-chained
 
 all: finish-pipe finish-top flat pictures report
 
@@ -212,7 +212,7 @@ signoff: finish-pipe finish-top flat views
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
 	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
 	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures clock-check-fails \
-	   pass-through-check pass-through-check-fails || status=1; \
+	   pass-through-check pass-through-check-fails pass-through-check-chained || status=1; \
 	 exit $$status
 
 # constraints and taps on the placed layouts
@@ -366,15 +366,35 @@ pass-through-check:
 	   grep -q "^pass-through $$mode: PASS$$" build/shp_top/logs/pass_through_$$mode.log || exit 1; \
 	 done
 
+# u_pipe1's rel_ready moved onto the net behind u_pipe0/scan_out[0] must fail too, and its scan input moved there,
+# which chains the two pipes, must be passed on
 pass-through-check-fails:
 	@rm -rf build/check_fail/pass_through && mkdir -p build/check_fail/pass_through
-	@PASS_THROUGH_BAD=1 MODE=func $(layout_cmd) flow/pass_through.tcl > build/check_fail/pass_through/check.log 2>&1; \
+	@PASS_THROUGH_CASE=moved MODE=func $(layout_cmd) flow/pass_through.tcl > build/check_fail/pass_through/check.log 2>&1; \
 	 grep '^pass-through ' build/check_fail/pass_through/check.log; \
 	 if grep -q 'moved from net' build/check_fail/pass_through/check.log \
 	    && grep -q 'FAIL .*, D pin of register' build/check_fail/pass_through/check.log \
 	    && grep -q '0 passed on, 1 failed' build/check_fail/pass_through/check.log; then \
 	   echo "pass-through-check-fails: caught, as it must be"; \
 	 else echo "pass-through-check-fails: the moved register was not caught"; exit 1; fi
+	@PASS_THROUGH_CASE=foreign MODE=func $(layout_cmd) flow/pass_through.tcl > build/check_fail/pass_through/foreign.log 2>&1; \
+	 grep '^pass-through ' build/check_fail/pass_through/foreign.log | grep -v 'FAIL u_pipe1/u_'; \
+	 if grep -q '^pass-through func: FAIL u_pipe1/rel_ready, hierarchical pin outside the pass-through set, is reached from u_pipe0/scan_out\[0\]$$' \
+	      build/check_fail/pass_through/foreign.log \
+	    && grep -q '^pass-through func: FAIL$$' build/check_fail/pass_through/foreign.log; then \
+	   echo "pass-through-check-fails: foreign pin caught, as it must be"; \
+	 else echo "pass-through-check-fails: the foreign pin was not caught"; exit 1; fi
+
+pass-through-check-chained:
+	@mkdir -p build/check_fail/pass_through
+	@PASS_THROUGH_CASE=chained MODE=func $(layout_cmd) flow/pass_through.tcl > build/check_fail/pass_through/chained.log 2>&1; \
+	 grep '^pass-through ' build/check_fail/pass_through/chained.log; \
+	 if grep -q '^pass-through func: .* 1 passed on, 0 failed$$' build/check_fail/pass_through/chained.log \
+	    && grep -q '^passed_on u_pipe1/scan_in\[0\] from u_pipe0/scan_out\[0\]$$' \
+	         build/check_fail/pass_through/chained/pass_through_func.rpt \
+	    && grep -q '^pass-through func: PASS$$' build/check_fail/pass_through/chained.log; then \
+	   echo "pass-through-check-chained: passed on, as it must be"; \
+	 else echo "pass-through-check-chained: the chained pipes were not accepted"; exit 1; fi
 
 # the clock check must reject skew over the target and a missing ring_clk figure
 clock-check-fails:

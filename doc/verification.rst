@@ -304,8 +304,25 @@ figure.
 ``make pass-through-check`` loads both final netlists and the top's constraints in ``func`` and in ``mbist``, traces
 every pipe scan pin that the twelve-cycle multicycle paths pass through, and lists the endpoints reached. It passes
 only when each endpoint is a scan output port of the top or the scan input of a flop whose scan enable the mode holds
-at 0. ``make pass-through-check-fails`` moves the D pin of a top register onto the net behind ``u_pipe0/scan_out[0]``
-and shows the check naming that register.
+at 0, or another pipe's pass-through pin, whose own fan-out the check traces in turn. ``make pass-through-check-fails``
+moves the D pin of a top register onto the net behind ``u_pipe0/scan_out[0]`` and shows the check naming that
+register.
+
+The walk goes through hierarchical pins into the pipes, so it never ends on one. It did not when a scan input or a
+scan output of ``u_pipe1`` was moved onto that net, nor when the logic behind the scan input was cut. The branch that
+accepts another pipe's pass-through pin is therefore exercised by moving a pin of ``u_pipe1`` onto the net behind
+``u_pipe0/scan_out[0]`` and handing that pin to the classification as one more endpoint of that source, in the
+routed top of the build folder (mode ``func``):
+
+=============================== =================================== ===============================================
+Target                          Pin moved                           Outcome
+=============================== =================================== ===============================================
+``pass-through-check-chained``  ``u_pipe1/scan_in[0]``, which       passed on, 1 of 33 endpoints, PASS
+                                chains the two pipes
+``pass-through-check-fails``    ``u_pipe1/rel_ready``               FAIL, a hierarchical pin outside the
+                                                                    pass-through set, and the D pins of 108
+                                                                    registers of ``u_pipe1`` behind it
+=============================== =================================== ===============================================
 
 Known weaknesses
 ----------------
@@ -326,5 +343,5 @@ Known weaknesses
 * The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
   for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
   the bound stretches an access in the bench, not in the design.
-* The pass-through check finds the scan pins by name and runs on the final top only. No endpoint it has seen was
-  another pipe's pass-through pin, so the branch that accepts one has not been exercised.
+* The pass-through check finds the scan pins by name and runs on the final top only. Its walk never ended on another
+  pipe's pass-through pin, so the branch that accepts one is exercised only with the pin handed to it as an endpoint.

@@ -7,9 +7,14 @@ if {$mode ni {func mbist}} {
     puts "pass-through $mode: FAIL, only func and mbist relax the pass-through paths"
     exit 1
 }
-set bad [expr {[info exists env(PASS_THROUGH_BAD)] && $env(PASS_THROUGH_BAD) eq "1"}]
-set out [expr {$bad ? "build/check_fail/pass_through" : "build/shp_top"}]
-set listing_path [expr {$bad ? "$out/pass_through_$mode.rpt" : "$out/reports/pass_through_$mode.rpt"}]
+# an edited top for the check's own cases: moved, chained or foreign
+set case [expr {[info exists env(PASS_THROUGH_CASE)] ? $env(PASS_THROUGH_CASE) : ""}]
+if {$case ni {"" moved chained foreign}} {
+    puts "pass-through $mode: FAIL, unknown case $case"
+    exit 1
+}
+set out [expr {$case ne "" ? "build/check_fail/pass_through/$case" : "build/shp_top"}]
+set listing_path [expr {$case ne "" ? "$out/pass_through_$mode.rpt" : "$out/reports/pass_through_$mode.rpt"}]
 file mkdir [file dirname $listing_path]
 
 # inputs, as the flat timing reads them
@@ -68,7 +73,8 @@ proc port_pin {inst port_name} {
 }
 
 # bad input, a register of the top fed from behind u_pipe0/scan_out[0]
-if {$bad} {
+set scan_source {u_pipe0/scan_out[0]}
+if {$case eq "moved"} {
     set registers {}
     foreach inst [all_registers -cells] {
         set name [get_full_name $inst]
@@ -89,11 +95,25 @@ if {$bad} {
         exit 1
     }
     set data [port_pin $victim D]
-    set scan_net [get_nets -of_objects [get_pins {u_pipe0/scan_out[0]}]]
+    set scan_net [get_nets -of_objects [get_pins $scan_source]]
     set old_net [get_nets -of_objects $data]
     disconnect_pin $old_net $data
     connect_pin $scan_net $data
     puts "pass-through $mode: bad input, [get_full_name $data] moved from net [get_full_name $old_net]\
+          to net [get_full_name $scan_net]"
+}
+
+# A pin of u_pipe1 moved onto the net behind u_pipe0/scan_out[0]: its scan input chains the two pipes, which is
+# good, and its rel_ready input is not a pass-through pin, which is bad. The walk goes through hierarchical pins into
+# the pipe and never stops at one, so the moved pin is handed to the classification as an endpoint of that source.
+set extra_endpoint ""
+if {$case in {chained foreign}} {
+    set extra_endpoint [get_pins [expr {$case eq "chained" ? {u_pipe1/scan_in[0]} : {u_pipe1/rel_ready}}]]
+    set scan_net [get_nets -of_objects [get_pins $scan_source]]
+    set old_net [get_nets -of_objects $extra_endpoint]
+    disconnect_pin $old_net $extra_endpoint
+    connect_pin $scan_net $extra_endpoint
+    puts "pass-through $mode: $case case, [get_full_name $extra_endpoint] moved from net [get_full_name $old_net]\
           to net [get_full_name $scan_net]"
 }
 
@@ -156,6 +176,9 @@ foreach pin $pass_through {
     set source [get_full_name $pin]
     set cone [concat [get_fanout -from $pin -endpoints_only -flat] \
                      [get_fanout -from $pin -endpoints_only -flat -trace_arcs all]]
+    if {$extra_endpoint ne "" && $source eq $scan_source} {
+        lappend cone $extra_endpoint
+    }
     if {![llength $cone]} {
         lappend problems "$source reaches no endpoint"
     }
