@@ -290,7 +290,9 @@ The interface promises the ring from the eighth ``ring_clk`` edge, four edges la
 1. Start both clocks with both resets low, and hold them for at least four cycles of each clock.
 2. Release the resets, in either order.
 3. Send the configuration of every tunnel and tenant through the ring. It may start at once, because a
-   configuration access waits for the sweep and status registers answer at once.
+   configuration access waits for the sweep and status registers answer at once. A ring master's time-out must
+   allow for an access held by a core reset, whose bound is derived in the Warthog-SHP verification, section Top
+   testbench.
 4. Offer descriptors. None is taken before ``desc_pN_ready`` rises, 1,031 cycles after the release.
 
 Modes and test
@@ -459,16 +461,16 @@ Known weaknesses and open items
    * - Surviving mutants
      - Open at the top: a repeated tenant configuration access (``tenant_buckets``), bit 12 of the calendar's lag
        counter, which needs an egress stall of 524,288 cycles, and bit 6 of a free count (``cal_free_list``). Open
-       in the partition: ``i2_valid_q`` stuck at one in the calendar's accept test, and ``phase_q`` inverted in a
-       lane, whose proof of equality was not decided on the new lane. The top's ``decide_base_q`` mutant is proved
-       equal at the lane's ports, and the new ``again_held`` mutant is caught by a calendar unit run. The reasons
-       are in the Warthog-SHP verification, section Mutants.
+       in the partition: ``i2_valid_q`` stuck at one in the calendar's accept test. The top's ``decide_base_q``
+       mutant and the partition's ``phase_q`` mutant in a lane are proved equal at the lane's ports, and the new
+       ``again_held`` mutant is caught by a calendar unit run. The reasons are in the Warthog-SHP verification,
+       section Mutants.
    * - Bench-run limit
      - Sign-off takes at most twelve testbench runs, about 20 s in all. The planted-fault memory tests share a
        run, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
-       SRAM. Every run but the first memory test uses ``ring_clk`` at 1.7 ns.
-       ``core_reset`` run at ``ring_clk`` 10 ns fails the testbench's own 60-cycle ring access check, because it
-       counts an access that was held across the reset and sweep (101 ring cycles).
+       SRAM. Every run but the first memory test uses ``ring_clk`` at 1.7 ns. CI runs ``core_reset`` again at
+       the specified 10 ns, where its access held across the reset and sweep takes 101 ``ring_clk`` cycles
+       against a bound of 148.
    * - SRAMs
      - Typical views only, so SRAM timing, power and drop are estimates. Their layouts are not in the GDS.
    * - Physical checks

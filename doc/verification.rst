@@ -118,6 +118,29 @@ Run                                Checks
                                    Shaping (``long_deferral_max_laps``, ``long_deferral_margin_cycles``)
 ================================== ==================================================================================
 
+Every ring access is timed from its first request flit to the end of its response. An access takes at most 60
+``ring_clk`` cycles (the Warthog-SHP interface, section Register ring). A configuration access that a core reset holds
+waits at most from the first ``core_clk`` edge that samples ``core_rst_n`` low until the sweep ends at the 1,032nd
+edge that samples it high (section Resets and modes). For a reset held for L edges that is L + 1,031 core cycles,
+after which the access goes on at the next ``ring_clk`` edge. The bench allows such an access this many ``ring_clk``
+cycles, with T the clock periods, and any other access 60::
+
+    60 + 1 + ceil((L + 1031) * T_core / T_ring)
+
+An access counts as held if it starts or ends during a core reset or its sweep, or a reset is applied while it
+waits. Every core reset of the bench lasts 8 edges:
+
+============ ====== ================= ====================================================================
+``ring_clk`` Bound  Longest measured  Run
+============ ====== ================= ====================================================================
+10 ns        148    101               ``make ring-reset-bound`` (``core_reset``, CI)
+1.7 ns       571    527               ``core_reset`` of the bench list, built by the same rule, run by hand
+============ ====== ================= ====================================================================
+
+``make ring-reset-bound-fails`` runs ``core_reset`` at 10 ns with ``+ring_hold=100``, which makes the bench wait 100
+``ring_clk`` cycles more before it takes the response of an access held by a reset. The run must fail with exactly
+one error, that access at 201 cycles against 148. Both targets are part of ``make ci``.
+
 Mutants
 -------
 
@@ -214,10 +237,13 @@ loaded in every cycle in lane 0 of pipe 0
 partition 90, ``shp_calendar``:              open, as above. The accept test now also admits an entry going round
 ``i2_valid_q`` stuck at one in the accept    again, which is refused for the same cycle and taken in the next, one
 test                                         cycle later and within the bound
-partition 104, ``shp_lane``: ``phase_q``     open. Proved equal on the lane of release 1.0, but on the new lane
-inverted in the choice of the second         neither the equivalence checker (no answer after 741 s), the induction
-write-back endpoint in lane 0                (none after 900 s and after 1,800 s) nor a PDR run of the same miter
-                                             (none after 850 s) decided it, so it is no longer claimed equal
+partition 104, ``shp_lane``: ``phase_q``     proved equal at the lane's ports (``pipe104`` below). The mutant loads
+inverted in the choice of the second         the second write-back endpoint on phase 1 rather than phase 0, so in a
+write-back endpoint in lane 0                phase-0 cycle it already holds the newer endpoint, and in a phase-1
+                                             cycle both copies hold the older one. Forwarding compares it only in
+                                             refill cycles, and these always fall on phase 1 because slots issue
+                                             only on phase 0. No bench can catch it: the lane unit bench, both
+                                             seeds, passes with the mutant in a copy of the RTL
 ============================================ =========================================================================
 
 The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
@@ -231,22 +257,34 @@ every cycle. The equivalence checker compares the two from reset, with a budget 
 no answer, an open proof stands in with the same budget:
 
 * a miter of the two copies from a start of zeros, proved by induction with signal correspondence;
-* for ``decide_base_q``, a relation between the two copies' registers, proved to hold after one step and to make the
-  ports agree, so the two agree from any state that both share. Every register is equal in both copies, except
-  ``decide_base_q``, ``writeback_tokens_q`` and ``writeback2_tokens_q``, which are equal while ``decide_valid_q``,
-  ``writeback_valid_q`` and ``writeback2_valid_q`` are set.
+* for ``decide_base_q`` and ``phase_q``, a relation between the two copies' registers, proved to hold after one step
+  and after a reset cycle from any state that both share, and to make the ports agree, so the two agree from reset.
+  For ``decide_base_q`` every register is equal in both copies, except ``decide_base_q``, ``writeback_tokens_q`` and
+  ``writeback2_tokens_q``, which are equal while ``decide_valid_q``, ``writeback_valid_q`` and ``writeback2_valid_q``
+  are set.
+* for ``phase_q``, every register but ``writeback2_endpoint_q`` is equal in both copies, and an invariant is stated
+  with the relation: ``read_valid_q`` and ``refill_valid_q`` are set only on phase 1 and ``multiply_valid_q`` only on
+  phase 0, both copies hold the same second endpoint on phase 1 while ``writeback2_valid_q`` is set, and the mutant's
+  copy equals ``writeback_endpoint_q`` on phase 0 while ``writeback_valid_q`` is set. Without the phase terms, or
+  without the valid guards, the step fails (both run by hand).
 
 ============================== ========================================= ==========================================
 Mutant                         Equivalence checker                       Stand-in
 ============================== ========================================= ==========================================
 ``decide_base_q`` in lane 0    no answer after 693 s                     relation holds after one step
 ``phase_q`` in lane 0          no answer after 632 s                     equal by induction in 109 s, release 1.0
-``pipe104``, ``phase_q``        no answer after 741 s                     no answer after 900 s and 1,800 s
+``pipe104``, ``phase_q``       no answer after 626 s                     relation and invariant hold, 5 s
 ============================== ========================================= ==========================================
+
+Both proofs of the lane are in the default set of ``make mutant-proofs``. The ``pipe104`` figures come from that
+target on this revision, with one thread. Before it, the induction of the miter gave no answer after 900 s and
+1,800 s, and a PDR run of the same miter none after 850 s.
 
 ``make mutant-proof-fails`` shows each way of proving fail on a change that reaches the ports. The checker finds the
 broadcast mutant above unequal at ``ovl_over`` in 8 s. The induction finds a lane that leaves its sweep early
-unequal in the third cycle, and the one-step check fails on the ``decide_base_q`` mutant when no relation is stated.
+unequal in the third cycle. The one-step check fails on the ``decide_base_q`` mutant when no relation is stated, and
+with the relation and invariant of ``pipe104`` on a lane that takes its second write-back endpoint from the decide
+stage, one slot early.
 
 Reset and hand-off checks
 -------------------------
@@ -266,14 +304,32 @@ figure.
 ``make pass-through-check`` loads both final netlists and the top's constraints in ``func`` and in ``mbist``, traces
 every pipe scan pin that the twelve-cycle multicycle paths pass through, and lists the endpoints reached. It passes
 only when each endpoint is a scan output port of the top or the scan input of a flop whose scan enable the mode holds
-at 0. ``make pass-through-check-fails`` moves the D pin of a top register onto the net behind ``u_pipe0/scan_out[0]``
-and shows the check naming that register.
+at 0, or another pipe's pass-through pin, whose own fan-out the check traces in turn. ``make pass-through-check-fails``
+moves the D pin of a top register onto the net behind ``u_pipe0/scan_out[0]`` and shows the check naming that
+register.
+
+The walk goes through hierarchical pins into the pipes, so it never ends on one. It did not when a scan input or a
+scan output of ``u_pipe1`` was moved onto that net, nor when the logic behind the scan input was cut. The branch that
+accepts another pipe's pass-through pin is therefore exercised by moving a pin of ``u_pipe1`` onto the net behind
+``u_pipe0/scan_out[0]`` and handing that pin to the classification as one more endpoint of that source, in the
+routed top of the build folder (mode ``func``):
+
+=============================== =================================== ===============================================
+Target                          Pin moved                           Outcome
+=============================== =================================== ===============================================
+``pass-through-check-chained``  ``u_pipe1/scan_in[0]``, which       passed on, 1 of 33 endpoints, PASS
+                                chains the two pipes
+``pass-through-check-fails``    ``u_pipe1/rel_ready``               FAIL, a hierarchical pin outside the
+                                                                    pass-through set, and the D pins of 108
+                                                                    registers of ``u_pipe1`` behind it
+=============================== =================================== ===============================================
 
 Known weaknesses
 ----------------
 
-* The mutants above that no run catches stay alive. The stand-in proofs of equal mutants start from zeros or from any
-  state both copies share, and do not cover registers without a reset that power up differently in the two copies.
+* The mutants above that no run catches stay alive. The stand-in proofs of equal mutants start from zeros or from a
+  reset of any state both copies share, and do not cover registers without a reset that power up differently in the
+  two copies. The invariant of ``pipe104`` is written by hand and holds only because the step proves it.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
 * The top testbench's ``long_deferral`` run reaches 3.1 laps. Lap counts above that are checked only by the calendar's
@@ -284,9 +340,8 @@ Known weaknesses
 * With the decrement of the held slot distance on a take removed from the calendar's RTL, every unit run still passes.
   The change moves only the source of the slot's head (prefetch flops, SRAM word or held copy) in a cycle where the
   benches see the same head either way. No run separates the two.
-* The top testbench's ring access check allows 60 ring cycles, which suits the 1.7 ns ring clock of the sign-off
-  runs. Run ``core_reset`` with ``+ring_ns=10`` fails it, because an access held across the reset and the sweep takes
-  101 ring cycles, which the Warthog-SHP interface, section Resets and modes, allows. The check does not scale with
-  the ring clock.
-* The pass-through check finds the scan pins by name and runs on the final top only. No endpoint it has seen was
-  another pipe's pass-through pin, so the branch that accepts one has not been exercised.
+* The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
+  for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
+  the bound stretches an access in the bench, not in the design.
+* The pass-through check finds the scan pins by name and runs on the final top only. Its walk never ended on another
+  pipe's pass-through pin, so the branch that accepts one is exercised only with the pin handed to it as an endpoint.
