@@ -63,7 +63,7 @@ floorplan-top: synth-top abstract-pipe
 place-pipe: floorplan-pipe
 	@LEVEL=shp_pipe $(STAGE) --name place-pipe --stamp build/shp_pipe/place.stamp \
 	   --log build/shp_pipe/logs/place.log \
-	   --in build/shp_pipe/floorplan.odb $(call FLOW_TCL,shp_pipe) flow/place.tcl flow/scan_stitch.tcl \
+	   --in build/shp_pipe/floorplan.odb $(call FLOW_TCL,shp_pipe) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 	        flow/sdc/shp_pipe.sdc \
 	   --env LEVEL THREADS --out build/shp_pipe/placed.odb build/shp_pipe/placed.def \
 	   -- $(layout_cmd) flow/place.tcl
@@ -71,7 +71,7 @@ place-pipe: floorplan-pipe
 place-top: floorplan-top
 	@LEVEL=shp_top $(STAGE) --name place-top --stamp build/shp_top/place.stamp \
 	   --log build/shp_top/logs/place.log \
-	   --in build/shp_top/floorplan.odb $(call FLOW_TCL,shp_top) flow/place.tcl flow/scan_stitch.tcl \
+	   --in build/shp_top/floorplan.odb $(call FLOW_TCL,shp_top) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 	        flow/sdc/shp_top.sdc $(PIPE_VIEWS) \
 	   --env LEVEL THREADS --out build/shp_top/placed.odb build/shp_top/placed.def \
 	   -- $(layout_cmd) flow/place.tcl

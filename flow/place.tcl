@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 buffer_ports
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed

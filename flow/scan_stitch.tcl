@@ -61,8 +61,9 @@ proc nearest_flop {port flops avoid_synchronizers} {
 # scan flops by domain, in serpentine order over bins of rows
 set flops [dict create core_clk {} ring_clk {}]
 set port_of_net [dict create]
+# Spare flops stay off the chains, with their scan pins tied like the rest of their inputs.
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]

@@ -40,6 +40,11 @@ set place_density 0.72
 set place_seed 1
 set clock_latency_estimate 0
 
+# spare cells: a cluster on every tile of the grid that holds rows, and more over the busiest modules
+set spare_pitch 17.0
+set spare_extra 16
+set spare_modules {{^u_calendar\.} {^u_release\.}}
+
 # scan
 set core_chains {0 1 2}
 set ring_chains {3}

@@ -32,9 +32,17 @@ set mesh_pitch 6.0
 set mesh_width 2.0
 
 # placement
-set place_density 0.60
+# The spares take about 1.5% of the cell area, much of it at the densest bins of the bank pipelines, so the target is
+# raised from 0.60 by as much. At 0.60 the displaced logic spilled out of the centre column into the south strip,
+# whose corner at pipe 2 is the block's tightest routing, and the router left shorts there.
+set place_density 0.61
 set place_seed 1
 set clock_latency_estimate 0
+
+# spare cells: a cluster on every tile of the grid that holds rows, and more over the busiest modules
+set spare_pitch 27.0
+set spare_extra 12
+set spare_modules {{^u_buckets\.g_bank\\\[\d+\\\]\.u_pipe\.}}
 
 # scan
 set core_chains {0 1}
