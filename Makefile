@@ -18,7 +18,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
         abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
-        pass-through-check pass-through-check-fails
+        pass-through-check pass-through-check-fails spare-check spare-check-fails
 
 all: finish-pipe finish-top flat pictures report
 
@@ -198,6 +198,18 @@ ci-flow-fails:
 	@if $(PYTHON) flow/flow_check.py shp_pipe --stage eco --build build/check_fail --pending build/check_fail/pending; then \
 	   echo "ci-flow-fails: the negative slack was not caught"; exit 1; \
 	 else echo "ci-flow-fails: caught, as it must be"; fi
+	@cp build/shp_pipe/eco_figures.txt build/check_fail/shp_pipe/
+	@$(PYTHON) -c 'import re; path = "build/check_fail/shp_pipe/reports/eco_check_setup.rpt"; text = open(path).read(); \
+	  found = re.search(r"^Warning: There (is|are) (\d+) unclocked register/latch pins?\.\n", text, re.M); \
+	  line = f"Warning: There are {int(found.group(2)) + 1} unclocked register/latch pins.\n  rst_port_q$$_DFF_P_/CLK\n" \
+	    if found else "Warning: There is 1 unclocked register/latch pin.\n  rst_port_q$$_DFF_P_/CLK\n"; \
+	  open(path, "w").write(text[:found.start()] + line + text[found.end():] if found else text + line)'
+	@if $(PYTHON) flow/flow_check.py shp_pipe --stage eco --build build/check_fail --pending build/check_fail/pending \
+	     > build/check_fail/flow_check.log; then \
+	   echo "ci-flow-fails: the unclocked register was not caught"; exit 1; \
+	 elif grep -q 'register pin rst_port_q._DFF_P_/CLK has no clock' build/check_fail/flow_check.log; then \
+	   echo "ci-flow-fails: unclocked register caught, as it must be"; \
+	 else cat build/check_fail/flow_check.log; echo "ci-flow-fails: the check failed for another reason"; exit 1; fi
 
 # every level to GDS, then the sign-off command on each and the project's own checks
 signoff: finish-pipe finish-top flat views
@@ -209,6 +221,7 @@ signoff: finish-pipe finish-top flat views
 	 $(PYTHON) flow/check_floorplan.py shp_top build/shp_top/final.def || status=1; \
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \
 	 $(PYTHON) flow/slvt_share.py --stage final || status=1; \
+	 $(MAKE) spare-check spare-check-fails || status=1; \
 	 $(MAKE) scan-check fourstate-check equiv-pipe equiv-top CHECK_NETLIST=final || status=1; \
 	 $(MAKE) mutant-proofs mutant-proof-fails || status=1; \
 	 $(MAKE) grid-drop grid-drop-fails flat-drop flat-drop-fails ir-maps views-fails reset-figures clock-check-fails \
@@ -241,6 +254,26 @@ pictures:
 	       && echo "runs/$$level.$$stage.png" || exit 1; \
 	   done; \
 	 done
+
+# every spare of the placement in the final layout, with its master and place, inputs tied, outputs open and off the
+# scan chains
+spare-check: final-pipe final-top
+	$(PYTHON) flow/spare_check.py shp_pipe
+	$(PYTHON) flow/spare_check.py shp_top
+
+# the spare check must reject a spare moved by one site and a spare input taken off its tie net
+spare-check-fails:
+	@rm -rf build/check_fail/spares && mkdir -p build/check_fail/spares
+	@$(PYTHON) -c 'import re; text = open("build/shp_pipe/final.def").read(); \
+	  text = re.sub(r"(- spare_3_nand0 \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text); \
+	  text = text.replace("( spare_5_xor B )", "", 1); \
+	  open("build/check_fail/spares/final.def", "w").write(text)'
+	@if $(PYTHON) flow/spare_check.py shp_pipe --def build/check_fail/spares/final.def > build/check_fail/spares/check.log; then \
+	   echo "spare-check-fails: the moved spare and the cut input were not caught"; exit 1; \
+	 elif grep -q "^FAIL shp_pipe: spare_3_nand0 moved" build/check_fail/spares/check.log \
+	      && grep -q "^FAIL shp_pipe: spare_5_xor/B is unconnected" build/check_fail/spares/check.log; then \
+	   grep "^FAIL" build/check_fail/spares/check.log; echo "spare-check-fails: caught, as it must be"; \
+	 else cat build/check_fail/spares/check.log; echo "spare-check-fails: the check failed for another reason"; exit 1; fi
 
 validate:
 	$(SIGNOFF) validate signoff/shp_pipe.toml

@@ -9,6 +9,7 @@ PLATFORM = Path("/opt/orfs/flow/platforms/asap7/lef")
 EDGE = 0.05
 MACRO_GAP = 14.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SPARE = re.compile(r"^spare_(\d+)_\w+$")
 
 
 class Design:
@@ -231,8 +232,21 @@ def clock_of(design, net, depth=0):
     return None
 
 
+def spare_flops(design):
+    # a spare flop is off the chains only while its scan input is on its cluster's tie cell
+    spares = set()
+    for name, (master, *_) in design.components.items():
+        found = SPARE.match(name)
+        if found and master.startswith("SDF"):
+            tie_net = design.net_of.get((f"spare_{found.group(1)}_tie", "L"))
+            if tie_net is not None and design.net_of.get((name, "SI")) == tie_net:
+                spares.add(name)
+    return spares
+
+
 def check_scan(check, design, settings):
     flops = {name for name, (master, *_) in design.components.items() if master.startswith("SDF")}
+    flops -= spare_flops(design)
     plain = [name for name, (master, *_) in design.components.items() if master.startswith("DFF")]
     check.expect(not plain, f"{len(plain)} flops have no scan twin, such as {plain[:1]}")
     readers = defaultdict(list)
@@ -301,11 +315,12 @@ def pending_keys(path="signoff/pending"):
     return [line.split()[0] for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
 
 
-def utilization(design, sizes, core):
+def utilization(design, sizes, core, only=None):
     area = 0.0
     for name, (master, *_) in design.components.items():
-        width, height = sizes[master]
-        area += width * height
+        if only is None or only(name):
+            width, height = sizes[master]
+            area += width * height
     return area / ((core[2] - core[0]) * (core[3] - core[1]))
 
 
@@ -321,8 +336,13 @@ def main():
     aspect = (design.die[3] - design.die[1]) / (design.die[2] - design.die[0])
     if level == "shp_pipe":
         check.expect(abs((core[3] - core[1]) / (core[2] - core[0]) - 1.5) < 0.02, f"core is {aspect:.3f} tall for its width, not 1.5")
+        # The spare cells are placed after the floorplan and hold their sites from then on, so the starting
+        # utilization that is judged counts them, taken from this layout.
         start = Design(Path(placed).with_name("floorplan.def"))
-        start_use = utilization(start, sizes, core)
+        netlist_use = utilization(start, sizes, core)
+        spare_use = utilization(design, sizes, core, lambda name: SPARE.match(name))
+        start_use = netlist_use + spare_use
+        print(f"{level}: starting utilization {start_use:.1%} with the spares, {netlist_use:.1%} without them")
         met = abs(start_use - 0.63) < 0.02
         if PENDING_KEY in pending_keys():
             check.expect(not met, f"starting utilization {start_use:.1%} meets 63%, but {PENDING_KEY} is still listed")

@@ -7,6 +7,8 @@ from pathlib import Path
 
 # messages of the timer for a constraint whose objects are not found or whose lists are empty
 UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0471|0472|0473)\] (.*)")
+UNCLOCKED = re.compile(r"^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.\n((?:  \S+\n?)*)", re.M)
+SPARE_CLOCK = re.compile(r"^spare_\d+_flop/CLK$")
 
 
 def pending_keys(path):
@@ -60,6 +62,15 @@ def check_level(build, level, stage, keys):
         text = setup_check.read_text()
         if re.search(r"unconstrained|no clock|no input delay|no output delay|loop", text, re.I):
             failures.append(f"check_setup finds gaps in the constraints: {setup_check}")
+
+        # only the spare flops, whose clock pins are tied, may go without a clock
+        for count, pins in UNCLOCKED.findall(text):
+            pins = pins.split()
+            if len(pins) != int(count):
+                failures.append(f"{setup_check} lists {len(pins)} of {count} unclocked register pins")
+            for pin in pins:
+                if not SPARE_CLOCK.match(pin):
+                    failures.append(f"register pin {pin} has no clock ({setup_check})")
 
     for log in sorted(build.glob("logs/*.log")):
         for match in UNMATCHED.finditer(log.read_text(errors="replace")):

@@ -68,6 +68,16 @@ def read_chains(path):
     return chains
 
 
+def spare_flops(text):
+    ties = dict(re.findall(r"^\s*TIELO\w* (spare_\d+)_tie \(\.L\(([^()]*)\)\);", text, re.M))
+    count = 0
+    for cluster, pins in re.findall(r"^\s*SDF\w+ (spare_\d+)_\w+ \((.*?)\);", text, re.M | re.S):
+        scan_input = re.search(r"\.SI\(([^()]*)\)", pins)
+        if scan_input and ties.get(cluster) == scan_input.group(1).strip():
+            count += 1
+    return count
+
+
 def port_width(netlist, name):
     found = re.search(rf"^\s*(input|output)\s+\[(\d+):0\]\s+{name}\s*;", netlist.read_text(), re.M)
     if not found:
@@ -127,11 +137,13 @@ def main():
         print(f"scan: the chain list covers {len(expected)} chains, the ports {width}")
         return 1
 
-    # every scan flop of the level must sit on one of its own chains
-    flops = len(re.findall(r"^\s*SDF\w+\s", copies["netlist"].read_text(), re.M))
+    # every scan flop of the level must sit on one of its own chains, but for spares whose scan input is still tied
+    text = copies["netlist"].read_text()
+    spares = spare_flops(text)
+    flops = len(re.findall(r"^\s*SDF\w+\s", text, re.M)) - spares
     own = sum(length for clock, length in chains.values())
     if flops != own:
-        print(f"scan: {level} has {flops} scan flops, its own chains {own}")
+        print(f"scan: {level} has {flops} scan flops besides {spares} spares, its own chains {own}")
         return 1
 
     models = out / "cells.v"
@@ -170,7 +182,7 @@ def main():
     if not re.search(r"^SCAN PASS$", log, re.M):
         failures.append("the harness did not print SCAN PASS")
 
-    lines = [f"{level}: {len(expected)} chains, {2 * longest} bits compared on each"]
+    lines = [f"{level}: {len(expected)} chains, {2 * longest} bits compared on each, {spares} spare flops off them"]
     lines += [f"  {chain:>2} {clock:<8} {length:>6}  {where:<18} {verdict}"
               for chain, clock, length, where, verdict in rows]
     lines += [f"FAIL {failure}" for failure in failures]

@@ -6,7 +6,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from check_floorplan import lef_sizes, settings_of
+from check_floorplan import SPARE, lef_sizes, settings_of
 
 SLVT_LIMIT = 0.32
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "TIE")
@@ -21,10 +21,11 @@ def read_def(path):
     corners = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
     die = [int(value) / dbu for value in corners]
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    masters = re.findall(r"^\s*- \S+ (\S+)", section.group(2), re.M)
-    if len(masters) != int(section.group(1)):
-        raise SystemExit(f"slvt: {path} declares {section.group(1)} components, {len(masters)} were read")
-    return die, Counter(masters)
+    components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise SystemExit(f"slvt: {path} declares {section.group(1)} components, {len(components)} were read")
+    spares = Counter(master for name, master in components if SPARE.match(name))
+    return die, Counter(master for name, master in components), spares
 
 
 def main():
@@ -45,24 +46,26 @@ def main():
             print(f"{level:10} {path} is missing")
             failures.append(f"{level}: no DEF")
             continue
-        die, masters = read_def(path)
+        die, masters, spares = read_def(path)
         unknown = sorted(master for master in masters if master not in sizes)
         if unknown:
             failures.append(f"{level}: masters without a LEF size, such as {unknown[0]}")
             continue
-        logic = {master: count for master, count in masters.items() if not master.startswith(PHYSICAL + BLOCKS)}
+        # spares are RVT and idle, so the share is taken over the logic without them
+        logic = {master: count - spares[master] for master, count in masters.items()
+                 if not master.startswith(PHYSICAL + BLOCKS)}
         cells = sum(logic.values())
         slvt = sum(count for master, count in logic.items() if master.endswith("_ASAP7_75t_SL"))
         if not cells:
             failures.append(f"{level}: no standard cells in {path}")
             continue
         counts[level] = (cells, slvt, masters.get("shp_pipe", 0))
-        print(f"{level:10} {cells:8d} {slvt:8d} {slvt / cells:7.1%}")
+        print(f"{level:10} {cells:8d} {slvt:8d} {slvt / cells:7.1%}   {sum(spares.values())} spares left out")
         if slvt / cells > SLVT_LIMIT:
             failures.append(f"{level}: SLVT on {slvt / cells:.1%} of cells, over {SLVT_LIMIT:.0%}")
 
-        # Utilization counts cells, taps and macros over the core, as the floorplan check does, and leaves out
-        # filler and decap cells. Density counts the same cells over the core left beside the macros.
+        # Utilization counts cells, spares, taps and macros over the core, as the floorplan check does, and leaves
+        # out filler and decap cells. Density counts the same cells over the core left beside the macros.
         if level == "shp_pipe":
             margin = float(settings_of(level)["core_margin"])
             core = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
