@@ -9,14 +9,15 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (six runs), ingress, lane (two
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (seven runs), ingress, lane (two
 seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
 takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. No run is listed at present.
+removed together with the fix. Four calendar runs are listed at present: ``exact_race``, ``take_race``,
+``forced_lag`` and the default run, each for the late placement described at the end of this section.
 
 The calendar bench follows every descriptor through the lap count of the Warthog-SHP specification, section Calendar.
 Its first placement must go to the expected slot with the expected lap count, each re-placement must keep the slot and
@@ -36,6 +37,10 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
 ``one_slot``       64 entries of one lane in one slot, each with one to four laps, the walks timed
 ``take_race``      distances of 255, 256 and 257 slots started at every cycle of a slot, so that a take meets the
                    insertion at each stage
+``exact_race``     entries whose slot is taken between slot computation and commit, with no lap (the control), one lap
+                   and two or three: around every slot start of an idle wheel, in the catch-up after 16 stalls of one
+                   lane (two takes in the pipeline), and around the take of a slot that holds all other entries, where
+                   a lone raced entry waits for a store at the commit
 ``forced_lag``     the output held until the pointer lags 296 slots, with an insertion at a lag of 255 slots and the
                    lanes' longest delay (1,048,512 laps), and one lane held for more than a lap with an entry going round
                    again queued behind it
@@ -68,10 +73,19 @@ Delay (units) Laps    Late (cycles) Bound       Outcome
 2^25          65,536  83            524,546     met
 ============= ======= ============= =========== =======
 
-An entry whose target slot is taken between its slot computation and its commit goes to the next slot with its lap
-count unchanged, so it leaves one slot late. The ``take_race`` run met this four times at a distance of 256 slots, and
-the default run twice during a catch-up, once two slots late. Each stayed within the bound, and the bench allows the
-lateness only in that form.
+An entry is raced when a take after its slot computation (stage 2) and before its commit takes the slot of its due
+time, or a slot a whole number of laps before it. The bench notes the pointer at slot computation and at commit, and
+counts raced entries by the laps left and by the takes in between. A raced entry with one lap or more must be placed
+exactly and leave on the walk of its due slot. One without laps goes to the next slot to be extracted and may leave a
+slot late, within the bound. The bench allowed no late form for entries with laps in any run.
+
+In release 1.1 such an entry goes to the next slot with its lap count unchanged and leaves one slot late, or two
+slots late after two takes. The ``exact_race`` run raced 143 entries, 10 of them without laps, and every one of the
+133 with laps was placed late and left late, 102 by one slot and 31 by two. They include 42 with two takes in the
+pipeline, 16 raced by the take of a slot of 32 entries or more, 55 that waited in the pipeline, and 4 that waited at
+the commit. The same form fails ``take_race`` four times at a distance of 256 slots, the default run once two slots
+late in a catch-up and ``forced_lag`` once behind the held lane. Each of these releases stayed within the bound of
+the Warthog-SHP interface, section Shaping.
 
 Top testbench
 -------------

@@ -25,7 +25,8 @@ BENCHES = {
                  + sorted(str(p.relative_to(ROOT)) for p in ROOT.glob("rtl/cal_*.sv"))
                  + ["rtl/shp_calendar.sv", "tb/unit/shp_calendar_tb.sv"],
                  ["--timescale", "1ns/1ps"],
-                 [[], ["+long_deferral", "+verilator+error+limit+10"], ["+one_slot"], ["+take_race"], ["+forced_lag"],
+                 [[], ["+long_deferral", "+verilator+error+limit+10"], ["+one_slot"], ["+take_race"],
+                  ["+exact_race", "+verilator+error+limit+10"], ["+forced_lag"],
                   ["+walk_reset"]]),
     "tenant_buckets": ("tenant_buckets_tb",
                        PKG + ICG + WRAPPERS + MACROS
@@ -54,16 +55,20 @@ BENCHES = {
               ["--assert"], [[]]),
 }
 
-# runs that fail on the frozen RTL, by bench and plusarg. Such a run is reported
-# with its log and must keep failing, so that a fix shows up as a failure here.
-KNOWN_MISSES = {}
+# runs that fail on the frozen RTL, by bench and first plusarg ("default" for
+# none). Such a run is reported with its log and must keep failing, so that a
+# fix shows up as a failure here.
+SLOT_LATE = "an entry with laps whose slot is taken between slot computation and commit leaves a slot late"
+KNOWN_MISSES = {
+    ("calendar", "+exact_race"): SLOT_LATE,
+    ("calendar", "+take_race"): SLOT_LATE + ", four times at 256 slots",
+    ("calendar", "+forced_lag"): SLOT_LATE + ", once behind the held lane",
+    ("calendar", "default"): SLOT_LATE + ", once two slots late in a catch-up",
+}
 
 
 def known_miss(name, plusargs):
-    for (bench, plusarg), reason in KNOWN_MISSES.items():
-        if bench == name and plusarg in plusargs:
-            return reason
-    return None
+    return KNOWN_MISSES.get((name, plusargs[0] if plusargs else "default"))
 
 
 def run_bench(name, build_root, threads):

@@ -18,6 +18,7 @@ module shp_calendar_tb
     logic [DESC_W-1:0] desc;
     longint            delay;
     longint            not_before;
+    longint            aim;
   } item_t;
 
   // target and walked are absolute slots, counted in takes since reset
@@ -33,6 +34,9 @@ module shp_calendar_tb
     int                laps;
     int                first_laps;
     int                passes;
+    longint            due_slot;
+    longint            computed;
+    int                raced_laps;
   } record_t;
 
   logic                         clk;
@@ -123,8 +127,14 @@ module shp_calendar_tb
   int      placed;
   int      replaced;
   int      walks_checked;
-  int      late_placed;
-  int      late_at [longint];
+  int      raced [3][3];
+  int      raced_full;
+  int      raced_waited;
+  int      exact_checked;
+  int      taken_held [SLOTS];
+  int      raced_held;
+  int      waits [longint];
+  int      commit_waits [longint];
   int      bound_checked;
   longint  ready_ratio;
   logic [LANES-1:0] lane_hold;
@@ -190,7 +200,15 @@ module shp_calendar_tb
     item.desc       = make_desc(lane);
     item.delay      = delay;
     item.not_before = not_before;
+    item.aim        = -1;
     lane_queue[lane].push_back(item);
+  endtask
+
+  // the delay is set while the item is shown, so that its slot lies aim
+  // slots past the pointer of that cycle
+  task automatic queue_aimed(int lane, longint aim, longint not_before);
+    queue_item(lane, 0, not_before);
+    lane_queue[lane][$].aim = aim;
   endtask
 
   function automatic longint last_handle(int lane);
@@ -219,6 +237,10 @@ module shp_calendar_tb
           shown[l]       = lane_queue[l].pop_front();
           shown_valid[l] = 1'b1;
           held++;
+        end
+        if (shown_valid[l] && shown[l].aim >= 0) begin
+          shown[l].delay = delay_to(pointer + shown[l].aim, wall);
+          shown[l].delay = (shown[l].delay < 0) ? 0 : shown[l].delay;
         end
       end
     end
@@ -257,6 +279,9 @@ module shp_calendar_tb
           record.laps       = -1;
           record.first_laps = -1;
           record.passes     = 0;
+          record.due_slot   = record.due_start / SLOT_CYCLES - 1;
+          record.computed   = -1;
+          record.raced_laps = -1;
           if (!walked_at.exists(record.due_start)) begin
             walked_at[record.due_start] = (record.due_start < next_start) ? walked_total : -1;
           end
@@ -319,6 +344,13 @@ module shp_calendar_tb
           fail($sformatf("handle %h extracted after %0d passes from slot %0d, placed for slot %0d with %0d laps",
                          handle, record.passes, record.walked, record.target, record.first_laps));
         end
+        if (record.raced_laps >= 1) begin
+          exact_checked++;
+          if (record.walked != record.due_slot) begin
+            fail($sformatf("handle %h due in slot %0d with %0d laps when its slot was taken in the pipeline, left on the walk of slot %0d",
+                           handle, record.due_slot, record.raced_laps, record.walked));
+          end
+        end
         if (wall < record.due_start) begin
           fail($sformatf("handle %h out at %0d before its slot at %0d (due %0d)", handle, wall, record.due_start,
                          record.due));
@@ -356,11 +388,34 @@ module shp_calendar_tb
     end
   end
 
+  // an entry is raced when a take after its slot computation takes the slot
+  // of its due time or one whole laps before it; counted by the laps left
+  // then and by the takes between computation and commit
+  task automatic race_count(longint handle);
+    longint due_slot;
+    longint computed;
+    int     laps;
+    due_slot = board[handle].due_slot;
+    computed = board[handle].computed;
+    if (computed < 0) begin
+      fail($sformatf("handle %h committed without a slot computation", handle));
+      return;
+    end
+    for (longint k = computed; k < pointer; k++) begin
+      if (k <= due_slot && (due_slot - k) % POSITIONS == 0) begin
+        laps = int'((due_slot - k) / POSITIONS);
+        board[handle].raced_laps = laps;
+        raced[(laps > 2) ? 2 : laps][pointer - computed]++;
+        raced_full   += int'(laps > 0 && taken_held[8'(k)] >= 32);
+        raced_waited += int'(laps > 0 && waits.exists(handle));
+        raced_held   += int'(laps > 0 && commit_waits.exists(handle));
+      end
+    end
+  endtask
+
   // placement: the first slot starting at or after the due time, or the next
   // slot to extract once that one is taken; slot j starts at cycle 128 (j + 1).
-  // An entry with laps whose slot is taken after stage 2 goes to the next slot
-  // with its laps and is counted late. A re-placement keeps its slot and loses
-  // a lap.
+  // A re-placement keeps its slot and loses a lap.
   task automatic placement();
     longint     handle;
     longint     position;
@@ -378,24 +433,14 @@ module shp_calendar_tb
     end
     if (board[handle].target < 0) begin
       unplaced--;
-      expected = board[handle].due_start / SLOT_CYCLES - 1;
+      expected = board[handle].due_slot;
       if (expected < pointer) begin
         expected = pointer;
       end
+      race_count(handle);
       if (position != expected) begin
-        if (laps > 0 && target == 8'(pointer) && position > expected && position - expected <= 2) begin
-          late_placed++;
-          $display("%0d: handle %h for slot %0d put in the next slot with %0d laps, %0d slot late (pointer %0d, inserted %0d)",
-                   wall, handle, expected, laps, position - expected, pointer, board[handle].inserted);
-          if (late_at.exists(expected - pointer)) begin
-            late_at[expected - pointer]++;
-          end else begin
-            late_at[expected - pointer] = 1;
-          end
-        end else begin
-          fail($sformatf("handle %h due %0d placed in slot %0d with %0d laps for slot %0d, expected %0d (pointer %0d)",
-                         handle, board[handle].due, target, laps, position, expected, pointer));
-        end
+        fail($sformatf("handle %h due %0d placed in slot %0d with %0d laps for slot %0d, expected %0d (pointer %0d)",
+                       handle, board[handle].due, target, laps, position, expected, pointer));
       end
       board[handle].target     = position;
       board[handle].first_laps = laps;
@@ -410,6 +455,8 @@ module shp_calendar_tb
     end
     slot_of[handle] = target;
     occupied[target]++;
+    waits.delete(handle);
+    commit_waits.delete(handle);
   endtask
 
   // walked entries: from their own list, with the laps left to the target
@@ -445,12 +492,27 @@ module shp_calendar_tb
     if (!rst_n) begin
       pointer    = 0;
       walk_count = 0;
+      waits.delete();
+      commit_waits.delete();
     end else begin
+      if (dut.i2_move && !dut.i2_again_q) begin
+        longint computed_handle;
+        computed_handle = longint'(dut.i2_body_q[HANDLE_LSB +: HANDLE_W]);
+        if (board.exists(computed_handle)) begin
+          board[computed_handle].computed = pointer;
+        end
+      end
       if (dut.read_pending_q) begin
         walk_arrival();
       end
       if (dut.commit) begin
         placement();
+      end else if (dut.c_valid_q) begin
+        waits[longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W])]++;
+        commit_waits[longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W])]++;
+      end
+      if (dut.r_valid_q && !dut.r_move && !dut.r_again_q) begin
+        waits[longint'(dut.r_body_q[HANDLE_LSB +: HANDLE_W])]++;
       end
       if (dut.issue) begin
         walked_total++;
@@ -471,6 +533,7 @@ module shp_calendar_tb
         take_met[2] += int'(dut.i2_valid_q);
         take_met[3] += int'(dut.r_valid_q);
         take_met[4] += int'(dut.c_valid_q);
+        taken_held[8'(pointer)] = occupied[8'(pointer)];
         walk_slot  = pointer;
         walk_start = wall;
         walk_count = 0;
@@ -567,7 +630,8 @@ module shp_calendar_tb
     walk_cycles.delete();
     walk_entries.delete();
     for (int s = 0; s < SLOTS; s++) begin
-      occupied[s] = 0;
+      occupied[s]   = 0;
+      taken_held[s] = 0;
     end
     held = 0;
     unplaced = 0;
@@ -635,8 +699,11 @@ module shp_calendar_tb
   endtask
 
   task automatic report(string name, int from);
-    $display("%s: %0d extracted, %0d re-placements and %0d late placements so far, worst %0d cycles after the slot start, %0d under the bound, %0d counted from the due time",
-             name, extracted_count - from, replaced, late_placed, worst_late, worst_margin, worst_due_margin);
+    $display("%s: %0d extracted, %0d re-placements so far, worst %0d cycles after the slot start, %0d under the bound, %0d counted from the due time",
+             name, extracted_count - from, replaced, worst_late, worst_margin, worst_due_margin);
+    $display("%s: raced so far with 0, 1 and more laps, one take %0d %0d %0d, two takes %0d %0d %0d; %0d in a slot of 32 or more, %0d waited in the pipeline, %0d of them at the commit, %0d checked for an exact release",
+             name, raced[0][1], raced[1][1], raced[2][1], raced[0][2], raced[1][2], raced[2][2], raced_full,
+             raced_waited, raced_held, exact_checked);
   endtask
 
   // many-lap deferrals into an idle calendar. 262,144 and 1,048,576 units are
@@ -744,11 +811,89 @@ module shp_calendar_tb
         fail($sformatf("take race: no take met an insertion in stage %0d", s));
       end
     end
-    foreach (late_at[distance]) begin
-      $display("take race: %0d placed a slot late at %0d slots from the pointer at the commit", late_at[distance],
-               distance);
-    end
     report("take race", from);
+  endtask
+
+  // entries whose slot is taken between slot computation and commit, each
+  // aimed at a distance from the pointer as it is shown. Those with laps must
+  // leave on the walk of their due slot; those without are the control.
+  task automatic exact_race();
+    longint aims [8] = '{256, 512, 0, 257, 768, 1, 256, 513};
+    longint start;
+    longint slot;
+    int     from;
+    int     lane;
+    late_limit = 2 * LAP;
+    from = extracted_count;
+    lane = 0;
+
+    // idle wheel: eight entries around each slot start, so a take meets
+    // each stage, with laps from none to three
+    start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+    for (int k = 0; k < 40; k++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        queue_aimed(lane, aims[(offset + k) % 8], start + SLOT_CYCLES * longint'(k) - 6 + longint'(offset));
+        lane = (lane + 1) % LANES;
+      end
+    end
+    drain(5 * LAP, "exact race idle");
+    report("exact race idle", from);
+
+    // egress stalled on lane 0 in the walk of a slot, so the pointer lags,
+    // then released within a stream of entries: the catch-up takes a slot
+    // in consecutive cycles and some entries see two takes
+    for (int round = 0; round < 16; round++) begin
+      longint resume;
+      from = extracted_count;
+      for (int i = 0; i < 5; i++) begin
+        queue_aimed(0, 2, wall);
+      end
+      lane_hold[0] = 1'b1;
+      while (lag_seen < 12 + 2 * round) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      resume = wall + 2 + longint'(round % 8);
+      for (int i = 0; i < 30; i++) begin
+        queue_aimed(1 + i % (LANES - 1), aims[(i + round) % 8] + ((i % 3 == 2) ? 1 : 0), wall + 1 + longint'(i));
+      end
+      while (wall < resume) begin
+        @(posedge clk);
+      end
+      lane_hold[0] = 1'b0;
+      while (lag_seen > 1 || queued_total() != 0) begin
+        @(posedge clk);
+      end
+      cycles(int'(4 * SLOT_CYCLES));
+    end
+    drain(5 * LAP, "exact race catch-up");
+    report("exact race catch-up", from);
+
+    // a full slot: the other entries with a lap in one slot and six raced
+    // ones, or one, so that its walk re-places them into the new list while
+    // the raced ones commit to it, and a lone raced one waits for a store.
+    // Half of the rounds have a slow egress.
+    for (int round = 0; round < 12; round++) begin
+      int raced_count;
+      from = extracted_count;
+      ready_ratio = (round % 2 == 0) ? 1000 : 500;
+      raced_count = (round < 4) ? 6 : 1;
+      start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
+      slot  = start / SLOT_CYCLES + 8;
+      for (int i = 0; i < ENTRIES - raced_count; i++) begin
+        queue_item(i % LANES, delay_to(slot + POSITIONS, start + longint'(i)), start + longint'(i));
+      end
+      if (raced_count == 6) begin
+        for (int offset = 0; offset < 6; offset++) begin
+          queue_aimed(offset % LANES, (offset % 3 == 2) ? 512 : 256, SLOT_CYCLES * (slot + 1) - 6 + longint'(offset));
+        end
+      end else begin
+        queue_aimed(round % LANES, (round % 4 < 2) ? 256 : 512, SLOT_CYCLES * (slot + 1) - 2 - longint'(round % 2));
+      end
+      drain(4 * LAP, "exact race full slot");
+      report($sformatf("exact race full slot %0d", round), from);
+    end
+    ready_ratio = 1000;
   endtask
 
   // egress held until the pointer is over a lap behind: an insertion at a lag
@@ -936,6 +1081,12 @@ module shp_calendar_tb
     if ($test$plusargs("take_race")) begin
       take_race();
       finish_bench(bound_checked == 768 && replaced >= 500);
+    end
+    if ($test$plusargs("exact_race")) begin
+      exact_race();
+      finish_bench(raced[0][1] >= 5 && raced[1][1] >= 20 && raced[2][1] >= 20 && raced[1][2] >= 10 && raced[2][2] >= 10
+                   && raced_full >= 10 && raced_held >= 2 && exact_checked == raced[1][1] + raced[2][1] + raced[1][2]
+                   + raced[2][2]);
     end
     if ($test$plusargs("forced_lag")) begin
       forced_lag();
