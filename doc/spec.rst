@@ -154,10 +154,52 @@ so no descriptor leaves before it is due. The lag counts exactly up to 65,535 sl
 only make a release later. New descriptors wait while the lag is 256 slots or more, so ``a`` stays below 2^28 slots and
 its lap count fits in 20 bits.
 
-Taking a list. An insertion whose slot is taken after it read the slot's head goes to the next slot to be extracted,
-with that slot's head from the prefetch flops. One that commits in the cycle of the take joins the taken list. An entry
-can therefore never be pushed onto a list that has already been walked, and a stream of insertions cannot hold the
-pointer back. A take also waits while the output queue holds an entry, so a stalled lane stops extraction.
+Taking a list. Stage 2 computes an insertion's distance from the pointer as it stands, with the takes of stages 0 and
+1 subtracted, and splits it into the slot and the laps. A take can still fall in stage 2, in stage 3 and in the cycle
+of the commit. An entry that commits in the cycle of a take of its slot joins the taken list. An entry whose slot is
+taken before its commit cannot join that list, so the two earlier stages keep the slot from being lost:
+
+* A take in stage 2 is counted like those of stages 0 and 1. The distance held in stage 3 is lowered by one slot, and
+  the lap count is formed from the distance after that take. An entry at a whole number of laps from the pointer
+  whose slot is taken there keeps its slot, now 255 slots ahead, with one lap fewer.
+* An entry in stage 3 whose slot is the next to be taken, and which is not behind, holds the take for that cycle. The
+  take then falls at the entry's commit at the earliest, and the entry joins the list. No other take waits for it.
+
+An entry that is behind, with its due slot at or before the pointer in stage 2, goes to the next slot to be extracted,
+with that slot's head from the prefetch flops, and leaves one slot late when that slot is taken in stage 2 or 3. An
+entry can therefore never be pushed onto a list that has already been walked. A stream of insertions cannot hold the
+pointer back for more than a cycle for each entry it adds to the list being taken, and the reservations bound that
+list. A take also waits while the output queue holds an entry, so a stalled lane stops extraction.
+
+=============== ============================================ ====================================================
+Take of the     Entry with ``L`` laps, ``L`` at least 1        Entry with no lap
+entry's slot
+=============== ============================================ ====================================================
+stage 0 or 1    counted at stage 2, no effect                 counted at stage 2, the entry is behind, next slot
+stage 2         own slot, 255 slots ahead, ``L - 1`` laps      behind already, next slot, one slot late
+stage 3         waits for the entry, falls at its commit       waits unless the entry is behind
+commit          joins the taken list, is walked and goes       joins the taken list and is released
+                round again with ``L - 1`` laps
+=============== ============================================ ====================================================
+
+At most two takes fall between stage 2 and the commit, one in each of stages 2 and 3, because a take waits while an
+insertion waits in stage 3 or at the commit. Two come only while the pointer lags behind wall time and takes empty
+slots in consecutive cycles, as in the catch-up after a stall. The take of stage 3 then never takes the entry's
+slot: if stage 2 took it, the entry already keeps it with a lap fewer, and if it is the next slot, the take waits. The
+first of two such slots started more than a slot before the entry was inserted, so it is never the due slot of an
+entry without laps, and such an entry leaves at most one slot late.
+
+An entry that keeps its slot after a take in stage 2 joins the new list of that slot, which the walk of the old list
+also fills with re-placements. Those enter stage 0 after the take, so the entry commits ahead of all of them, and its
+head comes as for any other slot, from the head read of stage 3 and the commits since it. An entry held for in stage
+3 joins a list that can be full, whose walk then takes it like any other entry and puts it round again. A commit can
+wait for a store, and stage 3 gives way for a cycle to each prefetch read. No slot is taken while an insertion waits
+in either place, so the distance held does not change during the wait.
+
+A core reset in mid-walk clears the stage valid flags, the slot-valid flops and the walk, so an entry in flight is
+discarded with the others. The memory test stops the stages, the walk and the pointer from its first cycle, so no
+take or commit falls in it, and the core reset that must follow it clears the calendar. The rule is formed from
+registers that exist, so it adds no flop, and the scan chains and the calendar's scan behaviour are unchanged.
 
 Store. The two 256x128 store SRAMs hold 512 entries. An entry is the descriptor with the link to the next entry of its
 slot in bits 107:99 and its count of whole laps in bits 127:108. Lists are pushed at the head. Each store has a free
@@ -171,7 +213,9 @@ Re-placement. An entry whose lap count is not zero is not handed to its lane. It
 slot in bits 106:99, where its link was, and from the head of the queue it takes stage 0 of the insertion pipeline
 ahead of the lanes. It passes the pipeline with its slot fixed and its lap count lowered by one, and is pushed onto the
 new list of the same slot, which the pointer reaches again exactly 256 slots later. An entry with ``L`` laps is
-therefore extracted at slot ``pointer + a`` and never on an earlier pass. Its path through the calendar is:
+therefore extracted at slot ``pointer + a`` and never on an earlier pass. A re-placement cannot lose its slot in the
+pipeline, because its slot lies behind the pointer until the pointer has gone round, and an insertion that keeps its
+slot after a take joins the same new list as the re-placements, as in Taking a list. Its path through the calendar is:
 
 =========== ======================================================================================================
 Cycle       Work
@@ -201,8 +245,9 @@ Lap count. The longest deferral is the largest debt at the lowest rate. 512 desc
 536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. With a lag of at most 255
 slots and the phase, ``a`` is at most 268,419,327 slots, which is 1,048,512 laps, inside 20 bits. Since the lap count is
 exact and a lap is exactly 256 slots, a deferral is late only by the pointer's lag and its place in its last walk, and
-no rounding accumulates over laps. An entry with laps whose target slot is taken while it is in the pipeline goes to
-the next slot with its lap count unchanged, as in Taking a list, and leaves one slot later.
+no rounding accumulates over laps. This holds also for an entry whose slot is taken while it is in the pipeline: it
+keeps its slot with one lap fewer or joins the taken list, as in Taking a list. Only an entry with no lap can leave a
+slot late that way.
 
 Earlier, the calendar handed every entry back to its lane at each pass and the lane sent it again with the remaining
 delay, which needed 30 bits in each entry and 5,120 flops beside the stores. Synthesis of the partition gives the cost
