@@ -289,18 +289,22 @@ module shp_calendar
     .gclk    (r_clk)
   );
 
+  // A take in this stage is counted with the earlier ones. An entry at whole
+  // laps whose slot it takes then holds 255 and one lap fewer, and keeps its
+  // slot.
   always_ff @(posedge r_clk) begin
     r_body_q   <= i2_body_q;
     r_due_q    <= i2_due_q[30:0];
-    r_taken_q  <= i2_taken_q;
+    r_taken_q  <= i2_taken_q + 2'(take);
     r_again_q  <= i2_again_q;
     r_behind_q <= i2_behind;
     r_slot_q   <= i2_slot;
-    r_ahead_q  <= (take && (i2_ahead != '0)) ? i2_ahead - 1'b1 : i2_ahead;
+    r_ahead_q  <= (take && !i2_behind) ? i2_ahead - 1'b1 : i2_ahead;
   end
 
-  // whole laps of the distance in slots. The lanes defer by at most
-  // 536,838,144 units and the lag stays under a lap, so the count fits.
+  // whole laps of the distance in slots, from the pointer after a take in
+  // stage 2. The lanes defer by at most 536,838,144 units and the lag stays
+  // under a lap, so the count fits.
   assign r_distance = r_due_q[30:1] - 30'(!r_due_q[0]) - 30'(r_taken_q);
   assign r_laps     = r_again_q ? r_due_q[LAPS_W-1:0] : r_behind_q ? '0 : r_distance[8 +: LAPS_W];
 
@@ -577,7 +581,11 @@ module shp_calendar
 
   // no take while an insertion waits, so the slot distances it holds stay
   // true. Every wait starts at the commit or at a prefetch read.
-  assign pipe_hold = (c_valid_q && !commit) || (r_valid_q && fill_now);
+  // An insertion in stage 3 whose slot is the next to be taken also holds the
+  // take for that cycle, so that it joins the list at its commit rather than
+  // lose its slot.
+  assign pipe_hold = (c_valid_q && !commit) || (r_valid_q && fill_now)
+                  || (r_valid_q && (r_ahead_q == '0) && !r_behind_q);
 
   // No take while the output queue holds an entry going round again. One that
   // waited there for a whole lap behind a stalled lane would otherwise find its
@@ -751,6 +759,13 @@ module shp_calendar
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  // the take waits for an insertion at distance zero, never for a round again
+  always @(posedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && r_valid_q && r_again_q) begin
+      assert (r_ahead_q != '0) else $error("shp_calendar: round again at distance zero");
     end
   end
 

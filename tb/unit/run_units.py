@@ -58,13 +58,7 @@ BENCHES = {
 # runs that fail on the frozen RTL, by bench and first plusarg ("default" for
 # none). Such a run is reported with its log and must keep failing, so that a
 # fix shows up as a failure here.
-SLOT_LATE = "an entry with laps whose slot is taken between slot computation and commit leaves a slot late"
-KNOWN_MISSES = {
-    ("calendar", "+exact_race"): SLOT_LATE,
-    ("calendar", "+take_race"): SLOT_LATE + ", four times at 256 slots",
-    ("calendar", "+forced_lag"): SLOT_LATE + ", once behind the held lane",
-    ("calendar", "default"): SLOT_LATE + ", once two slots late in a catch-up",
-}
+KNOWN_MISSES = {}
 
 
 def known_miss(name, plusargs):

@@ -36,6 +36,7 @@ module shp_calendar_tb
     int                passes;
     longint            due_slot;
     longint            computed;
+    longint            read;
     int                raced_laps;
   } record_t;
 
@@ -133,6 +134,9 @@ module shp_calendar_tb
   int      exact_checked;
   int      taken_held [SLOTS];
   int      raced_held;
+  int      raced_stage [2];
+  int      joined;
+  int      joined_full;
   int      waits [longint];
   int      commit_waits [longint];
   int      bound_checked;
@@ -154,6 +158,8 @@ module shp_calendar_tb
   longint  stall_total;
   longint  stall_mark;
   longint  walked_at [longint];
+  longint  next_total;
+  longint  next_at [longint];
   longint  next_start;
 
   // pointer lag, in slots
@@ -281,9 +287,11 @@ module shp_calendar_tb
           record.passes     = 0;
           record.due_slot   = record.due_start / SLOT_CYCLES - 1;
           record.computed   = -1;
+          record.read       = -1;
           record.raced_laps = -1;
           if (!walked_at.exists(record.due_start)) begin
             walked_at[record.due_start] = (record.due_start < next_start) ? walked_total : -1;
+            next_at[record.due_start]   = (record.due_start < next_start) ? next_total : -1;
           end
           if (lag_seen > accept_lag_max) begin
             accept_lag_max = lag_seen;
@@ -308,14 +316,16 @@ module shp_calendar_tb
 
   // extractions: exactly once, on the pass they were placed for, never before
   // the slot starts, and within the interface bound. The bound counts from
-  // the slot start and adds two cycles for each entry walked since then and
-  // every stalled egress cycle since the pointer was last in step.
+  // the slot start and adds two cycles for each entry walked since then, one
+  // for each insertion that could hold a take since then, and every stalled
+  // egress cycle since the pointer was last in step.
   always @(posedge clk) begin
     if (rst_n && ((ext_valid & ext_ready) != '0)) begin
       longint  handle;
       record_t record;
       int      lane;
       longint  walked;
+      longint  waited;
       longint  stalled;
       longint  bound;
       longint  late;
@@ -357,8 +367,10 @@ module shp_calendar_tb
         end
         walked  = (walked_at.exists(record.due_start) && walked_at[record.due_start] >= 0)
                 ? walked_total - walked_at[record.due_start] : 0;
+        waited  = (next_at.exists(record.due_start) && next_at[record.due_start] >= 0)
+                ? next_total - next_at[record.due_start] : 0;
         stalled = stall_total - record.stall_from;
-        bound   = 2 * SLOT_CYCLES + (record.due - record.inserted + 4095) / 4096 + 2 * walked + stalled;
+        bound   = 2 * SLOT_CYCLES + (record.due - record.inserted + 4095) / 4096 + 2 * walked + waited + stalled;
         late    = wall - record.due_start;
         bound_checked++;
         if (late > worst_late) begin
@@ -409,6 +421,9 @@ module shp_calendar_tb
         raced_full   += int'(laps > 0 && taken_held[8'(k)] >= 32);
         raced_waited += int'(laps > 0 && waits.exists(handle));
         raced_held   += int'(laps > 0 && commit_waits.exists(handle));
+        if (laps > 0) begin
+          raced_stage[(k < board[handle].read) ? 0 : 1]++;
+        end
       end
     end
   endtask
@@ -438,6 +453,10 @@ module shp_calendar_tb
         expected = pointer;
       end
       race_count(handle);
+      if (laps > 0 && dut.take && target == 8'(pointer)) begin
+        joined++;
+        joined_full += int'(occupied[target] >= 32);
+      end
       if (position != expected) begin
         fail($sformatf("handle %h due %0d placed in slot %0d with %0d laps for slot %0d, expected %0d (pointer %0d)",
                        handle, board[handle].due, target, laps, position, expected, pointer));
@@ -511,6 +530,12 @@ module shp_calendar_tb
         waits[longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W])]++;
         commit_waits[longint'(dut.c_body_q[HANDLE_LSB +: HANDLE_W])]++;
       end
+      if (dut.r_move && !dut.r_again_q && !dut.r_behind_q && dut.r_ahead_q == '0) begin
+        next_total++;
+      end
+      if (dut.r_move && !dut.r_again_q && board.exists(longint'(dut.r_body_q[HANDLE_LSB +: HANDLE_W]))) begin
+        board[longint'(dut.r_body_q[HANDLE_LSB +: HANDLE_W])].read = pointer;
+      end
       if (dut.r_valid_q && !dut.r_move && !dut.r_again_q) begin
         waits[longint'(dut.r_body_q[HANDLE_LSB +: HANDLE_W])]++;
       end
@@ -558,6 +583,7 @@ module shp_calendar_tb
       while (next_start <= wall) begin
         if (walked_at.exists(next_start) && walked_at[next_start] < 0) begin
           walked_at[next_start] = walked_total;
+          next_at[next_start]   = next_total;
         end
         next_start += SLOT_CYCLES;
       end
@@ -608,6 +634,7 @@ module shp_calendar_tb
     end
     if (board.size() == 0) begin
       walked_at.delete();
+      next_at.delete();
     end
   endtask
 
@@ -627,6 +654,7 @@ module shp_calendar_tb
     board.delete();
     slot_of.delete();
     walked_at.delete();
+    next_at.delete();
     walk_cycles.delete();
     walk_entries.delete();
     for (int s = 0; s < SLOTS; s++) begin
@@ -701,9 +729,9 @@ module shp_calendar_tb
   task automatic report(string name, int from);
     $display("%s: %0d extracted, %0d re-placements so far, worst %0d cycles after the slot start, %0d under the bound, %0d counted from the due time",
              name, extracted_count - from, replaced, worst_late, worst_margin, worst_due_margin);
-    $display("%s: raced so far with 0, 1 and more laps, one take %0d %0d %0d, two takes %0d %0d %0d; %0d in a slot of 32 or more, %0d waited in the pipeline, %0d of them at the commit, %0d checked for an exact release",
+    $display("%s: raced so far with 0, 1 and more laps, one take %0d %0d %0d, two takes %0d %0d %0d; %0d in a slot of 32 or more, %0d waited in the pipeline, %0d of them at the commit, %0d and %0d taken in stages 2 and 3, %0d checked for an exact release; %0d with laps joined the list in the cycle of its take, %0d of them in a slot of 32 or more",
              name, raced[0][1], raced[1][1], raced[2][1], raced[0][2], raced[1][2], raced[2][2], raced_full,
-             raced_waited, raced_held, exact_checked);
+             raced_waited, raced_held, raced_stage[0], raced_stage[1], exact_checked, joined, joined_full);
   endtask
 
   // many-lap deferrals into an idle calendar. 262,144 and 1,048,576 units are
@@ -830,7 +858,7 @@ module shp_calendar_tb
     // idle wheel: eight entries around each slot start, so a take meets
     // each stage, with laps from none to three
     start = ((wall + 1024) / SLOT_CYCLES) * SLOT_CYCLES;
-    for (int k = 0; k < 40; k++) begin
+    for (int k = 0; k < 56; k++) begin
       for (int offset = 0; offset < 8; offset++) begin
         queue_aimed(lane, aims[(offset + k) % 8], start + SLOT_CYCLES * longint'(k) - 6 + longint'(offset));
         lane = (lane + 1) % LANES;
@@ -1084,8 +1112,8 @@ module shp_calendar_tb
     end
     if ($test$plusargs("exact_race")) begin
       exact_race();
-      finish_bench(raced[0][1] >= 5 && raced[1][1] >= 20 && raced[2][1] >= 20 && raced[1][2] >= 10 && raced[2][2] >= 10
-                   && raced_full >= 10 && raced_held >= 2 && exact_checked == raced[1][1] + raced[2][1] + raced[1][2]
+      finish_bench(raced[0][1] >= 5 && raced[1][1] >= 15 && raced[2][1] >= 10 && raced[1][2] >= 8 && raced[2][2] >= 8
+                   && raced_full >= 3 && raced_held >= 2 && joined >= 40 && joined_full >= 4 && exact_checked == raced[1][1] + raced[2][1] + raced[1][2]
                    + raced[2][2]);
     end
     if ($test$plusargs("forced_lag")) begin
