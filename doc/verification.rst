@@ -16,8 +16,9 @@ takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. Four calendar runs are listed at present: ``exact_race``, ``take_race``,
-``forced_lag`` and the default run, each for the late placement described at the end of this section.
+removed together with the fix. No run is listed at present. Until the calendar kept a raced entry's slot, four
+calendar runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late
+placement described at the end of this section.
 
 The calendar bench follows every descriptor through the lap count of the Warthog-SHP specification, section Calendar.
 Its first placement must go to the expected slot with the expected lap count, each re-placement must keep the slot and
@@ -25,8 +26,8 @@ lose one lap, and each walk must hand out only entries that are due or carry exa
 Every extraction must come once, to the right lane with its body unchanged and no lap left, on the walk it was placed
 for, never before the start of its due slot, and within the bound of the Warthog-SHP interface, section Shaping. The
 bound counts the slot-rounded due time, 256 cycles, 1/4096 of the delay, two cycles for each entry walked since that
-slot started, and each cycle in which a stalled lane held the output queue. While the lag is 256 slots or more, no
-lane may be offered an insertion. The runs:
+slot started, one cycle for each insertion since then that could hold a take, and each cycle in which a stalled lane
+held the output queue. While the lag is 256 slots or more, no lane may be offered an insertion. The runs:
 
 ================== ================================================================================================
 Run                Case
@@ -38,7 +39,7 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
 ``take_race``      distances of 255, 256 and 257 slots started at every cycle of a slot, so that a take meets the
                    insertion at each stage
 ``exact_race``     entries whose slot is taken between slot computation and commit, with no lap (the control), one lap
-                   and two or three: around every slot start of an idle wheel, in the catch-up after 16 stalls of one
+                   and two or three: around 56 slot starts of an idle wheel, in the catch-up after 16 stalls of one
                    lane (two takes in the pipeline), and around the take of a slot that holds all other entries, where
                    a lone raced entry waits for a store at the commit
 ``forced_lag``     the output held until the pointer lags 296 slots, with an insertion at a lag of 255 slots and the
@@ -74,18 +75,26 @@ Delay (units) Laps    Late (cycles) Bound       Outcome
 ============= ======= ============= =========== =======
 
 An entry is raced when a take after its slot computation (stage 2) and before its commit takes the slot of its due
-time, or a slot a whole number of laps before it. The bench notes the pointer at slot computation and at commit, and
-counts raced entries by the laps left and by the takes in between. A raced entry with one lap or more must be placed
-exactly and leave on the walk of its due slot. One without laps goes to the next slot to be extracted and may leave a
-slot late, within the bound. The bench allowed no late form for entries with laps in any run.
+time, or a slot a whole number of laps before it. The bench notes the pointer at slot computation, at stage 3 and at
+commit, and counts raced entries by the laps left, by the takes in between and by the stage of the take. It also
+counts entries with laps that joined their slot's list in the cycle of its take. A raced entry with one lap or more
+must be placed exactly and leave on the walk of its due slot. One without laps goes to the next slot to be extracted
+and may leave a slot late, within the bound. No run allows a late form for entries with laps.
 
-In release 1.1 such an entry goes to the next slot with its lap count unchanged and leaves one slot late, or two
-slots late after two takes. The ``exact_race`` run raced 143 entries, 10 of them without laps, and every one of the
-133 with laps was placed late and left late, 102 by one slot and 31 by two. They include 42 with two takes in the
-pipeline, 16 raced by the take of a slot of 32 entries or more, 55 that waited in the pipeline, and 4 that waited at
-the commit. The same form fails ``take_race`` four times at a distance of 256 slots, the default run once two slots
-late in a catch-up and ``forced_lag`` once behind the held lane. Each of these releases stayed within the bound of
-the Warthog-SHP interface, section Shaping.
+In release 1.1 a raced entry with laps went to the next slot with its lap count unchanged and left one slot late, or
+two after two takes. With the present bench, ``exact_race`` on release 1.1's calendar raced 163 entries, 14 of them
+without laps. Every one of the 149 with laps was placed late and left late, 118 by one slot and 31 by two. Of these,
+82 lost their slot in stage 2 and 67 in stage 3, 42 saw two takes in the pipeline, 16 were raced by the take of a
+slot of 32 entries or more, 61 waited in the pipeline and 4 waited at the commit. The same form failed ``take_race``
+four times at a distance of 256 slots, the default run once two slots late in a catch-up, and ``forced_lag`` once
+behind the held lane. Each of these releases stayed within the bound of the Warthog-SHP interface, section Shaping.
+
+With the calendar of the Warthog-SHP specification, section Calendar (Taking a list), every calendar run passes.
+``exact_race`` raced 93 entries, 21 of them without laps. All 72 with laps lost their slot in stage 2, 26 of them with
+two takes in the pipeline, and each left on the walk of its due slot. No slot is now taken in stage 3: 88 entries
+with laps, 8 of them in a slot of 32 entries or more, joined their list in the cycle of its take instead. These
+figures are the bench's summary lines in the log of ``tb/unit/run_units.py``. Those of release 1.1 come from the
+same bench built with ``rtl/release_1_1/shp_calendar.sv`` in place of the present calendar.
 
 Top testbench
 -------------
@@ -298,6 +307,15 @@ Known weaknesses
 * With the decrement of the held slot distance on a take removed from the calendar's RTL, every unit run still passes.
   The change moves only the source of the slot's head (prefetch flops, SRAM word or held copy) in a cycle where the
   benches see the same head either way. No run separates the two.
+* A take waits a cycle for an insertion in stage 3 whose slot it would take. The bench's bound allows a cycle for each
+  insertion that could hold a take, counted from the calendar's stage 3 registers whether or not a take was waiting,
+  so it is looser than the rule by those cycles. No run holds the pointer back with a long stream of such insertions.
+* ``exact_race`` raced no entry without laps twice, because the Warthog-SHP specification, section Calendar, shows that
+  it cannot happen. Only 4 raced entries with laps waited at the commit for a store.
+* The calendar change was checked by the unit runs and by sign-off's bench and coverage checks at both levels
+  (``--only bench,coverage``), which passed with 996.2 releases in 1,000 cycles and a conforming latency of 12
+  cycles, as before. Sign-off's mutants, gate-level runs and layout checks were not rerun on it, and the base layouts
+  still hold release 1.1's calendar.
 * The top testbench's ring access check allows 60 ring cycles, which suits the 1.7 ns ring clock of the sign-off
   runs. Run ``core_reset`` with ``+ring_ns=10`` fails it, because an access held across the reset and the sweep takes
   101 ring cycles, which the Warthog-SHP interface, section Resets and modes, allows. The check does not scale with

@@ -285,19 +285,31 @@ def placement(pointer, distance):
 @dataclass
 class CalendarModel:
     """Slot lists of the calendar in whole slots.  A take walks the pointer's slot: an entry with laps left goes back
-    into the same slot with one lap fewer, and the others are due and leave in walk order.  An entry whose slot is
-    taken between its slot computation and its commit goes to the next slot to extract with its laps unchanged."""
+    into the same slot with one lap fewer, and the others are due and leave in walk order.  An insertion's slot is
+    computed before it commits, and a take in between may take that slot: an entry with laps then keeps the slot with
+    one lap fewer, and one without goes to the next slot to extract."""
     pointer: int = 0
     lists: dict = field(default_factory=dict)
+    takes: int = 0
 
-    def insert(self, name, distance, taken_before_commit=0):
-        """Place an entry distance slots from the pointer.  taken_before_commit counts the takes between its slot
-        computation and its commit, which the caller then makes with take()."""
+    def compute(self, distance):
+        """Slot computation of an entry distance slots from the pointer: its slot, its laps and the takes so far."""
         slot, laps = placement(self.pointer, distance)
-        if taken_before_commit and (slot - self.pointer) % SLOTS < taken_before_commit:
-            slot = (self.pointer + taken_before_commit) % SLOTS
+        return slot, laps, self.takes
+
+    def commit(self, name, computed):
+        """Commit of an entry whose slot was computed earlier, after the takes that the caller made since."""
+        slot, laps, takes = computed
+        if (slot - self.pointer) % SLOTS >= SLOTS - (self.takes - takes):
+            if laps:
+                laps -= 1
+            else:
+                slot = self.pointer
         self.lists.setdefault(slot, []).insert(0, [name, laps])
         return slot, laps
+
+    def insert(self, name, distance):
+        return self.commit(name, self.compute(distance))
 
     def take(self):
         walked = self.lists.pop(self.pointer, [])
@@ -306,18 +318,20 @@ class CalendarModel:
         if again:
             self.lists[self.pointer] = again[::-1]
         self.pointer = (self.pointer + 1) % SLOTS
+        self.takes += 1
         return due
 
     def held(self):
         return sum(len(entries) for entries in self.lists.values())
 
 
-def release_bound(due_cycle, delay_cycles, ahead=0, walked_lagging=0, stall_cycles=0):
+def release_bound(due_cycle, delay_cycles, ahead=0, walked_lagging=0, stall_cycles=0, held_takes=0):
     """Latest release of a deferred descriptor after the interface's shaping bound: two slots and 1/4096 of its
     delay after its due time, however many laps it waits, two cycles for each entry ahead of it in its slot's walk or
-    walked while the pointer lags, and every cycle that egress stalls."""
+    walked while the pointer lags, a cycle for each take held by an insertion into the slot being taken, and every
+    cycle that egress stalls."""
     return (due_cycle + 2 * SLOT_CYCLES + ceil_div(delay_cycles, 4096) + 2 * (ahead + walked_lagging)
-            + stall_cycles)
+            + held_takes + stall_cycles)
 
 
 def release_window(due_low, due_high, delay_high, skew=16, slack=112):

@@ -126,15 +126,55 @@ class CalendarTest(unittest.TestCase):
 
     def test_slot_taken_before_commit(self):
         calendar = m.CalendarModel(pointer=7)
-        self.assertEqual(calendar.insert("a", 256, taken_before_commit=1), (8, 1))
-        self.assertEqual(calendar.insert("b", 257, taken_before_commit=1), (8, 1))
-        self.assertEqual(calendar.insert("c", 255, taken_before_commit=1), (6, 0))
-        self.assertEqual(calendar.insert("d", 0, taken_before_commit=2), (9, 0))
+        computed = {name: calendar.compute(distance)
+                    for name, distance in (("a", 256), ("b", 257), ("c", 255), ("d", 0), ("e", 512), ("f", 1))}
+        calendar.take()
+        self.assertEqual(calendar.commit("a", computed["a"]), (7, 0))
+        self.assertEqual(calendar.commit("b", computed["b"]), (8, 1))
+        self.assertEqual(calendar.commit("c", computed["c"]), (6, 0))
+        self.assertEqual(calendar.commit("d", computed["d"]), (8, 0))
+        self.assertEqual(calendar.commit("e", computed["e"]), (7, 1))
+        calendar.take()
+        self.assertEqual(calendar.commit("f", computed["f"]), (9, 0))
+
+    def test_raced_release_exact(self):
+        # entries with laps leave on the take of their due slot whatever takes fall between slot computation and
+        # commit; those without leave at most as many slots late as there were takes
+        rng = random.Random(11)
+        calendar = m.CalendarModel()
+        wanted = {}
+        name = 0
+        while calendar.takes < 4000:
+            batch = []
+            for _ in range(rng.randrange(1, 4)):
+                distance = rng.choice([0, 1, 2, 255, 256, 257, 511, 512, 513, 768, rng.randrange(0, 3000)])
+                batch.append((name, distance, calendar.compute(distance)))
+                wanted[name] = (calendar.takes + distance, distance >= m.SLOTS)
+                name += 1
+            for _ in range(rng.randrange(0, 3)):
+                self.check_released(calendar, wanted)
+            for entry, _, computed in batch:
+                calendar.commit(entry, computed)
+            for _ in range(rng.randrange(0, 3)):
+                self.check_released(calendar, wanted)
+        while calendar.held():
+            self.check_released(calendar, wanted)
+        self.assertEqual(wanted, {})
+
+    def check_released(self, calendar, wanted):
+        at = calendar.takes
+        for entry in calendar.take():
+            due, with_laps = wanted.pop(entry)
+            if with_laps:
+                self.assertEqual(at, due)
+            else:
+                self.assertTrue(due <= at <= due + 2)
 
     def test_release_bound(self):
         self.assertEqual(m.release_bound(1000, 4096), 1000 + 256 + 1)
         self.assertEqual(m.release_bound(1000, 4097, ahead=3, walked_lagging=2, stall_cycles=50),
                          1000 + 256 + 2 + 10 + 50)
+        self.assertEqual(m.release_bound(1000, 4096, ahead=1, held_takes=2), 1000 + 256 + 1 + 2 + 2)
 
 
 class BucketTest(unittest.TestCase):
