@@ -27,7 +27,10 @@ Every extraction must come once, to the right lane with its body unchanged and n
 for, never before the start of its due slot, and within the bound of the Warthog-SHP interface, section Shaping. The
 bound counts the slot-rounded due time, 256 cycles, 1/4096 of the delay, two cycles for each entry walked since that
 slot started, one cycle for each insertion since then that could hold a take, and each cycle in which a stalled lane
-held the output queue. While the lag is 256 slots or more, no lane may be offered an insertion. The runs:
+held the output queue. While the lag is 256 slots or more, no lane may be offered an insertion. Every commit into the
+next slot to be extracted must take that slot's head from the prefetch flops, and every other commit from the SRAM
+word, the last commit or the held copy. This check reads the calendar's choice of source, because the two sources
+hold the same head at every commit. The runs:
 
 ================== ================================================================================================
 Run                Case
@@ -95,6 +98,24 @@ two takes in the pipeline, and each left on the walk of its due slot. No slot is
 with laps, 8 of them in a slot of 32 entries or more, joined their list in the cycle of its take instead. These
 figures are the bench's summary lines in the log of ``tb/unit/run_units.py``. Those of release 1.1 come from the
 same bench built with ``rtl/release_1_1/shp_calendar.sv`` in place of the present calendar.
+
+The decrement of the held slot distance on a take was removed, in a copy of the RTL only, in three ways. Each is
+caught:
+
+============================================ =========================================================================
+Change                                       Outcome
+============================================ =========================================================================
+present calendar, decrement removed          ``exact_race`` fails with 272 errors at the ports and 30 of the head's
+                                             source: an entry with laps whose slot is taken in stage 2 goes to the
+                                             next slot with one lap fewer and leaves 255 slots early. The default run,
+                                             ``take_race``, ``forced_lag`` and ``walk_reset`` fail too
+present calendar, decrement removed only     ``exact_race`` fails with 8 errors at the ports and 30 of the head's
+where release 1.1 had it (distances other    source, ``forced_lag`` with 2 at the ports. An entry whose distance falls
+than zero)                                   to zero in stage 2 no longer holds the take and leaves a slot late. The
+                                             default run, ``take_race`` and ``walk_reset`` fail by the head's source
+release 1.1's calendar, decrement removed    the head's source check fails in the default run, ``take_race``,
+                                             ``walk_reset`` and ``exact_race``, which release 1.1 fails anyway
+============================================ =========================================================================
 
 Top testbench
 -------------
@@ -304,9 +325,10 @@ Known weaknesses
   and in the first two or three passes only.
 * The unit bench gives exact delays, so the bound's 1/4096 term is never used there, and it reads internal signals of
   the calendar, so a renamed signal breaks its build.
-* With the decrement of the held slot distance on a take removed from the calendar's RTL, every unit run still passes.
-  The change moves only the source of the slot's head (prefetch flops, SRAM word or held copy) in a cycle where the
-  benches see the same head either way. No run separates the two.
+* The check of the head's source reads the calendar's choice between the prefetch flops and the SRAM word. The two
+  hold the same head at every commit that the benches make, so on release 1.1's calendar the removal of the take
+  decrement of the held slot distance shows only there, never at the ports. It was neither proved equal at the
+  calendar's ports nor shown to differ there.
 * A take waits a cycle for an insertion in stage 3 whose slot it would take. The bench's bound allows a cycle for each
   insertion that could hold a take, counted from the calendar's stage 3 registers whether or not a take was waiting,
   so it is looser than the rule by those cycles. No run holds the pointer back with a long stream of such insertions.

@@ -472,6 +472,12 @@ module shp_calendar_tb
       end
       board[handle].laps = laps;
     end
+    // the next slot to extract takes its head from the prefetch flops, the
+    // other slots from the SRAM word, the last commit or the held copy
+    if ((target == 8'(pointer)) != dut.at_next) begin
+      fail($sformatf("handle %h committed to slot %0d, pointer %0d, with the head of the %s", handle, target,
+                     8'(pointer), dut.at_next ? "prefetch flops" : "SRAM word"));
+    end
     slot_of[handle] = target;
     occupied[target]++;
     waits.delete(handle);
