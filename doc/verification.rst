@@ -9,14 +9,16 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (six runs), ingress, lane (two
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (seven runs), ingress, lane (two
 seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
 takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. No run is listed at present.
+removed together with the fix. No run is listed at present. Until the calendar kept a raced entry's slot, four
+calendar runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late
+placement described at the end of this section.
 
 The calendar bench follows every descriptor through the lap count of the Warthog-SHP specification, section Calendar.
 Its first placement must go to the expected slot with the expected lap count, each re-placement must keep the slot and
@@ -24,8 +26,11 @@ lose one lap, and each walk must hand out only entries that are due or carry exa
 Every extraction must come once, to the right lane with its body unchanged and no lap left, on the walk it was placed
 for, never before the start of its due slot, and within the bound of the Warthog-SHP interface, section Shaping. The
 bound counts the slot-rounded due time, 256 cycles, 1/4096 of the delay, two cycles for each entry walked since that
-slot started, and each cycle in which a stalled lane held the output queue. While the lag is 256 slots or more, no
-lane may be offered an insertion. The runs:
+slot started, one cycle for each insertion since then that could hold a take, and each cycle in which a stalled lane
+held the output queue. While the lag is 256 slots or more, no lane may be offered an insertion. Every commit into the
+next slot to be extracted must take that slot's head from the prefetch flops, and every other commit from the SRAM
+word, the last commit or the held copy. This check reads the calendar's choice of source, because the two sources
+hold the same head at every commit. The runs:
 
 ================== ================================================================================================
 Run                Case
@@ -36,6 +41,10 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
 ``one_slot``       64 entries of one lane in one slot, each with one to four laps, the walks timed
 ``take_race``      distances of 255, 256 and 257 slots started at every cycle of a slot, so that a take meets the
                    insertion at each stage
+``exact_race``     entries whose slot is taken between slot computation and commit, with no lap (the control), one lap
+                   and two or three: around 56 slot starts of an idle wheel, in the catch-up after 16 stalls of one
+                   lane (two takes in the pipeline), and around the take of a slot that holds all other entries, where
+                   a lone raced entry waits for a store at the commit
 ``forced_lag``     the output held until the pointer lags 296 slots, with an insertion at a lag of 255 slots and the
                    lanes' longest delay (1,048,512 laps), and one lane held for more than a lap with an entry going round
                    again queued behind it
@@ -68,10 +77,45 @@ Delay (units) Laps    Late (cycles) Bound       Outcome
 2^25          65,536  83            524,546     met
 ============= ======= ============= =========== =======
 
-An entry whose target slot is taken between its slot computation and its commit goes to the next slot with its lap
-count unchanged, so it leaves one slot late. The ``take_race`` run met this four times at a distance of 256 slots, and
-the default run twice during a catch-up, once two slots late. Each stayed within the bound, and the bench allows the
-lateness only in that form.
+An entry is raced when a take after its slot computation (stage 2) and before its commit takes the slot of its due
+time, or a slot a whole number of laps before it. The bench notes the pointer at slot computation, at stage 3 and at
+commit, and counts raced entries by the laps left, by the takes in between and by the stage of the take. It also
+counts entries with laps that joined their slot's list in the cycle of its take. A raced entry with one lap or more
+must be placed exactly and leave on the walk of its due slot. One without laps goes to the next slot to be extracted
+and may leave a slot late, within the bound. No run allows a late form for entries with laps.
+
+In release 1.1 a raced entry with laps went to the next slot with its lap count unchanged and left one slot late, or
+two after two takes. With the present bench, ``exact_race`` on release 1.1's calendar raced 163 entries, 14 of them
+without laps. Every one of the 149 with laps was placed late and left late, 118 by one slot and 31 by two. Of these,
+82 lost their slot in stage 2 and 67 in stage 3, 42 saw two takes in the pipeline, 16 were raced by the take of a
+slot of 32 entries or more, 61 waited in the pipeline and 4 waited at the commit. The same form failed ``take_race``
+four times at a distance of 256 slots, the default run once two slots late in a catch-up, and ``forced_lag`` once
+behind the held lane. Each of these releases stayed within the bound of the Warthog-SHP interface, section Shaping.
+
+With the calendar of the Warthog-SHP specification, section Calendar (Taking a list), every calendar run passes.
+``exact_race`` raced 93 entries, 21 of them without laps. All 72 with laps lost their slot in stage 2, 26 of them with
+two takes in the pipeline, and each left on the walk of its due slot. No slot is now taken in stage 3: 88 entries
+with laps, 8 of them in a slot of 32 entries or more, joined their list in the cycle of its take instead. These
+figures are the bench's summary lines in the log of ``tb/unit/run_units.py``. Those of release 1.1 come from the
+same bench built with ``rtl/release_1_1/shp_calendar.sv`` in place of the present calendar.
+
+The decrement of the held slot distance on a take was removed, in a copy of the RTL only, in three ways. Each is
+caught:
+
+============================================ =========================================================================
+Change                                       Outcome
+============================================ =========================================================================
+present calendar, decrement removed          ``exact_race`` fails with 272 errors at the ports and 30 of the head's
+                                             source: an entry with laps whose slot is taken in stage 2 goes to the
+                                             next slot with one lap fewer and leaves 255 slots early. The default run,
+                                             ``take_race``, ``forced_lag`` and ``walk_reset`` fail too
+present calendar, decrement removed only     ``exact_race`` fails with 8 errors at the ports and 30 of the head's
+where release 1.1 had it (distances other    source, ``forced_lag`` with 2 at the ports. An entry whose distance falls
+than zero)                                   to zero in stage 2 no longer holds the take and leaves a slot late. The
+                                             default run, ``take_race`` and ``walk_reset`` fail by the head's source
+release 1.1's calendar, decrement removed    the head's source check fails in the default run, ``take_race``,
+                                             ``walk_reset`` and ``exact_race``, which release 1.1 fails anyway
+============================================ =========================================================================
 
 Top testbench
 -------------
@@ -337,9 +381,19 @@ Known weaknesses
   and in the first two or three passes only.
 * The unit bench gives exact delays, so the bound's 1/4096 term is never used there, and it reads internal signals of
   the calendar, so a renamed signal breaks its build.
-* With the decrement of the held slot distance on a take removed from the calendar's RTL, every unit run still passes.
-  The change moves only the source of the slot's head (prefetch flops, SRAM word or held copy) in a cycle where the
-  benches see the same head either way. No run separates the two.
+* The check of the head's source reads the calendar's choice between the prefetch flops and the SRAM word. The two
+  hold the same head at every commit that the benches make, so on release 1.1's calendar the removal of the take
+  decrement of the held slot distance shows only there, never at the ports. It was neither proved equal at the
+  calendar's ports nor shown to differ there.
+* A take waits a cycle for an insertion in stage 3 whose slot it would take. The bench's bound allows a cycle for each
+  insertion that could hold a take, counted from the calendar's stage 3 registers whether or not a take was waiting,
+  so it is looser than the rule by those cycles. No run holds the pointer back with a long stream of such insertions.
+* ``exact_race`` raced no entry without laps twice, because the Warthog-SHP specification, section Calendar, shows that
+  it cannot happen. Only 4 raced entries with laps waited at the commit for a store.
+* The calendar change was checked by the unit runs and by sign-off's bench and coverage checks at both levels
+  (``--only bench,coverage``), which passed with 996.2 releases in 1,000 cycles and a conforming latency of 12
+  cycles, as before. Sign-off's mutants, gate-level runs and layout checks were not rerun on it, and the base layouts
+  still hold release 1.1's calendar.
 * The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
   for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
   the bound stretches an access in the bench, not in the design.
