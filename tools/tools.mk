@@ -23,3 +23,6 @@ tool-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(OPENROAD) $(SIGNOFF) $(PYTHON) poppy eqcheck verilator klayout; do \
 	   command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	 done
+
+# the patch of a metal-only ECO, mapped onto the spare cells
+patch_map_cmd = $(GATESYN) tools/patch_map.tcl
