@@ -61,3 +61,6 @@ set hold_margin 10
 
 # routing starts from global routes within this setup slack, in ps
 set route_least_slack -10
+
+# metal-only ECO: layers for the patch's wires
+set eco_layers M2-M4
