@@ -392,3 +392,4 @@ clock-check-fails:
 	@if $(PYTHON) flow/clock_check.py build/check_fail/clock/flat_figures_func.txt | grep -q 'FAIL skew 130.0 ps'; then \
 	   echo "clock-check-fails: skew caught, as it must be"; \
 	 else echo "clock-check-fails: the skew was not caught"; exit 1; fi
+include flow/patch.mk
