@@ -22,7 +22,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
         abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
         pass-through-check pass-through-check-fails pass-through-check-chained base-rtl-check base-rtl-check-fails \
-        spare-check spare-check-fails
+        spare-check spare-check-fails top-base-check top-base-check-fails
 
 all: finish-pipe finish-top flat pictures report
 
@@ -267,6 +267,8 @@ signoff: finish-pipe finish-top flat views
 	 $(SIGNOFF) run signoff/shp_pipe.toml --out build/signoff/shp_pipe || status=1; \
 	 $(SIGNOFF) run signoff/shp_top.toml --out build/signoff/shp_top || status=1; \
 	 $(PYTHON) flow/flow_check.py shp_pipe shp_top --stage eco || status=1; \
+	 $(PYTHON) flow/flow_check.py shp_pipe shp_top --stage final || status=1; \
+	 $(MAKE) base-rtl-check base-rtl-check-fails top-base-check top-base-check-fails patch-check-fails || status=1; \
 	 $(PYTHON) flow/check_floorplan.py shp_pipe build/shp_pipe/final.def || status=1; \
 	 $(PYTHON) flow/check_floorplan.py shp_top build/shp_top/final.def || status=1; \
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \
@@ -325,6 +327,23 @@ spare-check-fails:
 	      && grep -q "^FAIL shp_pipe: spare_5_xor/B is unconnected" build/check_fail/spares/check.log; then \
 	   grep "^FAIL" build/check_fail/spares/check.log; echo "spare-check-fails: caught, as it must be"; \
 	 else cat build/check_fail/spares/check.log; echo "spare-check-fails: the check failed for another reason"; exit 1; fi
+
+# the top keeps its own layout through the pipe's fix: its final DEF is its base DEF
+top-base-check: final-top
+	@$(PYTHON) flow/same_layout.py build/shp_top/base.def build/shp_top/final.def
+
+# the check must reject a top whose final layout has one cell moved by a site
+top-base-check-fails:
+	@rm -rf build/check_fail/top_base && mkdir -p build/check_fail/top_base
+	@$(PYTHON) -c 'import re; text = open("build/shp_top/final.def").read(); \
+	  text = re.sub(r"(\n\s*- spare_1_inv0 \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  open("build/check_fail/top_base/final.def", "w").write(text)'
+	@if $(PYTHON) flow/same_layout.py build/shp_top/base.def build/check_fail/top_base/final.def \
+	     > build/check_fail/top_base/check.log; then \
+	   echo "top-base-check-fails: the moved cell was not caught"; exit 1; \
+	 elif grep -q "^  final: - spare_1_inv0 " build/check_fail/top_base/check.log; then \
+	   echo "top-base-check-fails: caught, as it must be"; \
+	 else cat build/check_fail/top_base/check.log; echo "top-base-check-fails: failed for another reason"; exit 1; fi
 
 validate:
 	$(SIGNOFF) validate signoff/shp_pipe.toml

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 set patch $env(PATCH)
-set build $patch
+set build $env(FINAL_DIR)
 read_def $patch/eco/patched.def
 set ::clock_tree_built 1
 read_sdc flow/sdc/$level.sdc

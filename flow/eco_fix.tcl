@@ -1,7 +1,7 @@
 source flow/load.tcl
 set base $env(BASE)
 set patch $env(PATCH)
-read_db $base/final.odb
+read_db $base/$env(BASE_NAME).odb
 source $patch/eco/patch.tcl
 set block [ord::get_db_block]
 

@@ -2,9 +2,15 @@ include = ["signoff/shp_pipe.limits.toml", "signoff/shp_pipe.power.toml"]
 design = "designs/shp_pipe.json"
 
 [files]
-synth = "build/shp_pipe/synth.v"
+synth = "build/shp_pipe/patch/synth.v"
 def = "build/shp_pipe/final.def"
 gds = "build/shp_pipe/shp_pipe.gds"
+
+# the final layout is the routed base with the calendar's fix wired onto spare cells, in metal only
+[frozen]
+start = "build/shp_pipe/base.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 
 # the power virus run with ring_clk at its signed-off 10 ns, so that configuration takes longer than the default watchdog
