@@ -1103,6 +1103,7 @@ module shp_calendar_tb
     do_reset();
     wait (init_done);
     cycles(300);
+    findings();
 
     if ($test$plusargs("long_deferral")) begin
       long_deferral();
@@ -1501,5 +1502,7 @@ module shp_calendar_tb
       fail("port active during the memory test");
     end
   end
+
+  `include "shp_calendar_findings.svh"
 
 endmodule
