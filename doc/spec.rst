@@ -145,38 +145,51 @@ and would not cover a single stall of the list walk or a full store. W = 128 lea
 27.3 us holds a deferral of a 64-byte packet at a rate down to 19 Mb/s in one lap.
 
 Slot positions count from the extraction pointer, and the calendar keeps the lag of the pointer behind wall time as
-a count of slots, so no position is ever computed from wrapped times. An insertion at cycle ``t`` with a delay of ``d``
-units targets the first slot that starts at or after cycle ``t + 64 d``. Its distance ``a`` from the pointer, in slots,
-is the lag plus the delay and the phase within the slot, rounded up to whole slots. If that slot is at or behind the
-pointer, the descriptor goes to the next slot to be extracted. Otherwise it goes to slot ``(pointer + a) mod 256`` with
-``floor(a / 256)`` whole laps in bits 127:108 of its entry. A slot is extracted only once wall time has reached its start,
-so no descriptor leaves before it is due. The lag counts exactly up to 65,535 slots and then saturates, which can
-only make a release later. New descriptors wait while the lag is 256 slots or more, so ``a`` stays below 2^28 slots and
-its lap count fits in 20 bits.
+a count of slots, so no position is ever computed from wrapped times. The lag is the number of slots that have started
+and have not been taken. A slot counts as started from its first cycle, so with a lag of 0 the pointer is the slot after
+the one that holds wall time. An insertion is timed from the cycle ``t`` in which the arbiter takes it (stage 0), and
+the lag and the phase ``phi`` within the slot that holds ``t`` are both taken in that cycle. With a delay of ``d`` units
+it targets the first slot that starts at or after cycle ``t + 64 d``, at a distance from the pointer of
 
-Taking a list. Stage 2 computes an insertion's distance from the pointer as it stands, with the takes of stages 0 and
-1 subtracted, and splits it into the slot and the laps. A take can still fall in stage 2, in stage 3 and in the cycle
-of the commit. An entry that commits in the cycle of a take of its slot joins the taken list. An entry whose slot is
-taken before its commit cannot join that list, so the two earlier stages keep the slot from being lost:
+``a = lag + ceil((phi + 64 d) / 128) - 1``
+
+slots. The phase enters as whole units rounded up, which gives the same slot. If the distance left after the takes
+since ``t`` is zero or less, the entry is behind and goes to the next slot to be extracted. Otherwise it goes to slot
+``(pointer + a) mod 256``, counted from the pointer of cycle ``t``, with ``floor(a / 256)`` whole laps in bits 127:108
+of its entry. A slot is extracted only once wall time has reached its start, so no descriptor leaves before it is due.
+The lag counts exactly up to 65,535 slots and then saturates, which can only make a release later. While the lag is
+256 slots or more, the arbiter takes no insertion from a lane, deferrals included, so ``a`` stays below 2^28 slots and
+its lap count fits in 20 bits. Entries going round again still pass, and the lanes keep taking reinsertions while their
+deferrals wait (see Lane), so the walk and the takes go on and the lag falls. ``desc_ready`` does not depend on the lag.
+
+Taking a list. Stage 2 subtracts from ``a`` the takes that fell in the cycle the entry was taken at stage 0 and in the
+cycle it left stage 1, which gives its distance from the pointer as it stands, and splits it into the slot and the laps.
+No take falls while the entry waits in a stage, so no other take is missed. A take can still fall in stage 2, in stage 3
+and in the cycle of the commit. An entry that commits in the cycle of a take of its slot joins the taken list. An entry
+whose slot is taken before its commit cannot join that list, so the two earlier stages keep the slot from being lost:
 
 * A take in stage 2 is counted like those of stages 0 and 1. The distance held in stage 3 is lowered by one slot, and
-  the lap count is formed from the distance after that take. An entry at a whole number of laps from the pointer
-  whose slot is taken there keeps its slot, now 255 slots ahead, with one lap fewer.
+  stage 3 forms the lap count from ``a`` less every take from stage 0 to stage 2, that take included. An entry at a
+  whole number of laps from the pointer whose slot is taken there keeps its slot, now 255 slots ahead, with one lap
+  fewer. A re-placement carries its own lap count less one from stage 0 and is never lowered again, because its slot
+  lies behind the pointer and is not reached for most of a lap. An assertion checks that no re-placement is in stage 3
+  at distance zero.
 * An entry in stage 3 whose slot is the next to be taken, and which is not behind, holds the take for that cycle. The
   take then falls at the entry's commit at the earliest, and the entry joins the list. No other take waits for it.
 
 An entry that is behind, with its due slot at or before the pointer in stage 2, goes to the next slot to be extracted,
-with that slot's head from the prefetch flops, and leaves one slot late when that slot is taken in stage 2 or 3. An
-entry can therefore never be pushed onto a list that has already been walked. A stream of insertions cannot hold the
-pointer back for more than a cycle for each entry it adds to the list being taken, and the reservations bound that
-list. A take also waits while the output queue holds an entry, so a stalled lane stops extraction.
+with that slot's head from the prefetch flops, and leaves a slot late for each take in stages 2 and 3. An entry can
+therefore never be pushed onto a list that has already been walked. A stream of insertions cannot hold the pointer back
+for more than a cycle for each entry it adds to the list being taken, and the reservations bound that list. A take also
+waits while the output queue holds an entry going round again, and a lane that stalls stops the walk once the queue is
+full, so it stops extraction.
 
 =============== ============================================ ====================================================
 Take of the     Entry with ``L`` laps, ``L`` at least 1        Entry with no lap
 entry's slot
 =============== ============================================ ====================================================
 stage 0 or 1    counted at stage 2, no effect                 counted at stage 2, the entry is behind, next slot
-stage 2         own slot, 255 slots ahead, ``L - 1`` laps      behind already, next slot, one slot late
+stage 2         own slot, 255 slots ahead, ``L - 1`` laps      behind (distance 0), next slot, one slot late
 stage 3         waits for the entry, falls at its commit       waits unless the entry is behind
 commit          joins the taken list, is walked and goes       joins the taken list and is released
                 round again with ``L - 1`` laps
@@ -184,22 +197,40 @@ commit          joins the taken list, is walked and goes       joins the taken l
 
 At most two takes fall between stage 2 and the commit, one in each of stages 2 and 3, because a take waits while an
 insertion waits in stage 3 or at the commit. Two come only while the pointer lags behind wall time and takes empty
-slots in consecutive cycles, as in the catch-up after a stall. The take of stage 3 then never takes the entry's
-slot: if stage 2 took it, the entry already keeps it with a lap fewer, and if it is the next slot, the take waits. The
-first of two such slots started more than a slot before the entry was inserted, so it is never the due slot of an
-entry without laps, and such an entry leaves at most one slot late.
+slots in consecutive cycles, as in the catch-up after a stall. The take of stage 3 then never takes the slot of an
+entry that is not behind: if stage 2 took it, the entry already keeps it with a lap fewer, and if it is the next slot,
+the take waits.
+
+A deferral of one unit or more targets a slot that starts at least 64 cycles after stage 0, so without a wait its due
+slot has not started in stages 2 and 3 and cannot be taken there. A commit that waits for a store can hold the stages
+behind it for much longer, up to the length of a walk (243 cycles in the calendar unit run ``late_behind``). Takes wait
+with it, but wall time does not, so the entry's due slot can start meanwhile. The take that falls when the wait ends,
+and the next one if the pointer lags by two, then take the due slot of an entry without laps that is behind in stage 2
+or 3, and it leaves one or two slots late. The walk that held it ran on after its due slot started, while the pointer
+lagged, and each entry walked then adds two cycles to the bound of the Warthog-SHP interface, section Shaping, which
+covers the delay.
 
 An entry that keeps its slot after a take in stage 2 joins the new list of that slot, which the walk of the old list
 also fills with re-placements. Those enter stage 0 after the take, so the entry commits ahead of all of them, and its
-head comes as for any other slot, from the head read of stage 3 and the commits since it. An entry held for in stage
-3 joins a list that can be full, whose walk then takes it like any other entry and puts it round again. A commit can
-wait for a store, and stage 3 gives way for a cycle to each prefetch read. No slot is taken while an insertion waits
-in either place, so the distance held does not change during the wait.
+head comes as for any other slot, from the head read of stage 3 and the commits since it, including the commit in the
+cycle of that read. An entry held for in stage 3 joins a list that can be full, whose walk then takes it like any other
+entry and puts it round again. A commit can wait for a store, and stage 3 gives way for a cycle to each prefetch read.
+No slot is taken while an insertion waits in either place, so the distance held does not change during the wait.
 
-A core reset in mid-walk clears the stage valid flags, the slot-valid flops and the walk, so an entry in flight is
-discarded with the others. The memory test stops the stages, the walk and the pointer from its first cycle, so no
-take or commit falls in it, and the core reset that must follow it clears the calendar. The rule is formed from
-registers that exist, so it adds no flop, and the scan chains and the calendar's scan behaviour are unchanged.
+An entry that commits in the cycle of a take of its slot is taken with the list: the take uses the committed entry as
+the list's head and the count from the prefetch flops plus one, or one if the slot's valid flop is clear, the take's
+clear of the valid flop wins over the commit's set, and the walk reads its first entry in the next cycle, after the
+store write. The prefetch flops hold two head words, the next slot's and the one after it. A take of an odd slot moves
+the second into the first, and the read that refills the second lands two cycles later, which is the earliest that
+the next odd slot can be taken. A take of an occupied even slot in the cycle after an empty odd one therefore finds
+its head in the flops.
+
+A core reset in mid-walk clears the stage valid flags, the slot-valid flops, the walk, the output queue, both free lists
+(all 512 entries free), the pointer and its lag, the prefetch state and the count of entries in use, so an entry in
+flight is discarded with the others and no entry is used twice. The same reset clears the ingress's count of
+reservations. The memory test stops the stages, the walk and the pointer from its first cycle, so no take or commit
+falls in it, and the core reset that must follow it clears the calendar. The rule is formed from registers that exist,
+so it adds no flop, and the scan chains and the calendar's scan behaviour are unchanged.
 
 Store. The two 256x128 store SRAMs hold 512 entries. An entry is the descriptor with the link to the next entry of its
 slot in bits 107:99 and its count of whole laps in bits 127:108. Lists are pushed at the head. Each store has a free
@@ -231,11 +262,13 @@ commit      heads write and store write of the entry into a free entry of the st
 
 A re-placement takes the same pipeline slot, head read and store write as an insertion, so a walk of ``n`` entries with
 laps costs ``n`` insertion slots that the lanes cannot use, and the walk runs at one entry a cycle while the pipeline
-accepts one. The pipeline gives way for one cycle to each prefetch read (one in two slots), and a commit waits one cycle
-when all free entries are in the store that the walk reads in that cycle, so the walk takes one to two cycles an entry.
-A walk of 64 entries of one lane, each with laps, takes 64 to 128 cycles and holds the new descriptors of every lane
-back by as many insertion slots. No slot is taken while the output queue holds an entry, so a re-placement reaches its
-commit long before its slot comes round again, even behind a lane that stalls. The store never blocks a re-placement: every entry in flight
+accepts one. The pipeline gives way for one cycle to each prefetch read (one in two slots). While only one store has a
+free entry ready, a commit waits in every cycle in which the walk reads, unless the walk's address is already known and
+lies in the other store. The wait ends when the walk stops, at the end of its list or with the output queue full, or
+when an entry of the other store is freed. The walk takes one to two cycles an entry. A walk of 64 entries of one lane,
+each with laps, takes 64 to 128 cycles and holds the new descriptors of every lane back by as many insertion slots. No
+slot is taken while the output queue holds an entry going round again, so a re-placement reaches its commit long before
+its slot comes round again, even behind a lane that stalls. The store never blocks a re-placement: every entry in flight
 holds a reservation, and the 512 reservations match the 512 entries, so a free entry exists for each entry in the
 pipeline, and the walk stops when the output queue is full, which leaves both stores to the commit.
 
