@@ -373,3 +373,106 @@ frozen RTL's figure, since the synthesis behind the 69,282 cells is not in the r
 table names run 35. D7 is narrowed: the testbench's ``long_deferral`` run reaches 3.1 laps, so re-placement is
 exercised at the top, but lap counts above 3 are checked only by the calendar's unit bench, whose longest case is
 2^25 units.
+
+
+Review of the take race
+-----------------------
+
+The calendar was changed so that an entry with laps whose slot is taken while it is in the insertion pipeline keeps its
+slot with one lap fewer, or joins the list at its commit. The changed specification, section Calendar, was reviewed
+against the requirements and the Warthog-SHP interface alone, without the RTL. Each finding was then settled against
+the RTL with a run of the calendar unit bench, on the RTL that carries the change: confirmed by a run that fails,
+refuted by a run that passes in exactly the case described, or shown unreachable by an argument and a run. Where the
+fault was in the text, the specification was corrected from the RTL. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A deferral offered while a walk of entries with laps holds stage 0 is timed from the cycle the arbiter takes it,
+       not from its lane's decision, so the wait comes on top of the slot rounding. Confirmed: behind a walk of 126
+       entries, a deferral of 2 units offered 3 or 4 cycles after the take waits 126 cycles at the arbiter and
+       leaves 259 cycles after its due time, against 257. The case as reported, behind 64 entries, leaves 131 to 195
+       cycles after it. The due time is taken as the start of the unit of the offer plus the delay, since the lane
+       decided in that unit or before, and the lane's own cycles after the reinsertion are not in the unit bench.
+     - moderate
+     - Open. Either the interface bound counts the re-placements ahead of a deferral at the arbiter, or the calendar
+       is given the lane's decision cycle.
+     - calendar unit run ``replace_wait``, listed as a known miss
+   * - F2
+     - The distance read as the lag plus the rounded delay and phase is one slot long against the first slot at or
+       after ``t + 64 d``. Refuted for the RTL, which computes ``lag + ceil((phi + 64 d) / 128) - 1``. At lag 0 every
+       phase of a slot against delays of 1 to 4 units is placed in the first slot at or after its due time.
+     - minor
+     - The specification defines the lag (slots started and not taken) and gives the formula.
+     - calendar unit run ``phase_sweep``
+   * - F3
+     - Stage 2 could subtract takes twice or take the lag and the phase from different cycles. Refuted for the RTL,
+       which registers lag and phase together in the stage-0 cycle and subtracts only the takes of that cycle and of
+       the cycle the entry leaves stage 1. 244 insertions saw takes in both, 12 of them at phase 126 or 127, and each
+       was placed exactly and none left before its due time.
+     - minor
+     - The specification names the stage-0 cycle as ``t`` and says which takes are subtracted.
+     - calendar unit run ``catchup_phase``
+   * - F4
+     - The text left open where the stage-2 take lowers the lap count. Refuted for the RTL: stage 3 forms the laps
+       from the distance less every take from stage 0 to stage 2, so 16 entries at one lap and 32 at two or three
+       whose slot was taken in stage 2 kept it with one lap fewer and left on the walk of their due slot.
+     - minor
+     - The specification says where the laps are formed and that re-placements never borrow.
+     - calendar unit run ``stage2_take``
+   * - F5
+     - A commit in the cycle its slot is taken needs a bypass that was not specified. Refuted for the RTL: the take
+       uses the committed entry as head with the count plus one, or one for an empty slot, its clear of the valid
+       flop wins, and the walk reads in the next cycle. 12 entries with laps joined an empty slot and 42 an occupied
+       one in that cycle, and every entry came back.
+     - minor
+     - The specification states the bypass.
+     - calendar unit run ``commit_take``
+   * - F6
+     - The rows of an entry without laps that leaves late were held to be unreachable. Refuted: a commit that waits for
+       a store through a whole walk held the stages for 243 cycles, and a deferral of one unit behind it left one slot
+       late in one case and two slots late in another. Both stayed within the bound, which counts the entries walked
+       while the pointer lagged. The statement that such an entry leaves at most one slot late was wrong.
+     - minor
+     - The specification gives the case and one or two slots late.
+     - calendar unit run ``late_behind``
+   * - F7
+     - A take of an occupied even slot in the cycle after an empty odd one could read the head word of the old slot
+       pair. Refuted for the RTL: the prefetch flops hold two words, the take of the odd slot moves the second into
+       the first, and its refill lands two cycles later. 64 such takes in a catch-up with the pipeline idle returned
+       every entry once.
+     - minor
+     - The specification says what the two prefetch words give.
+     - calendar unit run ``odd_even``
+   * - F8
+     - The list of what a core reset clears in mid-walk left out the output queue, the free lists, the pointer, the
+       lag and the prefetch state. Refuted for the RTL, which clears them all. A reset with the output queue full and
+       an entry going round again in it, and one with a re-placement in stage 3, left no state behind, both free
+       lists at 256, no release of an old descriptor, and took an insertion in the first cycle after it.
+     - minor
+     - The specification lists everything the reset clears, and the ingress's reservations with it.
+     - calendar unit run ``reset_queue``
+   * - F9
+     - A lane deferral refused while the lag is 256 slots or more could block its lane's reinsertions and stop the
+       pointer. Unreachable: the lane issues a reinsertion with room in its release queue alone, without the room
+       for a deferral, so the output queue drains and the takes go on. With egress held until the lag was 300 slots
+       and a deferral pending in every lane, no lane insertion was taken above 256, 20 entries going round again were,
+       and the calendar drained.
+     - minor
+     - The specification says that the wait is at the arbiter, for lane insertions only, and that re-placements pass.
+     - calendar unit run ``lag_wait``; the lane bench's reinsertions with the deferral queue full
+   * - F10
+     - Wording. A commit does not wait one cycle but until the walk stops or the other store frees an entry (243
+       cycles in ``late_behind``). The head of a slot kept after a stage-2 take includes the commit in the cycle of the
+       head read. The stage-2 row's "behind already" is right for the RTL, which flags distance 0 as behind in stage 2
+       before the take. The phrase "the commit of a full slot" is not in the specification.
+     - minor
+     - The specification was corrected where the RTL differs.
+     - calendar unit run ``late_behind`` (commit wait); read again after the change

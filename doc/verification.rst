@@ -9,14 +9,15 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (seven runs), ingress, lane (two
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (sixteen runs), ingress, lane (two
 seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
 takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. No run is listed at present. Until the calendar kept a raced entry's slot, four
+removed together with the fix. One calendar run is listed at present: ``replace_wait``, for finding F1 of the
+Warthog-SHP design review, section Review of the take race. Until the calendar kept a raced entry's slot, four
 calendar runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late
 placement described at the end of this section.
 
@@ -49,6 +50,27 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
                    lanes' longest delay (1,048,512 laps), and one lane held for more than a lap with an entry going round
                    again queued behind it
 ``walk_reset``     resets after 1, 100, 300 and 500 of 512 walked entries, then a clean restart
+``replace_wait``   a deferral offered 3 or 4 cycles after the take of a slot whose walk re-places 64 to 126 entries of
+                   another lane, measured from the start of the unit of its offer against 256 cycles, 1/4096 of the
+                   delay and two cycles for each entry walked while the pointer lags. Known miss: 259 cycles against
+                   257 behind 126 entries
+``phase_sweep``    at lag 0, an insertion at every phase of a slot with delays of 1 to 4 units, each placed in the
+                   first slot at or after its due time
+``catchup_phase``  insertions from phase 119 to 6, or around phase 54, while the pointer catches up, so that stages 0
+                   and 1 both see a take (244 entries, 12 at phase 126 or 127)
+``stage2_take``    distances of 256, 512 and 768 slots offered two cycles before the slot starts, so that its take
+                   falls in stage 2 (16 entries at one lap, 32 at two or three)
+``commit_take``    entries a whole number of laps ahead during a catch-up, so that they commit in the cycle of their
+                   slot's take, into empty slots (12) and occupied ones (42)
+``late_behind``    one store full and a walk of 128 or 254 entries that reads only the other, so a commit waits
+                   (243 cycles at most) and a deferral of one unit behind it leaves one and two slots late
+``odd_even``       a catch-up over empty odd slots and occupied even ones with the pipeline idle (64 occupied slots
+                   taken in the cycle after an empty one)
+``reset_queue``    core resets with the output queue full and an entry going round again in it, and with a
+                   re-placement in stage 3, each checked for state left over and followed by an insertion in the first
+                   cycle after the reset
+``lag_wait``       egress held until the pointer lags 300 slots with a deferral pending in every lane: no lane
+                   insertion above a lag of 256, entries going round again still taken (20), and the calendar drains
 ================== ================================================================================================
 
 The lane bench checks that every reinsertion is released without touching its bucket, whatever bits 127:99 hold, and
