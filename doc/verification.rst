@@ -52,8 +52,8 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
 ``walk_reset``     resets after 1, 100, 300 and 500 of 512 walked entries, then a clean restart
 ``replace_wait``   a deferral offered 3 or 4 cycles after the take of a slot whose walk re-places 64 to 126 entries of
                    another lane, measured from the start of the unit of its offer against 256 cycles, 1/4096 of the
-                   delay and two cycles for each entry walked while the pointer lags. Known miss: 259 cycles against
-                   257 behind 126 entries
+                   delay, two cycles for each entry walked while the pointer lags and one for each insertion that could
+                   hold a take. Known miss: 259 cycles against 257 behind 126 entries
 ``phase_sweep``    at lag 0, an insertion at every phase of a slot with delays of 1 to 4 units, each placed in the
                    first slot at or after its due time
 ``catchup_phase``  insertions from phase 119 to 6, or around phase 54, while the pointer catches up, so that stages 0

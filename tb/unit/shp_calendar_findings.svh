@@ -5,6 +5,7 @@
   longint  fnd_offer_delay [longint];
   longint  fnd_offer_lagged [longint];
   longint  fnd_accept [longint];
+  longint  fnd_offer_held [longint];
   longint  fnd_due_slot [longint];
   int      fnd_phase [longint];
   bit      fnd_lane_check [longint];
@@ -66,6 +67,7 @@
             fnd_offer[handle]        = wall;
             fnd_offer_delay[handle]  = longint'(ins_delay[l]);
             fnd_offer_lagged[handle] = fnd_lag_walked;
+            fnd_offer_held[handle]   = next_total;
           end
           if (ins_ready[l]) begin
             fnd_accept[handle]   = wall;
@@ -128,9 +130,10 @@
         fnd_again_far++;
       end
 
-      // release against the interface bound. The lane decided in the unit of
-      // its offer or earlier, so the due time is at most the start of that
-      // unit plus the delay.
+      // release against the interface bound, with a cycle for each insertion
+      // that could hold a take. The lane decided in the unit of its offer or
+      // earlier, so the due time is at most the start of that unit plus the
+      // delay.
       if ((ext_valid & ext_ready) != '0) begin
         longint handle;
         handle = longint'(ext_desc[HANDLE_LSB +: HANDLE_W]);
@@ -141,7 +144,7 @@
           due   = (fnd_offer[handle] / UNIT + fnd_offer_delay[handle]) * UNIT;
           late  = wall - due;
           bound = 2 * SLOT_CYCLES + (UNIT * fnd_offer_delay[handle] + 4095) / 4096
-                + 2 * (fnd_lag_walked - fnd_offer_lagged[handle]);
+                + 2 * (fnd_lag_walked - fnd_offer_lagged[handle]) + (next_total - fnd_offer_held[handle]);
           fnd_lane_checked++;
           fnd_late_worst   = (late > fnd_late_worst) ? late : fnd_late_worst;
           fnd_margin_worst = (bound - late < fnd_margin_worst) ? bound - late : fnd_margin_worst;
@@ -157,6 +160,7 @@
         fnd_offer_delay.delete(handle);
         fnd_offer_lagged.delete(handle);
         fnd_accept.delete(handle);
+        fnd_offer_held.delete(handle);
         fnd_phase.delete(handle);
         fnd_lane_check.delete(handle);
       end
