@@ -380,7 +380,9 @@ Review of the take race
 
 The calendar was changed so that an entry with laps whose slot is taken while it is in the insertion pipeline keeps its
 slot with one lap fewer, or joins the list at its commit. The changed specification, section Calendar, was reviewed
-against the requirements and the Warthog-SHP interface alone, without the RTL. Each finding was then settled against
+against the requirements and the Warthog-SHP interface alone, without the RTL: F1 to F10 come from its first text, in
+which a take in stage 3 was counted rather than held, and G1 and G2 from a second reading of the text that matches the
+RTL, whose report ended after G2. Each finding was then settled against
 the RTL with a run of the calendar unit bench, on the RTL that carries the change: confirmed by a run that fails,
 refuted by a run that passes in exactly the case described, or shown unreachable by an argument and a run. Where the
 fault was in the text, the specification was corrected from the RTL. The findings:
@@ -476,3 +478,17 @@ fault was in the text, the specification was corrected from the RTL. The finding
      - minor
      - The specification was corrected where the RTL differs.
      - calendar unit run ``late_behind`` (commit wait); read again after the change
+   * - G1
+     - A descriptor decided by its lane during a long egress stall, at a lag of 17,187 slots, would get a distance of
+       2^28 slots or more and a lap count cut to 20 bits, and leave about 2^20 laps early. Refuted for the RTL: the
+       calendar's arbiter takes no lane insertion while the lag is 256 slots or more, and the distance is formed from
+       the lag of the cycle in which the arbiter takes the insertion, so it stays below 2^28 slots.
+     - minor
+     - None needed. The specification's wait at a lag of 256 slots is at the arbiter, as F9 states it.
+     - calendar unit run ``lag_wait``
+   * - G2
+     - A commit in the cycle in which its slot is taken has no stated rule for the head, the count and the slot-valid
+       flop. The same fault as F5, found again in the text that carries the take held in stage 3.
+     - minor
+     - As F5.
+     - calendar unit run ``commit_take``
