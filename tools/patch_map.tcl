@@ -14,6 +14,7 @@ unset_dont_use $env(PATCH_CELLS)
 set_thread_count $env(THREADS)
 
 read_rtl -top eco_patch $env(PATCH_RTL)
+read_sdc $env(PATCH_SDC)
 # The patch has no clock of its own, so a period in ps bounds its depth from input to output.
 synthesize -effort high -period $env(PATCH_PERIOD)
 write_netlist $env(PATCH_NETLIST)
