@@ -742,8 +742,11 @@ def compute(arguments):
         spare_masters = arguments.cell_types
         log(f"no free spare: the patch is mapped onto {' '.join(spare_masters)} and not placed")
     mapped_path = out / "patch_mapped.v"
+    # spares are of the weakest drive, so their fan-out is bounded and each output drives a pin some way off
+    (out / "patch.sdc").write_text(f"set_max_fanout {arguments.max_fanout} [current_design]\n"
+                                   f"set_load {arguments.output_load} [all_outputs]\n")
     environment = dict(os.environ, PATCH_RTL=str(out / "patch_rtl.v"), PATCH_NETLIST=str(mapped_path),
-                       PATCH_CELLS=" ".join(spare_masters))
+                       PATCH_CELLS=" ".join(spare_masters), PATCH_SDC=str(out / "patch.sdc"))
     result = subprocess.run(shlex.split(arguments.map_command), env=environment, capture_output=True, text=True)
     (out / "patch_map.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not mapped_path.is_file():
@@ -980,10 +983,12 @@ def main():
     parser.add_argument("--exhaustive-limit", type=int, default=16)
     parser.add_argument("--sat-seconds", type=int, default=120)
     parser.add_argument("--fanout-cost", type=float, default=2.0)
-    parser.add_argument("--passes", type=int, default=4)
+    parser.add_argument("--passes", type=int, default=8)
     parser.add_argument("--low-layer", type=int, default=3)
     parser.add_argument("--layer-cost", type=float, default=100.0)
     parser.add_argument("--cell-types", nargs="*", default=[])
+    parser.add_argument("--max-fanout", type=int, default=16)
+    parser.add_argument("--output-load", type=float, default=12.0)
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     if arguments.command == "compute":
