@@ -666,12 +666,13 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def compute(arguments):
+def compute(arguments, extra_patterns=(), attempt=0):
     started = time.monotonic()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     cells = eco.read_liberty(liberty_files(arguments.lib_dir, arguments.macros))
     patcher = Patcher(arguments, cells)
+    patcher.extra_patterns = list(extra_patterns)
     patcher.base = eco.read_verilog(arguments.base_netlist, cells)
     patcher.new = eco.read_verilog(arguments.new_netlist, cells)
     lef = read_lef(arguments.lef)
@@ -815,10 +816,14 @@ def compute(arguments):
 
     # the patched base, checked against the new netlist at every endpoint
     patched = patched_netlist(patcher.base, gates, chosen, moves, move_nets, cells)
-    failures = compare(patched, patcher.new, arguments, patcher.extra_patterns)
+    failures, counterexamples = compare(patched, patcher.new, arguments, patcher.extra_patterns)
     if failures:
-        raise SystemExit(f"eco_patch: the patched base differs from the new netlist at {len(failures)} endpoints, "
-                         f"e.g. {failures[:5]}")
+        # an endpoint that the first patterns did not tell apart: its patterns join the rest, and all is done again
+        if attempt + 1 >= arguments.rounds:
+            raise SystemExit(f"eco_patch: the patched base differs from the new netlist at {len(failures)} "
+                             f"endpoints, e.g. {failures[:5]}")
+        log(f"the patched base differs at {len(failures)} endpoints, e.g. {failures[:3]}; again with their patterns")
+        return compute(arguments, patcher.extra_patterns + counterexamples, attempt + 1)
 
     write_outputs(out, arguments, patcher, gates, chosen, positions, moves, move_nets, net_names, span, places,
                   changed, counts, available, started)
@@ -875,14 +880,20 @@ def compare(left, right, arguments, extra_patterns):
     left_ends = eco.endpoints(left)
     right_ends = eco.endpoints(right)
     failures = []
+    counterexamples = []
     for key, end in right_ends.items():
         if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.ignore_port):
             continue
         if key not in left_ends:
             failures.append(eco.key_text(key) + " missing")
-        elif left_sim.endpoint_value(left_ends[key]) != right_sim.endpoint_value(end):
+            continue
+        difference = left_sim.endpoint_value(left_ends[key]) ^ right_sim.endpoint_value(end)
+        if difference:
             failures.append(eco.key_text(key))
-    return failures
+            position = (difference & -difference).bit_length() - 1
+            counterexamples.append({point: ((right_sim.values[net] >> position) & 1) ^ int(invert)
+                                    for net, (point, invert) in right.points.items()})
+    return failures, counterexamples
 
 
 def write_outputs(out, arguments, patcher, gates, chosen, positions, moves, move_nets, net_names, span, places,
@@ -952,7 +963,7 @@ def check(arguments):
     cells = eco.read_liberty(liberty_files(arguments.lib_dir, arguments.macros))
     left = eco.read_verilog(arguments.base_netlist, cells)
     right = eco.read_verilog(arguments.new_netlist, cells)
-    failures = compare(left, right, arguments, [])
+    failures, _ = compare(left, right, arguments, [])
     if failures:
         print(f"eco_patch check: FAIL, {len(failures)} endpoints differ, e.g. {failures[:5]}")
         return 1
