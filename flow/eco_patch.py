@@ -666,12 +666,13 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def compute(arguments):
+def compute(arguments, extra_patterns=(), attempt=0):
     started = time.monotonic()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     cells = eco.read_liberty(liberty_files(arguments.lib_dir, arguments.macros))
     patcher = Patcher(arguments, cells)
+    patcher.extra_patterns = list(extra_patterns)
     patcher.base = eco.read_verilog(arguments.base_netlist, cells)
     patcher.new = eco.read_verilog(arguments.new_netlist, cells)
     lef = read_lef(arguments.lef)
@@ -742,8 +743,11 @@ def compute(arguments):
         spare_masters = arguments.cell_types
         log(f"no free spare: the patch is mapped onto {' '.join(spare_masters)} and not placed")
     mapped_path = out / "patch_mapped.v"
+    # spares are of the weakest drive, so their fan-out is bounded and each output drives a pin some way off
+    (out / "patch.sdc").write_text(f"set_max_fanout {arguments.max_fanout} [current_design]\n"
+                                   f"set_load {arguments.output_load} [all_outputs]\n")
     environment = dict(os.environ, PATCH_RTL=str(out / "patch_rtl.v"), PATCH_NETLIST=str(mapped_path),
-                       PATCH_CELLS=" ".join(spare_masters))
+                       PATCH_CELLS=" ".join(spare_masters), PATCH_SDC=str(out / "patch.sdc"))
     result = subprocess.run(shlex.split(arguments.map_command), env=environment, capture_output=True, text=True)
     (out / "patch_map.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not mapped_path.is_file():
@@ -812,10 +816,14 @@ def compute(arguments):
 
     # the patched base, checked against the new netlist at every endpoint
     patched = patched_netlist(patcher.base, gates, chosen, moves, move_nets, cells)
-    failures = compare(patched, patcher.new, arguments, patcher.extra_patterns)
+    failures, counterexamples = compare(patched, patcher.new, arguments, patcher.extra_patterns)
     if failures:
-        raise SystemExit(f"eco_patch: the patched base differs from the new netlist at {len(failures)} endpoints, "
-                         f"e.g. {failures[:5]}")
+        # an endpoint that the first patterns did not tell apart: its patterns join the rest, and all is done again
+        if attempt + 1 >= arguments.rounds:
+            raise SystemExit(f"eco_patch: the patched base differs from the new netlist at {len(failures)} "
+                             f"endpoints, e.g. {failures[:5]}")
+        log(f"the patched base differs at {len(failures)} endpoints, e.g. {failures[:3]}; again with their patterns")
+        return compute(arguments, patcher.extra_patterns + counterexamples, attempt + 1)
 
     write_outputs(out, arguments, patcher, gates, chosen, positions, moves, move_nets, net_names, span, places,
                   changed, counts, available, started)
@@ -872,14 +880,20 @@ def compare(left, right, arguments, extra_patterns):
     left_ends = eco.endpoints(left)
     right_ends = eco.endpoints(right)
     failures = []
+    counterexamples = []
     for key, end in right_ends.items():
         if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.ignore_port):
             continue
         if key not in left_ends:
             failures.append(eco.key_text(key) + " missing")
-        elif left_sim.endpoint_value(left_ends[key]) != right_sim.endpoint_value(end):
+            continue
+        difference = left_sim.endpoint_value(left_ends[key]) ^ right_sim.endpoint_value(end)
+        if difference:
             failures.append(eco.key_text(key))
-    return failures
+            position = (difference & -difference).bit_length() - 1
+            counterexamples.append({point: ((right_sim.values[net] >> position) & 1) ^ int(invert)
+                                    for net, (point, invert) in right.points.items()})
+    return failures, counterexamples
 
 
 def write_outputs(out, arguments, patcher, gates, chosen, positions, moves, move_nets, net_names, span, places,
@@ -949,7 +963,7 @@ def check(arguments):
     cells = eco.read_liberty(liberty_files(arguments.lib_dir, arguments.macros))
     left = eco.read_verilog(arguments.base_netlist, cells)
     right = eco.read_verilog(arguments.new_netlist, cells)
-    failures = compare(left, right, arguments, [])
+    failures, _ = compare(left, right, arguments, [])
     if failures:
         print(f"eco_patch check: FAIL, {len(failures)} endpoints differ, e.g. {failures[:5]}")
         return 1
@@ -980,10 +994,12 @@ def main():
     parser.add_argument("--exhaustive-limit", type=int, default=16)
     parser.add_argument("--sat-seconds", type=int, default=120)
     parser.add_argument("--fanout-cost", type=float, default=2.0)
-    parser.add_argument("--passes", type=int, default=4)
+    parser.add_argument("--passes", type=int, default=8)
     parser.add_argument("--low-layer", type=int, default=3)
     parser.add_argument("--layer-cost", type=float, default=100.0)
     parser.add_argument("--cell-types", nargs="*", default=[])
+    parser.add_argument("--max-fanout", type=int, default=16)
+    parser.add_argument("--output-load", type=float, default=12.0)
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     if arguments.command == "compute":
