@@ -2,7 +2,12 @@ source flow/load.tcl
 source flow/report.tcl
 set patch $env(PATCH)
 set build $env(FINAL_DIR)
-read_def $patch/eco/patched.def
+set form [expr {[info exists env(PATCH_FORM)] ? $env(PATCH_FORM) : "spares"}]
+if {$form eq "placed"} {
+    read_db $patch/eco/placed.odb
+} else {
+    read_def $patch/eco/patched.def
+}
 set ::clock_tree_built 1
 read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
@@ -20,11 +25,24 @@ stage_report final
 # the paths through the patch, at each corner
 source $patch/eco/patch.tcl
 set outputs {}
-foreach gate $patch_gates {
-    lassign $gate name master pins
-    foreach {pin net} $pins {
-        if {[sta::pin_direction [get_pins $name/$pin]] eq "output"} {
-            lappend outputs [get_pins $name/$pin]
+if {$form eq "placed"} {
+    set stream [open $patch/eco/new_cells.txt]
+    set patch_insts [split [string trim [read $stream]] \n]
+    close $stream
+    foreach name $patch_insts {
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            if {[sta::pin_direction $pin] eq "output"} {
+                lappend outputs $pin
+            }
+        }
+    }
+} else {
+    foreach gate $patch_gates {
+        lassign $gate name master pins
+        foreach {pin net} $pins {
+            if {[sta::pin_direction [get_pins $name/$pin]] eq "output"} {
+                lappend outputs [get_pins $name/$pin]
+            }
         }
     }
 }
@@ -42,6 +60,48 @@ foreach scene {slow fast} {
     }
 }
 close $figures
+
+# each new cell: its place, how far the legaliser took it from the wanted one, and its farthest pin
+if {$form eq "placed"} {
+    set wanted [dict create]
+    foreach cell $patch_cells {
+        dict set wanted [lindex $cell 0] [lrange $cell 2 3]
+    }
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set cell_report [open $build/reports/patch_cells.rpt w]
+    puts $cell_report [format "%-24s %-24s %8s %8s %8s %8s" cell master x_um y_um moved_um reach_um]
+    foreach name $patch_insts {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set x [expr {[$box xMin] / $dbu}]
+        set y [expr {[$box yMin] / $dbu}]
+        set moved -
+        if {[dict exists $wanted $name]} {
+            lassign [dict get $wanted $name] wanted_x wanted_y
+            set moved [format %.2f [expr {abs($x - $wanted_x) + abs($y - $wanted_y)}]]
+        }
+        # farthest pin on any of its nets, centre to centre
+        set reach 0.0
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set center_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_box [[$other getInst] getBBox]
+                set distance [expr {(abs(([$other_box xMin] + [$other_box xMax]) / 2.0 - $center_x) +
+                                     abs(([$other_box yMin] + [$other_box yMax]) / 2.0 - $center_y)) / $dbu}]
+                set reach [expr {max($reach, $distance)}]
+            }
+        }
+        puts $cell_report [format "%-24s %-24s %8.2f %8.2f %8s %8.2f" $name [[$inst getMaster] getName] $x $y $moved \
+            $reach]
+    }
+    close $cell_report
+}
 
 write_db $build/final.odb
 write_def $build/final.def

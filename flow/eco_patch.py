@@ -714,13 +714,27 @@ def compute(arguments):
         for key, point, new_net in moves:
             patcher.resolve(new_net, places.pin(point[0], point[1]))
         if len(patcher.extra_patterns) == patterns_before:
-            break
+            # the new gates wired in as they stand, against the new netlist under patterns of another seed
+            from eco_placed import new_gates, patched_netlist
+            wired = new_gates(arguments, patcher, moves, cells)
+            reference = patched_netlist(patcher.base, wired["gates"], moves, wired["move_nets"], cells)
+            failures, patterns = differing_patterns(reference, patcher.new, arguments, patcher.extra_patterns)
+            if not failures:
+                break
+            patcher.extra_patterns.extend(patterns)
+            log(f"round {round_index + 1}: {len(failures)} endpoints differ under other patterns, again")
+            continue
         log(f"round {round_index + 1}: {len(patcher.extra_patterns) - patterns_before} counterexamples, again")
     else:
         raise SystemExit("eco_patch: matches still refuted after the last round")
 
     log(f"{len(moves)} pins to move, {len(patcher.gates)} gates of the new netlist behind them, "
         f"{patcher.exhaustive_calls} exhaustive and {patcher.sat_calls} SAT proofs")
+
+    if arguments.form == "placed":
+        from eco_placed import placed_patch
+        placed_patch(arguments, out, patcher, moves, places, cells, changed, started)
+        return
 
     # the patch module, mapped onto the spare types
     # pins that want one function share one output of the patch
@@ -864,6 +878,39 @@ def patched_netlist(base, gates, chosen, moves, move_nets, cells):
     return netlist
 
 
+def differing_patterns(left, right, arguments, extra_patterns, limit=32):
+    # endpoints where the two netlists differ under the patterns of other seeds, each with the input pattern of its
+    # first differing bit
+    hold = dict((item.split("=")[0], int(item.split("=")[1])) for item in arguments.hold)
+    width = arguments.width + len(extra_patterns)
+    left_ends = eco.endpoints(left)
+    right_ends = eco.endpoints(right)
+    failures = set()
+    patterns = []
+    for seed in range(arguments.seed + 1, arguments.seed + 1 + arguments.confirm_seeds):
+        left_sim = eco.Simulation(left, width, seed, hold, extra_patterns)
+        right_sim = eco.Simulation(right, width, seed, hold, extra_patterns)
+        positions = []
+        for key, end in right_ends.items():
+            if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.ignore_port):
+                continue
+            if key not in left_ends:
+                raise SystemExit(f"eco_patch: endpoint {eco.key_text(key)} is missing from the patched base")
+            difference = left_sim.endpoint_value(left_ends[key]) ^ right_sim.endpoint_value(end)
+            if difference:
+                failures.add(eco.key_text(key))
+                position = (difference & -difference).bit_length() - 1
+                if position not in positions and len(positions) < limit:
+                    positions.append(position)
+        for position in positions:
+            pattern = {}
+            for netlist, simulation in ((left, left_sim), (right, right_sim)):
+                for net, (key, invert) in netlist.points.items():
+                    pattern[key] = ((simulation.values[net] >> position) & 1) ^ int(invert)
+            patterns.append(pattern)
+    return sorted(failures), patterns
+
+
 def compare(left, right, arguments, extra_patterns):
     hold = dict((item.split("=")[0], int(item.split("=")[1])) for item in arguments.hold)
     width = arguments.width + len(extra_patterns)
@@ -975,7 +1022,7 @@ def main():
     parser.add_argument("--ignore-port", nargs="*", default=["scan_out*"])
     parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--rounds", type=int, default=12)
     parser.add_argument("--candidates", type=int, default=6)
     parser.add_argument("--exhaustive-limit", type=int, default=16)
     parser.add_argument("--sat-seconds", type=int, default=120)
@@ -984,6 +1031,10 @@ def main():
     parser.add_argument("--low-layer", type=int, default=3)
     parser.add_argument("--layer-cost", type=float, default=100.0)
     parser.add_argument("--cell-types", nargs="*", default=[])
+    parser.add_argument("--confirm-seeds", type=int, default=4)
+    parser.add_argument("--form", choices=["spares", "placed"], default="spares")
+    parser.add_argument("--cell-prefix", default="eco_cell_")
+    parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
     arguments = parser.parse_args()
     sys.setrecursionlimit(100000)
     if arguments.command == "compute":

@@ -8,6 +8,10 @@ PATCH_RTL ?= $(PIPE_NEW_RTL)
 SPARE_PREFIX ?= spare_
 PATCH_PERIOD ?= 100
 export PATCH_PERIOD
+# spares: the patch on the base's spare cells, in metal only; placed: the new netlist's own cells placed beside the
+# base's, every start cell where it was
+PATCH_FORM ?= spares
+export PATCH_FORM
 
 PATCH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -29,15 +33,34 @@ patch-compute: patch-synth base-pipe
 	@mkdir -p $(PATCH)/eco
 	@$(STAGE) --name patch-compute --stamp $(PATCH)/eco/compute.stamp --log $(PATCH)/logs/compute.log \
 	   --in $(BASE)/$(BASE_NAME).v $(BASE)/$(BASE_NAME).def $(PATCH)/synth.v flow/eco_patch.py flow/eco_netlist.py \
-	        tools/patch_map.tcl \
-	   --env SPARE_PREFIX PATCH_PERIOD THREADS \
+	        flow/eco_placed.py tools/patch_map.tcl \
+	   --env SPARE_PREFIX PATCH_PERIOD PATCH_FORM THREADS \
 	   --out $(PATCH)/eco/patch.tcl $(PATCH)/eco/patch_report.txt $(PATCH)/eco/patch.json \
 	   -- $(PYTHON) flow/eco_patch.py compute --base-netlist $(BASE)/$(BASE_NAME).v --base-def $(BASE)/$(BASE_NAME).def \
 	        --new-netlist $(PATCH)/synth.v --lef $(PATCH_LEFS) --lib-dir $(LIB_DIR) --macros $(SRAMS) \
-	        --spare-prefix $(SPARE_PREFIX) --map-command "$(patch_map_cmd)" --out $(PATCH)/eco
+	        --spare-prefix $(SPARE_PREFIX) --map-command "$(patch_map_cmd)" --form $(PATCH_FORM) --out $(PATCH)/eco
 
 # the patch on the routed base: spares and endpoints rewired, the touched nets routed with every other net held,
 # their wires spliced into the base's, then extraction, timing and the final views
+PATCH_OUTPUTS = $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final_slow.spef \
+                $(FINAL_DIR)/final_fast.spef $(FINAL_DIR)/final_figures.txt $(FINAL_DIR)/patch_figures.txt
+patch_check_cmd = $(PYTHON) flow/eco_patch.py check --base-netlist $(FINAL_DIR)/final.v --new-netlist $(PATCH)/synth.v \
+                  --lib-dir $(LIB_DIR) --macros $(SRAMS)
+
+ifeq ($(PATCH_FORM),placed)
+# the new cells placed with every start cell locked, fill taken only where they need the room, repaired at both
+# corners, the nets on them routed again, then the same final views
+patch-apply: patch-compute
+	@LEVEL=shp_pipe BASE=$(BASE) BASE_NAME=$(BASE_NAME) PATCH=$(PATCH) FINAL_DIR=$(FINAL_DIR) CORNERS="$(CORNERS)" \
+	 $(STAGE) --name patch-apply --stamp $(PATCH)/apply.stamp --log $(PATCH)/logs/apply.log \
+	   --in $(BASE)/$(BASE_NAME).odb $(BASE)/$(BASE_NAME).v $(PATCH)/synth.v $(PATCH)/eco/patch.tcl $(PATCH_LAYOUT_TCL) \
+	        flow/eco_place.tcl flow/eco_finish.tcl flow/eco_patch.py flow/eco_netlist.py \
+	   --env LEVEL BASE BASE_NAME PATCH FINAL_DIR CORNERS PATCH_FORM THREADS \
+	   --out $(PATCH_OUTPUTS) $(FINAL_DIR)/reports/patch_cells.rpt $(PATCH)/eco/fill_removed.txt \
+	   -- sh -c '$(layout_cmd) flow/eco_place.tcl && $(layout_cmd) flow/eco_finish.tcl && $(patch_check_cmd)'
+	@cat $(PATCH)/eco/patch_report.txt | head -8
+	@cat $(FINAL_DIR)/patch_figures.txt
+else
 patch-apply: patch-compute
 	@LEVEL=shp_pipe BASE=$(BASE) BASE_NAME=$(BASE_NAME) PATCH=$(PATCH) FINAL_DIR=$(FINAL_DIR) CORNERS="$(CORNERS)" \
 	 $(STAGE) --name patch-apply --stamp $(PATCH)/apply.stamp --log $(PATCH)/logs/apply.log \
@@ -45,8 +68,7 @@ patch-apply: patch-compute
 	        flow/eco_fix.tcl flow/eco_def.py flow/eco_route.tcl flow/eco_finish.tcl flow/eco_patch.py \
 	        flow/eco_netlist.py \
 	   --env LEVEL BASE BASE_NAME PATCH FINAL_DIR CORNERS THREADS \
-	   --out $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final_slow.spef \
-	         $(FINAL_DIR)/final_fast.spef $(FINAL_DIR)/final_figures.txt $(FINAL_DIR)/patch_figures.txt \
+	   --out $(PATCH_OUTPUTS) \
 	   -- sh -c '$(layout_cmd) flow/eco_fix.tcl \
 	     && $(PYTHON) flow/eco_def.py hold --def-in $(PATCH)/eco/edited.def --def-out $(PATCH)/eco/held.def \
 	          --touched $(PATCH)/eco/touched.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -54,10 +76,10 @@ patch-apply: patch-compute
 	     && $(PYTHON) flow/eco_def.py splice --def-in $(PATCH)/eco/edited.def --routed $(PATCH)/eco/routed.def \
 	          --def-out $(PATCH)/eco/patched.def --touched $(PATCH)/eco/touched.txt \
 	     && $(layout_cmd) flow/eco_finish.tcl \
-	     && $(PYTHON) flow/eco_patch.py check --base-netlist $(FINAL_DIR)/final.v --new-netlist $(PATCH)/synth.v \
-	          --lib-dir $(LIB_DIR) --macros $(SRAMS)'
+	     && $(patch_check_cmd)'
 	@cat $(PATCH)/eco/patch_report.txt | head -8
 	@cat $(FINAL_DIR)/patch_figures.txt
+endif
 
 patch-pipe: patch-apply
 
