@@ -198,8 +198,8 @@ proc route_touched {touched report} {
     return $touched
 }
 
-# A new cell on a path that misses setup moves to the middle of its neighbours on that path, with the path's own
-# wires then shorter than the pull of all its nets made them.
+# A new cell on a path that misses setup moves between its neighbours on that path, close to a base driver, so
+# that the path's own wires are shorter than the pull of all its nets made them.
 proc straighten {} {
     global block dbu setup_margin
     set moved [dict create]
@@ -225,8 +225,10 @@ proc straighten {} {
             }
             lassign [lindex $places [expr {$index - 1}]] before x_before y_before
             lassign [lindex $places [expr {$index + 1}]] after x_after y_after
-            set x [expr {($x_before + $x_after) / 2}]
-            set y [expr {($y_before + $y_after) / 2}]
+            # next to a base driver, whose size repair may not change
+            set weight [expr {[is_new $before] ? 0.5 : 0.85}]
+            set x [expr {round($weight * $x_before + (1 - $weight) * $x_after)}]
+            set y [expr {round($weight * $y_before + (1 - $weight) * $y_after)}]
             lassign [$inst getLocation] x_now y_now
             if {abs($x - $x_now) + abs($y - $y_now) > $dbu} {
                 $inst setLocation $x $y
@@ -242,11 +244,17 @@ proc is_new {inst} {
     return [expr {![dict exists $start_names [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"}]
 }
 
-proc repair {} {
+proc repair {{late_paths 0}} {
     global setup_margin hold_margin fill_lost
     hold_start 1
+    # the patch is small, so its repair may spend area that a whole block's may not
+    set_opt_config -area_per_period 20
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+    # after the setup repair, whose own cell moves would undo these
+    if {$late_paths} {
+        puts "eco: [straighten] new cells moved onto their late paths"
+    }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     hold_start 0
     puts "eco: [open_fill [new_insts] 3.0 2] fill cells taken for repair"
@@ -309,8 +317,7 @@ set rounds 1
 while {$rounds < 3 && [set failing [failing_checks]]} {
     puts "eco: round [expr {$rounds + 1}], $failing corner checks fail"
     global_route -start_incremental
-    puts "eco: [straighten] new cells moved onto their late paths"
-    repair
+    repair 1
     set touched [route_touched $touched $patch/eco/route_drc.rpt]
     extract_parasitics -for_timing
     incr rounds
