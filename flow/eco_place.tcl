@@ -195,6 +195,9 @@ proc route_touched {touched report} {
     puts "eco: [llength [new_insts]] new cells, [llength $touched] nets to route"
     global_route -end_incremental
     detailed_route -output_drc $report -verbose 1
+    if {[file size $report] > 0} {
+        error "eco: the router left violations, see $report"
+    }
     return $touched
 }
 
