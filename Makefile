@@ -18,7 +18,7 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
         abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
-        pass-through-check pass-through-check-fails spare-check spare-check-fails
+        pass-through-check pass-through-check-fails spare-check spare-check-fails spare-report
 
 all: finish-pipe finish-top flat pictures report
 
@@ -253,7 +253,13 @@ pictures:
 	     STAGE=$$stage LEVEL=$$level $(picture_cmd) flow/picture.tcl > build/$$level/logs/picture_$$stage.log 2>&1 \
 	       && echo "runs/$$level.$$stage.png" || exit 1; \
 	   done; \
+	   LEVEL=$$level $(picture_cmd) -gui flow/spare_picture.tcl > build/$$level/logs/picture_spares.log 2>&1 \
+	     && grep -q '^spare picture: ' build/$$level/logs/picture_spares.log && echo "runs/$$level.spares.png" || exit 1; \
 	 done
+
+# spares of both final layouts: count, mix, area, share and the largest distance to a cluster
+spare-report:
+	@$(PYTHON) flow/spare_report.py shp_pipe shp_top
 
 # every spare of the placement in the final layout, with its master and place, inputs tied, outputs open and off the
 # scan chains
