@@ -358,6 +358,84 @@ rest. The top testbench runs the test twice in the sign-off bench list of run 38
 under traffic with egress stalled at ``ring_clk`` 10 ns, with faults in a lane SRAM of pipe 2, in tenant bank 5 and
 a slow word line in a lane SRAM of pipe 0, and then with every SRAM faulty, after the over-limit order check.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a logic fix can be made in the metal
+alone. A cluster holds what such a fix needs, all RVT cells:
+
+====================== =============================== ===== ==============================================
+Instance               Cell                            Count Use
+====================== =============================== ===== ==============================================
+``inv0`` to ``inv2``   ``INVx1``, ``INVx1``, ``INVx2`` 3     inverters, one of them the select of the mux
+``buf0``, ``buf1``     ``BUFx2``                       2     buffers
+``nand0``, ``nand1``   ``NAND2x1``                     2     2-input NAND
+``nor0``, ``nor1``     ``NOR2x1``                      2     2-input NOR
+``aoi``, ``oai``       ``AOI21x1``, ``OAI21x1``        2     and-or-invert, or-and-invert
+``xor``, ``xnor``      ``XOR2x1``, ``XNOR2x1``         2     exclusive or, exclusive nor
+``mux``                ``AO22x1``                      1     2:1 mux, with an inverter on its select
+``flop``               ``SDFHx1``                      1     register
+``tie``                ``TIELOx1``                     1     holds every input of the cluster low
+====================== =============================== ===== ==============================================
+
+The kit has no 2:1 mux cell, so a mux is made of the ``AO22x1`` and one of the cluster's inverters on the select.
+Every spare is named ``spare_<cluster>_<instance>`` and is placed ``FIXED`` on a legal site by
+``flow/spares.tcl``, right after the first global placement, before repair and detailed placement. Placement,
+repair, the clock tree and fill work round them. Its inputs are on the tie net ``spare_<cluster>_lo`` and its
+outputs are open. The combinational spares, the tie cells and the tie nets are ``dont_touch``. The spare flops are
+not, because the tree builder stops at a ``dont_touch`` flop, and their tied clock pin keeps them off the tree.
+Placement writes every spare with its master and place into ``build/LEVEL/spares.txt``.
+
+The clusters stand on a regular grid over the core, one on each tile that holds rows beside the macros and their
+keep-outs, at the middle of the tile's free rows. More clusters go to the densest bins, on the same grid, of the
+registers of the busiest modules after the first global placement: the calendar and the release queues
+(``u_calendar``, ``u_release``) in the partition, and the eight tenant bank pipelines (``u_buckets.g_bank[b].u_pipe``)
+at the top. The registers are the only cells that keep their module's name after synthesis. The figures below are
+those of runs 39 and 40 (``make spare-report``), and ``runs/shp_pipe.spares.png`` and ``runs/shp_top.spares.png``
+show where the spares sit. The share is taken of every standard cell of the final layout but the spares, taps and
+fill, and the distance is the largest Manhattan distance from a site of any row to the nearest cluster's centre.
+
+================================ ======================= =======================
+Figure                           ``shp_pipe`` (run 39)   ``shp_top`` (run 40)
+================================ ======================= =======================
+Grid pitch                       17 um                   27 um
+Clusters on the grid             93                      89
+Clusters in dense bins           16                      12
+Spares, tie cells                1,635, 109              1,515, 101
+Spare area, with the tie cells   187.5 um2, 192.3 um2    173.8 um2, 178.2 um2
+Standard-cell area               12,223 um2              11,497 um2
+Share, with the tie cells        1.53%, 1.57%            1.51%, 1.55%
+Largest distance to a cluster    16.9 um                 27.9 um
+================================ ======================= =======================
+
+The floorplan check counts the spares in the partition's starting utilization, since they hold their sites from the
+first placement: 62.6% with them and 62.0% without, inside its window around 63%. At the top the placement density
+target is 0.61 instead of 0.60, which gives back the sites that the spares take.
+
+Spare flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are on no scan chain. Their ``D``, ``SI``, ``SE`` and ``CLK`` pins are tied low, and scan stitching
+passes over them. A spare flop that a fix puts to use stays off the chains, so its register is not covered by
+scan and its own faults are left untested. The floorplan check and the scan check leave a spare flop out of their
+chain counts only while its ``SI`` pin is on its cluster's tie net, and the flow check accepts an unclocked
+register pin only on a spare flop, so a real flop off the chains or without a clock still fails them.
+
+A spare flop that is put to use takes its clock from the nearest leaf net of the clock tree that clocks the logic
+it joins: ``core_clk`` or ``ring_clk``, and the gated branch of the same clock gate where the registers it works
+with are gated. Sign-off's ``clock_tree`` frozen check then lists it as an added sink, to be named under
+``except`` with its reason.
+
+Checks
+~~~~~~
+
+``make spare-check`` runs ``flow/spare_check.py`` on both final layouts against ``build/LEVEL/spares.txt``: the
+same spares, masters, places and orientations, still ``FIXED``, every input on its cluster's tie net, every output
+unloaded, tie nets that load spares alone, no spare at a chain's end, and the same spares in the final netlist.
+``make spare-check-fails`` shows it failing on a partition DEF with one spare moved by a site and one spare input
+cut from its tie. After a fix, ``--used`` names the spares that the fix connected, whose inputs and outputs are
+then not judged.
+
 Supply
 ------
 
@@ -485,6 +563,11 @@ Known weaknesses and open items
    * - Test
      - No scan capture mode is constrained, and the project has made no test patterns. Scan is checked by
        shifting only.
+   * - Spare cells
+     - A spare flop put to use is not on a scan chain, and no spare is covered by scan. The spares' own function
+       is not simulated, as they drive nothing in the base layers. In the rebuild with spares the top's VSS drop
+       is 1.315% of its 1.4%, at a clock buffer at the end of a row beside the east tenant SRAM column (run 40,
+       record 015), and the top's setup slack fell from +46.6 to +34.2 ps.
    * - Supply
      - Drop is static with ideal supplies at the feed points. Package and bump resistance, dynamic drop and
        electromigration were not analysed.
