@@ -49,6 +49,8 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 36  top   63,123     final     +43.7     0          +7.2     0        0     173,490  --    013
 37  pipe  65,579     final     +24.7     0          +9.6     0        0     32,265   65.0% 014
 38  top   63,123     final     +43.7     0          +7.2     0        0     173,490  --    014
+39  pipe  65,579     final     +26.9     0          +10.0    0        0     32,265   65.8% 015
+40  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    015
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -73,3 +75,6 @@ is 62.0%, inside the floorplan check's window around 63%.
 
 Runs 37 and 38 are the release run of commit ``c9710b4``: one ``make signoff`` from a clean checkout, then
 ``signoff run --release`` at both levels (record 014). Their layouts are identical to those of runs 35 and 36.
+
+Runs 39 and 40 add spare cells to both levels' base layers on the RTL of runs 37 and 38 (record 015). The spare
+pictures are ``shp_pipe.spares.png`` and ``shp_top.spares.png``.
