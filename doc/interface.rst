@@ -128,8 +128,10 @@ at most two calendar slots (256 cycles) plus 1/4096 of its delay after it, howev
 cycles each) it waits. The lane, the calendar and egress are free when no other descriptor is ahead of it in its slot,
 in its lane's queues or in egress. Each descriptor ahead of it in the walk of its slot, and each one walked while the
 calendar's pointer lags behind wall time, can add two cycles. A descriptor inserted into the slot that the calendar is
-about to take can hold that take for a cycle, and adds one cycle more. While egress stalls, the calendar's extraction
-stops and every deferred descriptor is released later by as much.
+about to take can hold that take for a cycle, and adds one cycle more. Entries going round again take the calendar's
+insertion pipeline ahead of a deferral, and the calendar times the deferral from the cycle in which its arbiter takes
+it, so each entry going round again that the arbiter takes while the deferral waits there adds one cycle. While egress
+stalls, the calendar's extraction stops and every deferred descriptor is released later by as much.
 
 Each update of a bucket adds the whole tokens earned since its stamp, ``floor(elapsed x rate)``, and drops the fraction.
 Two updates of one bucket within 4 cycles see an elapsed time of 0 or 1 unit.
