@@ -67,9 +67,6 @@ BENCHES["calendar"][3].extend([
     ["+replace_wait"], ["+phase_sweep"], ["+catchup_phase"], ["+stage2_take"], ["+commit_take"],
     ["+late_behind"], ["+odd_even"], ["+reset_queue"], ["+lag_wait"],
 ])
-KNOWN_MISSES[("calendar", "+replace_wait")] = (
-    "a deferral that waits at stage 0 behind a walk of 126 entries going round again leaves 259 cycles after its due"
-    " time, against 257")
 
 
 def known_miss(name, plusargs):

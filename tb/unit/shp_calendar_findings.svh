@@ -6,6 +6,7 @@
   longint  fnd_offer_lagged [longint];
   longint  fnd_accept [longint];
   longint  fnd_offer_held [longint];
+  longint  fnd_offer_replaced [longint];
   longint  fnd_due_slot [longint];
   int      fnd_phase [longint];
   bit      fnd_lane_check [longint];
@@ -15,6 +16,7 @@
   // coverage of the cases
   longint  fnd_late_worst;
   longint  fnd_margin_worst;
+  longint  fnd_replaced_worst;
   int      fnd_lane_checked;
   int      fnd_two_takes;
   int      fnd_two_takes_edge;
@@ -32,6 +34,7 @@
   initial begin
     fnd_late_worst   = 0;
     fnd_margin_worst = 1 << 30;
+    fnd_replaced_worst = 0;
     fnd_lane_checked = 0;
     fnd_two_takes = 0;
     fnd_two_takes_edge = 0;
@@ -68,6 +71,10 @@
             fnd_offer_delay[handle]  = longint'(ins_delay[l]);
             fnd_offer_lagged[handle] = fnd_lag_walked;
             fnd_offer_held[handle]   = next_total;
+            fnd_offer_replaced[handle] = 0;
+          end
+          if (dut.again_take) begin
+            fnd_offer_replaced[handle]++;
           end
           if (ins_ready[l]) begin
             fnd_accept[handle]   = wall;
@@ -131,9 +138,10 @@
       end
 
       // release against the interface bound, with a cycle for each insertion
-      // that could hold a take. The lane decided in the unit of its offer or
-      // earlier, so the due time is at most the start of that unit plus the
-      // delay.
+      // that could hold a take and one for each entry going round again that
+      // the arbiter took while the offer waited. The lane decided in the unit
+      // of its offer or earlier, so the due time is at most the start of that
+      // unit plus the delay.
       if ((ext_valid & ext_ready) != '0) begin
         longint handle;
         handle = longint'(ext_desc[HANDLE_LSB +: HANDLE_W]);
@@ -144,16 +152,20 @@
           due   = (fnd_offer[handle] / UNIT + fnd_offer_delay[handle]) * UNIT;
           late  = wall - due;
           bound = 2 * SLOT_CYCLES + (UNIT * fnd_offer_delay[handle] + 4095) / 4096
-                + 2 * (fnd_lag_walked - fnd_offer_lagged[handle]) + (next_total - fnd_offer_held[handle]);
+                + 2 * (fnd_lag_walked - fnd_offer_lagged[handle]) + (next_total - fnd_offer_held[handle])
+                + fnd_offer_replaced[handle];
           fnd_lane_checked++;
           fnd_late_worst   = (late > fnd_late_worst) ? late : fnd_late_worst;
           fnd_margin_worst = (bound - late < fnd_margin_worst) ? bound - late : fnd_margin_worst;
-          $display("offer bound: offered at %0d, delay %0d units, taken at %0d, due %0d, out %0d, late %0d, bound %0d",
-                   fnd_offer[handle], fnd_offer_delay[handle], fnd_accept[handle], due, wall,
-                   late, bound);
+          fnd_replaced_worst = (fnd_offer_replaced[handle] > fnd_replaced_worst) ? fnd_offer_replaced[handle]
+                                                                                 : fnd_replaced_worst;
+          $display("offer bound: offered at %0d, delay %0d units, taken at %0d after %0d re-placements, due %0d, out %0d, late %0d, bound %0d",
+                   fnd_offer[handle], fnd_offer_delay[handle], fnd_accept[handle], fnd_offer_replaced[handle], due,
+                   wall, late, bound);
           if (late > bound) begin
-            fail($sformatf("handle %h offered at %0d with %0d units, out %0d cycles after its due time, bound %0d",
-                           handle, fnd_offer[handle], fnd_offer_delay[handle], late, bound));
+            fail($sformatf("handle %h offered at %0d with %0d units behind %0d re-placements, out %0d cycles after its due time, bound %0d",
+                           handle, fnd_offer[handle], fnd_offer_delay[handle], fnd_offer_replaced[handle], late,
+                           bound));
           end
         end
         fnd_offer.delete(handle);
@@ -161,6 +173,7 @@
         fnd_offer_lagged.delete(handle);
         fnd_accept.delete(handle);
         fnd_offer_held.delete(handle);
+        fnd_offer_replaced.delete(handle);
         fnd_phase.delete(handle);
         fnd_lane_check.delete(handle);
       end
@@ -215,9 +228,9 @@
       drain(3 * LAP, "replace wait");
       report($sformatf("replace wait %0d", batch), from);
     end
-    $display("replace wait: %0d deferrals behind a walk with laps, worst %0d cycles after the due time, %0d under the bound",
-             fnd_lane_checked, fnd_late_worst, fnd_margin_worst);
-    finish_bench(fnd_lane_checked == 16);
+    $display("replace wait: %0d deferrals behind a walk with laps, up to %0d re-placements ahead, worst %0d cycles after the due time, %0d under the bound",
+             fnd_lane_checked, fnd_replaced_worst, fnd_late_worst, fnd_margin_worst);
+    finish_bench(fnd_lane_checked == 16 && fnd_replaced_worst >= 126);
   endtask
 
   // F2: lag 0, every phase of a slot against delays of 1 to 4 units

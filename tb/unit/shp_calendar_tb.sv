@@ -318,7 +318,9 @@ module shp_calendar_tb
   // the slot starts, and within the interface bound. The bound counts from
   // the slot start and adds two cycles for each entry walked since then, one
   // for each insertion that could hold a take since then, and every stalled
-  // egress cycle since the pointer was last in step.
+  // egress cycle since the pointer was last in step. An entry is timed from
+  // the cycle the arbiter took it, so its wait there behind entries going
+  // round again, which the interface bound also allows, is outside this check.
   always @(posedge clk) begin
     if (rst_n && ((ext_valid & ext_ready) != '0)) begin
       longint  handle;
