@@ -325,13 +325,15 @@ class CalendarModel:
         return sum(len(entries) for entries in self.lists.values())
 
 
-def release_bound(due_cycle, delay_cycles, ahead=0, walked_lagging=0, stall_cycles=0, held_takes=0):
+def release_bound(due_cycle, delay_cycles, ahead=0, walked_lagging=0, stall_cycles=0, held_takes=0,
+                  replaced_ahead=0):
     """Latest release of a deferred descriptor after the interface's shaping bound: two slots and 1/4096 of its
     delay after its due time, however many laps it waits, two cycles for each entry ahead of it in its slot's walk or
-    walked while the pointer lags, a cycle for each take held by an insertion into the slot being taken, and every
-    cycle that egress stalls."""
+    walked while the pointer lags, a cycle for each take held by an insertion into the slot being taken, a cycle for
+    each entry going round again that the calendar's arbiter takes while the deferral waits there, and every cycle
+    that egress stalls."""
     return (due_cycle + 2 * SLOT_CYCLES + ceil_div(delay_cycles, 4096) + 2 * (ahead + walked_lagging)
-            + held_takes + stall_cycles)
+            + held_takes + replaced_ahead + stall_cycles)
 
 
 def release_window(due_low, due_high, delay_high, skew=16, slack=112):

@@ -176,6 +176,14 @@ class CalendarTest(unittest.TestCase):
                          1000 + 256 + 2 + 10 + 50)
         self.assertEqual(m.release_bound(1000, 4096, ahead=1, held_takes=2), 1000 + 256 + 1 + 2 + 2)
 
+    def test_release_bound_replaced_ahead(self):
+        # calendar run replace_wait: a deferral of 2 units offered behind a walk of 126 entries going round again
+        due = 40704
+        self.assertEqual(m.release_bound(due, 2 * m.UNIT_CYCLES) - due, 257)
+        self.assertLess(m.release_bound(due, 2 * m.UNIT_CYCLES), 40963)
+        self.assertEqual(m.release_bound(due, 2 * m.UNIT_CYCLES, replaced_ahead=126) - due, 383)
+        self.assertGreaterEqual(m.release_bound(due, 2 * m.UNIT_CYCLES, replaced_ahead=126), 40963)
+
 
 class BucketTest(unittest.TestCase):
 
