@@ -402,9 +402,9 @@ fault was in the text, the specification was corrected from the RTL. The finding
        cycles after it. The due time is taken as the start of the unit of the offer plus the delay, since the lane
        decided in that unit or before, and the lane's own cycles after the reinsertion are not in the unit bench.
      - moderate
-     - Open. Either the interface bound counts the re-placements ahead of a deferral at the arbiter, or the calendar
-       is given the lane's decision cycle.
-     - calendar unit run ``replace_wait``, listed as a known miss
+     - The interface's bound counts the wait behind re-placements, a cycle for each entry going round again that the
+       arbiter takes while the deferral waits there. The RTL is unchanged.
+     - calendar unit run ``replace_wait``
    * - F2
      - The distance read as the lag plus the rounded delay and phase is one slot long against the first slot at or
        after ``t + 64 d``. Refuted for the RTL, which computes ``lag + ceil((phi + 64 d) / 128) - 1``. At lag 0 every

@@ -16,10 +16,11 @@ takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. One calendar run is listed at present: ``replace_wait``, for finding F1 of the
-Warthog-SHP design review, section Review of the take race. Until the calendar kept a raced entry's slot, four
-calendar runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late
-placement described at the end of this section.
+removed together with the fix. No run is listed at present. ``replace_wait``, for finding F1 of the Warthog-SHP
+design review, section Review of the take race, was listed until the interface's bound counted the wait behind
+re-placements (see The wait behind re-placements below). Until the calendar kept a raced entry's slot, four calendar
+runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late placement
+described at the end of this section.
 
 The calendar bench follows every descriptor through the lap count of the Warthog-SHP specification, section Calendar.
 Its first placement must go to the expected slot with the expected lap count, each re-placement must keep the slot and
@@ -28,9 +29,11 @@ Every extraction must come once, to the right lane with its body unchanged and n
 for, never before the start of its due slot, and within the bound of the Warthog-SHP interface, section Shaping. The
 bound counts the slot-rounded due time, 256 cycles, 1/4096 of the delay, two cycles for each entry walked since that
 slot started, one cycle for each insertion since then that could hold a take, and each cycle in which a stalled lane
-held the output queue. While the lag is 256 slots or more, no lane may be offered an insertion. Every commit into the
-next slot to be extracted must take that slot's head from the prefetch flops, and every other commit from the SRAM
-word, the last commit or the held copy. This check reads the calendar's choice of source, because the two sources
+held the output queue. It times an entry from the cycle in which the arbiter takes it, so the interface's cycle for
+each entry going round again taken ahead of a waiting deferral falls outside this check, and only ``replace_wait``,
+which times a deferral from its offer, counts it. While the lag is 256 slots or more, no lane may be offered an
+insertion. Every commit into the next slot to be extracted must take that slot's head from the prefetch flops, and
+every other commit from the SRAM word, the last commit or the held copy. This check reads the calendar's choice of source, because the two sources
 hold the same head at every commit. The runs:
 
 ================== ================================================================================================
@@ -52,8 +55,9 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
 ``walk_reset``     resets after 1, 100, 300 and 500 of 512 walked entries, then a clean restart
 ``replace_wait``   a deferral offered 3 or 4 cycles after the take of a slot whose walk re-places 64 to 126 entries of
                    another lane, measured from the start of the unit of its offer against 256 cycles, 1/4096 of the
-                   delay, two cycles for each entry walked while the pointer lags and one for each insertion that could
-                   hold a take. Known miss: 259 cycles against 257 behind 126 entries
+                   delay, two cycles for each entry walked while the pointer lags, one for each insertion that could
+                   hold a take and one for each entry going round again that the arbiter took while the deferral was
+                   offered. The worst leaves 259 cycles after its due time, behind 126 entries, against 383
 ``phase_sweep``    at lag 0, an insertion at every phase of a slot with delays of 1 to 4 units, each placed in the
                    first slot at or after its due time
 ``catchup_phase``  insertions from phase 119 to 6, or around phase 54, while the pointer catches up, so that stages 0
@@ -138,6 +142,33 @@ than zero)                                   to zero in stage 2 no longer holds 
 release 1.1's calendar, decrement removed    the head's source check fails in the default run, ``take_race``,
                                              ``walk_reset`` and ``exact_race``, which release 1.1 fails anyway
 ============================================ =========================================================================
+
+The wait behind re-placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries going round again take stage 0 of the calendar's insertion pipeline ahead of the lanes, and the calendar times
+a deferral from the cycle in which its arbiter takes it. A deferral offered while a walk re-places ``n`` entries is
+therefore placed ``n`` cycles after its offer, and that wait comes on top of the slot rounding. The interface's bound
+was short by this wait, and now adds a cycle for each entry going round again that the arbiter takes while the
+deferral waits there. The RTL is unchanged.
+
+In ``replace_wait`` the wait at the arbiter equals the count of entries going round again taken ahead of the deferral
+in all 16 cases (63 to 126). The worst case, a deferral of 2 units behind 126 entries, before and after the term:
+
+==================================== ============= ============ ===================================================
+Bound                                Late (cycles) Bound        Outcome
+==================================== ============= ============ ===================================================
+without the term                     259           257          fails, the run stops at this deferral (8th of 16)
+with the term                        259           383          passes, 16 deferrals checked, 123 cycles under the
+                                                                bound at the closest
+==================================== ============= ============ ===================================================
+
+The first row is the run on the bench before the term was added, when it was listed as a known miss. The second is
+the run of ``tb/unit/run_units.py`` with the term, whose summary line reads ``16 deferrals behind a walk with laps, up
+to 126 re-placements ahead, worst 259 cycles after the due time, 123 under the bound``. The run now also requires a
+deferral with 126 entries going round again ahead of it. The model's ``release_bound`` takes the term, and its test
+holds these figures, 257 cycles without it and 383 with it. With the term taken out of ``release_bound`` that test
+fails, 257 against 383.
 
 Top testbench
 -------------
@@ -403,6 +434,20 @@ Known weaknesses
   and in the first two or three passes only.
 * The unit bench gives exact delays, so the bound's 1/4096 term is never used there, and it reads internal signals of
   the calendar, so a renamed signal breaks its build.
+* ``replace_wait`` measures at the calendar's output, not at the shaper's release port, so the lane's own cycles after
+  the reinsertion are not in it. It takes the due time as the start of the unit of the offer plus the delay, the latest
+  that the lane's decision allows, so where the lane decided in an earlier unit the lateness it reports is short by
+  those units.
+* The top testbench sees only the ports and cannot count entries going round again, so its own bound in
+  ``long_deferral`` does not include the interface's cycle for each of them taken ahead of a waiting deferral. A probe
+  added by hand to a copy of the bench counted the cycles in which a calendar took such an entry while a lane offered
+  a deferral, in the twelve runs of the bench list on the present RTL. It found none in the runs that check an upper
+  bound, and 3 in each pipe in ``stall``, which checks only that no release comes before its due time, so the term is
+  zero wherever the top testbench checks the bound.
+* The top testbench's ``long_deferral`` bound still allows 100 cycles for each lap after the first, from the rounded
+  remaining delay, which the interface's bound no longer has. It is looser than the interface by up to 300 cycles.
+  In the probe's ``virus +long_deferral`` run, every release met the bound without that allowance: the latest left
+  146 cycles after its due time, against 281 or more.
 * The check of the head's source reads the calendar's choice between the prefetch flops and the SRAM word. The two
   hold the same head at every commit that the benches make, so on release 1.1's calendar the removal of the take
   decrement of the held slot distance shows only there, never at the ports. It was neither proved equal at the
