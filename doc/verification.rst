@@ -170,6 +170,10 @@ deferral with 126 entries going round again ahead of it. The model's ``release_b
 holds these figures, 257 cycles without it and 383 with it. With the term taken out of ``release_bound`` that test
 fails, 257 against 383.
 
+Only documents, the unit bench and the model changed. On this revision sign-off's bench and coverage passed at both
+levels (``--only bench,coverage``), with 996.2 releases in 1,000 cycles and a conforming latency of 12 cycles, as
+before. Line coverage was 99.1% for the partition and 99.2% for the top, and branch coverage 97.7% and 98.0%.
+
 Top testbench
 -------------
 
