@@ -437,6 +437,127 @@ def resolve_assign(netlist, net):
             return net
 
 
+# A change of one internal signal, such as an enable, reaches every register behind it. Where a net of the new
+# netlist that the base lacks differs from a base net only under the patterns that tell the endpoints apart, and
+# putting it in that net's place mends every changed endpoint behind it and breaks none, the patch drives that net's
+# loads, and the registers behind it keep their own logic.
+
+def fanout_order(netlist, order_position, net):
+    seen = set()
+    stack = [net]
+    gates = set()
+    nets = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        nets.add(current)
+        for instance_name, pin in netlist.loads.get(current, []):
+            if instance_name in ("port", "assign"):
+                continue
+            instance = netlist.instances[instance_name]
+            if instance.cell.kind != "comb" or instance_name in gates:
+                continue
+            gates.add(instance_name)
+            for output in instance.cell.outputs:
+                out = instance.pins.get(output)
+                if out is not None:
+                    stack.append(out)
+    return sorted(gates, key=lambda name: order_position[name]), nets
+
+
+def substitute(patcher, net, value):
+    simulation = patcher.base_sim
+    position = getattr(patcher, "order_position", None)
+    if position is None:
+        position = {name: index for index, name in enumerate(simulation.order)}
+        patcher.order_position = position
+    gates, nets = fanout_order(patcher.base, position, net)
+    values = dict(simulation.values)
+    values[net] = value
+    mask = simulation.mask
+    for name in gates:
+        instance = patcher.base.instances[name]
+        arguments = [values.get(instance.pins.get(pin), 0) for pin in instance.cell.inputs]
+        for pin, function in instance.cell.evaluate.items():
+            out = instance.pins.get(pin)
+            if out is not None:
+                values[out] = function(mask, *arguments)
+    return values, nets
+
+
+def find_substitutions(patcher, changed, limit):
+    mask = patcher.mask
+    if not changed:
+        return []
+    width = patcher.base_sim.width
+    chunks = 64
+    step = -(-width // chunks)
+    chunk_mask = (1 << step) - 1
+    index = {}
+    for net, value in patcher.base_sim.values.items():
+        if net in patcher.base.points or net.startswith("1'b") or net in patcher.clock_nets or value in (0, mask):
+            continue
+        for chunk in range(chunks):
+            part = (value >> (chunk * step)) & chunk_mask
+            if part not in (0, chunk_mask):
+                index.setdefault((chunk, part), []).append(net)
+
+    # new nets that the base lacks, in the cones of the changed endpoints
+    cone_nets = set()
+    for key in changed:
+        nets = [net for _, _, net in eco.endpoint_nets(patcher.new, patcher.new_ends[key])]
+        gates, _ = eco.cone(patcher.new, [resolve_assign(patcher.new, net) for net in nets], patcher.new.points)
+        for gate in gates:
+            for pin in gate.cell.outputs:
+                if pin in gate.pins:
+                    cone_nets.add(gate.pins[pin])
+    matched = set(patcher.table)
+    unmatched = []
+    for net in cone_nets:
+        value = patcher.new_sim.values.get(net)
+        if value is not None and value not in (0, mask) and min(value, value ^ mask) not in matched:
+            unmatched.append((net, value))
+
+    # a pair within fewer differing patterns than chunks agrees on one chunk at least
+    pairs = []
+    for net, value in unmatched:
+        near = set()
+        for chunk in range(chunks):
+            part = (value >> (chunk * step)) & chunk_mask
+            listed = index.get((chunk, part), ())
+            if len(listed) <= 256:
+                near.update(listed)
+        for base_net in near:
+            distance = (patcher.base_sim.values[base_net] ^ value).bit_count()
+            if 0 < distance <= min(patcher.arguments.substitution_distance, chunks - 1):
+                pairs.append((distance, base_net, net))
+    pairs.sort()
+    found = []
+    for distance, base_net, net in pairs[:limit]:
+        value = patcher.new_sim.values[net]
+        values, nets = substitute(patcher, base_net, value)
+        saved = patcher.base_sim.values
+        patcher.base_sim.values = values
+        fixed = [key for key in changed
+                 if patcher.base_sim.endpoint_value(patcher.base_ends[key])
+                 == patcher.new_sim.endpoint_value(patcher.new_ends[key])]
+        broken = 0
+        if fixed:
+            for key, end in patcher.new_ends.items():
+                if key in patcher.base_ends and key not in changed and not patcher.ignored(key):
+                    if patcher.base_sim.endpoint_value(patcher.base_ends[key]) != patcher.new_sim.endpoint_value(end):
+                        broken += 1
+                        break
+        patcher.base_sim.values = saved
+        if fixed and not broken:
+            found.append((len(fixed), len(nets), base_net, net))
+    log(f"substitution: {len(unmatched)} new nets without a match, {len(pairs)} pairs within "
+        f"{patcher.arguments.substitution_distance} patterns, {len(found)} that mend endpoints")
+    found.sort(reverse=True)
+    return found
+
 def hoist_moves(patcher, moves):
     # Move the input of a buffer or inverter in place of the pins that it drives, where all of them want the same
     # function, so that hold and repair buffers stay in the path and their wiring stays as it is.
@@ -698,6 +819,32 @@ def compute(arguments, extra_patterns=(), attempt=0):
         patcher.gates = {}
         moves = []
         patterns_before = len(patcher.extra_patterns)
+
+        # one base net put in place of many endpoints' changes, where the new netlist has such a net
+        substitutions = []
+        while changed and arguments.substitutions > len(substitutions):
+            found = find_substitutions(patcher, changed, arguments.substitution_tries)
+            if not found:
+                break
+            count, _, base_net, new_net = found[0]
+            values, nets = substitute(patcher, base_net, patcher.new_sim.values[new_net])
+            patcher.base_sim.values = values
+            for name in list(patcher.table):
+                kept = [net for net in patcher.table[name] if net not in nets]
+                if kept:
+                    patcher.table[name] = kept
+                else:
+                    del patcher.table[name]
+            substitutions.append((base_net, new_net))
+            for instance_name, pin in patcher.base.loads.get(base_net, []):
+                if instance_name != "assign":
+                    moves.append((("net", base_net), (instance_name, pin, False), new_net))
+            changed = [key for key in changed
+                       if patcher.base_sim.endpoint_value(patcher.base_ends[key])
+                       != patcher.new_sim.endpoint_value(patcher.new_ends[key])]
+            log(f"round {round_index + 1}: the new net {new_net} in place of base net {base_net} mends {count} "
+                f"endpoints, {len(changed)} left")
+        patcher.substitutions = substitutions
         for key in changed:
             for instance_name, pin, new_net in eco.endpoint_nets(patcher.new, patcher.new_ends[key]):
                 base_end = patcher.base_ends[key]
@@ -716,9 +863,9 @@ def compute(arguments, extra_patterns=(), attempt=0):
             patcher.resolve(new_net, places.pin(point[0], point[1]))
         if len(patcher.extra_patterns) == patterns_before:
             # the new gates wired in as they stand, against the new netlist under patterns of another seed
-            from eco_placed import new_gates, patched_netlist
+            from eco_placed import new_gates, patched_netlist as placed_netlist
             wired = new_gates(arguments, patcher, moves, cells)
-            reference = patched_netlist(patcher.base, wired["gates"], moves, wired["move_nets"], cells)
+            reference = placed_netlist(patcher.base, wired["gates"], moves, wired["move_nets"], cells)
             failures, patterns = differing_patterns(reference, patcher.new, arguments, patcher.extra_patterns)
             if not failures:
                 break
@@ -1048,6 +1195,9 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=16)
     parser.add_argument("--output-load", type=float, default=12.0)
     parser.add_argument("--confirm-seeds", type=int, default=4)
+    parser.add_argument("--substitutions", type=int, default=4)
+    parser.add_argument("--substitution-tries", type=int, default=400)
+    parser.add_argument("--substitution-distance", type=int, default=64)
     parser.add_argument("--form", choices=["spares", "placed"], default="spares")
     parser.add_argument("--cell-prefix", default="eco_cell_")
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")

@@ -95,7 +95,7 @@ def placed_patch(arguments, out, patcher, moves, places, cells, changed, started
     positions = pull(gates, anchors, loads)
 
     patched = patched_netlist(base, gates, moves, move_nets, cells)
-    failures = compare(patched, patcher.new, arguments, patcher.extra_patterns)
+    failures, _ = compare(patched, patcher.new, arguments, patcher.extra_patterns)
     if failures:
         raise SystemExit(f"eco_patch: the patched base differs from the new netlist at {len(failures)} endpoints, "
                          f"e.g. {failures[:5]}")
