@@ -564,6 +564,9 @@ def topological_order(netlist):
     return order
 
 
+COPIES = "copies"
+
+
 class Simulation:
     def __init__(self, netlist, width, seed, hold, extra_patterns=()):
         self.netlist = netlist
@@ -572,16 +575,30 @@ class Simulation:
         self.values = {}
         points = cut_points(netlist)
         netlist.points = points
-        mask = self.mask
         extra = list(extra_patterns)
+        # A pattern that names only some cut points (a proof's counterexample) takes COPIES bits, the other points
+        # random in each, so that what it sets off reaches the endpoints beyond its own cone.
+        random_width = width - len(extra)
+        spans = [pattern.get(COPIES, 1) for pattern in extra]
+        width = random_width + sum(spans)
+        self.width = width
+        self.mask = (1 << width) - 1
+        mask = self.mask
         for net, (key, invert) in points.items():
             if key[0] == "port" and key[1] in hold:
                 value = mask if hold[key[1]] else 0
             else:
-                value = pattern_bits(key, width - len(extra), seed)
-                for position, pattern in enumerate(extra):
-                    if pattern.get(key, 0):
-                        value |= 1 << (width - len(extra) + position)
+                value = pattern_bits(key, random_width, seed)
+                shift = random_width
+                for index, pattern in enumerate(extra):
+                    span = spans[index]
+                    bit = pattern.get(key)
+                    if bit is None and span > 1:
+                        digest = hashlib.blake2b(f"{seed}:{index}:{key_text(key)}".encode(), digest_size=span // 8)
+                        value |= int.from_bytes(digest.digest(), "little") << shift
+                    elif bit:
+                        value |= ((1 << span) - 1) << shift
+                    shift += span
             self.values[net] = value ^ mask if invert else value
         self.values["1'b0"] = 0
         self.values["1'b1"] = mask

@@ -310,7 +310,7 @@ class Patcher:
 
     def add_counterexample(self, keys, patterns, difference):
         position = (difference & -difference).bit_length() - 1
-        self.extra_patterns.append({key: (patterns[key] >> position) & 1 for key in keys})
+        self.extra_patterns.append({key: (patterns[key] >> position) & 1 for key in keys} | {eco.COPIES: 64})
 
     def satisfy(self, keys, new_gates, new_support, new_net, base_gates, base_support, base_net, invert):
         clauses = eco.Clauses()
@@ -342,7 +342,8 @@ class Patcher:
             return False
         if model is None:
             return True
-        self.extra_patterns.append({key: int(variable in model) for key, variable in key_variables.items()})
+        self.extra_patterns.append({key: int(variable in model) for key, variable in key_variables.items()} |
+                                   {eco.COPIES: 64})
         return False
 
     # the cone of the new logic, down to nets that the base already has
@@ -413,7 +414,8 @@ class Patcher:
             return False
         if model is None:
             return True
-        self.extra_patterns.append({key: int(variable in model) for key, variable in variables.items()})
+        self.extra_patterns.append({key: int(variable in model) for key, variable in variables.items()} |
+                                   {eco.COPIES: 64})
         return False
 
     def cost(self, base_net, target):
