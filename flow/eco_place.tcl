@@ -124,7 +124,7 @@ proc restore_fill {} {
     return [list $restored $lost]
 }
 
-# start cells and fill are locked while the new cells are legalised, start cells dont_touch while they are repaired
+# start cells and fill are fixed while the new cells are legalised, start cells dont_touch while they are repaired
 proc legalize {} {
     global block start_names
     set held {}
@@ -132,14 +132,16 @@ proc legalize {} {
         if {![dict exists $start_names [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
             continue
         }
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM LOCKED}} {
+            $inst setPlacementStatus FIXED
+            lappend held [list $inst $status]
         }
     }
     detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+    foreach entry $held {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
     }
 }
 

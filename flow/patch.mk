@@ -3,21 +3,21 @@
 BASE ?= build/shp_pipe
 BASE_NAME ?= base
 PATCH ?= $(BASE)/patch
-FINAL_DIR ?= $(BASE)
+FINAL_DIR ?= $(PATCH)
 PATCH_RTL ?= $(PIPE_NEW_RTL)
 SPARE_PREFIX ?= spare_
 PATCH_PERIOD ?= 100
 export PATCH_PERIOD
 # spares: the patch on the base's spare cells, in metal only; placed: the new netlist's own cells placed beside the
 # base's, every start cell where it was
-PATCH_FORM ?= spares
+PATCH_FORM ?= placed
 export PATCH_FORM
 
 PATCH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 PATCH_LAYOUT_TCL = flow/load.tcl flow/report.tcl flow/settings/shp_pipe.tcl flow/sdc/shp_pipe.sdc
 
-.PHONY: patch-synth patch-compute patch-apply patch-pipe patch-check-fails final-pipe
+.PHONY: patch-synth patch-compute patch-apply patch-pipe patch-check-fails
 
 patch-synth:
 	@mkdir -p $(PATCH)
@@ -83,8 +83,6 @@ endif
 
 patch-pipe: patch-apply
 
-# the pipe's final layout: its routed base with the patch
-final-pipe: patch-apply
 
 # the netlist check must find the change between the base and the new netlist
 patch-check-fails:

@@ -2,16 +2,13 @@ include = ["signoff/shp_pipe.limits.toml", "signoff/shp_pipe.power.toml"]
 design = "designs/shp_pipe.json"
 
 [files]
-synth = "build/shp_pipe/patch/synth.v"
+synth = "build/shp_pipe/synth.v"
 def = "build/shp_pipe/final.def"
 gds = "build/shp_pipe/shp_pipe.gds"
 
-# the final layout is the routed base with the calendar's fix wired onto spare cells, in metal only
-[frozen]
-start = "build/shp_pipe/base.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-
+# The final layout is the routed base, built from release 1.1's RTL. The calendar's fix has not reached it, so the
+# checks that compare the layout's netlist with the present RTL (rtl, and the bench on the netlists) fail until it
+# does. There is no [frozen] check, since sign-off refuses a start that is the final layout itself.
 
 # the power virus run with ring_clk at its signed-off 10 ns, so that configuration takes longer than the default watchdog
 [power]
