@@ -11,13 +11,14 @@ equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py $(1) --st
 
 .PHONY: equiv-pipe equiv-top equiv-fails
 
+# the layouts implement the base's RTL, release 1.1's calendar
 equiv-pipe:
 	$(call equiv,shp_pipe) --netlist $(CHECK_FROM)/shp_pipe/$(CHECK_NETLIST).v --work build/checks/equiv/shp_pipe \
-	  --macros $(SRAMS)
+	  --macros $(SRAMS) --files $(PIPE_RTL)
 
 equiv-top:
 	$(call equiv,shp_top) --netlist $(CHECK_FROM)/shp_top/$(CHECK_NETLIST).v --work build/checks/equiv/shp_top \
-	  --macros fakeregfile_128x64 --blackboxes shp_pipe
+	  --macros fakeregfile_128x64 --blackboxes shp_pipe --files $(TOP_RTL)
 
 # the pipe's desc_ready output buffer turned into an inverter must be found
 equiv-fails:
@@ -28,7 +29,7 @@ equiv-fails:
 	  assert count == 1, "no buffer drives desc_ready"; \
 	  open("build/checks/equiv_fail/netlist.v", "w").write(text)'
 	@if $(call equiv,shp_pipe) --netlist build/checks/equiv_fail/netlist.v --work build/checks/equiv_fail/shp_pipe \
-	     --macros $(SRAMS); then \
+	     --macros $(SRAMS) --files $(PIPE_RTL); then \
 	   echo "equiv-fails: the inverted output was not caught"; exit 1; \
 	 elif grep -q "NOT-EQUIVALENT" build/checks/equiv_fail/shp_pipe/result.txt; then \
 	   echo "equiv-fails: caught, as it must be"; \

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--source-root", default=".")
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--blackboxes", nargs="*", default=[])
+    parser.add_argument("--files", nargs="*", help="RTL files of the reference, in place of the design's list")
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -89,7 +90,7 @@ def main():
     command += [word for lib in libs for word in ("--lib", lib)]
     command += [word for box in arguments.blackboxes for word in ("--blackbox", box)]
     sources = (ROOT / arguments.source_root).resolve()
-    command += [str(sources / name) for name in design["files"]]
+    command += [str(sources / name) for name in (arguments.files or design["files"])]
     with (work / "ref.log").open("w") as log:
         done = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     findings = {"stop"}
