@@ -489,10 +489,8 @@ def substitute(patcher, net, value):
     return values, nets
 
 
-def find_substitutions(patcher, changed, limit):
+def find_substitutions(patcher, changed, limit, latent=0):
     mask = patcher.mask
-    if not changed:
-        return []
     width = patcher.base_sim.width
     chunks = 64
     step = -(-width // chunks)
@@ -531,30 +529,46 @@ def find_substitutions(patcher, changed, limit):
             listed = index.get((chunk, part), ())
             if len(listed) <= 256:
                 near.update(listed)
+        if net in patcher.used_new:
+            continue
         for base_net in near:
+            if base_net in patcher.replaced:
+                continue
             distance = (patcher.base_sim.values[base_net] ^ value).bit_count()
             if 0 < distance <= min(patcher.arguments.substitution_distance, chunks - 1):
                 pairs.append((distance, base_net, net))
     pairs.sort()
+    by_value = {}
+    for each, each_value in patcher.base_sim.values.items():
+        if each not in patcher.base.points and not each.startswith("1'b"):
+            by_value.setdefault(each_value, []).append(each)
     found = []
+    saved = patcher.base_sim.values
     for distance, base_net, net in pairs[:limit]:
         value = patcher.new_sim.values[net]
-        values, nets = substitute(patcher, base_net, value)
-        saved = patcher.base_sim.values
-        patcher.base_sim.values = values
+        old_value = saved[base_net]
+        copies = [(each, False) for each in by_value.get(old_value, [])]
+        copies += [(each, True) for each in by_value.get(old_value ^ mask, [])]
+        nets = set()
+        for each, invert in copies:
+            if patcher.base_sim.values[each] != (old_value ^ mask if invert else old_value):
+                continue
+            values, reached = substitute(patcher, each, value ^ mask if invert else value)
+            patcher.base_sim.values = values
+            nets |= reached
         fixed = [key for key in changed
                  if patcher.base_sim.endpoint_value(patcher.base_ends[key])
                  == patcher.new_sim.endpoint_value(patcher.new_ends[key])]
         broken = 0
-        if fixed:
+        if fixed or distance <= latent:
             for key, end in patcher.new_ends.items():
                 if key in patcher.base_ends and key not in changed and not patcher.ignored(key):
                     if patcher.base_sim.endpoint_value(patcher.base_ends[key]) != patcher.new_sim.endpoint_value(end):
                         broken += 1
                         break
         patcher.base_sim.values = saved
-        if fixed and not broken:
-            found.append((len(fixed), len(nets), base_net, net))
+        if (fixed or distance <= latent) and not broken:
+            found.append((len(fixed), -distance, len(nets), base_net, net))
     log(f"substitution: {len(unmatched)} new nets without a match, {len(pairs)} pairs within "
         f"{patcher.arguments.substitution_distance} patterns, {len(found)} that mend endpoints")
     found.sort(reverse=True)
@@ -824,28 +838,80 @@ def compute(arguments, extra_patterns=(), attempt=0):
 
         # one base net put in place of many endpoints' changes, where the new netlist has such a net
         substitutions = []
+        patcher.replaced = set()
+        patcher.used_new = set()
         while changed and arguments.substitutions > len(substitutions):
             found = find_substitutions(patcher, changed, arguments.substitution_tries)
             if not found:
                 break
-            count, _, base_net, new_net = found[0]
-            values, nets = substitute(patcher, base_net, patcher.new_sim.values[new_net])
+            count, _, _, base_net, new_net = found[0]
+            # every copy of the base net, buffered apart or rebuilt by synthesis, takes the new net too
+            old_value = patcher.base_sim.values[base_net]
+            new_value = patcher.new_sim.values[new_net]
+            copies = [(base_net, False)]
+            for net, value in patcher.base_sim.values.items():
+                if net == base_net or net in patcher.base.points or net.startswith("1'b"):
+                    continue
+                if value == old_value:
+                    copies.append((net, False))
+                elif value == old_value ^ patcher.mask:
+                    copies.append((net, True))
+            taken = []
+            for net, invert in copies:
+                if patcher.base_sim.values[net] != (old_value ^ patcher.mask if invert else old_value):
+                    continue
+                values, nets = substitute(patcher, net, new_value ^ patcher.mask if invert else new_value)
+                patcher.base_sim.values = values
+                for name in list(patcher.table):
+                    kept = [each for each in patcher.table[name] if each not in nets]
+                    if kept:
+                        patcher.table[name] = kept
+                    else:
+                        del patcher.table[name]
+                taken.append(net)
+                patcher.replaced.update(nets)
+                for instance_name, pin in patcher.base.loads.get(net, []):
+                    if instance_name != "assign":
+                        moves.append((("net", net), (instance_name, pin, invert), new_net))
+            broken = [key for key, end in patcher.new_ends.items()
+                      if key in patcher.base_ends and not patcher.ignored(key) and key not in changed
+                      and patcher.base_sim.endpoint_value(patcher.base_ends[key]) != patcher.new_sim.endpoint_value(end)]
+            if broken:
+                raise SystemExit(f"eco_patch: the copies of {base_net} break {len(broken)} endpoints, e.g. "
+                                 f"{[eco.key_text(key) for key in broken[:3]]}")
+            substitutions.append((base_net, new_net))
+            patcher.used_new.add(new_net)
+            changed = [key for key in changed
+                       if patcher.base_sim.endpoint_value(patcher.base_ends[key])
+                       != patcher.new_sim.endpoint_value(patcher.new_ends[key])]
+            log(f"round {round_index + 1}: the new net {new_net} in place of base net {base_net} and "
+                f"{len(taken) - 1} copies mends {count} endpoints, {len(changed)} left")
+        # A near pair that mends no endpoint under these patterns can still be the changed signal where its
+        # difference shows only rarely, as in a copy of an enable that synthesis rebuilt for other registers.
+        while arguments.substitutions * 4 > len(substitutions):
+            found = [item for item in find_substitutions(patcher, changed, arguments.substitution_tries,
+                                                         arguments.latent_distance) if item[0] == 0]
+            if not found:
+                break
+            _, distance, _, base_net, new_net = found[0]
+            old_value = patcher.base_sim.values[base_net]
+            new_value = patcher.new_sim.values[new_net]
+            values, nets = substitute(patcher, base_net, new_value)
             patcher.base_sim.values = values
+            patcher.replaced.update(nets)
+            patcher.used_new.add(new_net)
             for name in list(patcher.table):
-                kept = [net for net in patcher.table[name] if net not in nets]
+                kept = [each for each in patcher.table[name] if each not in nets]
                 if kept:
                     patcher.table[name] = kept
                 else:
                     del patcher.table[name]
-            substitutions.append((base_net, new_net))
             for instance_name, pin in patcher.base.loads.get(base_net, []):
                 if instance_name != "assign":
                     moves.append((("net", base_net), (instance_name, pin, False), new_net))
-            changed = [key for key in changed
-                       if patcher.base_sim.endpoint_value(patcher.base_ends[key])
-                       != patcher.new_sim.endpoint_value(patcher.new_ends[key])]
-            log(f"round {round_index + 1}: the new net {new_net} in place of base net {base_net} mends {count} "
-                f"endpoints, {len(changed)} left")
+            substitutions.append((base_net, new_net))
+            log(f"round {round_index + 1}: the new net {new_net} in place of base net {base_net}, "
+                f"{-distance} patterns apart, mends no endpoint seen and breaks none")
         patcher.substitutions = substitutions
         for key in changed:
             for instance_name, pin, new_net in eco.endpoint_nets(patcher.new, patcher.new_ends[key]):
@@ -1200,6 +1266,7 @@ def main():
     parser.add_argument("--substitutions", type=int, default=4)
     parser.add_argument("--substitution-tries", type=int, default=400)
     parser.add_argument("--substitution-distance", type=int, default=64)
+    parser.add_argument("--latent-distance", type=int, default=4)
     parser.add_argument("--form", choices=["spares", "placed"], default="spares")
     parser.add_argument("--cell-prefix", default="eco_cell_")
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
