@@ -431,12 +431,26 @@ with are gated. Sign-off's ``clock_tree`` frozen check then lists it as an added
 Checks
 ~~~~~~
 
-``make spare-check`` runs ``flow/spare_check.py`` on both final layouts against ``build/LEVEL/spares.txt``: the
+``make spare-check`` runs ``flow/spare_check.py`` on both base layouts against ``build/LEVEL/spares.txt``: the
 same spares, masters, places and orientations, still ``FIXED``, every input on its cluster's tie net, every output
 unloaded, tie nets that load spares alone, no spare at a chain's end, and the same spares in the final netlist.
 ``make spare-check-fails`` shows it failing on a partition DEF with one spare moved by a site and one spare input
 cut from its tie. After a fix, ``--used`` names the spares that the fix connected, whose inputs and outputs are
 then not judged.
+
+A later fix
+~~~~~~~~~~~
+
+A logic fix reaches the routed partition through the patch stage of ``flow/patch.mk``. ``make patch-pipe`` synthesizes
+the present RTL into ``build/shp_pipe/patch``, compares it with the base's netlist, and writes the patched database,
+DEF, netlist and parasitics into that folder, with ``patch_report.txt`` naming each spare or new cell, its gate and its
+distance from the place its pins want. ``PATCH_FORM = spares`` maps the patch onto the free spares and routes only the
+touched nets, with every other net held, on M2 to M4; ``PATCH_FORM = placed`` places the new netlist's own cells
+beside the base with every start cell fixed and repairs only those. The base stays as built, and the pipe's
+``final-pipe`` takes it as it stands, so a patch becomes the final layout only when its folder's files are made
+``final-pipe``'s outputs. On the calendar's fix since release 1.1 the spares' form missed setup by 291 ps and the
+placed form's layout still differed from the present RTL at sign-off's equivalence check (runs 41 and 42, record
+016), so no patch has been taken.
 
 Supply
 ------
@@ -555,8 +569,13 @@ Known weaknesses and open items
      - Sign-off's DRC deck ran on 69 of 345 windows of the partition and 365 of 1,825 of the top, and markers in
        rules that stock blocks also break are not judged. The kit has no LVS deck, so the metal was traced to the
        cells' pins and no device was extracted.
+   * - Calendar fix
+     - The calendar's RTL has changed since release 1.1, and the layouts still implement release 1.1's calendar. The
+       patch stage gives no layout that sign-off can take yet (record 016): its patch computation finds only the
+       forms of the changed take that its patterns show, and on the spare cells the patch misses setup.
    * - Equivalence
-     - Both final netlists are proved equal to the RTL with ``scan_en`` at 0 and the scan outputs left out. In
+     - Both final netlists are proved equal to the RTL that their layouts were built from, release 1.1's, with
+       ``scan_en`` at 0 and the scan outputs left out. In
        sign-off's RTL check of the partition, 239 of 50,900 compare points rest on 20,000 random cycles.
    * - Timing exceptions
      - The multicycle paths on the pipes' scan pass-through are proved by the project's own pass-through check, not by

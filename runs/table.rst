@@ -51,6 +51,8 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 38  top   63,123     final     +43.7     0          +7.2     0        0     173,490  --    014
 39  pipe  65,579     final     +26.9     0          +10.0    0        0     32,265   65.8% 015
 40  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    015
+41  pipe  66,960     ECO       -291.4    --         +38.5    0        0     32,265   --    016
+42  pipe  66,960     ECO       +10.7     0          +9.3     0        0     32,265   --    016
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -78,3 +80,9 @@ Runs 37 and 38 are the release run of commit ``c9710b4``: one ``make signoff`` f
 
 Runs 39 and 40 add spare cells to both levels' base layers on the RTL of runs 37 and 38 (record 015). The spare
 pictures are ``shp_pipe.spares.png`` and ``shp_top.spares.png``.
+
+Runs 41 and 42 apply the calendar's fix by the patch stage to the partition that run 39's flow builds: on the spare cells in metal only
+(41), and as new cells placed beside the base (42), whose hold is sign-off's. Neither layout was taken: run 41 missed
+setup, and sign-off's equivalence check found registers of run 42 that still differ from the present RTL (record
+016). Their WNS is that of the paths through the patch, and their Synth is the synthesis script's own count of the
+present RTL (65,590 for release 1.1's).
