@@ -13,6 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_netlist as eco  # noqa: E402
+import eco_prove  # noqa: E402
 
 LIB_GROUPS = ["AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz",
               "SEQ_{vt}_SS_nldm_220123.lib", "SIMPLE_{vt}_SS_nldm_211120.lib.gz"]
@@ -803,7 +804,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def compute(arguments, extra_patterns=(), attempt=0):
+def compute(arguments, extra_patterns=(), attempt=0, forced=frozenset()):
     started = time.monotonic()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -824,8 +825,21 @@ def compute(arguments, extra_patterns=(), attempt=0):
     spares = {name for name in components if name.startswith(arguments.spare_prefix)}
     log(f"{len(pool)} free spares of {len(spares)} named {arguments.spare_prefix}*")
 
-    # endpoints whose function changed, refined by every counterexample that a proof returns
+    # endpoints whose function changed, refined by every counterexample that a proof returns; an endpoint that the
+    # proof of the patched base leaves open is forced, and its cone is rebuilt whatever the patterns show
+    forced = set(forced)
+    # the endpoints whose function the change reaches, proved on the base as it stands
+    patcher.simulate()
+    patcher.changed_endpoints()
+    truly_changed = proved_open(patcher.base, patcher.new, arguments, out / "prove_base")
+    log(f"{len(truly_changed)} endpoints of the base are not proved equal to the new netlist")
+    patcher.banned = set()
     for round_index in range(arguments.rounds):
+        patcher.substituted = []
+        # each round starts from the same patterns: the prover, not the patterns, says which endpoints are mended,
+        # and a proof's counterexamples would only turn endpoints that a net put in place of the change mends into
+        # cones rebuilt one by one
+        patcher.extra_patterns = list(extra_patterns)
         patcher.simulate()
         changed = patcher.changed_endpoints()
         patcher.base_table(spares)
@@ -834,14 +848,14 @@ def compute(arguments, extra_patterns=(), attempt=0):
         patcher.resolved = {}
         patcher.gates = {}
         moves = []
-        patterns_before = len(patcher.extra_patterns)
 
         # one base net put in place of many endpoints' changes, where the new netlist has such a net
         substitutions = []
         patcher.replaced = set()
         patcher.used_new = set()
         while changed and arguments.substitutions > len(substitutions):
-            found = find_substitutions(patcher, changed, arguments.substitution_tries)
+            found = [item for item in find_substitutions(patcher, changed, arguments.substitution_tries)
+                     if item[3] not in patcher.banned]
             if not found:
                 break
             count, _, _, base_net, new_net = found[0]
@@ -858,6 +872,8 @@ def compute(arguments, extra_patterns=(), attempt=0):
                     copies.append((net, True))
             taken = []
             for net, invert in copies:
+                if net in patcher.banned:
+                    continue
                 if patcher.base_sim.values[net] != (old_value ^ patcher.mask if invert else old_value):
                     continue
                 values, nets = substitute(patcher, net, new_value ^ patcher.mask if invert else new_value)
@@ -869,6 +885,7 @@ def compute(arguments, extra_patterns=(), attempt=0):
                     else:
                         del patcher.table[name]
                 taken.append(net)
+                patcher.substituted.append(net)
                 patcher.replaced.update(nets)
                 for instance_name, pin in patcher.base.loads.get(net, []):
                     if instance_name != "assign":
@@ -890,7 +907,8 @@ def compute(arguments, extra_patterns=(), attempt=0):
         # difference shows only rarely, as in a copy of an enable that synthesis rebuilt for other registers.
         while arguments.substitutions * 4 > len(substitutions):
             found = [item for item in find_substitutions(patcher, changed, arguments.substitution_tries,
-                                                         arguments.latent_distance) if item[0] == 0]
+                                                         arguments.latent_distance)
+                     if item[0] == 0 and item[3] not in patcher.banned]
             if not found:
                 break
             _, distance, _, base_net, new_net = found[0]
@@ -910,9 +928,11 @@ def compute(arguments, extra_patterns=(), attempt=0):
                 if instance_name != "assign":
                     moves.append((("net", base_net), (instance_name, pin, False), new_net))
             substitutions.append((base_net, new_net))
+            patcher.substituted.append(base_net)
             log(f"round {round_index + 1}: the new net {new_net} in place of base net {base_net}, "
                 f"{-distance} patterns apart, mends no endpoint seen and breaks none")
         patcher.substitutions = substitutions
+        changed = sorted(set(changed) | forced)
         for key in changed:
             for instance_name, pin, new_net in eco.endpoint_nets(patcher.new, patcher.new_ends[key]):
                 base_end = patcher.base_ends[key]
@@ -923,26 +943,46 @@ def compute(arguments, extra_patterns=(), attempt=0):
                 base_net = base_pin[0][2]
                 if instance_name == "port":
                     base_net = resolve_assign(patcher.base, base_net)
-                if patcher.base_sim.values.get(base_net) == patcher.new_sim.values.get(resolve_assign(patcher.new, new_net)):
+                if key not in forced and (patcher.base_sim.values.get(base_net)
+                                          == patcher.new_sim.values.get(resolve_assign(patcher.new, new_net))):
                     continue
                 moves.append((key, (instance_name, pin, False), new_net))
         moves = hoist_moves(patcher, moves)
         for key, point, new_net in moves:
             patcher.resolve(new_net, places.pin(point[0], point[1]))
-        if len(patcher.extra_patterns) == patterns_before:
-            # the new gates wired in as they stand, against the new netlist under patterns of another seed
-            from eco_placed import new_gates, patched_netlist as placed_netlist
-            wired = new_gates(arguments, patcher, moves, cells)
-            reference = placed_netlist(patcher.base, wired["gates"], moves, wired["move_nets"], cells)
-            failures, patterns = differing_patterns(reference, patcher.new, arguments, patcher.extra_patterns)
-            if not failures:
-                break
-            patcher.extra_patterns.extend(patterns)
-            log(f"round {round_index + 1}: {len(failures)} endpoints differ under other patterns, again")
+        # the new gates wired in as they stand, proved against the new netlist at every endpoint
+        from eco_placed import new_gates, patched_netlist as placed_netlist
+        wired = new_gates(arguments, patcher, moves, cells)
+        reference = placed_netlist(patcher.base, wired["gates"], moves, wired["move_nets"], cells)
+        open_keys = proved_open(reference, patcher.new, arguments, out / f"prove_{round_index + 1}")
+        if not open_keys:
+            log(f"round {round_index + 1}: the patched base is proved equal to the new netlist at every endpoint")
+            break
+        broken = open_keys - truly_changed
+        if broken:
+            # A base net put in place by its simulated value alone can differ from the one it stands for: the
+            # endpoints behind it that the change does not reach break. Such nets are not taken again.
+            position = {name: index for index, name in enumerate(patcher.base_sim.order)}
+            capture = {net for key in broken
+                       for _, _, net in eco.endpoint_nets(patcher.base, patcher.base_ends[key])}
+            culprits = {net for net in patcher.substituted
+                        if fanout_order(patcher.base, position, net)[1] & capture}
+            if not culprits:
+                raise SystemExit(f"eco_patch: {len(broken)} endpoints that the change does not reach differ in the "
+                                 f"patched base, e.g. {[eco.key_text(key) for key in sorted(broken)[:5]]}")
+            patcher.banned |= culprits
+            forced |= open_keys & truly_changed
+            log(f"round {round_index + 1}: {len(broken)} endpoints broken by {len(culprits)} replaced nets, "
+                f"{sorted(culprits)[:4]}; those are not taken again")
             continue
-        log(f"round {round_index + 1}: {len(patcher.extra_patterns) - patterns_before} counterexamples, again")
+        if open_keys <= forced:
+            raise SystemExit(f"eco_patch: {len(open_keys)} endpoints stay open with their cones rebuilt, e.g. "
+                             f"{[eco.key_text(key) for key in sorted(open_keys)[:5]]}")
+        forced |= open_keys
+        log(f"round {round_index + 1}: {len(open_keys)} endpoints of the patched base not proved equal, "
+            f"{len(forced)} forced, again")
     else:
-        raise SystemExit("eco_patch: matches still refuted after the last round")
+        raise SystemExit("eco_patch: endpoints still open after the last round")
 
     log(f"{len(moves)} pins to move, {len(patcher.gates)} gates of the new netlist behind them, "
         f"{patcher.exhaustive_calls} exhaustive and {patcher.sat_calls} SAT proofs")
@@ -1045,14 +1085,14 @@ def compute(arguments, extra_patterns=(), attempt=0):
 
     # the patched base, checked against the new netlist at every endpoint
     patched = patched_netlist(patcher.base, gates, chosen, moves, move_nets, cells)
-    failures, counterexamples = compare(patched, patcher.new, arguments, patcher.extra_patterns)
-    if failures:
-        # an endpoint that the first patterns did not tell apart: its patterns join the rest, and all is done again
-        if attempt + 1 >= arguments.rounds:
-            raise SystemExit(f"eco_patch: the patched base differs from the new netlist at {len(failures)} "
-                             f"endpoints, e.g. {failures[:5]}")
-        log(f"the patched base differs at {len(failures)} endpoints, e.g. {failures[:3]}; again with their patterns")
-        return compute(arguments, patcher.extra_patterns + counterexamples, attempt + 1)
+    open_keys = proved_open(patched, patcher.new, arguments, out / "prove_mapped")
+    if open_keys:
+        # an endpoint that the proof leaves open: its cone is rebuilt, and all is done again
+        if attempt + 1 >= arguments.rounds or open_keys <= forced:
+            raise SystemExit(f"eco_patch: the patched base is not proved equal to the new netlist at "
+                             f"{len(open_keys)} endpoints, e.g. {[eco.key_text(key) for key in sorted(open_keys)[:5]]}")
+        log(f"the patched base is not proved equal at {len(open_keys)} endpoints; again with their cones rebuilt")
+        return compute(arguments, patcher.extra_patterns, attempt + 1, forced | open_keys)
 
     write_outputs(out, arguments, patcher, gates, chosen, positions, moves, move_nets, net_names, span, places,
                   changed, counts, available, started)
@@ -1101,61 +1141,19 @@ def patched_netlist(base, gates, chosen, moves, move_nets, cells):
     return netlist
 
 
-def differing_patterns(left, right, arguments, extra_patterns, limit=32):
-    # endpoints where the two netlists differ under the patterns of other seeds, each with the input pattern of its
-    # first differing bit
-    hold = dict((item.split("=")[0], int(item.split("=")[1])) for item in arguments.hold)
-    width = arguments.width + len(extra_patterns)
+def proved_open(left, right, arguments, work):
+    # endpoints of the right netlist that the prover does not prove equal in the left one, missing ones included
     left_ends = eco.endpoints(left)
-    right_ends = eco.endpoints(right)
-    failures = set()
-    patterns = []
-    for seed in range(arguments.seed + 1, arguments.seed + 1 + arguments.confirm_seeds):
-        left_sim = eco.Simulation(left, width, seed, hold, extra_patterns)
-        right_sim = eco.Simulation(right, width, seed, hold, extra_patterns)
-        positions = []
-        for key, end in right_ends.items():
-            if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.ignore_port):
-                continue
-            if key not in left_ends:
-                raise SystemExit(f"eco_patch: endpoint {eco.key_text(key)} is missing from the patched base")
-            difference = left_sim.endpoint_value(left_ends[key]) ^ right_sim.endpoint_value(end)
-            if difference:
-                failures.add(eco.key_text(key))
-                position = (difference & -difference).bit_length() - 1
-                if position not in positions and len(positions) < limit:
-                    positions.append(position)
-        for position in positions:
-            pattern = {}
-            for netlist, simulation in ((left, left_sim), (right, right_sim)):
-                for net, (key, invert) in netlist.points.items():
-                    pattern[key] = ((simulation.values[net] >> position) & 1) ^ int(invert)
-            patterns.append(pattern)
-    return sorted(failures), patterns
-
-
-def compare(left, right, arguments, extra_patterns):
+    keys = [key for key in eco.endpoints(right)
+            if not (key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.ignore_port))]
+    missing = {key for key in keys if key not in left_ends}
     hold = dict((item.split("=")[0], int(item.split("=")[1])) for item in arguments.hold)
-    width = arguments.width + len(extra_patterns)
-    left_sim = eco.Simulation(left, width, arguments.seed + 1, hold, extra_patterns)
-    right_sim = eco.Simulation(right, width, arguments.seed + 1, hold, extra_patterns)
-    left_ends = eco.endpoints(left)
-    right_ends = eco.endpoints(right)
-    failures = []
-    counterexamples = []
-    for key, end in right_ends.items():
-        if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.ignore_port):
-            continue
-        if key not in left_ends:
-            failures.append(eco.key_text(key) + " missing")
-            continue
-        difference = left_sim.endpoint_value(left_ends[key]) ^ right_sim.endpoint_value(end)
-        if difference:
-            failures.append(eco.key_text(key))
-            position = (difference & -difference).bit_length() - 1
-            counterexamples.append({point: ((right_sim.values[net] >> position) & 1) ^ int(invert)
-                                    for net, (point, invert) in right.points.items()})
-    return failures, counterexamples
+    states, undriven_left, undriven_right = eco_prove.prove(left, right, [key for key in keys if key in left_ends],
+                                                            hold, work, arguments.prove_seconds)
+    if undriven_left or undriven_right:
+        raise SystemExit(f"eco_patch: undriven nets in the compared netlists, e.g. "
+                         f"{sorted(undriven_left | undriven_right)[:5]}")
+    return missing | {key for key, state in states.items() if state != "equal"}
 
 
 def write_outputs(out, arguments, patcher, gates, chosen, positions, moves, move_nets, net_names, span, places,
@@ -1225,12 +1223,13 @@ def check(arguments):
     cells = eco.read_liberty(liberty_files(arguments.lib_dir, arguments.macros))
     left = eco.read_verilog(arguments.base_netlist, cells)
     right = eco.read_verilog(arguments.new_netlist, cells)
-    failures, _ = compare(left, right, arguments, [])
-    if failures:
-        print(f"eco_patch check: FAIL, {len(failures)} endpoints differ, e.g. {failures[:5]}")
+    open_keys = sorted(proved_open(left, right, arguments, Path(arguments.out) / "prove_check"))
+    if open_keys:
+        print(f"eco_patch check: FAIL, {len(open_keys)} endpoints not proved equal, e.g. "
+              f"{[eco.key_text(key) for key in open_keys[:5]]}")
         return 1
-    print(f"eco_patch check: PASS, every endpoint of {arguments.new_netlist} matches {arguments.base_netlist} "
-          f"over {arguments.width} patterns")
+    print(f"eco_patch check: PASS, every endpoint of {arguments.new_netlist} is proved equal in "
+          f"{arguments.base_netlist}")
     return 0
 
 
@@ -1255,6 +1254,7 @@ def main():
     parser.add_argument("--candidates", type=int, default=6)
     parser.add_argument("--exhaustive-limit", type=int, default=16)
     parser.add_argument("--sat-seconds", type=int, default=120)
+    parser.add_argument("--prove-seconds", type=int, default=1800)
     parser.add_argument("--fanout-cost", type=float, default=2.0)
     parser.add_argument("--passes", type=int, default=8)
     parser.add_argument("--low-layer", type=int, default=3)
@@ -1262,7 +1262,6 @@ def main():
     parser.add_argument("--cell-types", nargs="*", default=[])
     parser.add_argument("--max-fanout", type=int, default=16)
     parser.add_argument("--output-load", type=float, default=12.0)
-    parser.add_argument("--confirm-seeds", type=int, default=4)
     parser.add_argument("--substitutions", type=int, default=4)
     parser.add_argument("--substitution-tries", type=int, default=400)
     parser.add_argument("--substitution-distance", type=int, default=64)
