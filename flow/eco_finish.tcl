@@ -21,6 +21,8 @@ foreach scene {slow fast} {
     read_spef -corner $scene $build/final_$scene.spef
 }
 stage_report final
+# the patched layout's own checks: macros, supply pins, unrouted nets and the router's last report
+layout_checks final $patch/eco/route_drc.rpt
 
 # the paths through the patch, at each corner
 source $patch/eco/patch.tcl

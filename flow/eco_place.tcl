@@ -37,6 +37,17 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $start_insts] start cells, [llength $start_nets] start nets"
 
+# Start cells stay FIRM (DEF's FIXED) from here to the database's writing, since repair legalizes the cells it
+# inserts and, with the start cells only dont_touch, shifted 418 of them by a site (run 48).
+set start_status {}
+foreach inst $start_insts {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED LOCKED}} {
+        $inst setPlacementStatus FIRM
+        lappend start_status [list $inst $status]
+    }
+}
+
 # Fill is taken out in a window round each new cell, so that the legaliser finds room close by, and put back
 # after it wherever no new cell came to stand.
 proc open_fill {insts reach_x reach_rows} {
@@ -133,8 +144,9 @@ proc legalize {} {
             continue
         }
         set status [$inst getPlacementStatus]
-        if {$status in {PLACED FIRM LOCKED}} {
-            $inst setPlacementStatus FIXED
+        if {$status in {PLACED LOCKED}} {
+            # FIRM is the database's name for DEF's FIXED
+            $inst setPlacementStatus FIRM
             lappend held [list $inst $status]
         }
     }
@@ -145,11 +157,28 @@ proc legalize {} {
     }
 }
 
+# Start cells keep their masters and places while the patch is repaired. Start nets keep their loads, except the
+# nets that a new cell reads: repair may buffer those, so that the patch's loads do not slow a weak base driver.
 proc hold_start {on} {
     global start_insts start_nets held_touch
     if {$on} {
         set held_touch {}
-        foreach object [concat $start_insts $start_nets] {
+        set tapped [dict create]
+        foreach inst [new_insts] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isInputSignal]} {
+                    dict set tapped [$net getName] 1
+                }
+            }
+        }
+        set held_nets {}
+        foreach net $start_nets {
+            if {![dict exists $tapped [$net getName]]} {
+                lappend held_nets $net
+            }
+        }
+        foreach object [concat $start_insts $held_nets] {
             if {![$object isDoNotTouch]} {
                 $object setDoNotTouch 1
                 lappend held_touch $object
@@ -196,7 +225,14 @@ proc route_touched {touched report} {
     }
     puts "eco: [llength [new_insts]] new cells, [llength $touched] nets to route"
     global_route -end_incremental
-    detailed_route -output_drc $report -verbose 1
+    # a further call goes on from the wires of the last, where that one stopped with violations left
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -verbose 1
+        if {[file size $report] == 0} {
+            break
+        }
+        puts "eco: detailed route call $call left violations"
+    }
     if {[file size $report] > 0} {
         error "eco: the router left violations, see $report"
     }
@@ -250,10 +286,14 @@ proc is_new {inst} {
 }
 
 proc repair {{late_paths 0}} {
-    global setup_margin hold_margin fill_lost
+    global setup_margin hold_margin fill_lost fill_reach_um fill_reach_rows
     hold_start 1
-    # the patch is small, so its repair may spend area that a whole block's may not
-    set_opt_config -area_per_period 20
+    # The patch is small, so its repair may spend area that a whole block's may not. Its gates come from the
+    # unrepaired netlist of synthesis, where one drove 21 loads at 120 ps of slew (run 46): the fan-out limit makes
+    # repair_design buffer such nets. Start nets are held, so the limit binds new nets only. A limit of 8 met
+    # setup but put 81 buffers into the calendar's crowded corner, which did not route (run 47).
+    set_opt_config -area_per_period 100 -effort high
+    set_max_fanout 12 [current_design]
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     # after the setup repair, whose own cell moves would undo these
@@ -262,13 +302,17 @@ proc repair {{late_paths 0}} {
     }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     hold_start 0
-    puts "eco: [open_fill [new_insts] 3.0 2] fill cells taken for repair"
+    puts "eco: [open_fill [new_insts] $fill_reach_um $fill_reach_rows] fill cells taken for repair"
     legalize
     lassign [restore_fill] restored lost
     lappend fill_lost {*}$lost
     puts "eco: $restored fill cells put back, [llength $lost] under new cells"
 }
 
+# Fill is opened this far round each new cell. The calendar's corner is 97% full with its fill, and a reach of
+# 3 um and two rows left new cells up to 11 um from their wanted places and the patch 15 ps short (run 49).
+set fill_reach_um 8.0
+set fill_reach_rows 5
 set fill_taken [dict create]
 set fill_lost {}
 set fill_masters [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
@@ -311,7 +355,7 @@ foreach move $patch_moves {
     $iterm connect [$block findNet $net_name]
 }
 global_connect
-puts "eco: [open_fill [new_insts] 3.0 2] fill cells taken round [llength $patch_cells] new cells"
+puts "eco: [open_fill [new_insts] $fill_reach_um $fill_reach_rows] fill cells taken round [llength $patch_cells] new cells"
 legalize
 repair
 set touched [route_touched $touched $patch/eco/route_drc.rpt]
@@ -345,4 +389,8 @@ foreach inst [new_insts] {
     puts $list [$inst getName]
 }
 close $list
+foreach entry $start_status {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 write_db $patch/eco/placed.odb
