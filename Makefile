@@ -167,18 +167,6 @@ base-pipe base-top: base-%: eco-%
 	         build/shp_$*/base_fast.spef \
 	   -- $(layout_cmd) flow/finish.tcl
 
-# The pipe's final layout is its base until the calendar's fix reaches it: the patch stage (flow/patch.mk) does not
-# yet give a layout equal to the present RTL.
-final-pipe: base-pipe
-	@LEVEL=shp_pipe CORNERS="$(CORNERS)" $(STAGE) --name final-pipe --stamp build/shp_pipe/final.stamp \
-	   --log build/shp_pipe/logs/final.log \
-	   --in build/shp_pipe/base.odb build/shp_pipe/base_slow.spef build/shp_pipe/base_fast.spef $(call STAGE_TCL,pipe) \
-	        flow/retime.tcl \
-	   --env LEVEL CORNERS THREADS \
-	   --out build/shp_pipe/final.odb build/shp_pipe/final.def build/shp_pipe/final.v build/shp_pipe/final_slow.spef \
-	         build/shp_pipe/final_fast.spef \
-	   -- $(layout_cmd) flow/retime.tcl
-
 # the top's final layout is its base, timed on the views of the pipe's final layout
 final-top: base-top abstract-pipe
 	@LEVEL=shp_top CORNERS="$(CORNERS)" $(STAGE) --name final-top --stamp build/shp_top/final.stamp \
@@ -247,9 +235,11 @@ views-fails: views
 	 else echo "views-fails: caught, as it must be"; fi
 
 # CI: the flow at full size through detailed routing, its ECO and the final netlists at both levels, held to the
-# flow's own checks
+# flow's own checks. The pipe's final layout is its patched base, with layout checks of its own; the top's final DEF
+# is its base DEF (make top-base-check), whose layout checks are the eco stage's.
 ci-flow: final-pipe final-top
 	$(PYTHON) flow/flow_check.py shp_pipe shp_top --stage eco
+	$(PYTHON) flow/flow_check.py shp_pipe --stage final
 
 # the flow check must reject a negative slack that signoff/pending does not list
 ci-flow-fails:
@@ -279,7 +269,8 @@ signoff: finish-pipe finish-top flat views
 	 $(SIGNOFF) run signoff/shp_pipe.toml --out build/signoff/shp_pipe || status=1; \
 	 $(SIGNOFF) run signoff/shp_top.toml --out build/signoff/shp_top || status=1; \
 	 $(PYTHON) flow/flow_check.py shp_pipe shp_top --stage eco || status=1; \
-	 $(MAKE) base-rtl-check base-rtl-check-fails top-base-check top-base-check-fails || status=1; \
+	 $(PYTHON) flow/flow_check.py shp_pipe --stage final || status=1; \
+	 $(MAKE) base-rtl-check base-rtl-check-fails top-base-check top-base-check-fails patch-check-fails || status=1; \
 	 $(PYTHON) flow/check_floorplan.py shp_pipe build/shp_pipe/final.def || status=1; \
 	 $(PYTHON) flow/check_floorplan.py shp_top build/shp_top/final.def || status=1; \
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \

@@ -1,9 +1,11 @@
-# metal-only ECO of the pipe: the new RTL is synthesized into PATCH, compared with the routed netlist of BASE, and the
-# difference is mapped onto BASE's spare cells and routed there
+# ECO of the pipe's routed base: the new RTL is synthesized into PATCH and proved against the routed netlist of BASE at
+# every endpoint; the logic behind the endpoints that differ is mapped onto BASE's spare cells in metal only (spares)
+# or placed as new cells beside the base's (placed), the touched nets are routed again, and the patched netlist is
+# proved equal to the new one. The final layout, netlist and parasitics go to FINAL_DIR.
 BASE ?= build/shp_pipe
 BASE_NAME ?= base
 PATCH ?= $(BASE)/patch
-FINAL_DIR ?= $(PATCH)
+FINAL_DIR ?= $(BASE)
 PATCH_RTL ?= $(PIPE_NEW_RTL)
 SPARE_PREFIX ?= spare_
 PATCH_PERIOD ?= 100
@@ -17,7 +19,7 @@ PATCH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 PATCH_LAYOUT_TCL = flow/load.tcl flow/report.tcl flow/settings/shp_pipe.tcl flow/sdc/shp_pipe.sdc
 
-.PHONY: patch-synth patch-compute patch-apply patch-pipe patch-check-fails
+.PHONY: patch-synth patch-compute patch-apply patch-pipe patch-check-fails final-pipe
 
 patch-synth:
 	@mkdir -p $(PATCH)
@@ -33,7 +35,7 @@ patch-compute: patch-synth base-pipe
 	@mkdir -p $(PATCH)/eco
 	@$(STAGE) --name patch-compute --stamp $(PATCH)/eco/compute.stamp --log $(PATCH)/logs/compute.log \
 	   --in $(BASE)/$(BASE_NAME).v $(BASE)/$(BASE_NAME).def $(PATCH)/synth.v flow/eco_patch.py flow/eco_netlist.py \
-	        flow/eco_placed.py tools/patch_map.tcl \
+	        flow/eco_placed.py flow/eco_prove.py flow/prove_abc.sh tools/patch_map.tcl \
 	   --env SPARE_PREFIX PATCH_PERIOD PATCH_FORM THREADS \
 	   --out $(PATCH)/eco/patch.tcl $(PATCH)/eco/patch_report.txt $(PATCH)/eco/patch.json \
 	   -- $(PYTHON) flow/eco_patch.py compute --base-netlist $(BASE)/$(BASE_NAME).v --base-def $(BASE)/$(BASE_NAME).def \
@@ -44,7 +46,7 @@ patch-compute: patch-synth base-pipe
 # their wires spliced into the base's, then extraction, timing and the final views
 PATCH_OUTPUTS = $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final_slow.spef \
                 $(FINAL_DIR)/final_fast.spef $(FINAL_DIR)/final_figures.txt $(FINAL_DIR)/patch_figures.txt
-patch_check_cmd = $(PYTHON) flow/eco_patch.py check --base-netlist $(FINAL_DIR)/final.v --new-netlist $(PATCH)/synth.v \
+patch_check_cmd = $(PYTHON) flow/eco_patch.py check --base-netlist $(FINAL_DIR)/final.v --new-netlist $(PATCH)/synth.v --out $(PATCH)/eco \
                   --lib-dir $(LIB_DIR) --macros $(SRAMS)
 
 ifeq ($(PATCH_FORM),placed)
@@ -54,7 +56,7 @@ patch-apply: patch-compute
 	@LEVEL=shp_pipe BASE=$(BASE) BASE_NAME=$(BASE_NAME) PATCH=$(PATCH) FINAL_DIR=$(FINAL_DIR) CORNERS="$(CORNERS)" \
 	 $(STAGE) --name patch-apply --stamp $(PATCH)/apply.stamp --log $(PATCH)/logs/apply.log \
 	   --in $(BASE)/$(BASE_NAME).odb $(BASE)/$(BASE_NAME).v $(PATCH)/synth.v $(PATCH)/eco/patch.tcl $(PATCH_LAYOUT_TCL) \
-	        flow/eco_place.tcl flow/eco_finish.tcl flow/eco_patch.py flow/eco_netlist.py \
+	        flow/eco_place.tcl flow/eco_finish.tcl flow/eco_patch.py flow/eco_netlist.py flow/eco_prove.py flow/prove_abc.sh \
 	   --env LEVEL BASE BASE_NAME PATCH FINAL_DIR CORNERS PATCH_FORM THREADS \
 	   --out $(PATCH_OUTPUTS) $(FINAL_DIR)/reports/patch_cells.rpt $(PATCH)/eco/fill_removed.txt \
 	   -- sh -c '$(layout_cmd) flow/eco_place.tcl && $(layout_cmd) flow/eco_finish.tcl && $(patch_check_cmd)'
@@ -66,7 +68,7 @@ patch-apply: patch-compute
 	 $(STAGE) --name patch-apply --stamp $(PATCH)/apply.stamp --log $(PATCH)/logs/apply.log \
 	   --in $(BASE)/$(BASE_NAME).odb $(BASE)/$(BASE_NAME).v $(PATCH)/synth.v $(PATCH)/eco/patch.tcl $(PATCH_LAYOUT_TCL) \
 	        flow/eco_fix.tcl flow/eco_def.py flow/eco_route.tcl flow/eco_finish.tcl flow/eco_patch.py \
-	        flow/eco_netlist.py \
+	        flow/eco_netlist.py flow/eco_prove.py flow/prove_abc.sh \
 	   --env LEVEL BASE BASE_NAME PATCH FINAL_DIR CORNERS THREADS \
 	   --out $(PATCH_OUTPUTS) \
 	   -- sh -c '$(layout_cmd) flow/eco_fix.tcl \
@@ -83,10 +85,12 @@ endif
 
 patch-pipe: patch-apply
 
+# the pipe's final layout: its routed base with the patch
+final-pipe: patch-apply
 
 # the netlist check must find the change between the base and the new netlist
 patch-check-fails:
-	@if $(PYTHON) flow/eco_patch.py check --base-netlist $(BASE)/$(BASE_NAME).v --new-netlist $(PATCH)/synth.v \
+	@if $(PYTHON) flow/eco_patch.py check --base-netlist $(BASE)/$(BASE_NAME).v --new-netlist $(PATCH)/synth.v --out $(PATCH)/eco \
 	     --lib-dir $(LIB_DIR) --macros $(SRAMS) > $(PATCH)/eco/check_fail.log; then \
 	   echo "patch-check-fails: the unpatched base was not caught"; exit 1; \
 	 elif grep -q "^eco_patch check: FAIL" $(PATCH)/eco/check_fail.log; then \
