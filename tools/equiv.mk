@@ -11,10 +11,13 @@ equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py $(1) --st
 
 .PHONY: equiv-pipe equiv-top equiv-fails
 
-# the layouts implement the base's RTL, release 1.1's calendar
+# The pipe's final netlist carries the calendar's fix and implements the present RTL; its earlier netlists implement
+# the base's RTL, release 1.1's calendar. The top's layout is built from the base's RTL list.
+PIPE_CHECK_RTL = $(if $(filter final,$(CHECK_NETLIST)),$(PIPE_NEW_RTL),$(PIPE_RTL))
+
 equiv-pipe:
 	$(call equiv,shp_pipe) --netlist $(CHECK_FROM)/shp_pipe/$(CHECK_NETLIST).v --work build/checks/equiv/shp_pipe \
-	  --macros $(SRAMS) --files $(PIPE_RTL)
+	  --macros $(SRAMS) --files $(PIPE_CHECK_RTL)
 
 equiv-top:
 	$(call equiv,shp_top) --netlist $(CHECK_FROM)/shp_top/$(CHECK_NETLIST).v --work build/checks/equiv/shp_top \
@@ -29,7 +32,7 @@ equiv-fails:
 	  assert count == 1, "no buffer drives desc_ready"; \
 	  open("build/checks/equiv_fail/netlist.v", "w").write(text)'
 	@if $(call equiv,shp_pipe) --netlist build/checks/equiv_fail/netlist.v --work build/checks/equiv_fail/shp_pipe \
-	     --macros $(SRAMS) --files $(PIPE_RTL); then \
+	     --macros $(SRAMS) --files $(PIPE_CHECK_RTL); then \
 	   echo "equiv-fails: the inverted output was not caught"; exit 1; \
 	 elif grep -q "NOT-EQUIVALENT" build/checks/equiv_fail/shp_pipe/result.txt; then \
 	   echo "equiv-fails: caught, as it must be"; \
