@@ -6,14 +6,17 @@ CHECK_NETLIST ?= placed
 CHECK_SOURCES ?= .
 
 # the flow's last netlist against the RTL, scan outputs off and scan_en held low
-equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py $(1) --stages $(CHECK_FROM)/$(1)/stages \
+equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py $(1) \
+        --stages $(if $(filter shp_pipe,$(1)),$(PIPE_CHECK_STAGES),$(CHECK_FROM)/$(1)/stages) \
         --source-root $(CHECK_SOURCES) --budget $(EQUIV_BUDGET) --threads $(CHECK_THREADS)
 
 .PHONY: equiv-pipe equiv-top equiv-fails
 
-# The pipe's final netlist carries the calendar's fix and implements the present RTL; its earlier netlists implement
-# the base's RTL, release 1.1's calendar. The top's layout is built from the base's RTL list.
+# The pipe's final netlist carries the calendar's fix and implements the present RTL, whose synthesis stages are the
+# patch stage's; its earlier netlists implement the base's RTL, release 1.1's calendar. The top's layout is built from
+# the base's RTL list.
 PIPE_CHECK_RTL = $(if $(filter final,$(CHECK_NETLIST)),$(PIPE_NEW_RTL),$(PIPE_RTL))
+PIPE_CHECK_STAGES = $(if $(filter final,$(CHECK_NETLIST)),$(CHECK_FROM)/shp_pipe/patch/stages,$(CHECK_FROM)/shp_pipe/stages)
 
 equiv-pipe:
 	$(call equiv,shp_pipe) --netlist $(CHECK_FROM)/shp_pipe/$(CHECK_NETLIST).v --work build/checks/equiv/shp_pipe \
