@@ -310,6 +310,8 @@ pictures:
 	   LEVEL=$$level $(picture_cmd) -gui flow/spare_picture.tcl > build/$$level/logs/picture_spares.log 2>&1 \
 	     && grep -q '^spare picture: ' build/$$level/logs/picture_spares.log && echo "runs/$$level.spares.png" || exit 1; \
 	 done
+	@$(picture_cmd) -gui flow/patch_picture.tcl > build/shp_pipe/logs/picture_patch.log 2>&1 \
+	   && grep -q '^patch picture: ' build/shp_pipe/logs/picture_patch.log && echo "runs/shp_pipe.patch.png"
 
 # spares of both final layouts: count, mix, area, share and the largest distance to a cluster
 spare-report:
