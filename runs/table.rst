@@ -53,6 +53,14 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 40  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    015
 41  pipe  66,960     ECO       -291.4    --         +38.5    0        0     32,265   --    016
 42  pipe  66,960     ECO       +10.7     0          +9.3     0        0     32,265   --    016
+43  pipe  66,960     ECO       -28.5     -257.7     +49.1    0        0     32,265   --    017
+44  pipe  66,960     ECO       -118.4    --         +37.0    0        0     32,265   --    017
+45  pipe  66,960     ECO       -41.1     --         +34.0    0        0     32,265   --    017
+46  pipe  66,960     ECO       -20.4     --         +49.0    0        0     32,265   --    017
+47  pipe  66,960     ECO       --        --         --       0        1,653 32,265   --    017
+48  pipe  66,960     ECO       +4.0      0          +45.3    0        0     32,265   --    017
+49  pipe  66,960     ECO       -14.7     --         +49.6    0        0     32,265   --    017
+50  pipe  66,960     ECO       +8.1      0          +25.9    0        0     32,265   --    017
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -86,3 +94,8 @@ Runs 41 and 42 apply the calendar's fix by the patch stage to the partition that
 setup, and sign-off's equivalence check found registers of run 42 that still differ from the present RTL (record
 016). Their WNS is that of the paths through the patch, and their Synth is the synthesis script's own count of the
 present RTL (65,590 for release 1.1's).
+
+Runs 43 to 50 apply the calendar's fix by the patch stage with a proof at every endpoint, in the placed form
+(record 017). Their WNS and hold are those of the paths through the new cells, as in runs 41 and 42. Run 50 is the
+form that the flow takes, and runs 48 and 50 were judged by sign-off's ``equiv``, ``frozen``, ``slack`` and
+``electrical`` checks. The picture of the new cells is ``shp_pipe.patch.png``.
