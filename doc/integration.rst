@@ -441,16 +441,36 @@ then not judged.
 A later fix
 ~~~~~~~~~~~
 
-A logic fix reaches the routed partition through the patch stage of ``flow/patch.mk``. ``make patch-pipe`` synthesizes
-the present RTL into ``build/shp_pipe/patch``, compares it with the base's netlist, and writes the patched database,
-DEF, netlist and parasitics into that folder, with ``patch_report.txt`` naming each spare or new cell, its gate and its
-distance from the place its pins want. ``PATCH_FORM = spares`` maps the patch onto the free spares and routes only the
-touched nets, with every other net held, on M2 to M4; ``PATCH_FORM = placed`` places the new netlist's own cells
-beside the base with every start cell fixed and repairs only those. The base stays as built, and the pipe's
-``final-pipe`` takes it as it stands, so a patch becomes the final layout only when its folder's files are made
-``final-pipe``'s outputs. On the calendar's fix since release 1.1 the spares' form missed setup by 291 ps and the
-placed form's layout still differed from the present RTL at sign-off's equivalence check (runs 41 and 42, record
-016), so no patch has been taken.
+A logic fix reaches the routed partition through the patch stage of ``flow/patch.mk``, which ``make final-pipe``
+runs on the base:
+
+1. ``patch-synth`` synthesizes the present RTL into ``build/shp_pipe/patch`` with the flow's own script.
+2. ``patch-compute`` (``flow/eco_patch.py``) proves the base's netlist against it at every endpoint (``flow/eco_prove.py``
+   and ABC's SAT sweep), so that it knows each register, clock-gate enable, macro input and output that the fix
+   reaches. It puts a new net in place of a base net where one signal carries the change (the take, for the
+   calendar), rebuilds the cone of each endpoint that is still open down to base nets that it proves equal, and
+   proves the patched netlist again at every endpoint, round by round, until nothing is open.
+3. ``patch-apply`` wires the patch into the routed base and writes ``final.odb``, ``final.def``, ``final.v`` and
+   both SPEF files into the pipe's build folder, with ``patch_report.txt`` naming each gate and the cell that took
+   it. Its last step proves the final netlist equal to the new one at every endpoint.
+
+``PATCH_FORM = spares`` maps the patch onto the free spares nearest the pins that it drives (``tools/patch_map.tcl``,
+with a period of ``PATCH_PERIOD`` ps through the patch) and routes only the touched nets on M2 to M4, with every
+other net held: the fix then lies in the metal alone, and sign-off's ``frozen`` check can keep ``base_layers``.
+``PATCH_FORM = placed`` (the default) places the new netlist's own gates beside the base's cells instead, with every
+start cell fixed, fill opened round them and put back where it stays free, repairs only the new cells and the nets
+that they read, and routes the touched nets on M2 to M6; ``frozen`` then keeps ``placement`` in place of
+``base_layers``. The pipe's sign-off configuration names the form's kept items, and ``files.synth`` is the patch
+synthesis, which sign-off's ``equiv`` compares with.
+
+The spares suit a fix of a few gates off the critical paths. They are RVT cells of the weakest drive, and a cluster
+is at most 16.9 um from any row site of the partition, so a patch of several levels on a path near the clock misses
+it. The calendar's fix since release 1.1 reaches 372 endpoints through the take, one of the partition's tightest
+signals: on the spares even its first, incomplete patch of 21 gates missed setup by 291 ps (run 41, record 016), and
+the proved patch has 215 gates. It was taken in the placed form: 329 new cells, setup +22.7 ps and hold +9.4 ps at
+sign-off, and ``frozen`` passed with placement, pins, pin order, outline, clock tree and M7 to M9 kept (run 50,
+record 017). A later fix starts from the release's final layout, where the spares are unchanged: ``BASE_NAME``
+names that layout's files, and ``FINAL_DIR`` a folder of its own for the result.
 
 Supply
 ------
