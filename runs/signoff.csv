@@ -22,7 +22,7 @@ shp_pipe,max_delays_ns,0.833
 shp_pipe,period_ns,0.833
 shp_pipe,power_mw,91.4437
 shp_pipe,setup_slack_ns,0.034584
-shp_pipe,synth_cells,65579
+shp_pipe,synth_cells,66949
 shp_pipe,timed_endpoints,103194
 shp_pipe,wire_length_um,551325
 shp_top,bench_bank_release_per_kcycle,999
