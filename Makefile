@@ -351,7 +351,7 @@ top-base-check-fails:
 	@if $(PYTHON) flow/same_layout.py build/shp_top/base.def build/check_fail/top_base/final.def \
 	     > build/check_fail/top_base/check.log; then \
 	   echo "top-base-check-fails: the moved cell was not caught"; exit 1; \
-	 elif grep -q "^  final: - spare_1_inv0 " build/check_fail/top_base/check.log; then \
+	 elif grep -Eq "^  final: +- spare_1_inv0 " build/check_fail/top_base/check.log; then \
 	   echo "top-base-check-fails: caught, as it must be"; \
 	 else cat build/check_fail/top_base/check.log; echo "top-base-check-fails: failed for another reason"; exit 1; fi
 
