@@ -9,11 +9,13 @@ sends one descriptor a cycle to each pipe, egress takes the releases across a ch
 master on the west edge configures and tests the block on ``ring_clk``. The block is supplied from bumps directly
 over it.
 
-Release 1.1 (commit ``c9710b4``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 37 and
-the top in run 38, both SIGNOFF PASS, followed by ``signoff run --release`` at both levels (run record 014). It carries
-the calendar's lap count, which brought the partition back to 62.0% starting utilization on its frozen outline. Release
-1.0 (commit ``10b768d``, runs 33 and 34, record 012) missed that target at 73.1%. Ports, registers and their rules are
-in the Warthog-SHP interface, and sizes and their derivations in the Warthog-SHP specification.
+Release 1.2 (commit ``f21829d``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 51
+and the top in run 52, both SIGNOFF PASS with their ``frozen`` checks applicable, followed by ``signoff run
+--release`` at both levels (run record 018). It adds spare cells to both levels' base layers and carries the
+calendar's fix as an ECO on the partition's routed base (see Spare cells, A later fix). Release 1.1 (commit
+``c9710b4``, runs 37 and 38, record 014) was the first signed-off release, and release 1.0 (commit ``10b768d``,
+runs 33 and 34, record 012) missed the partition's starting utilization at 73.1%. Ports, registers and their rules
+are in the Warthog-SHP interface, and sizes and their derivations in the Warthog-SHP specification.
 
 Hand-off views
 --------------
@@ -22,7 +24,7 @@ Hand-off views
 that netlist ports, LEF pins and Liberty pins agree, and writes a ``MANIFEST`` that lists every file with its size
 and SHA-256 and the commit it was built from. None of the views is committed.
 
-Released set: runs 37 and 38, commit ``c9710b4``
+Released set: runs 51 and 52, commit ``f21829d``
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +46,11 @@ Released set: runs 37 and 38, commit ``c9710b4``
        from ``flow/sdc/LEVEL.abstract.sdc``, which has no driving cells
    * - Netlist
      - ``LEVEL.v``
-     - final stage (``flow/finish.tcl``), without fill and tap cells
+     - final stage, without fill and tap cells: the patch stage (``flow/eco_finish.tcl``) for the partition, and
+       the base's finish (``flow/finish.tcl``) for the top
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-     - final stage (``flow/finish.tcl``)
+     - the same stages
    * - Constraints
      - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``, ``LEVEL.mbist.sdc``
      - views SDC stage (``flow/views.tcl``). The mode's SDC is read on the final database with its slow
@@ -202,23 +205,23 @@ nodes, the ring's spine stages and the ring reset stages, 879 registers in all, 
      - Source
    * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (80,005
        sinks), late arrival at SS
-     - 374.9 to 422.8 ps
-     - flat timing, runs 37 and 38, ``build/shp_top/flat_figures_func.txt``
+     - 376.0 to 426.4 ps
+     - flat timing, runs 51 and 52, ``build/shp_top/flat_figures_func.txt``
    * - ``core_clk`` skew over the same sinks (targets: 650 ps insertion, 120 ps skew)
-     - 48.0 ps
+     - 50.4 ps
      - the same
    * - ``core_clk`` inside a partition, late arrival at SS from its own pin with no driver
-     - 229.6 to 267.7 ps, mean 252.5
-     - run 37, ``build/shp_pipe/shp_pipe_clock.txt``
+     - 229.5 to 268.9 ps, mean 253.6
+     - run 51, ``build/shp_pipe/shp_pipe_clock.txt``
    * - ``ring_clk`` insertion from the top's pin to all 879 ring registers of both levels, late arrival at SS
-     - 420.8 to 435.6 ps, skew 14.8 ps
-     - the same
+     - 417.0 to 450.9 ps, skew 33.9 ps
+     - flat timing, runs 51 and 52
    * - Mean arrival that the budgets count from, midway between early and late, SS, TT, FF
      - ``core_clk`` 365.5, 271.0 and 216.9 ps, ``ring_clk`` 417.9, 320.3 and 264.6 ps
      - sign-off of run 38
    * - Setup slack at SS, hold slack at FF, both levels flat
-     - +24.7 ps, +6.5 ps
-     - flat timing, runs 37 and 38
+     - +8.1 ps, +6.9 ps
+     - flat timing, runs 51 and 52
 
 The insertion and skew of ``core_clk`` are the same in all three modes (``flat_figures_mbist.txt``,
 ``flat_figures_scan_shift.txt``). The earliest sinks are lane registers of partition 0 and the latest are
@@ -299,14 +302,14 @@ Modes and test
 --------------
 
 The case values are those of ``flow/sdc/shp_top.sdc`` and ``flow/sdc/shp_pipe.sdc``, and the slacks those of the
-flat timing of runs 37 and 38 (``build/shp_top/flat_figures_MODE.txt``):
+flat timing of runs 51 and 52 (``build/shp_top/flat_figures_MODE.txt``):
 
 =============== ============ ============ ============ ============== =====================================
 Mode            ``core_clk`` ``ring_clk`` ``scan_en``  ``test_mode``  Flat setup at SS, hold at FF
 =============== ============ ============ ============ ============== =====================================
-``func``        0.833 ns     10 ns        0            0              +24.7 ps, +6.5 ps
-``scan_shift``  10 ns        10 ns        1            1              +564.7 ps, +7.2 ps
-``mbist``       0.833 ns     10 ns        0            0              +24.7 ps, +6.5 ps
+``func``        0.833 ns     10 ns        0            0              +8.1 ps, +6.9 ps
+``scan_shift``  10 ns        10 ns        1            1              +578.2 ps, +6.9 ps
+``mbist``       0.833 ns     10 ns        0            0              +8.1 ps, +6.9 ps
 =============== ============ ============ ============ ============== =====================================
 
 In ``mbist`` the partition's SDC also holds its ``bist_active`` port at 1. The top has no such port, so its
@@ -508,15 +511,17 @@ static, with ideal supplies at the feed points, at TT and 0.70 V:
 ================================================== ======= ======= ======= ==================
 Drop at the virus power                            VDD     VSS     Limit   Source
 ================================================== ======= ======= ======= ==================
-Partition alone, sign-off                          0.543%  0.635%  1.0%    run 37
-Top, partitions fed at their pin centres, sign-off 0.826%  0.948%  1.4%    run 38
-Sign-off's two levels added at a pin centre        0.899%  1.022%  2.4%    runs 37 and 38
-Flat grid of both levels, worst partition point    0.923%  1.141%  2.4%    runs 37 and 38
-Flat grid of both levels, worst top cell           0.861%  0.944%  2.4%    runs 37 and 38
+Partition alone, sign-off                          0.543%  0.517%  1.0%    run 51
+Top, partitions fed at their pin centres, sign-off 0.893%  1.315%  1.4%    run 52
+Sign-off's two levels added at a pin centre        0.902%  0.908%  2.4%    runs 51 and 52
+Flat grid of both levels, worst partition point    0.926%  0.954%  2.4%    runs 51 and 52
+Flat grid of both levels, worst top cell           0.896%  1.308%  2.4%    runs 51 and 52
 ================================================== ======= ======= ======= ==================
 
-The worst flat points are the slot heads SRAM of partition 1 (VDD) and the clock buffer beside the store SRAMs of
-partition 3 (VSS, ``sram_clock_buffer_109986``).
+The worst flat points of the partitions are the slot heads SRAM of partition 1 (VDD) and the clock buffer beside the
+store SRAMs of partition 3 (VSS, ``sram_clock_buffer_1110296`` in the flattened grid). The top's worst cells stand at
+(413.1, 129.1) um, beside the east tenant SRAM column, where its sign-off reads 1.315% (VSS) at a clock buffer
+(record 015).
 
 Power
 ~~~~~
@@ -528,15 +533,15 @@ the top at four charges a cycle). The activity comes from a run without cell del
 ================================== ===================== ==============================================
 Figure                             Partition             Top with its four partitions
 ================================== ===================== ==============================================
-Power at the virus                 90.79 mW (run 37)     452.90 mW (run 38)
-SRAMs in it, estimated             47.14 mW              241.48 mW, 52.92 mW of it the tenant SRAMs
-Clock tree and leakage in it       8.97 mW, 1.49 mW      7.75 mW, 1.14 mW in the top's own logic
+Power at the virus                 91.52 mW (run 51)     455.33 mW (run 52)
+SRAMs, estimated (runs 37, 38)     47.14 mW              241.48 mW, 52.92 mW of it the tenant SRAMs
+Clock tree, leakage (runs 37, 38)  8.97 mW, 1.49 mW      7.75 mW, 1.14 mW in the top's own logic
 Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 29)
 ================================== ===================== ==============================================
 
 The ``workload`` run (one descriptor a cycle in every pipe, each deferred once) was last measured by sign-off on the
 layouts of runs 27 and 29. Sign-off has judged the virus since, and the workload was not measured on runs 31 to
-38. The top's own logic draws 89.73 mW of the 452.90 mW. The clock tree figures add the clock buffers and the clock
+52. In runs 51 and 52 the top's own logic draws 89.25 mW of the 455.33 mW, beside four partitions of 91.52 mW. The clock tree figures add the clock buffers and the clock
 gates from sign-off's power of each instance (``build/signoff/LEVEL/power/instances.tsv``).
 
 Estimates
@@ -559,12 +564,13 @@ Known weaknesses and open items
    * - Item
      - State
    * - Starting utilization
-     - Met. The frozen partition core is 62.0% full at the start (65.0% routed, run 37), inside the floorplan
-       check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design review, D1, closed).
+     - Met. The frozen partition core is 62.6% full at the start with the spares, 62.0% without (65.9% routed,
+       run 51), inside the floorplan check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design review, D1, closed).
    * - Cells against the plan
-     - The chip has 378,700 routed cells (four partitions of 75,910 and the top's 75,060) against about 312,000 in
-       the plan. The partition synthesizes to 65,579 cells against about 70,000, and the top's own logic to 63,123
-       against about 32,000, within its locked limit of 64,000.
+     - The chip has 390,838 routed cells (four partitions of 78,743 and the top's 75,866, runs 51 and 52) against
+       about 312,000 in the plan; the spares and the calendar's fix are counted. The partition synthesizes to 66,949
+       cells against about 70,000, and the top's own logic to 63,123 against about 32,000, within its locked limit
+       of 64,000.
    * - Open review findings
      - D6 stands as a record: the calendar cost table's figure for the frozen RTL (69,282 cells) comes from a
        synthesis that the run table does not record. D7 is narrowed: the top testbench reaches 3.1 laps, and lap
@@ -590,12 +596,14 @@ Known weaknesses and open items
        rules that stock blocks also break are not judged. The kit has no LVS deck, so the metal was traced to the
        cells' pins and no device was extracted.
    * - Calendar fix
-     - The calendar's RTL has changed since release 1.1, and the layouts still implement release 1.1's calendar. The
-       patch stage gives no layout that sign-off can take yet (record 016): its patch computation finds only the
-       forms of the changed take that its patterns show, and on the spare cells the patch misses setup.
+     - Taken as an ECO with 329 new cells placed beside the partition's base, not in the metal alone: the spares
+       cannot carry the patch at the clock (records 016 and 017). The patch adds no flop, so the scan chains are
+       those of the base. The bases of both levels still hold release 1.1's calendar, and a later metal-only
+       fix starts from the release's final layout.
    * - Equivalence
-     - Both final netlists are proved equal to the RTL that their layouts were built from, release 1.1's, with
-       ``scan_en`` at 0 and the scan outputs left out. In
+     - The partition's final netlist is proved equal to the present RTL by eqcheck and by the patch stage's proof at
+       every endpoint, and the top's to the RTL that its layout was built from, with ``scan_en`` at 0 and the scan
+       outputs left out. In
        sign-off's RTL check of the partition, 239 of 50,900 compare points rest on 20,000 random cycles.
    * - Timing exceptions
      - The multicycle paths on the pipes' scan pass-through are proved by the project's own pass-through check, not by

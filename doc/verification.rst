@@ -461,10 +461,11 @@ Known weaknesses
   so it is looser than the rule by those cycles. No run holds the pointer back with a long stream of such insertions.
 * ``exact_race`` raced no entry without laps twice, because the Warthog-SHP specification, section Calendar, shows that
   it cannot happen. Only 4 raced entries with laps waited at the commit for a store.
-* The calendar change was checked by the unit runs and by sign-off's bench and coverage checks at both levels
-  (``--only bench,coverage``), which passed with 996.2 releases in 1,000 cycles and a conforming latency of 12
-  cycles, as before. Sign-off's mutants, gate-level runs and layout checks were not rerun on it, and the base layouts
-  still hold release 1.1's calendar.
+* The calendar change was checked by the unit runs and by every check of sign-off at both levels in the release
+  run of release 1.2 (runs 51 and 52, record 018): bench and coverage with 996.2 releases in 1,000 cycles and a
+  conforming latency of 12 cycles, as before, the mutants (the partition's survivors are 90 and 104, as before),
+  the gate-level runs on the synthesized and final netlists, and the RTL check of the partition's patched final
+  netlist. The layouts' bases still hold release 1.1's calendar; only the partition's final layout carries the fix.
 * The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
   for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
   the bound stretches an access in the bench, not in the design.
