@@ -470,7 +470,7 @@ The spares suit a fix of a few gates off the critical paths. They are RVT cells 
 is at most 16.9 um from any row site of the partition, so a patch of several levels on a path near the clock misses
 it. The calendar's fix since release 1.1 reaches 372 endpoints through the take, one of the partition's tightest
 signals: on the spares even its first, incomplete patch of 21 gates missed setup by 291 ps (run 41, record 016), and
-the proved patch has 215 gates. It was taken in the placed form: 329 new cells, setup +22.7 ps and hold +9.4 ps at
+the proved patch has 215 cells. It was taken in the placed form: 329 new cells, setup +22.7 ps and hold +9.4 ps at
 sign-off, and ``frozen`` passed with placement, pins, pin order, outline, clock tree and M7 to M9 kept (run 50,
 record 017). A later fix starts from the release's final layout, where the spares are unchanged: ``BASE_NAME``
 names that layout's files, and ``FINAL_DIR`` a folder of its own for the result.

@@ -61,6 +61,8 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 48  pipe  66,960     ECO       +4.0      0          +45.3    0        0     32,265   --    017
 49  pipe  66,960     ECO       -14.7     --         +49.6    0        0     32,265   --    017
 50  pipe  66,960     ECO       +8.1      0          +25.9    0        0     32,265   --    017
+51  pipe  66,949     final     +8.1      0          +10.0    0        0     32,265   65.9% 018
+52  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    018
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -99,3 +101,8 @@ Runs 43 to 50 apply the calendar's fix by the patch stage with a proof at every 
 (record 017). Their WNS and hold are those of the paths through the new cells, as in runs 41 and 42. Run 50 is the
 form that the flow takes, and runs 48 and 50 were judged by sign-off's ``equiv``, ``frozen``, ``slack`` and
 ``electrical`` checks. The picture of the new cells is ``shp_pipe.patch.png``.
+
+Runs 51 and 52 are the release run of commit ``f21829d``: one ``make signoff`` from a clean checkout, then
+``signoff run --release`` at both levels (record 018). The partition's final layout is run 50's; its Synth is
+sign-off's count of the present RTL's synthesis, and its WNS and hold are those of the whole final layout. The top's
+layout is run 40's.
