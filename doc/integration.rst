@@ -601,7 +601,7 @@ Known weaknesses and open items
        those of the base. The bases of both levels still hold release 1.1's calendar, and a later metal-only
        fix starts from the release's final layout.
    * - Equivalence
-     - The partition's final netlist is proved equal to the present RTL by eqcheck and by the patch stage's proof at
+     - The partition's final netlist is proved equal to the present RTL by the equivalence checker and by the patch stage's proof at
        every endpoint, and the top's to the RTL that its layout was built from, with ``scan_en`` at 0 and the scan
        outputs left out. In
        sign-off's RTL check of the partition, 239 of 50,900 compare points rest on 20,000 random cycles.

@@ -122,8 +122,8 @@ Sign-off of run 50, ``--only frozen,equiv,slack,electrical``::
     figures: period_ns=0.833 setup_slack_ns=0.022718 hold_slack_ns=0.009363
 
 The ``frozen`` check started from the base DEF and kept placement, pins, pin order, outline, clock tree and the
-layers M7 to M9 with V6 to V8. ``base_layers`` cannot hold, since the patch adds cells. eqcheck proved the final
-netlist equal to the present RTL in 21 s with the present RTL's synthesis stages as hints (``make equiv-pipe
+layers M7 to M9 with V6 to V8. ``base_layers`` cannot hold, since the patch adds cells. The equivalence checker proved the
+final netlist equal to the present RTL in 21 s with the present RTL's synthesis stages as hints (``make equiv-pipe
 CHECK_NETLIST=final``); with the base's stages it had no answer after 420 s and was stopped.
 
 The spare cells

@@ -35,8 +35,6 @@ cell as caught. Lines from the log::
     chip         382783    23251    6.1%
     shp_pipe: equivalence passed
     shp_top: equivalence passed
-    top102: proved equal by the stand-in, eqcheck gave no answer, all 1081 s
-    pipe104: proved equal by the stand-in, eqcheck gave no answer, all 662 s
     VDD flat partitions 0.926% at u_pipe1__u_calendar.u_heads.u_mem (261.1000, 99.7440), within the 2.4% budget
     VSS flat partitions 0.954% at u_pipe3__sram_clock_buffer_1110296 (621.3780, 115.5600), within the 2.4% budget
     pass-through func: PASS
@@ -92,7 +90,7 @@ The top's figures are those of run 40 but for its power (+0.32 mW): its layout i
 with the patched partition. Sign-off's ``frozen`` figures of the partition: 329 cells added, none removed, resized
 or moved, 1,235 nets rerouted. The surviving mutants are those of the Warthog-SHP verification, section Mutants:
 partition 90 and 104 (control), top 6 and 12 (all) and 95, 101 and 102 (control); 104 and 102 are proved equal by
-the stand-in proofs of ``make mutant-proofs``, where eqcheck gave no answer.
+the stand-in proofs of ``make mutant-proofs`` (1,081 s and 662 s), where the equivalence checker gave no answer.
 
 ``--release``
 -------------
