@@ -219,6 +219,14 @@ Run                                Checks
                                    Shaping (``long_deferral_max_laps``, ``long_deferral_margin_cycles``)
 ================================== ==================================================================================
 
+The bound of ``virus +long_deferral`` is that of the Warthog-SHP interface, section Shaping: two slots and 1/4096
+of the delay after the due time, plus the bench's skew between the charge and the first decision. Up to release 1.2
+it also allowed 100 cycles for each lap after the first, from the rounded remaining delay of the calendar before the
+lap count. The interface has no such term, so the allowance was taken out after the release run of release 1.2.
+Sign-off's bench check alone (``signoff run --only bench``) then passed at both levels, and the tightest release left
+135 cycles of margin (``long_deferral_margin_cycles``, against 235 with the allowance in runs 51 and 52). The
+release run's bench had the allowance.
+
 Every ring access is timed from its first request flit to the end of its response. An access takes at most 60
 ``ring_clk`` cycles (the Warthog-SHP interface, section Register ring). A configuration access that a core reset holds
 waits at most from the first ``core_clk`` edge that samples ``core_rst_n`` low until the sweep ends at the 1,032nd
@@ -448,10 +456,6 @@ Known weaknesses
   a deferral, in the twelve runs of the bench list on the present RTL. It found none in the runs that check an upper
   bound, and 3 in each pipe in ``stall``, which checks only that no release comes before its due time, so the term is
   zero wherever the top testbench checks the bound.
-* The top testbench's ``long_deferral`` bound still allows 100 cycles for each lap after the first, from the rounded
-  remaining delay, which the interface's bound no longer has. It is looser than the interface by up to 300 cycles.
-  In the probe's ``virus +long_deferral`` run, every release met the bound without that allowance: the latest left
-  146 cycles after its due time, against 281 or more.
 * The check of the head's source reads the calendar's choice between the prefetch flops and the SRAM word. The two
   hold the same head at every commit that the benches make, so on release 1.1's calendar the removal of the take
   decrement of the held slot distance shows only there, never at the ports. It was neither proved equal at the

@@ -1481,7 +1481,6 @@ module shp_tb;
     longint      now;
     longint      unit;
     longint      delay;
-    longint      laps;
     longint      due;
     longint      bound;
     longint      late;
@@ -1535,9 +1534,8 @@ module shp_tb;
       end
       delay = delay_units(longint'(sent[k].data[77:64]) * TOKENS_PER_BYTE - burst_tokens(tunnel_burst[p][tunnel]),
                           tunnel_rate[p][tunnel]);
-      laps = ceil_div(delay * UNIT_CYCLES, LAP_CYCLES);
       due = reset_cycle + (unit + delay) * UNIT_CYCLES;
-      bound = due + SKEW + 2 * SLOT_CYCLES + ceil_div(delay * UNIT_CYCLES, 4096) + 100 * (laps - 1);
+      bound = due + SKEW + 2 * SLOT_CYCLES + ceil_div(delay * UNIT_CYCLES, 4096);
       if (!long_released.exists(keys[k])) begin
         fail($sformatf("pipe %0d tunnel %0d: deferral of %0d units never released", p, tunnel, delay));
         continue;
