@@ -338,6 +338,58 @@ module tenant_buckets_tb;
     end
   end
 
+  // one slot of the addressed bank and one acknowledge for each configuration access
+  bit     access_open;
+  bit     request_seen;
+  int     access_tenant;
+  int     access_slots;
+  longint accesses;
+
+  always @(posedge clk) begin
+    // an access held by a reset starts again after the sweep
+    if (!rst_n) begin
+      access_slots = 0;
+    end else begin
+      if (cfg_req && !request_seen) begin
+        access_open   = 1'b1;
+        access_tenant = int'(cfg_tenant);
+        access_slots  = 0;
+        accesses++;
+      end
+      if (cfg_ack) begin
+        if (!access_open) begin
+          $error("acknowledge with no configuration access open");
+          errors++;
+        end else if (access_slots != 1) begin
+          $error("configuration access to tenant %0d acknowledged after %0d slots", access_tenant, access_slots);
+          errors++;
+        end
+        access_open = 1'b0;
+      end
+    end
+    request_seen = cfg_req;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot
+    always @(posedge clk) begin
+      int tenant;
+      tenant = int'(dut.g_bank[b].u_pipe.rd_word_q) * BANKS + b;
+      if (rst_n && dut.g_bank[b].u_pipe.rd_cfg_q) begin
+        if (!access_open) begin
+          $error("bank %0d took a configuration slot of tenant %0d with no access open", b, tenant);
+          errors++;
+        end else if (tenant != access_tenant) begin
+          $error("configuration access to tenant %0d took a slot of tenant %0d", access_tenant, tenant);
+          errors++;
+        end else if (access_slots > 0) begin
+          $error("configuration access to tenant %0d took a second slot", access_tenant);
+          errors++;
+        end
+        access_slots++;
+      end
+    end
+  end
+
   // configuration access through the request level
   task automatic cfg_access(bit write, int tenant, logic [19:0] wdata, output logic [63:0] data);
     int waited;
@@ -708,6 +760,20 @@ module tenant_buckets_tb;
              watched_clears - clears, reported[42], bucket[42].tokens);
   endtask
 
+  task automatic finish_bench();
+    $display("configuration accesses checked for one slot and one acknowledge: %0d", accesses);
+    if (accesses == 0) begin
+      $error("no configuration access checked");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     errors            = 0;
     cycle             = 0;
@@ -742,6 +808,7 @@ module tenant_buckets_tb;
       forwarded_later[k] = 0;
     end
     refreshes       = 0;
+    accesses        = 0;
     longest_refresh = 0;
     reports         = 0;
     watched_clears  = 0;
@@ -943,12 +1010,7 @@ module tenant_buckets_tb;
       errors++;
     end
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_bench();
   end
 
 endmodule
