@@ -32,7 +32,7 @@ BENCHES = {
                        PKG + ICG + WRAPPERS + MACROS
                        + ["rtl/bank_table.sv", "rtl/bank_pipe.sv", "rtl/tenant_buckets.sv",
                           "tb/unit/tenant_buckets_tb.sv"],
-                       ["-Irtl"], [[], ["+verilator+seed+2"]]),
+                       ["-Irtl"], [[], ["+verilator+seed+2"], ["+ring_pace", "+verilator+error+limit+10"]]),
     "ovl_broadcast": ("ovl_broadcast_tb",
                       PKG + ICG + ["rtl/ovl_pick.sv", "rtl/ovl_broadcast.sv", "tb/unit/ovl_broadcast_tb.sv"],
                       ["-Irtl"], [[]]),

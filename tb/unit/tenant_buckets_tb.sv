@@ -344,6 +344,8 @@ module tenant_buckets_tb;
   int     access_tenant;
   int     access_slots;
   longint accesses;
+  int     request_now;
+  int     answer_now;
 
   always @(posedge clk) begin
     // an access held by a reset starts again after the sweep
@@ -395,15 +397,17 @@ module tenant_buckets_tb;
     int waited;
     cfg_busy = 1'b1;
     @(negedge clk);
-    cfg_req    = 1'b1;
-    cfg_write  = write;
-    cfg_tenant = TENANT_W'(tenant);
-    cfg_wdata  = wdata;
-    waited     = 0;
+    request_now = int'(now);
+    cfg_req     = 1'b1;
+    cfg_write   = write;
+    cfg_tenant  = TENANT_W'(tenant);
+    cfg_wdata   = wdata;
+    waited      = 0;
     do begin
       @(posedge clk);
       waited++;
     end while (!cfg_ack && waited < 3000);
+    answer_now = int'(now);
     if (!cfg_ack) begin
       $error("configuration access to tenant %0d not acknowledged", tenant);
       errors++;
@@ -760,6 +764,94 @@ module tenant_buckets_tb;
              watched_clears - clears, reported[42], bucket[42].tokens);
   endtask
 
+  // Accesses are paced as the ring controller paces them. Each request is dropped after its acknowledge and the
+  // next one is raised at least 20 cycles later, so an acknowledge given after the access finds no request.
+  int stamps_checked;
+
+  task automatic ring_pace_run();
+    int     word;
+    longint first_access;
+    longint taken_before;
+
+    // a write raised at every phase of a unit and read back; its stamp is a unit of the access
+    first_access = accesses;
+    for (int phase = 0; phase < 64; phase++) begin
+      bit checked;
+      checked = 1'b0;
+      for (int attempt = 0; !checked; attempt++) begin
+        int          tenant;
+        int          written;
+        int          first;
+        int          last;
+        int          stamp;
+        logic [63:0] data;
+        tenant = 8 * ((5 * phase + 11 * attempt) % 128) + phase % BANKS;
+        while (now[5:0] != 6'(phase)) begin
+          @(negedge clk);
+        end
+        written = cycle;
+        cfg_write_tenant(tenant, random_rate(), random_burst());
+        first = request_now >> UNIT_CYCLES_LOG2;
+        last  = answer_now >> UNIT_CYCLES_LOG2;
+        repeat (20) @(negedge clk);
+        cfg_access(1'b0, tenant, '0, data);
+        repeat (20) @(negedge clk);
+        // a refresh in between moves the stamp, so the phase is tried again with another tenant
+        if (refreshed_at[tenant] < written) begin
+          checked = 1'b1;
+          stamp   = int'(data[43:30]);
+          if (((stamp - first) & 32'h3FFF) > ((last - first) & 32'h3FFF)) begin
+            $error("tenant %0d written in units %0d to %0d has stamp %0d", tenant, first & 32'h3FFF,
+                   last & 32'h3FFF, stamp);
+            errors++;
+          end
+          stamps_checked++;
+        end
+      end
+    end
+    $display("ring pace: %0d writes at every phase of a unit, %0d accesses", stamps_checked,
+             accesses - first_access);
+
+    // paced configuration of every tenant
+    for (int t = 0; t < TENANTS; t++) begin
+      cfg_write_tenant(t, random_rate(), random_burst());
+      repeat (20) @(negedge clk);
+    end
+    all_known = 1'b1;
+
+    // writes and reads of bank 0 every 40 cycles while pipe 0 brings one new tenant of it a cycle
+    first_access = accesses;
+    taken_before = accepted[0];
+    word         = 0;
+    for (int k = 0; k < 4000; k++) begin
+      @(negedge clk);
+      if (k % 80 == 0 && !cfg_busy) begin
+        fork
+          cfg_write_tenant(8 * int'($urandom_range(127)), random_rate(), random_burst());
+        join_none
+      end else if (k % 80 == 40 && !cfg_busy) begin
+        fork
+          cfg_read_tenant(8 * int'($urandom_range(127)));
+        join_none
+      end
+      if (!chg_valid[0] || taken[0]) begin
+        chg_valid     = 4'b0001;
+        chg_tenant[0] = TENANT_W'(8 * word);
+        chg_bytes[0]  = LENGTH_W'($urandom_range(1518, 64));
+        word          = (word + 1) % 128;
+      end
+    end
+    @(negedge clk);
+    chg_valid = '0;
+    wait (!cfg_busy);
+    $display("ring pace: %0d charges of bank 0 in 4000 cycles beside %0d accesses", accepted[0] - taken_before,
+             accesses - first_access);
+    if (stamps_checked != 64 || accesses - first_access != 100) begin
+      $error("ring pace: %0d stamps and %0d accesses under load checked", stamps_checked, accesses - first_access);
+      errors++;
+    end
+  endtask
+
   task automatic finish_bench();
     $display("configuration accesses checked for one slot and one acknowledge: %0d", accesses);
     if (accesses == 0) begin
@@ -809,6 +901,7 @@ module tenant_buckets_tb;
     end
     refreshes       = 0;
     accesses        = 0;
+    stamps_checked  = 0;
     longest_refresh = 0;
     reports         = 0;
     watched_clears  = 0;
@@ -829,6 +922,12 @@ module tenant_buckets_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     wait_init("first sweep");
+
+    if ($test$plusargs("ring_pace")) begin
+      ring_pace_run();
+      settle("ring pace");
+      finish_bench();
+    end
 
     // configuration of every tenant, then a read of each
     configure_all();
