@@ -9,6 +9,11 @@ unit:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
+# the tenant buckets' configuration start with !cfg_busy_q stuck at one, in a copy of the RTL, must fail ring_pace
+.PHONY: unit-mutant-catches-buckets
+unit-mutant-catches-buckets:
+	$(PYTHON) tb/unit/bucket_mutant.py cfg_busy --build build/mutants
+
 # the top testbench at the specified 10 ns ring_clk, where the ring access held by the core reset is longest in
 # ring cycles
 TOP_BENCH = build/checks/top_bench
