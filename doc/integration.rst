@@ -577,12 +577,12 @@ Known weaknesses and open items
        counts above that are checked only by the calendar's unit bench. An entry with laps whose slot is taken
        while it is in the calendar's pipeline leaves one slot later, within the bound.
    * - Surviving mutants
-     - Open at the top: a repeated tenant configuration access (``tenant_buckets``), bit 12 of the calendar's lag
-       counter, which needs an egress stall of 524,288 cycles, and bit 6 of a free count (``cal_free_list``). Open
-       in the partition: ``i2_valid_q`` stuck at one in the calendar's accept test. The top's ``decide_base_q``
-       mutant and the partition's ``phase_q`` mutant in a lane are proved equal at the lane's ports, and the new
-       ``again_held`` mutant is caught by a calendar unit run. The reasons are in the Warthog-SHP verification,
-       section Mutants.
+     - Open at the top: bit 12 of the calendar's lag counter, which needs an egress stall of 524,288 cycles, and
+       bit 6 of a free count (``cal_free_list``). Open in the partition: ``i2_valid_q`` stuck at one in the
+       calendar's accept test. The top's ``decide_base_q`` mutant and the partition's ``phase_q`` mutant in a lane
+       are proved equal at the lane's ports. The new ``again_held`` mutant is caught by a calendar unit run, and a
+       repeated tenant configuration access (``tenant_buckets``), which survives the top testbench, by the tenant
+       buckets' unit run ``ring_pace``. The reasons are in the Warthog-SHP verification, section Mutants.
    * - Bench-run limit
      - Sign-off takes at most twelve testbench runs, about 20 s in all. The planted-fault memory tests share a
        run, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every

@@ -9,10 +9,10 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (sixteen runs), ingress, lane (two
-seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
-broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
-takes about 55 seconds, and its other runs a few seconds each after the build.
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (sixteen runs), ingress, lane
+(two seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
+broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds and ``ring_pace``). The calendar's
+long deferral run takes about 55 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
@@ -79,6 +79,17 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
 
 The lane bench checks that every reinsertion is released without touching its bucket, whatever bits 127:99 hold, and
 that reinsertions still reach release while the deferral queue is full.
+
+The tenant buckets bench opens a configuration access when ``cfg_req`` rises. The addressed bank must take exactly one
+configuration slot for it, of the addressed word, before the access's only acknowledge, and a slot or an acknowledge
+with no access open fails the run. A core reset restarts the access that it holds. The two seeds check 4,962 and 4,971
+accesses, most of them raised one cycle after the last request fell. The run ``ring_pace`` paces the accesses as the
+register ring controller does: each request is dropped after its acknowledge and the next one is raised at least 20
+cycles later. It writes a tenant at every phase of a unit and reads it back, and the stamp must be the unit of a cycle
+from the one that raised the request to the one that gave the acknowledge (the Warthog-SHP interface, section Register
+ring). It then configures every tenant at that pace and writes and reads bank 0 every 40 cycles while pipe 0 brings
+one new tenant of it a cycle. The run passes with 64 stamps and 1,252 accesses checked, and bank 0 takes 2,744 charges
+in 4,000 cycles beside its 100 accesses.
 
 The long deferral run (``+long_deferral``) inserts ten descriptors into an idle calendar and checks that each is
 released once, with its descriptor bits as sent and within the bound. The longest case is 2^25 units (65,536 laps),
@@ -260,14 +271,15 @@ at one in the window's join test             31 of group 20 go over together, an
                                              later, behind the last one sent. The broadcast sends the next pending
                                              tenant after the last one sent, so tenant 10 must reach the pipes after
                                              tenant 31. The mutant sends it 17 cycles before tenant 31
-``tenant_buckets``: ``!cfg_busy_q`` stuck    open. The tenant's configuration access is repeated with the same data
-at one                                       four cycles after the first, and retirement stays held in between, so
-                                             no charge falls between the two and the ring's answer comes from the
-                                             first. The repeated write moves the stamp one unit later only where the
-                                             two straddle a unit edge, and the next update starts from a full
-                                             bucket, so the tokens never show it. The repeat takes a second retire
-                                             slot, which shows only as an earlier fall of ``chg_ready`` in a bank
-                                             that is short of entries, and no bound of the interface rests on it
+``tenant_buckets``: ``!cfg_busy_q`` stuck    caught by the unit run ``ring_pace``. The configuration access is
+at one                                       repeated with the same data four cycles after the first, so a second slot
+                                             and a second acknowledge come with no access open, and where the two
+                                             straddle a unit edge the stamp read back is a unit later than the
+                                             acknowledge. The top testbench misses it because the ring controller
+                                             raises no request within four cycles of an acknowledge. There the second
+                                             acknowledge is ignored, the ring's answer comes from the first, and the
+                                             repeat shows only as an earlier fall of ``chg_ready`` in a bank that is
+                                             short of entries
 calendar: bit 12 of the lag counter stuck    open. The count wraps from 4,095 slots to zero, so egress must stall
 at zero in pipe 0                            for 4,096 slots (524,288 cycles) with the list walk held. By the RTL,
                                              only a stall that ends in the slot after the wrap shows at the ports.
@@ -288,6 +300,16 @@ in pipe 3                                    read. Entries come from the free li
 in every cycle in lane 0 of pipe 0           decide cycle that follows a refill, and the write-back registers that
                                              take its sum are read only while their valid bits are set
 ============================================ =========================================================================
+
+``make unit-mutant-catches-buckets`` (``tb/unit/bucket_mutant.py``) puts the repeated configuration access into a
+copy of the RTL and requires ``ring_pace`` to fail. The run stops at the error limit, which the target raises to
+1,000, while it configures the tenants. It has then reported 500 slots and 499 acknowledges with no access open, and,
+among the writes at every phase of a unit, tenant 233 written in unit 62 with stamp 63. Run by hand without a limit,
+it reports 1,252 of each and that one stamp, and bank 0 takes 2,296 charges beside its 100 accesses, against 2,744 on
+the present RTL. Both seeds of the default run fail at the first access of the configuration, whose second slot comes
+after its acknowledge. Before the access check was added, the default run failed at the first read after the
+configuration of every tenant (``read of tenant 0 not seen by the model``), because the repeat's acknowledge answered
+the next access.
 
 The partition's survivors, from earlier sign-offs and from runs 31 and 32, are:
 
@@ -322,8 +344,8 @@ The lap count changed the RTL, so sign-off drew new mutants in runs 35 and 36 (r
 ============================================ =========================================================================
 Mutant                                       Outcome
 ============================================ =========================================================================
-top 6, ``tenant_buckets``: ``!cfg_busy_q``   open, as above
-stuck at one
+top 6, ``tenant_buckets``: ``!cfg_busy_q``   caught by the unit run ``ring_pace``, as above. Sign-off's mutation run
+stuck at one                                 uses the top testbench, where it survives
 top 12, ``cal_out_queue``: the first spare   caught by the calendar unit run ``+forced_lag``. A lane is held for more
 place left out of ``again_held`` in pipe 3   than a lap with an entry going round again in that place, the pointer
                                              takes the entry's slot a second time, and the bench reports an entry
@@ -466,6 +488,11 @@ Known weaknesses
   conforming latency of 12 cycles, as before, the mutants (the partition's survivors are 90 and 104, as before),
   the gate-level runs on the synthesized and final netlists, and the RTL check of the partition's patched final
   netlist. The layouts' bases still hold release 1.1's calendar; only the partition's final layout carries the fix.
+* The tenant buckets bench counts configuration slots at the bank's read stage, and only its acknowledge and stamp
+  checks work from the ports. No run predicts ``chg_ready`` from a reference of the bank's entries, so
+  the retirement that an access costs under load is measured, not bounded. An access waits for an empty pipeline and
+  holds the next three cycles, and in ``ring_pace`` bank 0 takes 2,744 charges in 4,000 cycles beside 100 accesses,
+  where the default run's ``one new tenant a cycle`` without accesses takes 984.5 in 1,000 cycles.
 * The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
   for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
   the bound stretches an access in the bench, not in the design.
