@@ -301,15 +301,16 @@ in every cycle in lane 0 of pipe 0           decide cycle that follows a refill,
                                              take its sum are read only while their valid bits are set
 ============================================ =========================================================================
 
-``make unit-mutant-catches-buckets`` (``tb/unit/bucket_mutant.py``) puts the repeated configuration access into a
-copy of the RTL and requires ``ring_pace`` to fail. The run stops at the error limit, which the target raises to
-1,000, while it configures the tenants. It has then reported 500 slots and 499 acknowledges with no access open, and,
-among the writes at every phase of a unit, tenant 233 written in unit 62 with stamp 63. Run by hand without a limit,
-it reports 1,252 of each and that one stamp, and bank 0 takes 2,296 charges beside its 100 accesses, against 2,744 on
-the present RTL. Both seeds of the default run fail at the first access of the configuration, whose second slot comes
-after its acknowledge. Before the access check was added, the default run failed at the first read after the
-configuration of every tenant (``read of tenant 0 not seen by the model``), because the repeat's acknowledge answered
-the next access.
+``make unit-mutant-catches-buckets`` (``tb/unit/bucket_mutant.py``) puts the repeated configuration access into a copy
+of the RTL and requires ``ring_pace`` to fail. The run stops at the error limit, which the target raises to 1,000,
+while it configures the tenants. It has then reported 500 slots and 499 acknowledges with no access open, and, among
+the writes at every phase of a unit, tenant 233 written in unit 62 with stamp 63. Run by hand without a limit, it
+reports 1,252 of each and that one stamp, and bank 0 takes 2,296 charges beside its 100 accesses, against 2,744 on the
+present RTL. Both seeds of the default run fail at the first access of the configuration, whose second slot comes
+after its acknowledge. Run without a limit, each of them reports all five errors of the access check, from a slot with
+no access open (3,964 and 3,848) to a second slot for one access (1 and 97). Before the access check was added, the
+default run failed at the first read after the configuration of every tenant (``read of tenant 0 not seen by the
+model``), because the repeat's acknowledge answered the next access.
 
 The partition's survivors, from earlier sign-offs and from runs 31 and 32, are:
 
