@@ -338,20 +338,76 @@ module tenant_buckets_tb;
     end
   end
 
+  // one slot of the addressed bank and one acknowledge for each configuration access
+  bit     access_open;
+  bit     request_seen;
+  int     access_tenant;
+  int     access_slots;
+  longint accesses;
+  int     request_now;
+  int     answer_now;
+
+  always @(posedge clk) begin
+    // an access held by a reset starts again after the sweep
+    if (!rst_n) begin
+      access_slots = 0;
+    end else begin
+      if (cfg_req && !request_seen) begin
+        access_open   = 1'b1;
+        access_tenant = int'(cfg_tenant);
+        access_slots  = 0;
+        accesses++;
+      end
+      if (cfg_ack) begin
+        if (!access_open) begin
+          $error("acknowledge with no configuration access open");
+          errors++;
+        end else if (access_slots != 1) begin
+          $error("configuration access to tenant %0d acknowledged after %0d slots", access_tenant, access_slots);
+          errors++;
+        end
+        access_open = 1'b0;
+      end
+    end
+    request_seen = cfg_req;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_slot
+    always @(posedge clk) begin
+      int tenant;
+      tenant = int'(dut.g_bank[b].u_pipe.rd_word_q) * BANKS + b;
+      if (rst_n && dut.g_bank[b].u_pipe.rd_cfg_q) begin
+        if (!access_open) begin
+          $error("bank %0d took a configuration slot of tenant %0d with no access open", b, tenant);
+          errors++;
+        end else if (tenant != access_tenant) begin
+          $error("configuration access to tenant %0d took a slot of tenant %0d", access_tenant, tenant);
+          errors++;
+        end else if (access_slots > 0) begin
+          $error("configuration access to tenant %0d took a second slot", access_tenant);
+          errors++;
+        end
+        access_slots++;
+      end
+    end
+  end
+
   // configuration access through the request level
   task automatic cfg_access(bit write, int tenant, logic [19:0] wdata, output logic [63:0] data);
     int waited;
     cfg_busy = 1'b1;
     @(negedge clk);
-    cfg_req    = 1'b1;
-    cfg_write  = write;
-    cfg_tenant = TENANT_W'(tenant);
-    cfg_wdata  = wdata;
-    waited     = 0;
+    request_now = int'(now);
+    cfg_req     = 1'b1;
+    cfg_write   = write;
+    cfg_tenant  = TENANT_W'(tenant);
+    cfg_wdata   = wdata;
+    waited      = 0;
     do begin
       @(posedge clk);
       waited++;
     end while (!cfg_ack && waited < 3000);
+    answer_now = int'(now);
     if (!cfg_ack) begin
       $error("configuration access to tenant %0d not acknowledged", tenant);
       errors++;
@@ -708,6 +764,108 @@ module tenant_buckets_tb;
              watched_clears - clears, reported[42], bucket[42].tokens);
   endtask
 
+  // Accesses are paced as the ring controller paces them. Each request is dropped after its acknowledge and the
+  // next one is raised at least 20 cycles later, so an acknowledge given after the access finds no request.
+  int stamps_checked;
+
+  task automatic ring_pace_run();
+    int     word;
+    longint first_access;
+    longint taken_before;
+
+    // a write raised at every phase of a unit and read back; its stamp is a unit of the access
+    first_access = accesses;
+    for (int phase = 0; phase < 64; phase++) begin
+      bit checked;
+      checked = 1'b0;
+      for (int attempt = 0; !checked; attempt++) begin
+        int          tenant;
+        int          written;
+        int          first;
+        int          last;
+        int          stamp;
+        logic [63:0] data;
+        tenant = 8 * ((5 * phase + 11 * attempt) % 128) + phase % BANKS;
+        while (now[5:0] != 6'(phase)) begin
+          @(negedge clk);
+        end
+        written = cycle;
+        cfg_write_tenant(tenant, random_rate(), random_burst());
+        first = request_now >> UNIT_CYCLES_LOG2;
+        last  = answer_now >> UNIT_CYCLES_LOG2;
+        repeat (20) @(negedge clk);
+        cfg_access(1'b0, tenant, '0, data);
+        repeat (20) @(negedge clk);
+        // a refresh in between moves the stamp, so the phase is tried again with another tenant
+        if (refreshed_at[tenant] < written) begin
+          checked = 1'b1;
+          stamp   = int'(data[43:30]);
+          if (((stamp - first) & 32'h3FFF) > ((last - first) & 32'h3FFF)) begin
+            $error("tenant %0d written in units %0d to %0d has stamp %0d", tenant, first & 32'h3FFF,
+                   last & 32'h3FFF, stamp);
+            errors++;
+          end
+          stamps_checked++;
+        end
+      end
+    end
+    $display("ring pace: %0d writes at every phase of a unit, %0d accesses", stamps_checked,
+             accesses - first_access);
+
+    // paced configuration of every tenant
+    for (int t = 0; t < TENANTS; t++) begin
+      cfg_write_tenant(t, random_rate(), random_burst());
+      repeat (20) @(negedge clk);
+    end
+    all_known = 1'b1;
+
+    // writes and reads of bank 0 every 40 cycles while pipe 0 brings one new tenant of it a cycle
+    first_access = accesses;
+    taken_before = accepted[0];
+    word         = 0;
+    for (int k = 0; k < 4000; k++) begin
+      @(negedge clk);
+      if (k % 80 == 0 && !cfg_busy) begin
+        fork
+          cfg_write_tenant(8 * int'($urandom_range(127)), random_rate(), random_burst());
+        join_none
+      end else if (k % 80 == 40 && !cfg_busy) begin
+        fork
+          cfg_read_tenant(8 * int'($urandom_range(127)));
+        join_none
+      end
+      if (!chg_valid[0] || taken[0]) begin
+        chg_valid     = 4'b0001;
+        chg_tenant[0] = TENANT_W'(8 * word);
+        chg_bytes[0]  = LENGTH_W'($urandom_range(1518, 64));
+        word          = (word + 1) % 128;
+      end
+    end
+    @(negedge clk);
+    chg_valid = '0;
+    wait (!cfg_busy);
+    $display("ring pace: %0d charges of bank 0 in 4000 cycles beside %0d accesses", accepted[0] - taken_before,
+             accesses - first_access);
+    if (stamps_checked != 64 || accesses - first_access != 100) begin
+      $error("ring pace: %0d stamps and %0d accesses under load checked", stamps_checked, accesses - first_access);
+      errors++;
+    end
+  endtask
+
+  task automatic finish_bench();
+    $display("configuration accesses checked for one slot and one acknowledge: %0d", accesses);
+    if (accesses == 0) begin
+      $error("no configuration access checked");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     errors            = 0;
     cycle             = 0;
@@ -742,6 +900,8 @@ module tenant_buckets_tb;
       forwarded_later[k] = 0;
     end
     refreshes       = 0;
+    accesses        = 0;
+    stamps_checked  = 0;
     longest_refresh = 0;
     reports         = 0;
     watched_clears  = 0;
@@ -762,6 +922,12 @@ module tenant_buckets_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     wait_init("first sweep");
+
+    if ($test$plusargs("ring_pace")) begin
+      ring_pace_run();
+      settle("ring pace");
+      finish_bench();
+    end
 
     // configuration of every tenant, then a read of each
     configure_all();
@@ -943,12 +1109,7 @@ module tenant_buckets_tb;
       errors++;
     end
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_bench();
   end
 
 endmodule
