@@ -68,6 +68,9 @@ BENCHES["calendar"][3].extend([
     ["+late_behind"], ["+odd_even"], ["+reset_queue"], ["+lag_wait"],
 ])
 
+# runs for sign-off's surviving mutants, from a second include
+BENCHES["calendar"][3].extend([["+lag_wrap", "+verilator+error+limit+10"], ["+accept_gap"]])
+
 
 def known_miss(name, plusargs):
     return KNOWN_MISSES.get((name, plusargs[0] if plusargs else "default"))

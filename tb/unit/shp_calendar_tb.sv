@@ -1106,6 +1106,7 @@ module shp_calendar_tb
     wait (init_done);
     cycles(300);
     findings();
+    mutant_runs();
 
     if ($test$plusargs("long_deferral")) begin
       long_deferral();
@@ -1506,5 +1507,6 @@ module shp_calendar_tb
   end
 
   `include "shp_calendar_findings.svh"
+  `include "shp_calendar_mutants.svh"
 
 endmodule
