@@ -1,10 +1,27 @@
 # function checks, then the layout flow beside them
-.PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails
+.PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails \
+        unit-mutant-catches unit-mutant-catches-fails
 
 CI_OUT = build/ci
 
 unit:
 	$(PYTHON) tb/unit/run_units.py --build build/unit
+
+# the calendar's surviving sign-off mutants, each in a copy of the RTL, must fail their unit runs
+MUTANT_THREADS ?= 3
+
+unit-mutant-catches:
+	$(PYTHON) tb/unit/mutant_catches.py --build build/unit_mutants --threads $(MUTANT_THREADS)
+
+# top 12 under a run that never holds a lane must be reported alive
+unit-mutant-catches-fails:
+	@mkdir -p build/check_fail
+	@if $(PYTHON) tb/unit/mutant_catches.py "top 12" --run +phase_sweep --build build/check_fail/unit_mutants \
+	     --threads $(MUTANT_THREADS) > build/check_fail/unit_mutants.log 2>&1; then \
+	   echo "unit-mutant-catches-fails: the surviving mutant was not reported"; exit 1; \
+	 elif grep -q '^NOT CAUGHT top 12: +phase_sweep passes, the mutant survives' build/check_fail/unit_mutants.log; then \
+	   echo "unit-mutant-catches-fails: reported, as it must be"; \
+	 else cat build/check_fail/unit_mutants.log; echo "unit-mutant-catches-fails: failed for another reason"; exit 1; fi
 
 model-test:
 	$(PYTHON) -m unittest discover -s model

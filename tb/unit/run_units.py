@@ -76,26 +76,37 @@ def known_miss(name, plusargs):
     return KNOWN_MISSES.get((name, plusargs[0] if plusargs else "default"))
 
 
-def run_bench(name, build_root, threads):
-    top, files, options, runs = BENCHES[name]
-    folder = build_root / name
+# rtl names another folder that holds the same files, such as a copy with a change
+def build_bench(name, folder, threads, rtl="rtl"):
+    top, files, options, _ = BENCHES[name]
+    files = [rtl + file[3:] if file.startswith("rtl/") else file for file in files]
     folder.mkdir(parents=True, exist_ok=True)
     build = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads),
              "--top-module", top, "--Mdir", str(folder / "obj"), "-o", "bench", *options, *files]
     with open(folder / "build.log", "w") as log:
         done = subprocess.run(build, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    if done.returncode:
+    return done.returncode == 0
+
+
+def run_once(folder, plusargs, log_path):
+    with open(log_path, "w") as log:
+        done = subprocess.run([str(folder / "obj" / "bench"), *plusargs], cwd=ROOT, stdout=log,
+                              stderr=subprocess.STDOUT, timeout=600)
+    text = log_path.read_text().splitlines()
+    lines = [line for line in text if "BENCH" in line]
+    return done.returncode == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS", text
+
+
+def run_bench(name, build_root, threads):
+    runs = BENCHES[name][3]
+    folder = build_root / name
+    if not build_bench(name, folder, threads):
         return name, False, f"build failed, see {folder / 'build.log'}", []
     notes = []
     misses = []
     for index, plusargs in enumerate(runs):
         log_path = folder / f"run{index}.log"
-        with open(log_path, "w") as log:
-            done = subprocess.run([str(folder / "obj" / "bench"), *plusargs], cwd=ROOT, stdout=log,
-                                  stderr=subprocess.STDOUT, timeout=600)
-        text = log_path.read_text().splitlines()
-        lines = [line for line in text if "BENCH" in line]
-        passed = done.returncode == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS"
+        passed, text = run_once(folder, plusargs, log_path)
         label = " ".join(plusargs) or "default"
         reason = known_miss(name, plusargs)
         if reason and passed:

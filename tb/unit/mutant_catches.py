@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Rebuilds the calendar bench with each surviving sign-off mutant in a copy of the RTL and requires its run to fail."""
+
+import argparse
+import pathlib
+import shutil
+import sys
+
+import run_units
+
+ROOT = run_units.ROOT
+
+# name: (run, edits as (file, line, text found exactly once in the file, replacement))
+MUTANTS = {
+    "top 12": (["+forced_lag"], [
+        ("rtl/cal_out_queue.sv", 120, "((spare_count_q != 2'd0) && spare0_lane_q[LANES])",
+         "(1'b0 && spare0_lane_q[LANES])"),
+    ]),
+    "top 95": (["+lag_wrap", "+verilator+error+limit+10"], [
+        ("rtl/shp_calendar.sv", 98, "lag_q + 1'b1;", "(lag_q + 1'b1) & ~LAG_W'(1 << 12);"),
+    ]),
+    # Sign-off names line 137, the multiplexer whose other input is the
+    # decrement of line 139; the hold is the register's enable. Store 0 only,
+    # through a parameter that its instance alone sets.
+    "top 101": (["+late_behind"], [
+        ("rtl/cal_free_list.sv", 1, "module cal_free_list (", "module cal_free_list #(parameter bit MUTANT = 1'b0) ("),
+        ("rtl/cal_free_list.sv", 139, "free_count_q <= free_count_q - 1'b1;",
+         "free_count_q <= (free_count_q - 1'b1) ^ (MUTANT ? 9'h040 : 9'h000);"),
+        ("rtl/shp_calendar.sv", 537, "cal_free_list u_free (", "cal_free_list #(.MUTANT(k == 0)) u_free ("),
+    ]),
+    "partition 90": (["+accept_gap"], [
+        ("rtl/shp_calendar.sv", 144, "(!i1_valid_q || !i2_valid_q || !r_valid_q",
+         "(!i1_valid_q || !1'b1 || !r_valid_q"),
+    ]),
+}
+
+
+def apply_edits(rtl, edits):
+    for file, line, text, replacement in edits:
+        path = rtl / pathlib.Path(file).relative_to("rtl")
+        lines = path.read_text().split("\n")
+        found = [index + 1 for index, content in enumerate(lines) if text in content]
+        if found != [line] or lines[line - 1].count(text) != 1:
+            return f"'{text}' expected once, on line {line} of {file}, found on lines {found}"
+        lines[line - 1] = lines[line - 1].replace(text, replacement)
+        path.write_text("\n".join(lines))
+    return None
+
+
+def check(name, build_root, threads, plusargs):
+    folder = build_root / name.replace(" ", "_")
+    shutil.rmtree(folder, ignore_errors=True)
+    rtl = folder / "rtl"
+    shutil.copytree(ROOT / "rtl", rtl)
+    problem = apply_edits(rtl, MUTANTS[name][1])
+    if problem:
+        return False, problem
+    if not run_units.build_bench("calendar", folder, threads, str(rtl.relative_to(ROOT))):
+        return False, f"build failed, see {folder / 'build.log'}"
+    log_path = folder / "run.log"
+    try:
+        passed, text = run_units.run_once(folder, plusargs, log_path)
+    except Exception as error:
+        return False, f"run did not finish: {error}"
+    label = " ".join(plusargs)
+    if passed:
+        return False, f"{label} passes, the mutant survives, see {log_path}"
+    # the simulator stops at the first failed check unless the run raises its error limit
+    errors = [line.strip() for line in text if "Assertion failed" in line]
+    if not errors:
+        return False, f"{label} ended without a failed check, see {log_path}"
+    return True, f"{label} fails, {len(errors)} errors, first: {errors[0]}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", default=list(MUTANTS))
+    parser.add_argument("--build", default="build/unit_mutants")
+    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--run", help="plusargs to run in place of each mutant's own, comma separated")
+    args = parser.parse_args()
+    unknown = [name for name in args.names if name not in MUTANTS]
+    if unknown:
+        sys.exit(f"unknown mutant: {', '.join(unknown)}")
+    build_root = ROOT / args.build
+    survived = 0
+    for name in args.names:
+        plusargs = args.run.split(",") if args.run else MUTANTS[name][0]
+        caught, note = check(name, build_root, args.threads, plusargs)
+        print(f"{'CAUGHT' if caught else 'NOT CAUGHT'} {name}: {note}", flush=True)
+        survived += not caught
+    print(f"{len(args.names) - survived} of {len(args.names)} mutants caught")
+    sys.exit(1 if survived else 0)
+
+
+if __name__ == "__main__":
+    main()
