@@ -68,5 +68,5 @@ ci-layout: ci-flow
 
 ci-checks: equiv-pipe equiv-top equiv-fails scan-check scan-check-fails fourstate-check fourstate-check-fails slvt-share
 
-ci: tool-check unit model-test ring-reset-bound ring-reset-bound-fails
+ci: tool-check unit unit-mutant-catches unit-mutant-catches-fails model-test ring-reset-bound ring-reset-bound-fails
 	$(MAKE) -j3 function-pipe function-top ci-layout
