@@ -9,10 +9,10 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (sixteen runs), ingress, lane (two
-seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
+``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (eighteen runs), ingress, lane
+(two seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds). The calendar's long deferral run
-takes about 55 seconds, and its other runs a few seconds each after the build.
+takes about 60 seconds, and its other runs a few seconds each after the build.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
@@ -31,10 +31,18 @@ bound counts the slot-rounded due time, 256 cycles, 1/4096 of the delay, two cyc
 slot started, one cycle for each insertion since then that could hold a take, and each cycle in which a stalled lane
 held the output queue. It times an entry from the cycle in which the arbiter takes it, so the interface's cycle for
 each entry going round again taken ahead of a waiting deferral falls outside this check, and only ``replace_wait``,
-which times a deferral from its offer, counts it. While the lag is 256 slots or more, no lane may be offered an
-insertion. Every commit into the next slot to be extracted must take that slot's head from the prefetch flops, and
-every other commit from the SRAM word, the last commit or the held copy. This check reads the calendar's choice of source, because the two sources
-hold the same head at every commit. The runs:
+which times a deferral from its offer, counts it. The calendar's lag must equal the slots started less the slots
+taken, up to 65,535. While the lag is 256 slots or more, no lane may be offered an insertion, and below that an
+insertion offered while stage 1, 2 or 3 is empty must be taken in that cycle, unless an entry going round again comes
+first. Every commit into the next slot to be extracted must take that slot's head from the prefetch flops, and
+every other commit from the SRAM word, the last commit or the held copy. This check reads the calendar's choice of
+source, because the two sources hold the same head at every commit.
+
+The bench also follows every entry of the two stores. A walked descriptor must come from the entry it was written to,
+and no entry may be written while it holds one. Each store's free count must equal 256 less the entries written to it
+and not yet walked. A walked entry counts as free from the cycle after its data arrives, two cycles after the read,
+as the free list takes it back. A commit in a cycle without an extraction read, with both stores holding a ready
+entry, must go to the store with more free entries as counted, or to either on a tie. The runs:
 
 ================== ================================================================================================
 Run                Case
@@ -75,6 +83,12 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
                    cycle after the reset
 ``lag_wait``       egress held until the pointer lags 300 slots with a deferral pending in every lane: no lane
                    insertion above a lag of 256, entries going round again still taken (20), and the calendar drains
+``lag_wrap``       egress held until the lag reaches 4,096 slots, where a 12-bit count would wrap, and let go in
+                   that slot (524,659 cycles held, caught up in 4,322). Twelve deferrals placed before the stall
+                   fall due 100 to 320 slots after it and must leave within two slots, and 16 deferrals offered
+                   after the catch-up are timed from their offer
+``accept_gap``     three insertions around each of 192 slot starts, one, a free cycle and two back to back, so that
+                   stage 1 is full, stage 2 empty and stage 3 held by a prefetch read (16 times)
 ================== ================================================================================================
 
 The lane bench checks that every reinsertion is released without touching its bucket, whatever bits 127:99 hold, and
@@ -268,22 +282,30 @@ at one                                       four cycles after the first, and re
                                              bucket, so the tokens never show it. The repeat takes a second retire
                                              slot, which shows only as an earlier fall of ``chg_ready`` in a bank
                                              that is short of entries, and no bound of the interface rests on it
-calendar: bit 12 of the lag counter stuck    open. The count wraps from 4,095 slots to zero, so egress must stall
-at zero in pipe 0                            for 4,096 slots (524,288 cycles) with the list walk held. By the RTL,
-                                             only a stall that ends in the slot after the wrap shows at the ports.
-                                             The lag then reads 65,535, and every insertion is taken for one beyond
-                                             the horizon while the pointer takes 65,535 slots, one a cycle at best.
-                                             After any other stall the pointer stays 4,096 slots behind wall time,
-                                             every later insertion is timed correctly, and the descriptors already
-                                             waiting are released within the stall's allowance. An idle top with
-                                             egress stalled ran 602,048 cycles in 32 s, so the stall alone would take
-                                             28 s, beside the 18 to 20 s of the present runs
-``cal_free_list``: bit 6 of store 0's free   open. The count is off by 64 in every cycle without a release, and it
-count inverted where no entry is released,   only chooses the store of an insertion in a cycle without an extraction
-in pipe 3                                    read. Entries come from the free lists, never from a full store, and
-                                             lists keep their order, so every descriptor is released as before. Only
-                                             an insertion that waits for the store being read moves, within the
-                                             calendar's bounds
+calendar: bit 12 of the lag counter stuck    caught by the calendar unit runs ``lag_wrap`` and the default run. The
+at zero in pipe 0                            count wraps from 4,095 slots to zero, so egress must stall for 4,096
+                                             slots (524,288 cycles) with the list walk held. ``lag_wrap`` lets the
+                                             walk go in the slot after the wrap, where the lag then reads 65,535 and
+                                             the pointer takes slots ahead of wall time. The bench's lag check fails
+                                             at the wrap (cycle 525,056, a lag of 0 against 4,096), and the next nine
+                                             errors of the run are deferrals placed before the stall that leave 8,022
+                                             to 28,342 cycles before their slots. The default run's stall of 4,688
+                                             slots fails the lag check at the wrap too. After a stall that ends in any
+                                             other slot, the pointer stays 4,096 slots behind wall time and every
+                                             later insertion is timed correctly, so there only the lag check sees the
+                                             mutant. The top testbench never stalls egress for 4,096 slots
+``cal_free_list``: bit 6 of store 0's free   caught by the store check of every calendar unit run, and listed for
+count inverted where an entry is taken and   ``late_behind``. Sign-off names line 137, whose multiplexer takes the
+none released, in pipe 3                     decrement of line 139 on its other input, while the hold is the
+                                             register's enable. The first insertion into store 0 without a release
+                                             leaves 191 free entries where 255 are free, and the check fails there
+                                             (cycle 2,309 of ``late_behind``). The count only chooses the store of an
+                                             insertion in a cycle without an extraction read. Entries come from the
+                                             free lists, never from a full store, and lists keep their order, so every
+                                             descriptor is released within the calendar's bounds. Without the store
+                                             check, ``late_behind`` failed on the mutant only because its longest
+                                             commit wait fell from 243 cycles to 24, below the 100 that the run
+                                             requires
 ``shp_lane``: ``decide_base_q`` loaded       proved equal at the lane's ports. The register is read only in the
 in every cycle in lane 0 of pipe 0           decide cycle that follows a refill, and the write-back registers that
                                              take its sum are read only while their valid bits are set
@@ -303,11 +325,14 @@ address register inverted                    but in the order 1, 0, 3, 2, so it 
 ``shp_lane``: the refresh pointer advanced   caught by ``ring_reset``. Refreshes come 1,024 cycles apart, so the
 in every cycle in lane 3                     pointer returns to the same endpoint, and endpoints 0 to 2 keep stamps
                                              that are not those of their refresh slots
-``shp_calendar``: ``i2_valid_q`` stuck at    open. It refuses an insertion for one cycle when stage 2 is empty and
-one in the accept test                       stages 1 and 3 are full in the cycle of a heads prefetch or a blocked
-                                             commit. The insertion is taken in the next cycle, and a deferral that is
+``shp_calendar``: ``i2_valid_q`` stuck at    caught by the accept check in ``accept_gap`` and in the default run. The
+one in the accept test                       mutant refuses an insertion for one cycle when stage 2 is empty and
+                                             stages 1 and 3 are full in the cycle of a heads prefetch or a blocked
+                                             commit. ``accept_gap`` makes that case with the prefetch read after an
+                                             odd slot's take, and the check fails at its first (cycle 1,793 of the
+                                             run). The insertion is taken in the next cycle, and a deferral that is
                                              one cycle later lies within the bounds of the Warthog-SHP interface,
-                                             section Shaping
+                                             section Shaping, so no check at the ports sees it
 ``shp_lane``: ``phase_q`` inverted in the    proved equal at the lane's ports. The register is read only in refill
 choice of the second write-back endpoint     cycles, which always fall on phase one, and there it holds the same
 in lane 0                                    endpoint either way
@@ -325,19 +350,21 @@ Mutant                                       Outcome
 top 6, ``tenant_buckets``: ``!cfg_busy_q``   open, as above
 stuck at one
 top 12, ``cal_out_queue``: the first spare   caught by the calendar unit run ``+forced_lag``. A lane is held for more
-place left out of ``again_held`` in pipe 3   than a lap with an entry going round again in that place, the pointer
-                                             takes the entry's slot a second time, and the bench reports an entry
-                                             walked once more than it was placed for. The top testbench never holds a
-                                             lane for a lap
-top 95, calendar: bit 12 of the lag counter  open, as above
+place left out of ``again_held`` in pipe 3   than a lap with an entry going round again in that place. The pointer
+                                             does not stop behind it and is 0 slots behind after 300 slots of the
+                                             hold, where the run fails (cycle 40,188). With more errors allowed, the
+                                             pointer takes the entry's slot again before the entry is re-placed, and
+                                             the entry leaves from slot 525, a lap after its slot 269. The top
+                                             testbench never holds a lane for a lap
+top 95, calendar: bit 12 of the lag counter  caught by ``lag_wrap``, as above
 stuck at zero in pipe 0
-top 101, ``cal_free_list``: bit 6 of store   open, as above
+top 101, ``cal_free_list``: bit 6 of store   caught by the store check, as above
 0's free count inverted in pipe 3
 top 102, ``shp_lane``: ``decide_base_q``     proved equal at the lane's ports (``top102`` below)
 loaded in every cycle in lane 0 of pipe 0
-partition 90, ``shp_calendar``:              open, as above. The accept test now also admits an entry going round
-``i2_valid_q`` stuck at one in the accept    again, which is refused for the same cycle and taken in the next, one
-test                                         cycle later and within the bound
+partition 90, ``shp_calendar``:              caught by ``accept_gap``, as above. The accept test now also admits an
+``i2_valid_q`` stuck at one in the accept    entry going round again, which is refused for the same cycle and taken in
+test                                         the next, one cycle later and within the bound
 partition 104, ``shp_lane``: ``phase_q``     proved equal at the lane's ports (``pipe104`` below). The mutant loads
 inverted in the choice of the second         the second write-back endpoint on phase 1 rather than phase 0, so in a
 write-back endpoint in lane 0                phase-0 cycle it already holds the newer endpoint, and in a phase-1
@@ -346,6 +373,28 @@ write-back endpoint in lane 0                phase-0 cycle it already holds the 
                                              only on phase 0. No bench can catch it: the lane unit bench, both
                                              seeds, passes with the mutant in a copy of the RTL
 ============================================ =========================================================================
+
+``make unit-mutant-catches`` (``tb/unit/mutant_catches.py``) keeps the calendar's four catches. For each mutant it
+copies ``rtl/`` under ``build/``, makes the change in the text of the named line, builds the calendar bench on the
+copy and requires the run named for it to end in a failed check. The target fails on an edit whose text is not found
+exactly once and on its line, on a failed build, on a passing run and on a run that ends without a failed check. In
+the copy of top 101 the change sits behind a parameter that only store 0's instance sets. ``make
+unit-mutant-catches-fails`` shows the target reporting top 12 alive under ``phase_sweep``. On this revision the target
+took 1 minute 44 seconds and 1 minute 56 seconds in two runs at three threads, and its failing case 27 and 29 seconds.
+Both are part of ``make ci``:
+
+============ ================ ==================================================================================
+Mutant       Run              First error
+============ ================ ==================================================================================
+top 12       ``forced_lag``   lane hold: entry with a lap walked 1 times, pointer 0 slots behind
+top 95       ``lag_wrap``     lag 0 slots, 4102 slots started and 6 taken, then nine releases before their slots
+top 101      ``late_behind``  store 0 counts 191 free entries, 255 are free
+partition 90 ``accept_gap``   insertion offered with stage 2 empty not taken, lag 0 slots
+============ ================ ==================================================================================
+
+Each of the four copies was also run by hand through all eighteen calendar runs. Top 12 fails only ``forced_lag``,
+top 95 fails ``lag_wrap`` and the default run, top 101 fails every run, and partition 90 fails ``accept_gap`` and the
+default run.
 
 The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
 takes at most twelve runs.
@@ -428,7 +477,10 @@ Target                          Pin moved                           Outcome
 Known weaknesses
 ----------------
 
-* The mutants above that no run catches stay alive. The stand-in proofs of equal mutants start from zeros or from a
+* Top 6 of ``tenant_buckets`` is caught by no run and stays alive. The calendar's mutants 12, 95, 101 and 90 are
+  caught only by the calendar's unit bench, which sign-off does not run, so sign-off's own figures still count them
+  as survivors. Mutants 101 and 90 are caught by checks that read the calendar's free counts and stage flags, and
+  nothing at the calendar's ports shows them. The stand-in proofs of equal mutants start from zeros or from a
   reset of any state both copies share, and do not cover registers without a reset that power up differently in the
   two copies. The invariant of ``pipe104`` is written by hand and holds only because the step proves it.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
