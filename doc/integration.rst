@@ -9,9 +9,9 @@ sends one descriptor a cycle to each pipe, egress takes the releases across a ch
 master on the west edge configures and tests the block on ``ring_clk``. The block is supplied from bumps directly
 over it.
 
-Release 1.2 (commit ``f21829d``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 51
-and the top in run 52, both SIGNOFF PASS with their ``frozen`` checks applicable, followed by ``signoff run
---release`` at both levels (run record 018). It adds spare cells to both levels' base layers and carries the
+Release 1.2 (commit ``7802595``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 53
+and the top in run 54, both SIGNOFF PASS with their ``frozen`` checks applicable, followed by ``signoff run
+--release`` at both levels (run record 019). It adds spare cells to both levels' base layers and carries the
 calendar's fix as an ECO on the partition's routed base (see Spare cells, A later fix). Release 1.1 (commit
 ``c9710b4``, runs 37 and 38, record 014) was the first signed-off release, and release 1.0 (commit ``10b768d``,
 runs 33 and 34, record 012) missed the partition's starting utilization at 73.1%. Ports, registers and their rules
@@ -24,7 +24,7 @@ Hand-off views
 that netlist ports, LEF pins and Liberty pins agree, and writes a ``MANIFEST`` that lists every file with its size
 and SHA-256 and the commit it was built from. None of the views is committed.
 
-Released set: runs 51 and 52, commit ``f21829d``
+Released set: runs 53 and 54, commit ``7802595``
 
 .. list-table::
    :header-rows: 1
@@ -206,22 +206,22 @@ nodes, the ring's spine stages and the ring reset stages, 879 registers in all, 
    * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (80,005
        sinks), late arrival at SS
      - 376.0 to 426.4 ps
-     - flat timing, runs 51 and 52, ``build/shp_top/flat_figures_func.txt``
+     - flat timing, runs 53 and 54, ``build/shp_top/flat_figures_func.txt``
    * - ``core_clk`` skew over the same sinks (targets: 650 ps insertion, 120 ps skew)
      - 50.4 ps
      - the same
    * - ``core_clk`` inside a partition, late arrival at SS from its own pin with no driver
      - 229.5 to 268.9 ps, mean 253.6
-     - run 51, ``build/shp_pipe/shp_pipe_clock.txt``
+     - run 53, ``build/shp_pipe/shp_pipe_clock.txt``
    * - ``ring_clk`` insertion from the top's pin to all 879 ring registers of both levels, late arrival at SS
      - 417.0 to 450.9 ps, skew 33.9 ps
-     - flat timing, runs 51 and 52
+     - flat timing, runs 53 and 54
    * - Mean arrival that the budgets count from, midway between early and late, SS, TT, FF
      - ``core_clk`` 365.5, 271.0 and 216.9 ps, ``ring_clk`` 417.9, 320.3 and 264.6 ps
      - sign-off of run 38
    * - Setup slack at SS, hold slack at FF, both levels flat
      - +8.1 ps, +6.9 ps
-     - flat timing, runs 51 and 52
+     - flat timing, runs 53 and 54
 
 The insertion and skew of ``core_clk`` are the same in all three modes (``flat_figures_mbist.txt``,
 ``flat_figures_scan_shift.txt``). The earliest sinks are lane registers of partition 0 and the latest are
@@ -302,7 +302,7 @@ Modes and test
 --------------
 
 The case values are those of ``flow/sdc/shp_top.sdc`` and ``flow/sdc/shp_pipe.sdc``, and the slacks those of the
-flat timing of runs 51 and 52 (``build/shp_top/flat_figures_MODE.txt``):
+flat timing of runs 53 and 54 (``build/shp_top/flat_figures_MODE.txt``):
 
 =============== ============ ============ ============ ============== =====================================
 Mode            ``core_clk`` ``ring_clk`` ``scan_en``  ``test_mode``  Flat setup at SS, hold at FF
@@ -511,11 +511,11 @@ static, with ideal supplies at the feed points, at TT and 0.70 V:
 ================================================== ======= ======= ======= ==================
 Drop at the virus power                            VDD     VSS     Limit   Source
 ================================================== ======= ======= ======= ==================
-Partition alone, sign-off                          0.543%  0.517%  1.0%    run 51
-Top, partitions fed at their pin centres, sign-off 0.893%  1.315%  1.4%    run 52
-Sign-off's two levels added at a pin centre        0.902%  0.908%  2.4%    runs 51 and 52
-Flat grid of both levels, worst partition point    0.926%  0.954%  2.4%    runs 51 and 52
-Flat grid of both levels, worst top cell           0.896%  1.308%  2.4%    runs 51 and 52
+Partition alone, sign-off                          0.543%  0.517%  1.0%    run 53
+Top, partitions fed at their pin centres, sign-off 0.893%  1.315%  1.4%    run 54
+Sign-off's two levels added at a pin centre        0.902%  0.908%  2.4%    runs 53 and 54
+Flat grid of both levels, worst partition point    0.926%  0.954%  2.4%    runs 53 and 54
+Flat grid of both levels, worst top cell           0.896%  1.308%  2.4%    runs 53 and 54
 ================================================== ======= ======= ======= ==================
 
 The worst flat points of the partitions are the slot heads SRAM of partition 1 (VDD) and the clock buffer beside the
@@ -533,7 +533,7 @@ the top at four charges a cycle). The activity comes from a run without cell del
 ================================== ===================== ==============================================
 Figure                             Partition             Top with its four partitions
 ================================== ===================== ==============================================
-Power at the virus                 91.52 mW (run 51)     455.33 mW (run 52)
+Power at the virus                 91.52 mW (run 53)     455.33 mW (run 54)
 SRAMs, estimated (runs 37, 38)     47.14 mW              241.48 mW, 52.92 mW of it the tenant SRAMs
 Clock tree, leakage (runs 37, 38)  8.97 mW, 1.49 mW      7.75 mW, 1.14 mW in the top's own logic
 Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 29)
@@ -541,7 +541,7 @@ Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 
 
 The ``workload`` run (one descriptor a cycle in every pipe, each deferred once) was last measured by sign-off on the
 layouts of runs 27 and 29. Sign-off has judged the virus since, and the workload was not measured on runs 31 to
-52. In runs 51 and 52 the top's own logic draws 89.25 mW of the 455.33 mW, beside four partitions of 91.52 mW. The clock tree figures add the clock buffers and the clock
+52. In runs 53 and 54 the top's own logic draws 89.25 mW of the 455.33 mW, beside four partitions of 91.52 mW. The clock tree figures add the clock buffers and the clock
 gates from sign-off's power of each instance (``build/signoff/LEVEL/power/instances.tsv``).
 
 Estimates
@@ -565,9 +565,9 @@ Known weaknesses and open items
      - State
    * - Starting utilization
      - Met. The frozen partition core is 62.6% full at the start with the spares, 62.0% without (65.9% routed,
-       run 51), inside the floorplan check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design review, D1, closed).
+       run 53), inside the floorplan check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design review, D1, closed).
    * - Cells against the plan
-     - The chip has 390,838 routed cells (four partitions of 78,743 and the top's 75,866, runs 51 and 52) against
+     - The chip has 390,838 routed cells (four partitions of 78,743 and the top's 75,866, runs 53 and 54) against
        about 312,000 in the plan; the spares and the calendar's fix are counted. The partition synthesizes to 66,949
        cells against about 70,000, and the top's own logic to 63,123 against about 32,000, within its locked limit
        of 64,000.

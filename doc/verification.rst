@@ -540,11 +540,12 @@ Known weaknesses
   so it is looser than the rule by those cycles. No run holds the pointer back with a long stream of such insertions.
 * ``exact_race`` raced no entry without laps twice, because the Warthog-SHP specification, section Calendar, shows that
   it cannot happen. Only 4 raced entries with laps waited at the commit for a store.
-* The calendar change was checked by the unit runs and by every check of sign-off at both levels in the release
-  run of release 1.2 (runs 51 and 52, record 018): bench and coverage with 996.2 releases in 1,000 cycles and a
-  conforming latency of 12 cycles, as before, the mutants (the partition's survivors are 90 and 104, as before),
-  the gate-level runs on the synthesized and final netlists, and the RTL check of the partition's patched final
-  netlist. The layouts' bases still hold release 1.1's calendar; only the partition's final layout carries the fix.
+* The calendar change was checked by the unit runs and by every check of sign-off at both levels in the release runs
+  of release 1.2 (runs 51 and 52, record 018, and runs 53 and 54, record 019, with the same figures): bench and
+  coverage with 996.2 releases in 1,000 cycles and a conforming latency of 12 cycles, as before, the mutants (the
+  partition's survivors are 90 and 104, as before), the gate-level runs on the synthesized and final netlists, and the
+  RTL check of the partition's patched final netlist. The layouts' bases still hold release 1.1's calendar; only the
+  partition's final layout carries the fix.
 * The tenant buckets bench counts configuration slots at the bank's read stage, and only its acknowledge and stamp
   checks work from the ports. No run predicts ``chg_ready`` from a reference of the bank's entries, so
   the retirement that an access costs under load is measured, not bounded. An access waits for an empty pipeline and

@@ -63,6 +63,8 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 50  pipe  66,960     ECO       +8.1      0          +25.9    0        0     32,265   --    017
 51  pipe  66,949     final     +8.1      0          +10.0    0        0     32,265   65.9% 018
 52  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    018
+53  pipe  66,949     final     +8.1      0          +10.0    0        0     32,265   65.9% 019
+54  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    019
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -106,3 +108,7 @@ Runs 51 and 52 are the release run of commit ``f21829d``: one ``make signoff`` f
 ``signoff run --release`` at both levels (record 018). The partition's final layout is run 50's; its Synth is
 sign-off's count of the present RTL's synthesis, and its WNS and hold are those of the whole final layout. The top's
 layout is run 40's.
+
+Runs 53 and 54 are the release run of commit ``7802595``, the same flow with the mended failing case of the top's
+same-layout check (record 019). Their DEF files are those of runs 51 and 52, byte for byte, and ``make signoff``
+exited 0.
