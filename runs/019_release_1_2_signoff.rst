@@ -67,3 +67,10 @@ The sign-off mutation run drew the same survivors as in runs 51 and 52. After th
 catch five of them (the Warthog-SHP verification, section Mutants), and the top testbench's long deferral bound lost
 its per-lap allowance. Both changes came after commit ``7802595`` and were not part of this run. Sign-off's bench
 check alone passed at both levels with the tighter bound; the other checks were not run again on them.
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit ``348075b`` (the release commit with the unit runs and the tighter bench
+bound) with an empty ``HOME`` and ended with exit status 0 after 19 minutes. Its sign-off function checks gave the
+same mutant figures as the release run: 30 of 30 and 18 of 20 at the partition, 28 of 30 and 17 of 20 at the top.
