@@ -24,7 +24,9 @@ It ended with exit status 0. Lines from its log::
     VSS flat partitions 1.141% at u_pipe3__sram_clock_buffer_109986 (621.3780, 113.9400), within the 2.4% budget
     pass-through func: PASS
     pass-through mbist: PASS
-    top102: proved equal by the stand-in, eqcheck gave no answer, all 806 s
+
+The mutant proof of ``top102`` gave no answer from the equivalence checker and was proved equal by the stand-in,
+806 s in all.
 
 The floorplan check passed without a listed row, so the starting utilization (62.0%) is inside its window. Its
 "placed utilization" counts the fill cells of the final DEF; without them the partition is 65.0% full.
