@@ -374,9 +374,11 @@ Register ring
 
 Each node holds one packet. Its ring side parses the flits on ``ring_clk``, passes on what is not its own and, for its
 own request, raises a request level to the core side through a two-flop synchronizer. The core side performs the access,
-holds the read data and raises an acknowledge level back. The ring side then sends the response and drops the request,
-and the core side drops the acknowledge when it sees that. The packet's address and data are held steady while the
-request is high, so they cross as held data.
+holds the read data and raises an acknowledge level back. The ring side drops the request in the cycle in which it
+takes the acknowledge and then sends the response, and the core side drops the acknowledge when it sees the request
+fall. An answered request is therefore low before the response leaves, and a core reset during the response cannot
+take it for a new one. The packet's address and data are held steady while the request or the acknowledge is high,
+so they cross as held data.
 
 Memory test
 ~~~~~~~~~~~

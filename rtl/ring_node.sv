@@ -107,17 +107,19 @@ module ring_node
             request_q <= 1'b1;
           end
         end
+        // The request falls with the acknowledge, so that a core reset during the response cannot
+        // take the answered request for a new one.
         RING_REQUEST: begin
           if (ack_sync) begin
             state_q    <= RING_RESPOND;
             out_flit_q <= 3'd0;
+            request_q  <= 1'b0;
           end
         end
         RING_RESPOND: begin
           out_flit_q <= out_flit_q + 3'd1;
           if (out_flit_q == 3'd5) begin
-            state_q   <= RING_IDLE;
-            request_q <= 1'b0;
+            state_q <= RING_IDLE;
           end
         end
         default: begin
