@@ -63,7 +63,9 @@ Ingress
 
 The input register takes a descriptor whenever ``desc_ready`` was high. ``desc_ready`` is a register, high when the
 skid buffer behind the input register can take two more descriptors, the sweep is done, the memory test is not running
-and a calendar reservation is free. A descriptor whose tunnel is 512 x ``LANES`` or more is dropped and counted. Any
+and a calendar reservation is free. The reservations count the descriptor in the input register and, while
+``desc_ready`` is high, the one that it can still admit, so the 512th reservation is taken as soon as it is free. A
+descriptor whose tunnel is 512 x ``LANES`` or more is dropped and counted. Any
 other takes one reservation and enters the new queue of lane ``tunnel % LANES``.
 
 Calendar reservations

@@ -35,7 +35,7 @@ module pipe_ingress
   localparam int SERVED     = ENDPOINTS_PER_LANE * LANES;
 
   localparam logic [SKID_W-1:0] SKID_LIMIT    = SKID_W'(SKID_DEPTH - 2);
-  localparam logic [9:0]        RESERVE_LIMIT = 10'(CAL_ENTRIES - 2);
+  localparam logic [9:0]        RESERVE_LIMIT = 10'(CAL_ENTRIES - 1);
 
   logic [DESC_W-1:KEEP_W] unused_reserved;
   logic                   in_valid_q;
@@ -133,10 +133,11 @@ module pipe_ingress
     end
   end
 
-  // Ready is a register, so the descriptor in the input register and one more that a high ready can still let in
-  // must both fit in the skid and in the free reservations.
+  // Ready is a register, so the skid must have room for the descriptor in the input register, one that a high ready
+  // can still let in and the one that the new ready admits. The reservations count the second only while ready is
+  // high, so the last one can be taken after a pause.
   assign skid_room    = (skid_count + SKID_W'(in_valid_q)) <= SKID_LIMIT;
-  assign reserve_room = (reserved + 10'(in_valid_q)) <= RESERVE_LIMIT;
+  assign reserve_room = (reserved + 10'(in_valid_q) + 10'(desc_ready)) <= RESERVE_LIMIT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
