@@ -18,7 +18,7 @@ Sizes
 ================================ ============= =========================================================================
 Quantity                         Value         Derivation
 ================================ ============= =========================================================================
-Lanes a pipe (``LANES``)         4             two decisions a cycle at one descriptor a cycle deferred once
+Lanes a pipe (``LANES``)         4             two decisions a cycle, twice the one decision that a descriptor needs
 Endpoints a lane                 512           2,048 tunnels over four lanes
 Time unit                        64 cycles     53.3 ns; a refill between two decisions of one lane is 0 or 1 unit
 Stamp                            14 bits       wraps after 16,384 units (874 us)
@@ -87,8 +87,8 @@ Each lane owns 512 endpoints in two 256x64 SRAMs, one endpoint a word: endpoint 
 it back. Decisions start on alternate cycles. Reads are issued on one phase of the two-cycle slot and write-backs on the
 other, so neither SRAM ever sees two accesses in one cycle.
 
-Each slot takes, in this order of priority: a ring access, a refresh when one is due, a reinsertion, a new descriptor.
-Ring and refresh accesses are rare, so reinsertions and new descriptors keep nearly all slots.
+Each slot takes, in this order of priority: a ring access, a refresh when one is due, a new descriptor. Ring and
+refresh accesses are rare, so new descriptors keep nearly all slots. A reinsertion takes no slot (see Reinsertion).
 
 =========== ========================================================================================================
 Stage       Work
@@ -122,7 +122,15 @@ Refill rounding. Each update adds ``floor(elapsed x rate)`` tokens and drops the
 therefore earns one token a unit less than its rate at most, which is 2.34 Mb/s.
 
 Reinsertion. A descriptor that the calendar hands back is due, because the calendar keeps every entry until its last
-lap. The lane releases it and hands its reservation back, and its bucket is not touched.
+lap. The lane releases it and hands its reservation back, and its bucket is not touched, so it needs no decision. It
+enters the lane's release queue in any cycle in which the decide stage does not write that queue. A new descriptor
+reserves a release place at issue, because its outcome is known only at the decide stage, and while a reinsertion waits
+it is issued only if it leaves a place for the reinsertion.
+
+Deferral room. A new descriptor also reserves a place in the lane's deferral queue of four at issue, and the decide
+stage hands back the place that a conforming descriptor does not use. From issue until the calendar takes a deferral
+is at least eight cycles, so a lane that issues every second cycle needs its four places to turn over without a wait.
+A lane whose places are all in use asks the calendar's arbiter with priority.
 
 Ring access. A write of an endpoint's configuration replaces rate and burst and sets the tokens to the burst and the
 stamp to the present time. A read returns the record as the decisions before it left it. Both take one slot.
@@ -149,7 +157,8 @@ and would not cover a single stall of the list walk or a full store. W = 128 lea
 Slot positions count from the extraction pointer, and the calendar keeps the lag of the pointer behind wall time as
 a count of slots, so no position is ever computed from wrapped times. The lag is the number of slots that have started
 and have not been taken. A slot counts as started from its first cycle, so with a lag of 0 the pointer is the slot after
-the one that holds wall time. An insertion is timed from the cycle ``t`` in which the arbiter takes it (stage 0), and
+the one that holds wall time. The arbiter takes one insertion a cycle, round robin over the lanes, and first among
+the lanes whose deferral room is used up. An insertion is timed from the cycle ``t`` in which the arbiter takes it (stage 0), and
 the lag and the phase ``phi`` within the slot that holds ``t`` are both taken in that cycle. With a delay of ``d`` units
 it targets the first slot that starts at or after cycle ``t + 64 d``, at a distance from the pointer of
 
@@ -274,7 +283,7 @@ its slot comes round again, even behind a lane that stalls. The store never bloc
 holds a reservation, and the 512 reservations match the 512 entries, so a free entry exists for each entry in the
 pipeline, and the walk stops when the output queue is full, which leaves both stores to the commit.
 
-Reinsertions have priority over new descriptors in their lane, so the wheel always drains.
+A reinsertion waits only for a release place, which new descriptors leave to it, so the wheel always drains.
 
 Lap count. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
 536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. With a lag of at most 255
@@ -320,11 +329,21 @@ the release transfer.
 Throughput
 ~~~~~~~~~~
 
-With every descriptor deferred once at one descriptor a cycle, the lanes need 1.984 decisions a cycle against 1.996
-available, and the calendar 0.992 insertions a cycle against 0.996. A deferred descriptor holds its reservation from
-ingress until its release, so the 512 reservations cover a mean residence of about 516 cycles at 992 descriptors in
-1,000 cycles. Slots of 128 cycles, newest-first lists and the pipeline take most of that, so the figure of 992 holds
-for delays of up to 5 units (320 cycles). Longer delays at full rate are limited by the reservations, as intended, and
+With every descriptor deferred once at one descriptor a cycle, each descriptor needs one decision and one insertion.
+The lanes need 0.992 decisions a cycle against 1.996, so a lane with a quarter of the descriptors uses half of its
+slots, and a reinsertion takes a release place but no slot. The calendar needs 0.992 insertions a cycle against 0.996
+(see Slot width) and is the limit. Its arbiter must find a deferral waiting in nearly every cycle in which it can take
+one, so the upstream queues stay full and ``desc_ready`` falls in about 0.4% of cycles, the calendar's margin. A lane
+with more than its share of the descriptors uses up its deferral room first and is then served first, so it is not
+held to a quarter of the insertions. The walk reads one entry a cycle against 0.992 needed and stops only when the
+output queue is full, behind a lane whose reinsertion queue is full, and a lane takes a reinsertion in every cycle in
+which its decide stage writes no release.
+
+A deferred descriptor holds its reservation from ingress until its release, so the 512 reservations cover a mean
+residence of about 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits at most 64 ``d``
+cycles and one slot of 128 cycles from stage 0 to the take of its slot, and ingress, the lane, the pipeline, the walk
+and the queues add about 30 cycles, which is 478 cycles at ``d`` = 5. The figure of 992 therefore holds for delays of
+up to 5 units (320 cycles). Longer delays at full rate are limited by the reservations, as intended, and
 ``desc_ready`` falls.
 
 Top

@@ -4,12 +4,14 @@ module cal_arbiter #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
+  input  logic [WIDTH-1:0] urgent,
   input  logic             advance,
   output logic [WIDTH-1:0] grant
 );
 
   logic [WIDTH-1:0] last_q;
   logic [WIDTH-1:0] after_last;
+  logic [WIDTH-1:0] chosen;
   logic [WIDTH-1:0] upper;
   logic [WIDTH-1:0] upper_first;
   logic [WIDTH-1:0] lower_first;
@@ -22,9 +24,11 @@ module cal_arbiter #(
     end
   end
 
-  assign upper       = request & after_last;
+  // urgent requests are served first, round robin among themselves
+  assign chosen      = ((request & urgent) != '0) ? (request & urgent) : request;
+  assign upper       = chosen & after_last;
   assign upper_first = upper & (~upper + 1'b1);
-  assign lower_first = request & (~request + 1'b1);
+  assign lower_first = chosen & (~chosen + 1'b1);
   assign grant       = (upper != '0) ? upper_first : lower_first;
 
   always_ff @(posedge clk) begin

@@ -15,6 +15,7 @@ module shp_calendar
   input  logic [LANES-1:0]       ins_valid,
   input  logic [LANES-1:0][DESC_W-1:0] ins_desc,
   input  logic [LANES-1:0][29:0]  ins_delay,
+  input  logic [LANES-1:0]       ins_urgent,
   output logic [LANES-1:0]       ins_ready,
 
   // due descriptors to the lanes
@@ -126,6 +127,7 @@ module shp_calendar
     .clk     (clk),
     .rst_n   (rst_n),
     .request (ins_valid),
+    .urgent  (ins_urgent),
     .advance (lane_accept),
     .grant   (grant)
   );

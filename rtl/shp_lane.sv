@@ -24,6 +24,7 @@ module shp_lane
   output logic                 defer_valid,
   output logic [DESC_W-1:0]    defer_desc,
   output logic [29:0]          defer_delay,
+  output logic                 defer_urgent,
   input  logic                 defer_ready,
 
   // releases to the release queue
@@ -61,7 +62,6 @@ module shp_lane
   localparam int DEFER_COUNT_W     = $clog2(DEFER_DEPTH + 1);
 
   localparam logic [2:0] KIND_NEW       = 3'd0;
-  localparam logic [2:0] KIND_REINS     = 3'd1;
   localparam logic [2:0] KIND_REFRESH   = 3'd2;
   localparam logic [2:0] KIND_SWEEP     = 3'd3;
   localparam logic [2:0] KIND_CFG_READ  = 3'd4;
@@ -110,8 +110,8 @@ module shp_lane
   logic       issue_sweep;
   logic       issue_cfg;
   logic       issue_refresh;
-  logic       issue_reins;
   logic       issue_new;
+  logic       reins_take;
 
   assign issue_slot = !phase_q && !bist_active;
 
@@ -187,7 +187,7 @@ module shp_lane
     .in_ready  (reins_fifo_ready),
     .out_valid (reins_head_valid),
     .out_data  (reins_head),
-    .out_ready (issue_reins),
+    .out_ready (reins_take),
     .count     (reins_fifo_count)
   );
 
@@ -196,13 +196,17 @@ module shp_lane
 
   // Every slot that may release or defer reserves room in both output queues at issue, because its
   // outcome is not known until the decide stage. The decision hands back the entry it does not use.
+  // A new descriptor leaves the last release place to a waiting reinsertion, so the wheel always drains.
   logic [RELEASE_COUNT_W-1:0] release_used_q;
   logic [DEFER_COUNT_W-1:0]   defer_used_q;
   logic                       release_room;
+  logic                       release_room_new;
   logic                       defer_room;
 
-  assign release_room = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH));
-  assign defer_room   = (defer_used_q < DEFER_COUNT_W'(DEFER_DEPTH));
+  assign release_room     = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH));
+  assign release_room_new = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH - 1)) ||
+                            (release_room && !reins_head_valid);
+  assign defer_room       = (defer_used_q < DEFER_COUNT_W'(DEFER_DEPTH));
 
   // The ring request is registered before issue to keep the partition's ports off the issue path.
   // The ring node holds endpoint and kind while the request is high.
@@ -219,12 +223,15 @@ module shp_lane
   assign issue_sweep   = issue_slot && !init_done_q;
   assign issue_cfg     = issue_slot && init_done_q && cfg_start;
   assign issue_refresh = issue_slot && init_done_q && !cfg_start && refresh_pending_q;
-  assign issue_reins   = issue_slot && init_done_q && !cfg_start && !refresh_pending_q && reins_head_valid &&
-                         release_room;
-  assign issue_new     = issue_slot && init_done_q && !cfg_start && !refresh_pending_q && !reins_head_valid &&
-                         new_head_valid && release_room && defer_room;
+  assign issue_new     = issue_slot && init_done_q && !cfg_start && !refresh_pending_q && new_head_valid &&
+                         release_room_new && defer_room;
 
-  assign issue_valid = issue_sweep || issue_cfg || issue_refresh || issue_reins || issue_new;
+  assign issue_valid = issue_sweep || issue_cfg || issue_refresh || issue_new;
+
+  // A reinsertion is due and leaves the bucket alone, so it takes no issue slot. It enters the release queue
+  // in any cycle in which no decision writes that queue.
+  assign reins_take = !(decide_valid_q && (decide_kind_q == KIND_NEW)) && !bist_active && init_done_q &&
+                      reins_head_valid && release_room;
 
   always_comb begin
     issue_kind     = KIND_NEW;
@@ -240,10 +247,6 @@ module shp_lane
     end else if (issue_refresh) begin
       issue_kind     = KIND_REFRESH;
       issue_endpoint = refresh_ptr_q;
-    end else if (issue_reins) begin
-      issue_kind     = KIND_REINS;
-      issue_endpoint = endpoint_of(reins_head[TUNNEL_LSB +: TUNNEL_W]);
-      issue_read     = 1'b0;
     end
   end
 
@@ -396,8 +399,8 @@ module shp_lane
 
   // descriptors, two cycles a register
   always_ff @(posedge clk) begin
-    if (issue_reins || issue_new) begin
-      desc_read_q <= issue_reins ? reins_head : new_head;
+    if (issue_new) begin
+      desc_read_q <= new_head;
     end
     if (multiply_valid_q) begin
       desc_decide_q <= desc_read_q;
@@ -569,15 +572,13 @@ module shp_lane
                             (decide_kind_q == KIND_SWEEP) || (decide_kind_q == KIND_CFG_WRITE);
 
   logic decide_new;
-  logic decide_reins;
   logic release_write;
   logic release_push;
   logic defer_start;
 
   assign decide_new    = decide_valid_q && (decide_kind_q == KIND_NEW);
-  assign decide_reins  = decide_valid_q && (decide_kind_q == KIND_REINS);
-  assign release_write = decide_new || decide_reins;
-  assign release_push  = (decide_new && conform) || decide_reins;
+  assign release_write = decide_new || reins_take;
+  assign release_push  = (decide_new && conform) || reins_take;
   assign defer_start   = decide_new && !conform;
 
   // write-back registers, one slot and two slots back
@@ -618,7 +619,7 @@ module shp_lane
     .clk       (clk),
     .rst_n     (rst_n),
     .wr_en     (release_write),
-    .wr_data   ({decide_reins, desc_decide_q}),
+    .wr_data   (reins_take ? {1'b1, reins_head} : {1'b0, desc_decide_q}),
     .push      (release_push),
     .out_valid (rel_valid),
     .out_data  (release_head),
@@ -714,18 +715,22 @@ module shp_lane
     .count     (defer_count)
   );
 
-  assign defer_desc  = {{(DESC_W-DESC_KEEP_W){1'b0}}, defer_head[DESC_KEEP_W-1:0]};
+  // a lane whose deferral room is used up can issue no new descriptor until the calendar takes one
+  assign defer_urgent = !defer_room;
+  assign defer_desc   = {{(DESC_W-DESC_KEEP_W){1'b0}}, defer_head[DESC_KEEP_W-1:0]};
   assign defer_delay = defer_head[DESC_KEEP_W +: 30];
 
   // output room
-  logic release_reserve;
+  logic release_reserve_new;
+  logic release_reserve_reins;
   logic release_unneeded;
   logic release_done;
   logic defer_reserve;
   logic defer_unneeded;
   logic defer_done;
 
-  assign release_reserve  = issue_new || issue_reins;
+  assign release_reserve_new   = issue_new;
+  assign release_reserve_reins = reins_take;
   assign release_unneeded = decide_new && !conform;
   assign release_done     = rel_valid && rel_ready;
   assign defer_reserve    = issue_new;
@@ -737,7 +742,8 @@ module shp_lane
       release_used_q <= '0;
       defer_used_q   <= '0;
     end else begin
-      release_used_q <= release_used_q + RELEASE_COUNT_W'(release_reserve) - RELEASE_COUNT_W'(release_unneeded) -
+      release_used_q <= release_used_q + RELEASE_COUNT_W'(release_reserve_new) +
+                        RELEASE_COUNT_W'(release_reserve_reins) - RELEASE_COUNT_W'(release_unneeded) -
                         RELEASE_COUNT_W'(release_done);
       defer_used_q   <= defer_used_q + DEFER_COUNT_W'(defer_reserve) - DEFER_COUNT_W'(defer_unneeded) -
                         DEFER_COUNT_W'(defer_done);
@@ -772,6 +778,9 @@ module shp_lane
       end
       if (release_push) begin
         assert (release_count != RELEASE_COUNT_W'(RELEASE_DEPTH)) else $error("shp_lane: release queue overflow");
+      end
+      if (reins_take) begin
+        assert (!decide_new) else $error("shp_lane: reinsertion and decision write the release queue together");
       end
     end
   end

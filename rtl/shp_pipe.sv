@@ -80,6 +80,7 @@ module shp_pipe
   logic [LANES-1:0]                 defer_valid;
   logic [LANES-1:0][DESC_W-1:0]     defer_desc;
   logic [LANES-1:0][29:0]           defer_delay;
+  logic [LANES-1:0]                 defer_urgent;
   logic [LANES-1:0]                 defer_ready;
 
   logic [LANES-1:0]                 reins_valid;
@@ -225,6 +226,7 @@ module shp_pipe
       .defer_valid    (defer_valid[l]),
       .defer_desc     (defer_desc[l]),
       .defer_delay    (defer_delay[l]),
+      .defer_urgent   (defer_urgent[l]),
       .defer_ready    (defer_ready[l]),
       .rel_valid      (lane_rel_valid[l]),
       .rel_desc       (lane_rel_desc[l]),
@@ -257,6 +259,7 @@ module shp_pipe
     .ins_valid    (defer_valid),
     .ins_desc     (defer_desc),
     .ins_delay    (defer_delay),
+    .ins_urgent   (defer_urgent),
     .ins_ready    (defer_ready),
     .ext_valid    (reins_valid),
     .ext_desc     (reins_desc),
