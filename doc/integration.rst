@@ -353,7 +353,7 @@ are in the Warthog-SHP interface, section Register ring:
    0x1000 shows bit 1 while the test runs.
 4. Read the fail bits: the top's 0x1002, bit b for tenant bank b, and 0x1001 of each pipe (positions 1 to 4), with
    bits 2l and 2l + 1 for the two SRAMs of lane l, bit 8 for the slot heads and bits 9 and 10 for the two stores.
-   They stay set until the next test starts.
+   They must be read before the core reset of step 5, which clears them.
 5. Apply a core reset, then write the configuration of every tunnel and tenant again before traffic resumes.
 
 The reset bench measured the test at 2,569 ``core_clk`` cycles from start to done, with ``desc_pN_ready`` low from

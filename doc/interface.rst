@@ -185,13 +185,13 @@ Resets and modes
 
 A core reset alone discards every descriptor in the pipes, clears the calendars, refills every tunnel and tenant bucket
 to its burst with its time stamp at the present time, and clears the pipes' over-limit bits and the top's pending
-updates. Rates and bursts are kept. The reset reaches the pipes through the top's synchronizer and the spine:
+updates. Rates and bursts are kept. It also stops a running memory test and clears the test's status and fail bits,
+which therefore read 0 after power-up. The reset reaches the pipes through the top's synchronizer and the spine:
 ``desc_pN_ready`` is low from the seventh ``core_clk`` edge that samples ``core_rst_n`` low. Until the sweep of the
 bucket memories ends after the release, ``desc_pN_ready``, ``rel_pN_valid`` and the charges are low, and no descriptor
-is taken. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the
-first. A descriptor taken in the six cycles before the reset arrives is
-discarded with the others in flight. A ring access to the core domain that is waiting or in progress is held and completed after the
-sweep, so the ring does not hang.
+is taken. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the first. A
+descriptor taken in the six cycles before the reset arrives is discarded with the others in flight. A ring access to the
+core domain that is waiting or in progress is held and completed after the sweep, so the ring does not hang.
 
 A ring reset alone drops any ring flit and any packet in progress in the ring nodes. An access that the core domain has
 already taken, whether it is still waiting or in progress, completes there without an acknowledge, so a new request can
@@ -279,8 +279,10 @@ Address             Access   Description
 =================== ======== =============================================================================
 0x0000 to 0x07FF    R/W      tunnel configuration and bucket. Bits 10:9 are the lane, bits 8:0 the endpoint
 0x1000              R        status: bit 0 sweep done, bit 1 memory test running
-0x1001              R        memory test fail bits, one for each memory, sticky until the next test starts:
-                             bits 2l and 2l+1 for lane l, then the slot heads and the two stores
+0x1001              R        memory test fail bits, one for each memory, sticky until the next test starts or
+                             a core reset. Bits 2l and 2l + 1 are those of lane l, bit 2 x ``LANES`` that of
+                             the slot heads, and bits 2 x ``LANES`` + 1 and 2 x ``LANES`` + 2 those of the two
+                             stores
 0x1002              R        dropped descriptors with an unserved tunnel, 32 bits, cleared by a core reset
 0x1003              R        calendar: bits 9:0 entries in use, less any going round again, bits 25:16 reservations
 =================== ======== =============================================================================
@@ -296,9 +298,10 @@ Address             Access   Description
 0x1001              W        memory test control: writing bit 0 as 1 starts the test
 0x1001              R        memory test status: bit 0 running, bit 1 done since the last start
 0x1002              R        memory test fail bits of the eight tenant memories, sticky until the next test
+                             starts or a core reset
 =================== ======== =============================================================================
 
-Reads of an unmapped address return zero with the error bit set. Writes to it, and writes to a read-only register, are
-ignored and answered with the error bit set. A response echoes the request's address, and a write response carries zero
-data. A tunnel or tenant configuration access during a core reset, its sweep or the memory test waits until they end.
-Status registers are answered at once.
+Register bits that the tables do not list read 0. Reads of an unmapped address return zero with the error bit set.
+Writes to it, and writes to a read-only register, are ignored and answered with the error bit set. A response echoes the
+request's address, and a write response carries zero data. A tunnel or tenant configuration access during a core reset,
+its sweep or the memory test waits until they end. Status registers are answered at once.
