@@ -131,7 +131,9 @@ calendar's pointer lags behind wall time, can add two cycles. A descriptor inser
 about to take can hold that take for a cycle, and adds one cycle more. Entries going round again take the calendar's
 insertion pipeline ahead of a deferral, and the calendar times the deferral from the cycle in which its arbiter takes
 it, so each entry going round again that the arbiter takes while the deferral waits there adds one cycle. While egress
-stalls, the calendar's extraction stops and every deferred descriptor is released later by as much.
+stalls, the calendar's extraction stops and every deferred descriptor is released later by as much. While the
+calendar's pointer lags 256 slots or more behind wall time, as after a long egress stall, the arbiter takes no
+deferral, so a deferral waits at the calendar for as long and is released later by as much.
 
 Each update of a bucket adds the whole tokens earned since its stamp, ``floor(elapsed x rate)``, and drops the fraction.
 Two updates of one bucket within 4 cycles see an elapsed time of 0 or 1 unit.
@@ -151,8 +153,7 @@ Descriptors of one tunnel that both conform at first        Released in arrival 
 decision
 A conforming descriptor and an earlier one of its tunnel    Order is free. The conforming one may leave first
 that waits on the calendar
-Deferred descriptors of one tunnel, or of one slot          Order is free. Descriptors that wait in one slot leave newest
-                                                            first
+Deferred descriptors of one tunnel, or of one slot          Order is free
 Reinsertion and new descriptor at one lane                  The reinsertion is decided first
 Two insertions into one slot, in any spacing                Both are kept and both are extracted
 Ring write of a tunnel's configuration against decisions    The write takes one decision slot of the lane. Decisions before
