@@ -90,6 +90,12 @@ Port                   Dir   Width   Description
 ``scan_out``           out   4       chain outputs
 ====================== ===== ======= ==========================================================================
 
+A release and its charge are presented together, in release order, and the next release waits until both have been
+taken. An over-limit update sampled at edge n is shown in bit 100 of every release first presented at ``rel_valid`` at
+edge n + 3 or later. At a core reset, ``desc_ready``, ``rel_valid`` and ``chg_valid`` are low from the third
+``core_clk`` edge that samples ``core_rst_n`` low, and ``desc_ready`` rises at the 1,028th edge that samples
+``core_rst_n`` high.
+
 Descriptor
 ----------
 
@@ -167,8 +173,8 @@ Charges of tenants in one bank                              All are applied, up 
 Over-limit changes of one tenant while an update is         Merged. The update that is sent carries the value at the time
 pending                                                     it is sent
 Releases against an over-limit update for the same tenant   The flag shows the bit as it stood when the release was chosen
-Memory test against traffic                                 Traffic stops from the test's first cycle. The test destroys
-                                                            all memory contents
+Memory test against traffic                                 Traffic stops as the test starts (see Resets and modes). The
+                                                            test destroys all memory contents
 =========================================================== ===============================================================
 
 Top bucket throughput. The charges of each tenant bank (tenant bits 2:0) are merged by tenant in a pending table of
@@ -178,8 +184,8 @@ tenants of one bank in 64 cycles can therefore slow the releases. Any stream wit
 in two cycles runs at full rate.
 
 Over-limit updates are sent one a cycle, round-robin over the tenants whose state changed. A tenant's bit in a pipe
-follows its bucket with a delay. The bit reflects a charge within 1,100 cycles, and a refill that ends an over-limit
-state within 9,300 cycles, because the refill is seen at the tenant's next refresh.
+follows its bucket with a delay. The bit reflects a charge or a ring write of its tenant within 1,100 cycles, and a
+refill that ends an over-limit state within 9,300 cycles, because the refill is seen at the tenant's next refresh.
 
 Resets and modes
 ----------------
@@ -187,10 +193,10 @@ Resets and modes
 A core reset alone discards every descriptor in the pipes, clears the calendars, refills every tunnel and tenant bucket
 to its burst with its time stamp at the present time, and clears the pipes' over-limit bits and the top's pending
 updates. Rates and bursts are kept. It also stops a running memory test and clears the test's status and fail bits,
-which therefore read 0 after power-up. The reset reaches the pipes through the top's synchronizer and the spine:
-``desc_pN_ready`` is low from the seventh ``core_clk`` edge that samples ``core_rst_n`` low. Until the sweep of the
-bucket memories ends after the release, ``desc_pN_ready``, ``rel_pN_valid`` and the charges are low, and no descriptor
-is taken. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the first. A
+which therefore read 0 after power-up. The reset reaches the pipes through the top's synchronizer and the spine.
+``desc_pN_ready``, ``rel_pN_valid`` and the charges are low from the seventh ``core_clk`` edge that samples
+``core_rst_n`` low until the sweep of the bucket memories ends after the release, and no descriptor is taken in that
+time. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the first. A
 descriptor taken in the six cycles before the reset arrives is discarded with the others in flight. A ring access to the
 core domain that is waiting or in progress is held and completed after the sweep, so the ring does not hang.
 
@@ -200,10 +206,11 @@ never receive the answer of an old one. The ring logic leaves reset a
 few cycles after ``ring_rst_n`` rises, and the ring accepts a new request from the eighth ``ring_clk`` cycle after it.
 Core traffic is not affected.
 
-The memory test is started through the ring. From its first cycle until the next core reset every pipe holds
-``desc_pN_ready``, ``rel_pN_valid`` and its charges low, so no transfer happens while it runs or before the memories
-are initialized again. It writes test data into every memory, so after it a core
-reset and a complete write of the configuration of every tunnel and tenant must follow before traffic is resumed.
+The memory test is started through the ring. Every pipe holds ``desc_pN_ready``, ``rel_pN_valid`` and its charges low
+from the seventh ``core_clk`` edge after the top's node performs the start write until the next core reset. The hold
+begins before the node sends its response, and no transfer happens while the test runs or before the memories are
+initialized again. The test writes test data into every memory, so after it a core reset and a complete write of the
+configuration of every tunnel and tenant must follow before traffic is resumed.
 
 ======================== ================ ================
 Mode                     ``scan_en``      ``test_mode``
@@ -278,7 +285,8 @@ Pipe registers (positions 1 to 4)
 =================== ======== =============================================================================
 Address             Access   Description
 =================== ======== =============================================================================
-0x0000 to 0x07FF    R/W      tunnel configuration and bucket. Bits 10:9 are the lane, bits 8:0 the endpoint
+0x0000 to 0x07FF    R/W      tunnel configuration and bucket. Bits 10:9 are the lane, bits 8:0 the endpoint.
+                             Addresses of lanes at or above ``LANES`` are unmapped
 0x1000              R        status: bit 0 sweep done, bit 1 memory test running
 0x1001              R        memory test fail bits, one for each memory, sticky until the next test starts or
                              a core reset. Bits 2l and 2l + 1 are those of lane l, bit 2 x ``LANES`` that of
