@@ -90,6 +90,12 @@ Port                   Dir   Width   Description
 ``scan_out``           out   4       chain outputs
 ====================== ===== ======= ==========================================================================
 
+A release and its charge are presented together, in release order, and the next release waits until both have been
+taken. An over-limit update sampled at edge n is shown in bit 100 of every release first presented at ``rel_valid`` at
+edge n + 3 or later. At a core reset, ``desc_ready``, ``rel_valid`` and ``chg_valid`` are low from the third
+``core_clk`` edge that samples ``core_rst_n`` low, and ``desc_ready`` rises at the 1,028th edge that samples
+``core_rst_n`` high.
+
 Descriptor
 ----------
 
@@ -131,7 +137,9 @@ calendar's pointer lags behind wall time, can add two cycles. A descriptor inser
 about to take can hold that take for a cycle, and adds one cycle more. Entries going round again take the calendar's
 insertion pipeline ahead of a deferral, and the calendar times the deferral from the cycle in which its arbiter takes
 it, so each entry going round again that the arbiter takes while the deferral waits there adds one cycle. While egress
-stalls, the calendar's extraction stops and every deferred descriptor is released later by as much.
+stalls, the calendar's extraction stops and every deferred descriptor is released later by as much. While the
+calendar's pointer lags 256 slots or more behind wall time, as after a long egress stall, the arbiter takes no
+deferral, so a deferral waits at the calendar for as long and is released later by as much.
 
 Each update of a bucket adds the whole tokens earned since its stamp, ``floor(elapsed x rate)``, and drops the fraction.
 Two updates of one bucket within 4 cycles see an elapsed time of 0 or 1 unit.
@@ -151,8 +159,7 @@ Descriptors of one tunnel that both conform at first        Released in arrival 
 decision
 A conforming descriptor and an earlier one of its tunnel    Order is free. The conforming one may leave first
 that waits on the calendar
-Deferred descriptors of one tunnel, or of one slot          Order is free. Descriptors that wait in one slot leave newest
-                                                            first
+Deferred descriptors of one tunnel, or of one slot          Order is free
 Reinsertion and new descriptor at one lane                  The reinsertion is decided first
 Two insertions into one slot, in any spacing                Both are kept and both are extracted
 Ring write of a tunnel's configuration against decisions    The write takes one decision slot of the lane. Decisions before
@@ -166,8 +173,8 @@ Charges of tenants in one bank                              All are applied, up 
 Over-limit changes of one tenant while an update is         Merged. The update that is sent carries the value at the time
 pending                                                     it is sent
 Releases against an over-limit update for the same tenant   The flag shows the bit as it stood when the release was chosen
-Memory test against traffic                                 Traffic stops from the test's first cycle. The test destroys
-                                                            all memory contents
+Memory test against traffic                                 Traffic stops as the test starts (see Resets and modes). The
+                                                            test destroys all memory contents
 =========================================================== ===============================================================
 
 Top bucket throughput. The charges of each tenant bank (tenant bits 2:0) are merged by tenant in a pending table of
@@ -177,21 +184,21 @@ tenants of one bank in 64 cycles can therefore slow the releases. Any stream wit
 in two cycles runs at full rate.
 
 Over-limit updates are sent one a cycle, round-robin over the tenants whose state changed. A tenant's bit in a pipe
-follows its bucket with a delay. The bit reflects a charge within 1,100 cycles, and a refill that ends an over-limit
-state within 9,300 cycles, because the refill is seen at the tenant's next refresh.
+follows its bucket with a delay. The bit reflects a charge or a ring write of its tenant within 1,100 cycles, and a
+refill that ends an over-limit state within 9,300 cycles, because the refill is seen at the tenant's next refresh.
 
 Resets and modes
 ----------------
 
 A core reset alone discards every descriptor in the pipes, clears the calendars, refills every tunnel and tenant bucket
 to its burst with its time stamp at the present time, and clears the pipes' over-limit bits and the top's pending
-updates. Rates and bursts are kept. The reset reaches the pipes through the top's synchronizer and the spine:
-``desc_pN_ready`` is low from the seventh ``core_clk`` edge that samples ``core_rst_n`` low. Until the sweep of the
-bucket memories ends after the release, ``desc_pN_ready``, ``rel_pN_valid`` and the charges are low, and no descriptor
-is taken. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the
-first. A descriptor taken in the six cycles before the reset arrives is
-discarded with the others in flight. A ring access to the core domain that is waiting or in progress is held and completed after the
-sweep, so the ring does not hang.
+updates. Rates and bursts are kept. It also stops a running memory test and clears the test's status and fail bits,
+which therefore read 0 after power-up. The reset reaches the pipes through the top's synchronizer and the spine.
+``desc_pN_ready``, ``rel_pN_valid`` and the charges are low from the seventh ``core_clk`` edge that samples
+``core_rst_n`` low until the sweep of the bucket memories ends after the release, and no descriptor is taken in that
+time. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the first. A
+descriptor taken in the six cycles before the reset arrives is discarded with the others in flight. A ring access to the
+core domain that is waiting or in progress is held and completed after the sweep, so the ring does not hang.
 
 A ring reset alone drops any ring flit and any packet in progress in the ring nodes. An access that the core domain has
 already taken, whether it is still waiting or in progress, completes there without an acknowledge, so a new request can
@@ -199,10 +206,11 @@ never receive the answer of an old one. The ring logic leaves reset a
 few cycles after ``ring_rst_n`` rises, and the ring accepts a new request from the eighth ``ring_clk`` cycle after it.
 Core traffic is not affected.
 
-The memory test is started through the ring. From its first cycle until the next core reset every pipe holds
-``desc_pN_ready``, ``rel_pN_valid`` and its charges low, so no transfer happens while it runs or before the memories
-are initialized again. It writes test data into every memory, so after it a core
-reset and a complete write of the configuration of every tunnel and tenant must follow before traffic is resumed.
+The memory test is started through the ring. Every pipe holds ``desc_pN_ready``, ``rel_pN_valid`` and its charges low
+from the seventh ``core_clk`` edge after the top's node performs the start write until the next core reset. The hold
+begins before the node sends its response, and no transfer happens while the test runs or before the memories are
+initialized again. The test writes test data into every memory, so after it a core reset and a complete write of the
+configuration of every tunnel and tenant must follow before traffic is resumed.
 
 ======================== ================ ================
 Mode                     ``scan_en``      ``test_mode``
@@ -277,10 +285,13 @@ Pipe registers (positions 1 to 4)
 =================== ======== =============================================================================
 Address             Access   Description
 =================== ======== =============================================================================
-0x0000 to 0x07FF    R/W      tunnel configuration and bucket. Bits 10:9 are the lane, bits 8:0 the endpoint
+0x0000 to 0x07FF    R/W      tunnel configuration and bucket. Bits 10:9 are the lane, bits 8:0 the endpoint.
+                             Addresses of lanes at or above ``LANES`` are unmapped
 0x1000              R        status: bit 0 sweep done, bit 1 memory test running
-0x1001              R        memory test fail bits, one for each memory, sticky until the next test starts:
-                             bits 2l and 2l+1 for lane l, then the slot heads and the two stores
+0x1001              R        memory test fail bits, one for each memory, sticky until the next test starts or
+                             a core reset. Bits 2l and 2l + 1 are those of lane l, bit 2 x ``LANES`` that of
+                             the slot heads, and bits 2 x ``LANES`` + 1 and 2 x ``LANES`` + 2 those of the two
+                             stores
 0x1002              R        dropped descriptors with an unserved tunnel, 32 bits, cleared by a core reset
 0x1003              R        calendar: bits 9:0 entries in use, less any going round again, bits 25:16 reservations
 =================== ======== =============================================================================
@@ -296,9 +307,10 @@ Address             Access   Description
 0x1001              W        memory test control: writing bit 0 as 1 starts the test
 0x1001              R        memory test status: bit 0 running, bit 1 done since the last start
 0x1002              R        memory test fail bits of the eight tenant memories, sticky until the next test
+                             starts or a core reset
 =================== ======== =============================================================================
 
-Reads of an unmapped address return zero with the error bit set. Writes to it, and writes to a read-only register, are
-ignored and answered with the error bit set. A response echoes the request's address, and a write response carries zero
-data. A tunnel or tenant configuration access during a core reset, its sweep or the memory test waits until they end.
-Status registers are answered at once.
+Register bits that the tables do not list read 0. Reads of an unmapped address return zero with the error bit set.
+Writes to it, and writes to a read-only register, are ignored and answered with the error bit set. A response echoes the
+request's address, and a write response carries zero data. A tunnel or tenant configuration access during a core reset,
+its sweep or the memory test waits until they end. Status registers are answered at once.
