@@ -160,7 +160,7 @@ decision
 A conforming descriptor and an earlier one of its tunnel    Order is free. The conforming one may leave first
 that waits on the calendar
 Deferred descriptors of one tunnel, or of one slot          Order is free
-Reinsertion and new descriptor at one lane                  The reinsertion is decided first
+Reinsertion and new descriptor at one lane                  Order is free. The reinsertion takes no decision slot
 Two insertions into one slot, in any spacing                Both are kept and both are extracted
 Ring write of a tunnel's configuration against decisions    The write takes one decision slot of the lane. Decisions before
 on that tunnel                                              it use the old configuration, later ones the new

@@ -312,8 +312,9 @@ fail, because the walk reads only when that queue has room.
 Release
 ~~~~~~~
 
-Each lane has a release queue of four entries. A round-robin arbiter takes one descriptor a cycle to the output
-register. The tenant's over-limit bit is read at the arbiter and returned as bit 100. Each release sends one charge of
+Each lane has a release queue of four entries. A round-robin arbiter takes one descriptor a cycle into a stage of two
+entries, from which the output register loads. The tenant's over-limit bit is read as the output register loads and
+returned as bit 100. Each release sends one charge of
 its tenant and length, and a release waits while the charge register is full. The 1,024 over-limit bits are set and
 cleared by the top's updates and cleared by a core reset.
 
@@ -340,11 +341,15 @@ output queue is full, behind a lane whose reinsertion queue is full, and a lane 
 which its decide stage writes no release.
 
 A deferred descriptor holds its reservation from ingress until its release, so the 512 reservations cover a mean
-residence of about 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits at most 64 ``d``
-cycles and one slot of 128 cycles from stage 0 to the take of its slot, and ingress, the lane, the pipeline, the walk
-and the queues add about 30 cycles, which is 478 cycles at ``d`` = 5. The figure of 992 therefore holds for delays of
-up to 5 units (320 cycles). Longer delays at full rate are limited by the reservations, as intended, and
+residence of about 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits 64 ``d`` cycles
+and on average half a slot, 64 cycles, from stage 0 to the take of its slot, then on average 64 cycles for the walk of
+its list, and ingress, the lane, the pipeline and the queues add about 30 cycles. That is a mean of 478 cycles at
+``d`` = 5, within the 516, so the figure of 992 holds for delays of up to 5 units (320 cycles). Longer delays at full rate are limited by the reservations, as intended, and
 ``desc_ready`` falls.
+
+With ``LANES`` = 2 and no descriptor deferred, a pipe carries at least 992 descriptors in 1,000 cycles while its
+descriptors alternate between the two lanes, since each lane then decides every second cycle. Traffic spread unevenly
+over two lanes is carried at the rate of the busier lane.
 
 Top
 ---
