@@ -157,6 +157,13 @@ module shp_tb;
   bit      check_upper;
   longint  upper_slack;
 
+  // the workload's own account of each tunnel, which sets the lengths it sends
+  bit      workload_on = 1'b0;
+  int      workload_tunnels;
+  longint  workload_debt;
+  longint  workload_tokens [PIPES][TUNNELS];
+  longint  workload_stamp [PIPES][TUNNELS];
+
   int      tenant_rate [TENANTS];
   int      tenant_burst [TENANTS];
   int      tenant_over [TENANTS];
@@ -174,6 +181,7 @@ module shp_tb;
   longint  window_end;
   longint  window_releases [PIPES];
   longint  window_bytes [PIPES];
+  longint  window_cycles [PIPES][$];
   longint  max_conform_latency;
   longint  min_conform_latency;
   longint  probe_count;
@@ -369,6 +377,13 @@ module shp_tb;
       r.outcome = presented_outcome[p];
     end
     r.droppable = core_in_reset || sweeping;
+    if (workload_on) begin
+      workload_charge(p, data);
+      if (r.outcome != OUTCOME_DEFER) begin
+        fail($sformatf("pipe %0d tunnel %0d: bench arithmetic gives outcome %0d at the first decision, deferral needed",
+                       p, data[98:88], r.outcome));
+      end
+    end
     if (book.exists({2'(p), handle})) begin
       fail($sformatf("pipe %0d: handle %h reused by the testbench", p, handle));
     end
@@ -436,6 +451,10 @@ module shp_tb;
       fail($sformatf("pipe %0d tenant %0d handle %h: over-limit flag %0d, model says %0d", p, tenant, handle,
                      data[100], r.expect_over));
     end
+    if (workload_on && data[99] !== 1'b1) begin
+      fail($sformatf("pipe %0d tunnel %0d handle %h: conformed at its first decision, a deferral needed", p, tunnel,
+                     handle));
+    end
 
     if (data[99]) begin
       deferred_released++;
@@ -481,6 +500,7 @@ module shp_tb;
     if (cycle >= window_start && cycle < window_end) begin
       window_releases[p]++;
       window_bytes[p] += longint'(data[77:64]);
+      window_cycles[p].push_back(cycle);
     end
   endfunction
 
@@ -520,8 +540,8 @@ module shp_tb;
     return handle;
   endfunction
 
-  function automatic int workload_tunnel(input int p, input int index);
-    return ((index * 37 + p * 5) % 512) * 4 + index % 4;
+  function automatic int workload_tunnel(input int index);
+    return (33 * index) % TUNNELS;
   endfunction
 
   function automatic int flip_tenant(input int p, input int index);
@@ -558,9 +578,9 @@ module shp_tb;
     length = 64;
     case (stream_kind[p])
       STREAM_WORKLOAD: begin
-        tunnel = workload_tunnel(p, int'(k % 16));
-        tenant = 8 * int'((k / 2) % 4) + 2 * p + int'(k % 2);
-        length = 129 + int'($urandom % 1372);
+        tunnel = workload_tunnel(int'(k % workload_tunnels));
+        tenant = p;
+        length = workload_length(p, tunnel, cycle + 1);
       end
       STREAM_BANK: begin
         tunnel = conform_tunnel(int'(k % 16));
@@ -1097,6 +1117,7 @@ module shp_tb;
     for (int p = 0; p < PIPES; p++) begin
       window_releases[p] = 0;
       window_bytes[p] = 0;
+      window_cycles[p].delete();
     end
     $display("FIGURE measure_start_ns %0.1f", $realtime);
     wait_cycles(length + 1);
@@ -1114,6 +1135,27 @@ module shp_tb;
       if (rate < lowest) begin
         lowest = rate;
       end
+    end
+    return lowest;
+  endfunction
+
+  // fewest releases of a pipe in any span of consecutive cycles of the window
+  function automatic longint window_span_min(input int p, input int span);
+    int     marks [];
+    longint count;
+    longint lowest;
+    marks = new[window_end - window_start];
+    foreach (window_cycles[p][i]) begin
+      marks[window_cycles[p][i] - window_start]++;
+    end
+    count = 0;
+    for (int c = 0; c < span; c++) begin
+      count += marks[c];
+    end
+    lowest = count;
+    for (int c = span; c < window_end - window_start; c++) begin
+      count += marks[c] - marks[c - span];
+      lowest = min_long(lowest, count);
     end
     return lowest;
   endfunction
@@ -1209,30 +1251,97 @@ module shp_tb;
     end
   endtask
 
-  // workload: every descriptor deferred once, four charges a cycle
+  // workload: one descriptor a cycle in every pipe, each deferred once, four charges a cycle
+
+  localparam int WORKLOAD_RATE        = (12 << 8);
+  localparam int WORKLOAD_TENANT_RATE = (30 << 8);
+  localparam int WORKLOAD_WARMUP      = 4000;
+  localparam int WORKLOAD_WINDOW      = 30000;
+  localparam int WORKLOAD_SPAN        = 1000;
+
+  // Each length leaves the tunnel the chosen debt after its charge, at the unit in which the bench expects the lane
+  // to read the bucket: the cycle of the transfer plus the lead, about the read latency of a quiet pipe. A read in
+  // the unit before or after, and the clamp at the first decision of a tunnel, move the debt by one unit.
+  localparam int WORKLOAD_LEAD        = 8;
+
+  function automatic longint workload_unit(input longint arrival);
+    return unit_at(arrival - reset_cycle + WORKLOAD_LEAD);
+  endfunction
+
+  function automatic longint workload_level(input int p, input int tunnel, input longint arrival);
+    return level(workload_tokens[p][tunnel], workload_stamp[p][tunnel], workload_unit(arrival),
+                 tunnel_rate[p][tunnel], tunnel_burst[p][tunnel]);
+  endfunction
+
+  // a bucket that refills less than a byte between two visits gets a length of one byte, and a little more debt
+  function automatic int workload_length(input int p, input int tunnel, input longint arrival);
+    return int'(max_long(1, ceil_div(workload_level(p, tunnel, arrival) + workload_debt, TOKENS_PER_BYTE)));
+  endfunction
+
+  // the account follows the cycle of the transfer, so a descriptor held at the input is charged where it was taken
+  function automatic void workload_charge(input int p, input logic [127:0] data);
+    int tunnel;
+    tunnel = int'(data[98:88]);
+    workload_tokens[p][tunnel] = workload_level(p, tunnel, cycle) - longint'(data[77:64]) * TOKENS_PER_BYTE;
+    workload_stamp[p][tunnel] = workload_unit(cycle);
+  endfunction
 
   task automatic run_workload();
-    real lowest;
-    decision_latency = 1024;
-    for (int p = 0; p < PIPES; p++) begin
-      for (int i = 0; i < 16; i++) begin
-        config_tunnel(p, workload_tunnel(p, i), FAST_RATE, SMALL_BURST);
-      end
-      for (int i = 0; i < 8; i++) begin
-        config_tenant(8 * (i / 2) + 2 * p + i % 2, FAST_RATE, WIDE_BURST, 0);
-      end
+    real    debt_units;
+    real    lowest;
+    longint longest;
+
+    if (!$value$plusargs("workload_tunnels=%d", workload_tunnels)) begin
+      workload_tunnels = 64;
     end
+    if (!$value$plusargs("workload_debt_units=%f", debt_units)) begin
+      debt_units = 3.5;
+    end
+    workload_debt = longint'($ceil(debt_units * real'(rate_numerator(WORKLOAD_RATE)) / 256.0));
+    longest = ceil_div(burst_tokens(SMALL_BURST) + workload_debt, TOKENS_PER_BYTE);
+    if (workload_tunnels < 4 || workload_tunnels > TUNNELS || workload_tunnels % 4 != 0) begin
+      fail($sformatf("workload: %0d tunnels, a multiple of 4 up to %0d needed", workload_tunnels, TUNNELS));
+      return;
+    end
+    if (workload_debt <= 0 || longest > 16383) begin
+      fail($sformatf("workload: a debt of %0.2f units needs a first length of %0d bytes", debt_units, longest));
+      return;
+    end
+
+    // configuration through the ring, then the warm-up, the window and the drain
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = cycle + WORKLOAD_WARMUP + WORKLOAD_WINDOW + 12000
+                 + longint'($ceil(real'(4 * workload_tunnels + 4) * 80.0 * ring_period / core_period));
+    end
+    decision_latency = WORKLOAD_LEAD;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < workload_tunnels; i++) begin
+        config_tunnel(p, workload_tunnel(i), WORKLOAD_RATE, SMALL_BURST);
+        workload_tokens[p][workload_tunnel(i)] = early_tokens[p][workload_tunnel(i)];
+        workload_stamp[p][workload_tunnel(i)] = early_stamp[p][workload_tunnel(i)];
+      end
+      config_tenant(p, WORKLOAD_TENANT_RATE, WIDE_BURST, 0);
+    end
+    note($sformatf("workload: %0d tunnels a pipe, %0d tokens (%0.2f units) of debt after each charge, first length %0d",
+                   workload_tunnels, workload_debt, debt_units, longest));
     wait_cycles(8);
+
+    workload_on = 1'b1;
     start_streams(STREAM_WORKLOAD);
-    wait_cycles(2500);
-    open_window(8000);
+    wait_cycles(WORKLOAD_WARMUP);
+    open_window(WORKLOAD_WINDOW);
     lowest = window_rate_min();
+    for (int p = 0; p < PIPES; p++) begin
+      $display("note: pipe %0d: %0d releases in the worst %0d cycles of the window", p,
+               window_span_min(p, WORKLOAD_SPAN), WORKLOAD_SPAN);
+    end
     $display("FIGURE release_per_kcycle %0.1f", lowest);
     if (lowest < 992.0) begin
       fail($sformatf("workload: %0.1f releases per 1,000 cycles, at least 992 needed", lowest));
     end
     stop_streams();
     drain(3000);
+    workload_on = 1'b0;
     check_calendars_empty();
   endtask
 
