@@ -142,6 +142,8 @@ module shp_tb;
   bit      presented_probe [PIPES];
   int      presented_outcome [PIPES];
   int      presented_over [PIPES];
+  longint  presented_at [PIPES];
+  longint  taken_at [PIPES];
 
   // tunnel shadows, earliest and latest decisions
   int      tunnel_rate [PIPES][TUNNELS];
@@ -358,6 +360,7 @@ module shp_tb;
     record_t r;
     logic [63:0] handle;
 
+    taken_at[p] = cycle;
     if (virus_on) begin
       virus_admit(p, data);
       return;
@@ -653,6 +656,7 @@ module shp_tb;
       presented_over[p] = -1;
     end
     valid_next[p] = 1'b1;
+    presented_at[p] = cycle;
   endfunction
 
   function automatic void purge_droppable();
@@ -2683,6 +2687,109 @@ module shp_tb;
     end
   endtask
 
+  // last reservation: a quiet pipe that holds 511 of its 512 reservations must take one more descriptor
+
+  localparam int LAST_PIPE   = 1;
+  localparam int LAST_HELD   = 511;
+  localparam int LAST_GAP    = 16;
+  localparam int LAST_LENGTH = 200;
+  localparam int LAST_TAKE   = 4;
+  localparam int LAST_WAIT   = 100;
+  localparam int LAST_REFUSE = 1000;
+
+  // An entry going round again is left out of the count of entries for a few cycles, so the count is read again
+  // until it shows every held descriptor.
+  task automatic read_held(input int p, input int held, output int entries, output int reservations);
+    for (int i = 0; i < 8; i++) begin
+      read_calendar(p, entries, reservations);
+      if (entries == held || reservations != held) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_last_reservation();
+    int     tenant;
+    int     entries;
+    int     reservations;
+    longint start;
+    longint taken_count;
+    longint waited;
+
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = max_long(max_cycles, cycle + 30000);
+    end
+    decision_latency = 64;
+    tenant = plain_tenant(LAST_PIPE, 0);
+    config_tunnel(LAST_PIPE, 0, rate_code(0, 0), SMALL_BURST);
+    config_tunnel(LAST_PIPE, 1, rate_code(0, 0), SMALL_BURST);
+    config_tenant(tenant, FAST_RATE, WIDE_BURST, 0);
+    wait_cycles(8);
+
+    // one token a unit, so every descriptor waits thousands of laps
+    start = cycle + 2;
+    for (int i = 0; i < LAST_HELD; i++) begin
+      send(LAST_PIPE, i % 2, tenant, LAST_LENGTH, start + LAST_GAP * i, OUTCOME_DEFER);
+    end
+    while (!sources_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+
+    // every held descriptor is in the calendar, so none waits in the skid or a lane
+    read_held(LAST_PIPE, LAST_HELD, entries, reservations);
+    note($sformatf("pipe %0d: %0d entries and %0d reservations held, desc_ready %b", LAST_PIPE, entries, reservations,
+                   desc_ready[LAST_PIPE]));
+    if (entries != LAST_HELD || reservations != LAST_HELD) begin
+      fail($sformatf("pipe %0d: calendar holds %0d entries and %0d reservations, %0d deferred descriptors wait",
+                     LAST_PIPE, entries, reservations, LAST_HELD));
+    end
+
+    taken_count = taken[LAST_PIPE];
+    send(LAST_PIPE, LAST_HELD % 2, tenant, LAST_LENGTH, cycle + 1, OUTCOME_DEFER);
+    wait_cycles(LAST_WAIT);
+    if (taken[LAST_PIPE] == taken_count) begin
+      fail($sformatf("pipe %0d: descriptor %0d not taken in %0d cycles with one reservation free, desc_ready %b",
+                     LAST_PIPE, LAST_HELD + 1, LAST_WAIT, desc_ready[LAST_PIPE]));
+    end else begin
+      waited = taken_at[LAST_PIPE] - presented_at[LAST_PIPE] - 1;
+      note($sformatf("pipe %0d: descriptor %0d taken %0d cycles after its offer", LAST_PIPE, LAST_HELD + 1, waited));
+      if (waited > LAST_TAKE) begin
+        fail($sformatf("pipe %0d: descriptor %0d taken %0d cycles after its offer, at most %0d allowed", LAST_PIPE,
+                       LAST_HELD + 1, waited, LAST_TAKE));
+      end
+      read_held(LAST_PIPE, LAST_HELD + 1, entries, reservations);
+      note($sformatf("pipe %0d: %0d entries and %0d reservations held, desc_ready %b", LAST_PIPE, entries,
+                     reservations, desc_ready[LAST_PIPE]));
+      if (entries != LAST_HELD + 1 || reservations != LAST_HELD + 1) begin
+        fail($sformatf("pipe %0d: calendar holds %0d entries and %0d reservations, %0d deferred descriptors wait",
+                       LAST_PIPE, entries, reservations, LAST_HELD + 1));
+      end
+
+      // no reservation is left
+      taken_count = taken[LAST_PIPE];
+      send(LAST_PIPE, 0, tenant, LAST_LENGTH, cycle + 1, OUTCOME_DEFER);
+      wait_cycles(LAST_REFUSE);
+      if (taken[LAST_PIPE] != taken_count) begin
+        fail($sformatf("pipe %0d: descriptor %0d taken with all 512 reservations held", LAST_PIPE, LAST_HELD + 2));
+      end else begin
+        note($sformatf("pipe %0d: descriptor %0d still offered after %0d cycles", LAST_PIPE, LAST_HELD + 2,
+                       LAST_REFUSE));
+      end
+    end
+
+    // The deferrals would wait thousands of laps, so a core reset discards them and the descriptor still offered.
+    send_queue[LAST_PIPE].delete();
+    core_reset_pulse(8, 1'b1);
+    wait_sweep();
+    check_calendars_empty();
+    for (int i = 0; i < 4; i++) begin
+      send(LAST_PIPE, i % 2, tenant, 32, cycle + 2, OUTCOME_CONFORM);
+    end
+    drain(LAST_REFUSE, 100);
+    check_calendars_empty();
+  endtask
+
   `include "shp_tb_over_order.svh"
 
   // main
@@ -2751,6 +2858,8 @@ module shp_tb;
       presented_probe[p] = 1'b0;
       presented_outcome[p] = -1;
       presented_over[p] = -1;
+      presented_at[p] = 0;
+      taken_at[p] = 0;
       order_left[p] = 0;
       rr_record[p] = 1'b0;
       for (int t = 0; t < TUNNELS; t++) begin
@@ -2797,7 +2906,8 @@ module shp_tb;
       "ring_reset": run_ring_reset();
       "bist":       begin if ($test$plusargs("over_order")) run_over_order(); run_bist(); end
       "over_order": run_over_order();
-      "fill":       run_fill();
+      "fill":       begin run_fill(); if ($test$plusargs("last_reservation")) run_last_reservation(); end
+      "last_reservation": run_last_reservation();
       "virus":      run_virus();
       "long_deferral": run_long_deferral();
       default:      fail($sformatf("unknown test %s", test_name));
