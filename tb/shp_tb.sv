@@ -205,6 +205,7 @@ module shp_tb;
   logic [127:0]     rel_held_data [PIPES];
   longint  ready_fall_latency;
   longint  ready_return_latency;
+  realtime reset_edge_time;
 
   // lanes of the releases that follow an egress stall
   int      order_left [PIPES];
@@ -225,6 +226,7 @@ module shp_tb;
   packet_t ring_collect;
   int      ring_flits;
   bit      ring_quiet_partial;
+  realtime ring_header_time;
   bit      verbose;
   longint  ring_max_latency;
 
@@ -779,6 +781,9 @@ module shp_tb;
     if (!ring_rst_n) begin
       ring_flits = 0;
     end else if (ring_out_valid) begin
+      if (ring_flits == 0) begin
+        ring_header_time = $realtime;
+      end
       ring_collect = {ring_collect[79:0], ring_out_data};
       ring_flits++;
       if (ring_flits == 6) begin
@@ -1067,6 +1072,7 @@ module shp_tb;
       desc_valid = '0;
     end
     @(posedge core_clk);
+    reset_edge_time = $realtime;
     reset_assert_cycle = cycle;
     core_reset_edges = cycles;
     core_in_reset = 1'b1;
@@ -2790,6 +2796,123 @@ module shp_tb;
     check_calendars_empty();
   endtask
 
+  // answered reset: a core reset while the top's node still sends its answer to the start of the memory test
+
+  // A response leaves the top's node 16 ring_clk cycles before it reaches ring_out, and the monitor samples it there
+  // one edge later.
+  localparam int RING_RETURN  = 17;
+  localparam int ANSWER_EDGES = 4;
+  localparam int ANSWER_SENT  = 4;
+
+  // the edge that samples the first flit of the request, and the monitor's edge of the response's header
+  task automatic timed_access(input int node, input bit write, input logic [15:0] address, input logic [63:0] wdata,
+                              output realtime sent, output realtime answered, output bit error);
+    logic [63:0] rdata;
+    fork
+      begin
+        @(posedge ring_in_valid);
+        sent = $realtime + ring_period / 2.0;
+      end
+      ring_access(node, write, address, wdata, rdata, error);
+    join
+    answered = ring_header_time;
+  endtask
+
+  task automatic run_answered_reset();
+    logic [63:0] value;
+    realtime     sent;
+    realtime     answered;
+    realtime     latency;
+    realtime     left;
+    real         offset;
+    string       when;
+    bit          error;
+    bit          covered [int];
+    int          first;
+    int          last;
+    int          polls;
+    longint      released_count [PIPES];
+
+    if (!$value$plusargs("answered_first=%d", first)) begin
+      first = 0;
+    end
+    if (!$value$plusargs("answered_last=%d", last)) begin
+      last = 7;
+    end
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = max_long(max_cycles, cycle + 20000 + (last - first + 1) * 15000);
+    end
+    decision_latency = 64;
+
+    // a status read of the top takes the same path as the write that starts the test
+    timed_access(0, 1'b0, 16'h1001, '0, sent, answered, error);
+    latency = answered - sent;
+    note($sformatf("top's answer seen %0.0f ring_clk cycles after its request", latency / ring_period));
+
+    for (int step = first; step <= last; step++) begin
+      ready_return_latency = 0;
+      fork
+        timed_access(0, 1'b1, 16'h1001, 64'h1, sent, answered, error);
+        begin
+          @(posedge ring_in_valid);
+          #(ring_period / 2.0 + latency - RING_RETURN * ring_period + step * ring_period + 0.001);
+          core_reset_pulse(ANSWER_EDGES, 1'b1);
+        end
+      join
+      left = answered - RING_RETURN * ring_period;
+      offset = (reset_edge_time - left) / ring_period;
+      covered[int'($floor(offset))] = 1'b1;
+      when = $sformatf("core reset %0.2f ring_clk cycles after the answer left the top's node", offset);
+      if (error) begin
+        fail($sformatf("%s: the start of the memory test was answered with the error bit", when));
+      end
+      wait_sweep();
+      ring_read(0, 16'h1001, value);
+      note($sformatf("%s: desc_ready %b %0d cycles after it, memory test status %b", when, desc_ready,
+                     ready_return_latency, value[1:0]));
+      if (ready_return_latency != SWEEP_CYCLES || desc_ready != '1) begin
+        fail($sformatf("%s: desc_ready %b %0d cycles after it, all pipes after %0d expected", when, desc_ready,
+                       ready_return_latency, SWEEP_CYCLES));
+      end
+
+      // an answered start is not performed again, and traffic flows
+      if (value[0]) begin
+        fail($sformatf("%s: the memory test runs again, status %b", when, value[1:0]));
+        polls = 0;
+        do begin
+          wait_cycles(300);
+          ring_read(0, 16'h1001, value);
+          polls++;
+        end while (value[0] && polls < 20);
+        core_reset_pulse(8, 1'b1);
+        wait_sweep();
+        continue;
+      end
+      config_tenant(plain_tenant(0, 0), FAST_RATE, WIDE_BURST, 0);
+      for (int p = 0; p < PIPES; p++) begin
+        config_tunnel(p, conform_tunnel(0), WIDE_RATE, WIDE_BURST);
+        released_count[p] = released[p];
+        for (int i = 0; i < ANSWER_SENT; i++) begin
+          send(p, conform_tunnel(0), plain_tenant(0, 0), 64 + 16 * i, cycle + 2, OUTCOME_CONFORM);
+        end
+      end
+      drain(1000, 100);
+      for (int p = 0; p < PIPES; p++) begin
+        if (released[p] - released_count[p] != ANSWER_SENT) begin
+          fail($sformatf("%s: pipe %0d released %0d of %0d descriptors", when, p, released[p] - released_count[p],
+                         ANSWER_SENT));
+        end
+      end
+    end
+
+    for (int step = first; step <= last; step++) begin
+      if (!covered.exists(step)) begin
+        fail($sformatf("answered reset: no core reset fell %0d ring_clk cycles after the answer left the node", step));
+      end
+    end
+    check_calendars_empty();
+  endtask
+
   `include "shp_tb_over_order.svh"
 
   // main
@@ -2904,10 +3027,15 @@ module shp_tb;
       "stall":      run_stall();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "bist":       begin if ($test$plusargs("over_order")) run_over_order(); run_bist(); end
+      "bist":       begin
+                      if ($test$plusargs("over_order")) run_over_order();
+                      if ($test$plusargs("answered_reset")) run_answered_reset();
+                      run_bist();
+                    end
       "over_order": run_over_order();
       "fill":       begin run_fill(); if ($test$plusargs("last_reservation")) run_last_reservation(); end
       "last_reservation": run_last_reservation();
+      "answered_reset": run_answered_reset();
       "virus":      run_virus();
       "long_deferral": run_long_deferral();
       default:      fail($sformatf("unknown test %s", test_name));
