@@ -82,8 +82,8 @@
       "+test=stall +ring_ns=1.7",
       "+test=core_reset +ring_ns=1.7",
       "+test=ring_reset +ring_ns=1.7",
-      "+test=fill +ring_ns=1.7",
-      "+test=bist +sram_fault=shp_tb.dut.u_pipe2.g_lane[1].u_lane.u_sram1.u_mem +fault_node=3 +fault_bit=3 +sram_fault2=shp_tb.dut.u_buckets.g_bank[5].u_pipe.u_sram.u_mem +fault2_node=0 +fault2_bit=5 +decoder_fault=shp_tb.dut.u_pipe0.g_lane[2].u_lane.u_sram0.u_mem +decoder_word=6 +decoder_node=1 +decoder_bit=4",
+      "+test=fill +ring_ns=1.7 +last_reservation",
+      "+test=bist +ring_ns=10 +answered_reset +sram_fault=shp_tb.dut.u_pipe2.g_lane[1].u_lane.u_sram1.u_mem +fault_node=3 +fault_bit=3 +sram_fault2=shp_tb.dut.u_buckets.g_bank[5].u_pipe.u_sram.u_mem +fault2_node=0 +fault2_bit=5 +decoder_fault=shp_tb.dut.u_pipe0.g_lane[2].u_lane.u_sram0.u_mem +decoder_word=6 +decoder_node=1 +decoder_bit=4",
       "+test=bist +ring_ns=1.7 +sram_fault=all +over_order",
       "+test=virus +ring_ns=1.7 +long_deferral"
     ]
