@@ -1,6 +1,6 @@
 # function checks, then the layout flow beside them
 .PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails \
-        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets
+        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets throughput
 
 CI_OUT = build/ci
 
@@ -34,14 +34,14 @@ model-test:
 # ring cycles
 TOP_BENCH = build/checks/top_bench
 BENCH_JOBS ?= 2
+BENCH_FILES = $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv tb/tb_model_pkg.sv tb/shp_tb.sv
+BENCH_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	-Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j $(BENCH_JOBS) -Irtl -Itb --top-module shp_tb
 
-$(TOP_BENCH)/obj/bench: $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv tb/tb_model_pkg.sv \
-                        tb/shp_tb.sv tb/shp_tb_over_order.svh
+$(TOP_BENCH)/obj/bench: $(TOP_RTL) $(BENCH_FILES) tb/shp_tb_over_order.svh
 	@mkdir -p $(TOP_BENCH)
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	   -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j $(BENCH_JOBS) -Irtl -Itb --top-module shp_tb \
-	   --Mdir $(TOP_BENCH)/obj -o bench $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
-	   tb/tb_model_pkg.sv tb/shp_tb.sv > $(TOP_BENCH)/build.log 2>&1 || { tail -20 $(TOP_BENCH)/build.log; exit 1; }
+	@verilator $(BENCH_OPTIONS) --Mdir $(TOP_BENCH)/obj -o bench $(TOP_RTL) $(BENCH_FILES) \
+	   > $(TOP_BENCH)/build.log 2>&1 || { tail -20 $(TOP_BENCH)/build.log; exit 1; }
 
 ring-reset-bound: $(TOP_BENCH)/obj/bench
 	@$(TOP_BENCH)/obj/bench +verilator+seed+1 +test=core_reset +ring_ns=10 +max_cycles=200000 \
@@ -61,6 +61,31 @@ ring-reset-bound-fails: $(TOP_BENCH)/obj/bench
 	        $(TOP_BENCH)/core_reset_ring10_hold.log; then \
 	   echo "ring-reset-bound-fails: caught, as it must be"; \
 	 else echo "ring-reset-bound-fails: the run failed for another reason"; exit 1; fi
+
+# the top testbench on the present RTL, as the top's design file lists it
+RTL_BENCH = build/checks/rtl_bench
+
+$(RTL_BENCH)/obj/bench: $(TOP_NEW_RTL) $(BENCH_FILES) tb/shp_tb_over_order.svh
+	@mkdir -p $(RTL_BENCH)
+	@verilator $(BENCH_OPTIONS) --Mdir $(RTL_BENCH)/obj -o bench $(TOP_NEW_RTL) $(BENCH_FILES) \
+	   > $(RTL_BENCH)/build.log 2>&1 || { tail -20 $(RTL_BENCH)/build.log; exit 1; }
+
+# the workload run at four loads (tunnels a pipe and units of debt), each needing 992 releases in 1,000 cycles
+THROUGHPUT_CASES = 64:3.5 256:4 16:2 256:1
+
+throughput: $(RTL_BENCH)/obj/bench
+	@failed=0; for load in $(THROUGHPUT_CASES); do \
+	   tunnels=$${load%:*}; debt=$${load#*:}; log=$(RTL_BENCH)/workload_$${tunnels}_$${debt}.log; \
+	   $(RTL_BENCH)/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=$$tunnels \
+	     +workload_debt_units=$$debt > $$log 2>&1; \
+	   figure=$$(awk '/^FIGURE release_per_kcycle/ {print $$3}' $$log); \
+	   verdict=$$(grep '^BENCH' $$log | tail -1); \
+	   echo "throughput: +workload_tunnels=$$tunnels +workload_debt_units=$$debt:" \
+	        "$${figure:-no figure} releases in 1,000 cycles, $${verdict:-no verdict}"; \
+	   if [ -z "$$figure" ] || [ "$$verdict" != "BENCH PASS" ] || \
+	      awk -v figure="$$figure" 'BEGIN { exit !(figure < 992) }'; then failed=1; fi; \
+	 done; \
+	 if [ $$failed = 1 ]; then echo "throughput: FAIL"; exit 1; fi; echo "throughput: PASS"
 
 function-pipe function-top: function-%:
 	$(SIGNOFF) run signoff/shp_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-$*
