@@ -202,16 +202,25 @@ before. Line coverage was 99.1% for the partition and 99.2% for the top, and bra
 Top testbench
 -------------
 
-The bench list of both levels' design files holds twelve runs, about 20 seconds together, the most that sign-off
-takes. So the two planted-fault memory test runs share one run, the long deferrals follow the power virus, and the
-over-limit order check goes ahead of the memory test of every SRAM.
+The bench list of both levels' design files holds twelve runs, the most that sign-off takes. Their wall times on
+the RTL add up to 26 seconds, two runs at a time. So the two planted-fault memory test runs share one run, the long
+deferrals follow the power virus, the over-limit order check goes ahead of the memory test of every SRAM, the last
+reservation follows the fill, and the answered reset goes ahead of the planted-fault memory test, the run with
+``ring_clk`` at its specified 10 ns.
 
 ================================== ==================================================================================
 Run                                Checks
 ================================== ==================================================================================
-``workload``                       throughput at one descriptor a cycle in every pipe, each deferred once, with
-                                   tunnels spread over the lanes and the top at four charges a cycle
-                                   (``release_per_kcycle``)
+``workload``                       the throughput condition of the Warthog-SHP specification, section Throughput.
+                                   Every pipe is offered one descriptor a cycle and egress is always ready. Pipe N
+                                   sends tenant N and takes 64 tunnels in turn, tunnel 33i mod 2048 for i = 0 to 63,
+                                   16 a lane, each at 64 bytes a unit with a burst of 128 bytes. Each length leaves
+                                   its tunnel 3.5 units in debt after the charge in the bench's own account of the
+                                   bucket, so every descriptor is deferred once. The releases of each pipe are
+                                   counted over 30,000 cycles after 4,000, and the run fails below 992 in 1,000
+                                   cycles in the slowest pipe (``release_per_kcycle``) or on a descriptor that
+                                   conforms at its first decision. ``+workload_tunnels`` and
+                                   ``+workload_debt_units`` set the load
 ``virus``                          power virus. Every pipe takes one descriptor a cycle, each deferred exactly once,
                                    and the top takes four charges a cycle. The handle, length, tenant and endpoint at
                                    each pipe's input are inverted every cycle and each lane bit in three cycles of
@@ -231,6 +240,12 @@ Run                                Checks
 ``shaping``                        one tunnel shaped at 100 Gb/s (R7)
 ``stall``                          ``rel_ready`` low for 640 cycles and more in mid-traffic (R8), lane order after it
 ``fill``                           every calendar reservation taken while descriptors wait at the input
+``fill +last_reservation``         after the fill, pipe 1 alone is sent 511 descriptors of 200 bytes, 16 cycles
+                                   apart, on two tunnels at one token a unit, which hold 511 reservations. With
+                                   0x1003 at 511 entries and 511 reservations, the 512th descriptor must be taken
+                                   within 4 cycles of its offer and 0x1003 must then read 512 of each, and a 513th
+                                   must not be taken in 1,000 cycles. A core reset then discards the deferrals,
+                                   which would wait thousands of laps, and the pipe must release new descriptors
 ``core_reset``, ``ring_reset``     each reset alone in mid-traffic, an access in the first cycle after it, the
                                    over-limit bits of every group after a core reset, ring reads that leave records
 ``bist`` (two runs)                memory test of all 52 SRAMs through the ring under traffic with egress stalled;
@@ -238,6 +253,12 @@ Run                                Checks
                                    lane SRAM, then in every SRAM at once, after the over-limit order check
                                    (``+over_order``): tenants 11 to 31 of one group go over together and tenant 10
                                    six charges later, whose bit must reach the pipes after tenant 31's
+``bist +answered_reset``           before the planted-fault memory test, with ``ring_clk`` at 10 ns. The memory test
+                                   is started through the top's 0x1001, and ``core_rst_n`` is held low for 4 cycles
+                                   from 0 to 7 ``ring_clk`` cycles after the response header left the top's node, one
+                                   offset at a time. After each reset every pipe's ``desc_ready`` must rise 1,031
+                                   cycles after the first edge that samples ``core_rst_n`` high, the top's 0x1001
+                                   must not read running, and four descriptors in every pipe must be released
 ``virus +long_deferral``           after the power virus, four deferrals in every pipe of 1.0 to 3.1 laps of the
                                    calendar, each in a lane of its own. The due time comes from the debt at the charge and the rate, and the
                                    release must fall between it and the bound of the Warthog-SHP interface, section
@@ -262,7 +283,7 @@ cycles, with T the clock periods, and any other access 60::
     60 + 1 + ceil((L + 1031) * T_core / T_ring)
 
 An access counts as held if it starts or ends during a core reset or its sweep, or a reset is applied while it
-waits. Every core reset of the bench lasts 8 edges:
+waits. Every core reset of the bench lasts 8 edges, but those of ``bist +answered_reset``, which last 4:
 
 ============ ====== ================= ====================================================================
 ``ring_clk`` Bound  Longest measured  Run
@@ -274,6 +295,54 @@ waits. Every core reset of the bench lasts 8 edges:
 ``make ring-reset-bound-fails`` runs ``core_reset`` at 10 ns with ``+ring_hold=100``, which makes the bench wait 100
 ``ring_clk`` cycles more before it takes the response of an access held by a reset. The run must fail with exactly
 one error, that access at 201 cycles against 148. Both targets are part of ``make ci``.
+
+Throughput
+~~~~~~~~~~
+
+The Warthog-SHP specification, section Throughput, asks for 992 releases in 1,000 cycles with every descriptor
+deferred once, for delays of up to 5 units. The ``workload`` run sets each length from its own account of the tunnel's
+bucket, refilled by the elapsed units times the rate and clamped to the burst, at the unit in which it expects the
+lane to read the bucket. That unit is taken 8 cycles after the transfer, about the read latency of a quiet pipe. A
+read in the unit before or after, and the clamp at the first decision of a tunnel, move the debt by one unit. A
+descriptor held at the input is charged in the account at the cycle it is taken.
+
+``make throughput`` builds the bench from the files of the top's design file and runs the workload at four loads. It
+prints each ``release_per_kcycle`` and fails if one is below 992 or a run fails. On the RTL of commit ``3ff3637``,
+which this revision leaves unchanged, the four pipes gave the same figures:
+
+========= ======= ================= ============== ===============
+Tunnels   Debt    Delays computed   Releases in    Fewest in any
+a pipe    (units) (units)           1,000 cycles   1,000 cycles
+========= ======= ================= ============== ===============
+64        3.5     2 to 5            972.5          944
+256       4       2 to 5            972.5          944
+16        2       2 to 3            985.6          972
+256       1       1                 996.1          996
+========= ======= ================= ============== ===============
+
+The delays were read at the lanes' deferral outputs by a probe added by hand to a copy of the bench. At 3.5 and at 4
+units, 68 of the 132,476 deferrals took 2 units, 19,164 took 3, 104,872 took 4 and 8,372 took 5. The first two loads
+give the same figures, because a debt of 3.5 or 4 units rounds up to the same delay, also when it moves by a unit.
+Only the lightest load meets 992, so ``workload`` and ``make throughput`` fail on this RTL, and the target is not part
+of ``make ci``.
+
+Runs that fail on the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three runs of the bench list fail on the RTL of commit ``3ff3637``. They stay in the list, as misses, until the RTL
+is mended:
+
+============================ ======================================================================================
+Run                          Errors
+============================ ======================================================================================
+``workload``                 ``workload: 972.5 releases per 1,000 cycles, at least 992 needed``
+``fill +last_reservation``   ``pipe 1: descriptor 512 not taken in 100 cycles with one reservation free,
+                             desc_ready 0``, after 0x1003 read 511 entries and 511 reservations
+``bist +answered_reset``     at offsets of 0.12, 1.07, 2.10, 3.04 and 4.07 ``ring_clk`` cycles, ``desc_ready 0000 0
+                             cycles after it, all pipes after 1031 expected`` and ``the memory test runs again,
+                             status 01``. At 5.10, 6.06 and 7.10 cycles every pipe's ``desc_ready`` rose 1,031
+                             cycles after the reset, the test did not run and every pipe released its descriptors
+============================ ======================================================================================
 
 Mutants
 -------
@@ -554,5 +623,13 @@ Known weaknesses
 * The ring access bound counts one core reset an access. A configuration access that the memory test holds waits
   for the next core reset, and no run makes one, so such an access would be held to 60 cycles. The failing case of
   the bound stretches an access in the bench, not in the design.
+* The workload's debt is set at the unit in which the bench expects the lane's read, so the delays that the lanes
+  compute lie within a unit of the chosen debt. With a debt of one unit, a descriptor read a unit later than that
+  would conform at its first decision and fail the run. None did at the four loads of ``make throughput``.
+* ``bist +answered_reset`` places each reset from the latency of a status read of the top, and finds its offset from
+  the response at ``ring_out``, with the 16 ``ring_clk`` cycles from the top's node to the port that the Warthog-SHP
+  interface, section Register ring, gives. It runs only resets after the response header left the node. A reset
+  between the end of the access in the core domain and the header's departure is not run, because the interface does
+  not say whether that access is answered or in progress.
 * The pass-through check finds the scan pins by name and runs on the final top only. Its walk never ended on another
   pipe's pass-through pin, so the branch that accepts one is exercised only with the pin handed to it as an endpoint.
