@@ -142,6 +142,8 @@ module shp_tb;
   bit      presented_probe [PIPES];
   int      presented_outcome [PIPES];
   int      presented_over [PIPES];
+  longint  presented_at [PIPES];
+  longint  taken_at [PIPES];
 
   // tunnel shadows, earliest and latest decisions
   int      tunnel_rate [PIPES][TUNNELS];
@@ -156,6 +158,13 @@ module shp_tb;
   longint  decision_latency;
   bit      check_upper;
   longint  upper_slack;
+
+  // the workload's own account of each tunnel, which sets the lengths it sends
+  bit      workload_on = 1'b0;
+  int      workload_tunnels;
+  longint  workload_debt;
+  longint  workload_tokens [PIPES][TUNNELS];
+  longint  workload_stamp [PIPES][TUNNELS];
 
   int      tenant_rate [TENANTS];
   int      tenant_burst [TENANTS];
@@ -174,6 +183,7 @@ module shp_tb;
   longint  window_end;
   longint  window_releases [PIPES];
   longint  window_bytes [PIPES];
+  longint  window_cycles [PIPES][$];
   longint  max_conform_latency;
   longint  min_conform_latency;
   longint  probe_count;
@@ -195,6 +205,7 @@ module shp_tb;
   logic [127:0]     rel_held_data [PIPES];
   longint  ready_fall_latency;
   longint  ready_return_latency;
+  realtime reset_edge_time;
 
   // lanes of the releases that follow an egress stall
   int      order_left [PIPES];
@@ -215,6 +226,7 @@ module shp_tb;
   packet_t ring_collect;
   int      ring_flits;
   bit      ring_quiet_partial;
+  realtime ring_header_time;
   bit      verbose;
   longint  ring_max_latency;
 
@@ -350,6 +362,7 @@ module shp_tb;
     record_t r;
     logic [63:0] handle;
 
+    taken_at[p] = cycle;
     if (virus_on) begin
       virus_admit(p, data);
       return;
@@ -369,6 +382,13 @@ module shp_tb;
       r.outcome = presented_outcome[p];
     end
     r.droppable = core_in_reset || sweeping;
+    if (workload_on) begin
+      workload_charge(p, data);
+      if (r.outcome != OUTCOME_DEFER) begin
+        fail($sformatf("pipe %0d tunnel %0d: bench arithmetic gives outcome %0d at the first decision, deferral needed",
+                       p, data[98:88], r.outcome));
+      end
+    end
     if (book.exists({2'(p), handle})) begin
       fail($sformatf("pipe %0d: handle %h reused by the testbench", p, handle));
     end
@@ -436,6 +456,10 @@ module shp_tb;
       fail($sformatf("pipe %0d tenant %0d handle %h: over-limit flag %0d, model says %0d", p, tenant, handle,
                      data[100], r.expect_over));
     end
+    if (workload_on && data[99] !== 1'b1) begin
+      fail($sformatf("pipe %0d tunnel %0d handle %h: conformed at its first decision, a deferral needed", p, tunnel,
+                     handle));
+    end
 
     if (data[99]) begin
       deferred_released++;
@@ -481,6 +505,7 @@ module shp_tb;
     if (cycle >= window_start && cycle < window_end) begin
       window_releases[p]++;
       window_bytes[p] += longint'(data[77:64]);
+      window_cycles[p].push_back(cycle);
     end
   endfunction
 
@@ -520,8 +545,8 @@ module shp_tb;
     return handle;
   endfunction
 
-  function automatic int workload_tunnel(input int p, input int index);
-    return ((index * 37 + p * 5) % 512) * 4 + index % 4;
+  function automatic int workload_tunnel(input int index);
+    return (33 * index) % TUNNELS;
   endfunction
 
   function automatic int flip_tenant(input int p, input int index);
@@ -558,9 +583,9 @@ module shp_tb;
     length = 64;
     case (stream_kind[p])
       STREAM_WORKLOAD: begin
-        tunnel = workload_tunnel(p, int'(k % 16));
-        tenant = 8 * int'((k / 2) % 4) + 2 * p + int'(k % 2);
-        length = 129 + int'($urandom % 1372);
+        tunnel = workload_tunnel(int'(k % workload_tunnels));
+        tenant = p;
+        length = workload_length(p, tunnel, cycle + 1);
       end
       STREAM_BANK: begin
         tunnel = conform_tunnel(int'(k % 16));
@@ -633,6 +658,7 @@ module shp_tb;
       presented_over[p] = -1;
     end
     valid_next[p] = 1'b1;
+    presented_at[p] = cycle;
   endfunction
 
   function automatic void purge_droppable();
@@ -755,6 +781,9 @@ module shp_tb;
     if (!ring_rst_n) begin
       ring_flits = 0;
     end else if (ring_out_valid) begin
+      if (ring_flits == 0) begin
+        ring_header_time = $realtime;
+      end
       ring_collect = {ring_collect[79:0], ring_out_data};
       ring_flits++;
       if (ring_flits == 6) begin
@@ -1043,6 +1072,7 @@ module shp_tb;
       desc_valid = '0;
     end
     @(posedge core_clk);
+    reset_edge_time = $realtime;
     reset_assert_cycle = cycle;
     core_reset_edges = cycles;
     core_in_reset = 1'b1;
@@ -1097,6 +1127,7 @@ module shp_tb;
     for (int p = 0; p < PIPES; p++) begin
       window_releases[p] = 0;
       window_bytes[p] = 0;
+      window_cycles[p].delete();
     end
     $display("FIGURE measure_start_ns %0.1f", $realtime);
     wait_cycles(length + 1);
@@ -1114,6 +1145,27 @@ module shp_tb;
       if (rate < lowest) begin
         lowest = rate;
       end
+    end
+    return lowest;
+  endfunction
+
+  // fewest releases of a pipe in any span of consecutive cycles of the window
+  function automatic longint window_span_min(input int p, input int span);
+    int     marks [];
+    longint count;
+    longint lowest;
+    marks = new[window_end - window_start];
+    foreach (window_cycles[p][i]) begin
+      marks[window_cycles[p][i] - window_start]++;
+    end
+    count = 0;
+    for (int c = 0; c < span; c++) begin
+      count += marks[c];
+    end
+    lowest = count;
+    for (int c = span; c < window_end - window_start; c++) begin
+      count += marks[c] - marks[c - span];
+      lowest = min_long(lowest, count);
     end
     return lowest;
   endfunction
@@ -1209,30 +1261,97 @@ module shp_tb;
     end
   endtask
 
-  // workload: every descriptor deferred once, four charges a cycle
+  // workload: one descriptor a cycle in every pipe, each deferred once, four charges a cycle
+
+  localparam int WORKLOAD_RATE        = (12 << 8);
+  localparam int WORKLOAD_TENANT_RATE = (30 << 8);
+  localparam int WORKLOAD_WARMUP      = 4000;
+  localparam int WORKLOAD_WINDOW      = 30000;
+  localparam int WORKLOAD_SPAN        = 1000;
+
+  // Each length leaves the tunnel the chosen debt after its charge, at the unit in which the bench expects the lane
+  // to read the bucket: the cycle of the transfer plus the lead, about the read latency of a quiet pipe. A read in
+  // the unit before or after, and the clamp at the first decision of a tunnel, move the debt by one unit.
+  localparam int WORKLOAD_LEAD        = 8;
+
+  function automatic longint workload_unit(input longint arrival);
+    return unit_at(arrival - reset_cycle + WORKLOAD_LEAD);
+  endfunction
+
+  function automatic longint workload_level(input int p, input int tunnel, input longint arrival);
+    return level(workload_tokens[p][tunnel], workload_stamp[p][tunnel], workload_unit(arrival),
+                 tunnel_rate[p][tunnel], tunnel_burst[p][tunnel]);
+  endfunction
+
+  // a bucket that refills less than a byte between two visits gets a length of one byte, and a little more debt
+  function automatic int workload_length(input int p, input int tunnel, input longint arrival);
+    return int'(max_long(1, ceil_div(workload_level(p, tunnel, arrival) + workload_debt, TOKENS_PER_BYTE)));
+  endfunction
+
+  // the account follows the cycle of the transfer, so a descriptor held at the input is charged where it was taken
+  function automatic void workload_charge(input int p, input logic [127:0] data);
+    int tunnel;
+    tunnel = int'(data[98:88]);
+    workload_tokens[p][tunnel] = workload_level(p, tunnel, cycle) - longint'(data[77:64]) * TOKENS_PER_BYTE;
+    workload_stamp[p][tunnel] = workload_unit(cycle);
+  endfunction
 
   task automatic run_workload();
-    real lowest;
-    decision_latency = 1024;
-    for (int p = 0; p < PIPES; p++) begin
-      for (int i = 0; i < 16; i++) begin
-        config_tunnel(p, workload_tunnel(p, i), FAST_RATE, SMALL_BURST);
-      end
-      for (int i = 0; i < 8; i++) begin
-        config_tenant(8 * (i / 2) + 2 * p + i % 2, FAST_RATE, WIDE_BURST, 0);
-      end
+    real    debt_units;
+    real    lowest;
+    longint longest;
+
+    if (!$value$plusargs("workload_tunnels=%d", workload_tunnels)) begin
+      workload_tunnels = 64;
     end
+    if (!$value$plusargs("workload_debt_units=%f", debt_units)) begin
+      debt_units = 3.5;
+    end
+    workload_debt = longint'($ceil(debt_units * real'(rate_numerator(WORKLOAD_RATE)) / 256.0));
+    longest = ceil_div(burst_tokens(SMALL_BURST) + workload_debt, TOKENS_PER_BYTE);
+    if (workload_tunnels < 4 || workload_tunnels > TUNNELS || workload_tunnels % 4 != 0) begin
+      fail($sformatf("workload: %0d tunnels, a multiple of 4 up to %0d needed", workload_tunnels, TUNNELS));
+      return;
+    end
+    if (workload_debt <= 0 || longest > 16383) begin
+      fail($sformatf("workload: a debt of %0.2f units needs a first length of %0d bytes", debt_units, longest));
+      return;
+    end
+
+    // configuration through the ring, then the warm-up, the window and the drain
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = cycle + WORKLOAD_WARMUP + WORKLOAD_WINDOW + 12000
+                 + longint'($ceil(real'(4 * workload_tunnels + 4) * 80.0 * ring_period / core_period));
+    end
+    decision_latency = WORKLOAD_LEAD;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < workload_tunnels; i++) begin
+        config_tunnel(p, workload_tunnel(i), WORKLOAD_RATE, SMALL_BURST);
+        workload_tokens[p][workload_tunnel(i)] = early_tokens[p][workload_tunnel(i)];
+        workload_stamp[p][workload_tunnel(i)] = early_stamp[p][workload_tunnel(i)];
+      end
+      config_tenant(p, WORKLOAD_TENANT_RATE, WIDE_BURST, 0);
+    end
+    note($sformatf("workload: %0d tunnels a pipe, %0d tokens (%0.2f units) of debt after each charge, first length %0d",
+                   workload_tunnels, workload_debt, debt_units, longest));
     wait_cycles(8);
+
+    workload_on = 1'b1;
     start_streams(STREAM_WORKLOAD);
-    wait_cycles(2500);
-    open_window(8000);
+    wait_cycles(WORKLOAD_WARMUP);
+    open_window(WORKLOAD_WINDOW);
     lowest = window_rate_min();
+    for (int p = 0; p < PIPES; p++) begin
+      $display("note: pipe %0d: %0d releases in the worst %0d cycles of the window", p,
+               window_span_min(p, WORKLOAD_SPAN), WORKLOAD_SPAN);
+    end
     $display("FIGURE release_per_kcycle %0.1f", lowest);
     if (lowest < 992.0) begin
       fail($sformatf("workload: %0.1f releases per 1,000 cycles, at least 992 needed", lowest));
     end
     stop_streams();
     drain(3000);
+    workload_on = 1'b0;
     check_calendars_empty();
   endtask
 
@@ -2574,6 +2693,226 @@ module shp_tb;
     end
   endtask
 
+  // last reservation: a quiet pipe that holds 511 of its 512 reservations must take one more descriptor
+
+  localparam int LAST_PIPE   = 1;
+  localparam int LAST_HELD   = 511;
+  localparam int LAST_GAP    = 16;
+  localparam int LAST_LENGTH = 200;
+  localparam int LAST_TAKE   = 4;
+  localparam int LAST_WAIT   = 100;
+  localparam int LAST_REFUSE = 1000;
+
+  // An entry going round again is left out of the count of entries for a few cycles, so the count is read again
+  // until it shows every held descriptor.
+  task automatic read_held(input int p, input int held, output int entries, output int reservations);
+    for (int i = 0; i < 8; i++) begin
+      read_calendar(p, entries, reservations);
+      if (entries == held || reservations != held) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_last_reservation();
+    int     tenant;
+    int     entries;
+    int     reservations;
+    longint start;
+    longint taken_count;
+    longint waited;
+
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = max_long(max_cycles, cycle + 30000);
+    end
+    decision_latency = 64;
+    tenant = plain_tenant(LAST_PIPE, 0);
+    config_tunnel(LAST_PIPE, 0, rate_code(0, 0), SMALL_BURST);
+    config_tunnel(LAST_PIPE, 1, rate_code(0, 0), SMALL_BURST);
+    config_tenant(tenant, FAST_RATE, WIDE_BURST, 0);
+    wait_cycles(8);
+
+    // one token a unit, so every descriptor waits thousands of laps
+    start = cycle + 2;
+    for (int i = 0; i < LAST_HELD; i++) begin
+      send(LAST_PIPE, i % 2, tenant, LAST_LENGTH, start + LAST_GAP * i, OUTCOME_DEFER);
+    end
+    while (!sources_idle()) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+
+    // every held descriptor is in the calendar, so none waits in the skid or a lane
+    read_held(LAST_PIPE, LAST_HELD, entries, reservations);
+    note($sformatf("pipe %0d: %0d entries and %0d reservations held, desc_ready %b", LAST_PIPE, entries, reservations,
+                   desc_ready[LAST_PIPE]));
+    if (entries != LAST_HELD || reservations != LAST_HELD) begin
+      fail($sformatf("pipe %0d: calendar holds %0d entries and %0d reservations, %0d deferred descriptors wait",
+                     LAST_PIPE, entries, reservations, LAST_HELD));
+    end
+
+    taken_count = taken[LAST_PIPE];
+    send(LAST_PIPE, LAST_HELD % 2, tenant, LAST_LENGTH, cycle + 1, OUTCOME_DEFER);
+    wait_cycles(LAST_WAIT);
+    if (taken[LAST_PIPE] == taken_count) begin
+      fail($sformatf("pipe %0d: descriptor %0d not taken in %0d cycles with one reservation free, desc_ready %b",
+                     LAST_PIPE, LAST_HELD + 1, LAST_WAIT, desc_ready[LAST_PIPE]));
+    end else begin
+      waited = taken_at[LAST_PIPE] - presented_at[LAST_PIPE] - 1;
+      note($sformatf("pipe %0d: descriptor %0d taken %0d cycles after its offer", LAST_PIPE, LAST_HELD + 1, waited));
+      if (waited > LAST_TAKE) begin
+        fail($sformatf("pipe %0d: descriptor %0d taken %0d cycles after its offer, at most %0d allowed", LAST_PIPE,
+                       LAST_HELD + 1, waited, LAST_TAKE));
+      end
+      read_held(LAST_PIPE, LAST_HELD + 1, entries, reservations);
+      note($sformatf("pipe %0d: %0d entries and %0d reservations held, desc_ready %b", LAST_PIPE, entries,
+                     reservations, desc_ready[LAST_PIPE]));
+      if (entries != LAST_HELD + 1 || reservations != LAST_HELD + 1) begin
+        fail($sformatf("pipe %0d: calendar holds %0d entries and %0d reservations, %0d deferred descriptors wait",
+                       LAST_PIPE, entries, reservations, LAST_HELD + 1));
+      end
+
+      // no reservation is left
+      taken_count = taken[LAST_PIPE];
+      send(LAST_PIPE, 0, tenant, LAST_LENGTH, cycle + 1, OUTCOME_DEFER);
+      wait_cycles(LAST_REFUSE);
+      if (taken[LAST_PIPE] != taken_count) begin
+        fail($sformatf("pipe %0d: descriptor %0d taken with all 512 reservations held", LAST_PIPE, LAST_HELD + 2));
+      end else begin
+        note($sformatf("pipe %0d: descriptor %0d still offered after %0d cycles", LAST_PIPE, LAST_HELD + 2,
+                       LAST_REFUSE));
+      end
+    end
+
+    // The deferrals would wait thousands of laps, so a core reset discards them and the descriptor still offered.
+    send_queue[LAST_PIPE].delete();
+    core_reset_pulse(8, 1'b1);
+    wait_sweep();
+    check_calendars_empty();
+    for (int i = 0; i < 4; i++) begin
+      send(LAST_PIPE, i % 2, tenant, 32, cycle + 2, OUTCOME_CONFORM);
+    end
+    drain(LAST_REFUSE, 100);
+    check_calendars_empty();
+  endtask
+
+  // answered reset: a core reset while the top's node still sends its answer to the start of the memory test
+
+  // A response leaves the top's node 16 ring_clk cycles before it reaches ring_out, and the monitor samples it there
+  // one edge later.
+  localparam int RING_RETURN  = 17;
+  localparam int ANSWER_EDGES = 4;
+  localparam int ANSWER_SENT  = 4;
+
+  // the edge that samples the first flit of the request, and the monitor's edge of the response's header
+  task automatic timed_access(input int node, input bit write, input logic [15:0] address, input logic [63:0] wdata,
+                              output realtime sent, output realtime answered, output bit error);
+    logic [63:0] rdata;
+    fork
+      begin
+        @(posedge ring_in_valid);
+        sent = $realtime + ring_period / 2.0;
+      end
+      ring_access(node, write, address, wdata, rdata, error);
+    join
+    answered = ring_header_time;
+  endtask
+
+  task automatic run_answered_reset();
+    logic [63:0] value;
+    realtime     sent;
+    realtime     answered;
+    realtime     latency;
+    realtime     left;
+    real         offset;
+    string       when;
+    bit          error;
+    bit          covered [int];
+    int          first;
+    int          last;
+    int          polls;
+    longint      released_count [PIPES];
+
+    if (!$value$plusargs("answered_first=%d", first)) begin
+      first = 0;
+    end
+    if (!$value$plusargs("answered_last=%d", last)) begin
+      last = 7;
+    end
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = max_long(max_cycles, cycle + 20000 + (last - first + 1) * 15000);
+    end
+    decision_latency = 64;
+
+    // a status read of the top takes the same path as the write that starts the test
+    timed_access(0, 1'b0, 16'h1001, '0, sent, answered, error);
+    latency = answered - sent;
+    note($sformatf("top's answer seen %0.0f ring_clk cycles after its request", latency / ring_period));
+
+    for (int step = first; step <= last; step++) begin
+      ready_return_latency = 0;
+      fork
+        timed_access(0, 1'b1, 16'h1001, 64'h1, sent, answered, error);
+        begin
+          @(posedge ring_in_valid);
+          #(ring_period / 2.0 + latency - RING_RETURN * ring_period + step * ring_period + 0.001);
+          core_reset_pulse(ANSWER_EDGES, 1'b1);
+        end
+      join
+      left = answered - RING_RETURN * ring_period;
+      offset = (reset_edge_time - left) / ring_period;
+      covered[int'($floor(offset))] = 1'b1;
+      when = $sformatf("core reset %0.2f ring_clk cycles after the answer left the top's node", offset);
+      if (error) begin
+        fail($sformatf("%s: the start of the memory test was answered with the error bit", when));
+      end
+      wait_sweep();
+      ring_read(0, 16'h1001, value);
+      note($sformatf("%s: desc_ready %b %0d cycles after it, memory test status %b", when, desc_ready,
+                     ready_return_latency, value[1:0]));
+      if (ready_return_latency != SWEEP_CYCLES || desc_ready != '1) begin
+        fail($sformatf("%s: desc_ready %b %0d cycles after it, all pipes after %0d expected", when, desc_ready,
+                       ready_return_latency, SWEEP_CYCLES));
+      end
+
+      // an answered start is not performed again, and traffic flows
+      if (value[0]) begin
+        fail($sformatf("%s: the memory test runs again, status %b", when, value[1:0]));
+        polls = 0;
+        do begin
+          wait_cycles(300);
+          ring_read(0, 16'h1001, value);
+          polls++;
+        end while (value[0] && polls < 20);
+        core_reset_pulse(8, 1'b1);
+        wait_sweep();
+        continue;
+      end
+      config_tenant(plain_tenant(0, 0), FAST_RATE, WIDE_BURST, 0);
+      for (int p = 0; p < PIPES; p++) begin
+        config_tunnel(p, conform_tunnel(0), WIDE_RATE, WIDE_BURST);
+        released_count[p] = released[p];
+        for (int i = 0; i < ANSWER_SENT; i++) begin
+          send(p, conform_tunnel(0), plain_tenant(0, 0), 64 + 16 * i, cycle + 2, OUTCOME_CONFORM);
+        end
+      end
+      drain(1000, 100);
+      for (int p = 0; p < PIPES; p++) begin
+        if (released[p] - released_count[p] != ANSWER_SENT) begin
+          fail($sformatf("%s: pipe %0d released %0d of %0d descriptors", when, p, released[p] - released_count[p],
+                         ANSWER_SENT));
+        end
+      end
+    end
+
+    for (int step = first; step <= last; step++) begin
+      if (!covered.exists(step)) begin
+        fail($sformatf("answered reset: no core reset fell %0d ring_clk cycles after the answer left the node", step));
+      end
+    end
+    check_calendars_empty();
+  endtask
+
   `include "shp_tb_over_order.svh"
 
   // main
@@ -2642,6 +2981,8 @@ module shp_tb;
       presented_probe[p] = 1'b0;
       presented_outcome[p] = -1;
       presented_over[p] = -1;
+      presented_at[p] = 0;
+      taken_at[p] = 0;
       order_left[p] = 0;
       rr_record[p] = 1'b0;
       for (int t = 0; t < TUNNELS; t++) begin
@@ -2686,9 +3027,15 @@ module shp_tb;
       "stall":      run_stall();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "bist":       begin if ($test$plusargs("over_order")) run_over_order(); run_bist(); end
+      "bist":       begin
+                      if ($test$plusargs("over_order")) run_over_order();
+                      if ($test$plusargs("answered_reset")) run_answered_reset();
+                      run_bist();
+                    end
       "over_order": run_over_order();
-      "fill":       run_fill();
+      "fill":       begin run_fill(); if ($test$plusargs("last_reservation")) run_last_reservation(); end
+      "last_reservation": run_last_reservation();
+      "answered_reset": run_answered_reset();
       "virus":      run_virus();
       "long_deferral": run_long_deferral();
       default:      fail($sformatf("unknown test %s", test_name));
