@@ -71,13 +71,13 @@ other takes one reservation and enters the new queue of lane ``tunnel % LANES``.
 Calendar reservations
 ~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor may need a calendar entry at its first decision, and an entry is freed only when a reinserted descriptor
-passes its second decision, which needs a lane. If new descriptors could fill the lanes while the calendar was full, a
-deferral would find no entry and block the lane that the reinsertions need. Every new descriptor therefore takes a
-reservation before it enters a lane. There are 512 reservations, one for each entry. A reservation is handed back when
-the descriptor conforms at its first decision or is released at a later one. A descriptor that is deferred keeps it for
-until it is released. The reservations count every descriptor between ingress and
-release that is not known to conform, so a deferral always finds a free entry.
+A descriptor may need a calendar entry at its decision, and an entry is freed only when the walk reads it, which
+needs its slot to be taken. A slot is not taken while an insertion waits at the commit, so a deferral that found no
+free entry would stop the calendar for good. Every new descriptor therefore takes a reservation as it leaves the input
+register for the skid buffer, before it enters a lane. There are 512 reservations, one for each entry. A reservation is
+handed back when the descriptor conforms at its decision or when its lane releases it after the calendar. The
+reservations count every descriptor between the input register and its release that is not known to conform, so a
+deferral always finds a free entry.
 
 Lane
 ~~~~
@@ -97,8 +97,9 @@ issue       choose the slot's work, drive the SRAM address
 read        SRAM data arrives (218 ps after the edge), elapsed units from the stamp, registered with the word
 multiply    elapsed units times the rate mantissa, carry-save
 refill      final add, shift by the rate exponent, saturate; forwarding select and burst minus length
-decide      add the refill, clamp to the burst, subtract the length, compare
-write       write the record back; conforming descriptors go to release, deferred ones to the delay stage
+decide      add the refill, clamp to the burst, subtract the length, compare; a conforming descriptor is written
+            into the release queue
+write       write the record back; deferred descriptors go to the delay stage
 delay       debt times the reciprocal of the rate, rounded up, sent to the calendar with the descriptor
 =========== ========================================================================================================
 
@@ -157,8 +158,9 @@ and would not cover a single stall of the list walk or a full store. W = 128 lea
 Slot positions count from the extraction pointer, and the calendar keeps the lag of the pointer behind wall time as
 a count of slots, so no position is ever computed from wrapped times. The lag is the number of slots that have started
 and have not been taken. A slot counts as started from its first cycle, so with a lag of 0 the pointer is the slot after
-the one that holds wall time. The arbiter takes one insertion a cycle, round robin over the lanes, and first among
-the lanes whose deferral room is used up. An insertion is timed from the cycle ``t`` in which the arbiter takes it (stage 0), and
+the one that holds wall time. The arbiter takes one insertion a cycle, round robin over the lanes. It serves first a lane
+passed over by 16 grants, then the lanes whose deferral room is used up, then the rest, so a deferral waits at the
+arbiter for at most 19 grants. An insertion is timed from the cycle ``t`` in which the arbiter takes it (stage 0), and
 the lag and the phase ``phi`` within the slot that holds ``t`` are both taken in that cycle. With a delay of ``d`` units
 it targets the first slot that starts at or after cycle ``t + 64 d``, at a distance from the pointer of
 
@@ -340,12 +342,14 @@ held to a quarter of the insertions. The walk reads one entry a cycle against 0.
 output queue is full, behind a lane whose reinsertion queue is full, and a lane takes a reinsertion in every cycle in
 which its decide stage writes no release.
 
-A deferred descriptor holds its reservation from ingress until its release, so the 512 reservations cover a mean
-residence of about 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits 64 ``d`` cycles
-and on average half a slot, 64 cycles, from stage 0 to the take of its slot, then on average 64 cycles for the walk of
-its list, and ingress, the lane, the pipeline and the queues add about 30 cycles. That is a mean of 478 cycles at
-``d`` = 5, within the 516, so the figure of 992 holds for delays of up to 5 units (320 cycles). Longer delays at full rate are limited by the reservations, as intended, and
-``desc_ready`` falls.
+A deferred descriptor holds its reservation from the input register until its release, so the 512 reservations cover
+a mean residence of 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits 64 ``d`` cycles and
+on average half a slot, 64 cycles, from stage 0 to the take of its slot, then on average 64 cycles for the walk of its
+list, which is pushed at the head. While the calendar is the limit the places ahead of it are full, and they add their
+number of cycles: the input register, the skid buffer's three, four new descriptors and four deferral places a lane,
+and the stages between, about 44 in all. That is a mean of about 492 cycles at ``d`` = 5, within the 516, so the
+figure of 992 holds for delays of up to 5 units (320 cycles). Longer delays at full rate are limited by the
+reservations, as intended, and ``desc_ready`` falls.
 
 With ``LANES`` = 2 and no descriptor deferred, a pipe carries at least 992 descriptors in 1,000 cycles while its
 descriptors alternate between the two lanes, since each lane then decides every second cycle. Traffic spread unevenly
@@ -402,9 +406,11 @@ Each node holds one packet. Its ring side parses the flits on ``ring_clk``, pass
 own request, raises a request level to the core side through a two-flop synchronizer. The core side performs the access,
 holds the read data and raises an acknowledge level back. The ring side drops the request in the cycle in which it
 takes the acknowledge and then sends the response, and the core side drops the acknowledge when it sees the request
-fall. An answered request is therefore low before the response leaves, and a core reset during the response cannot
-take it for a new one. The packet's address and data are held steady while the request or the acknowledge is high,
-so they cross as held data.
+fall. The core side copies the operation, address and data into its own registers when it takes the request, and they
+are held steady on the ring side until then, so they cross as held data. A core reset does not clear the acknowledge
+or the request's synchronizer, so the acknowledge falls only with the request, and a core reset before or during the
+response cannot take an answered request for a new one. A request that is waiting or in progress at a core reset has
+no acknowledge and is taken again after the reset.
 
 Memory test
 ~~~~~~~~~~~

@@ -193,7 +193,7 @@ module ring_node
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (request_q),
     .q     (request_sync)
   );
@@ -216,7 +216,6 @@ module ring_node
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       acc_valid <= 1'b0;
-      ack_q     <= 1'b0;
       stale_q   <= 1'b0;
       acc_write <= 1'b0;
       acc_addr  <= '0;
@@ -232,11 +231,19 @@ module ring_node
         end
         if (acc_done) begin
           acc_valid <= 1'b0;
-          ack_q     <= request_sync && !stale_q;
         end
-      end else if (!request_sync) begin
-        ack_q <= 1'b0;
       end
+    end
+  end
+
+  // The acknowledge falls only with the request and is kept through a core reset, so that the reset cannot take an
+  // answered request for a new one before the ring side has seen the acknowledge. The request's synchronizer has no
+  // core reset for the same reason; the ring reset clears the request itself.
+  always_ff @(posedge core_clk) begin
+    if (!request_sync) begin
+      ack_q <= 1'b0;
+    end else if (core_rst_n && acc_valid && acc_done && !stale_q) begin
+      ack_q <= 1'b1;
     end
   end
 
