@@ -6,11 +6,8 @@ SRAMS = fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 export PLATFORM_DIR LIB_DIR
 
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
-# the base layouts are built from release 1.1's RTL, the patch from the present RTL
-PIPE_RTL := $(shell $(PYTHON) flow/base_rtl.py --list shp_pipe)
-TOP_RTL := $(shell $(PYTHON) flow/base_rtl.py --list shp_top)
-PIPE_NEW_RTL := $(call design_files,shp_pipe)
-TOP_NEW_RTL := $(call design_files,shp_top)
+PIPE_RTL := $(call design_files,shp_pipe)
+TOP_RTL := $(call design_files,shp_top)
 
 STAGE = $(PYTHON) flow/stage.py
 FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
@@ -21,13 +18,13 @@ FLOW_TCL = flow/load.tcl flow/settings/$(1).tcl
         early-pipe early-top check-floorplan check-floorplan-fails report validate signoff-check pictures clean grid-drop \
         grid-drop-fails flat-drop flat-drop-fails ir-maps handoff \
         abstract-top views-sdc-pipe views-sdc-top views views-fails reset-figures clock-check-fails \
-        pass-through-check pass-through-check-fails pass-through-check-chained base-rtl-check base-rtl-check-fails \
-        spare-check spare-check-fails spare-report top-base-check top-base-check-fails
+        pass-through-check pass-through-check-fails pass-through-check-chained \
+        spare-check spare-check-fails spare-report
 
 all: finish-pipe finish-top flat pictures report
 
 # synthesis
-synth-pipe: base-rtl-check
+synth-pipe:
 	@mkdir -p build/shp_pipe
 	@TOP=shp_pipe OUT=build/shp_pipe MACROS="$(SRAMS)" KEEP_MODULES="" BLACKBOXES="" \
 	 RTL_FILES="$(PIPE_RTL)" SDC=flow/sdc/shp_pipe.sdc \
@@ -36,7 +33,7 @@ synth-pipe: base-rtl-check
 	   --env TOP MACROS KEEP_MODULES BLACKBOXES SYNTH_EFFORT THREADS \
 	   --out build/shp_pipe/synth.v build/shp_pipe/stages/hints.lec -- $(synth_cmd)
 
-synth-top: base-rtl-check
+synth-top:
 	@mkdir -p build/shp_top
 	@TOP=shp_top OUT=build/shp_top MACROS="fakeregfile_128x64" KEEP_MODULES="" BLACKBOXES="shp_pipe" \
 	 RTL_FILES="$(TOP_RTL)" SDC=flow/sdc/shp_top.sdc \
@@ -44,22 +41,6 @@ synth-top: base-rtl-check
 	   --in $(TOP_RTL) $(SYNTH_SCRIPT) flow/sdc/shp_top.sdc designs/shp_top.json \
 	   --env TOP MACROS KEEP_MODULES BLACKBOXES SYNTH_EFFORT THREADS \
 	   --out build/shp_top/synth.v build/shp_top/stages/hints.lec -- $(synth_cmd)
-
-# every file of the base's RTL must equal release 1.1's
-base-rtl-check:
-	@$(PYTHON) flow/base_rtl.py shp_pipe shp_top
-
-# the check must reject a base file that differs from the release by one line
-base-rtl-check-fails:
-	@rm -rf build/check_fail/base_rtl && mkdir -p build/check_fail/base_rtl
-	@cp -r designs rtl build/check_fail/base_rtl/
-	@file=$$($(PYTHON) flow/base_rtl.py --list shp_pipe | tr ' ' '\n' | grep lane.sv | head -1); \
-	 echo "// changed" >> build/check_fail/base_rtl/$$file
-	@if $(PYTHON) flow/base_rtl.py shp_pipe --root build/check_fail/base_rtl > build/check_fail/base_rtl/check.log; then \
-	   echo "base-rtl-check-fails: the changed file was not caught"; exit 1; \
-	 elif grep -q '^FAIL shp_pipe: rtl/.*lane.sv differs from' build/check_fail/base_rtl/check.log; then \
-	   echo "base-rtl-check-fails: caught, as it must be"; \
-	 else cat build/check_fail/base_rtl/check.log; echo "base-rtl-check-fails: failed for another reason"; exit 1; fi
 
 # floorplan, scan flops, power grid
 floorplan-pipe: synth-pipe
@@ -70,13 +51,13 @@ floorplan-pipe: synth-pipe
 	   --env LEVEL THREADS --out build/shp_pipe/floorplan.odb build/shp_pipe/floorplan.def \
 	   -- sh -c "$(PYTHON) flow/outline.py shp_pipe && $(layout_cmd) flow/floorplan.tcl"
 
-floorplan-top: synth-top abstract-pipe-base
-	@LEVEL=shp_top BLOCK_VIEWS=$(BASE_VIEWS) $(STAGE) --name floorplan-top --stamp build/shp_top/floorplan.stamp \
+floorplan-top: synth-top abstract-pipe
+	@LEVEL=shp_top $(STAGE) --name floorplan-top --stamp build/shp_top/floorplan.stamp \
 	   --log build/shp_top/logs/floorplan.log \
-	   --in build/shp_top/synth.v $(PIPE_BASE_VIEWS) \
+	   --in build/shp_top/synth.v $(PIPE_VIEWS) \
 	        $(call FLOW_TCL,shp_top) flow/floorplan.tcl flow/outline.py \
 	        flow/macros_top.tcl flow/pins_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/sdc/shp_top.sdc \
-	   --env LEVEL BLOCK_VIEWS THREADS --out build/shp_top/floorplan.odb build/shp_top/floorplan.def \
+	   --env LEVEL THREADS --out build/shp_top/floorplan.odb build/shp_top/floorplan.def \
 	   -- sh -c "$(PYTHON) flow/outline.py shp_top && $(layout_cmd) flow/floorplan.tcl"
 
 # placement, scan stitching, placed timing
@@ -89,30 +70,14 @@ place-pipe: floorplan-pipe
 	   -- $(layout_cmd) flow/place.tcl
 
 place-top: floorplan-top
-	@LEVEL=shp_top BLOCK_VIEWS=$(BASE_VIEWS) $(STAGE) --name place-top --stamp build/shp_top/place.stamp \
+	@LEVEL=shp_top $(STAGE) --name place-top --stamp build/shp_top/place.stamp \
 	   --log build/shp_top/logs/place.log \
 	   --in build/shp_top/floorplan.odb $(call FLOW_TCL,shp_top) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-	        flow/sdc/shp_top.sdc $(PIPE_BASE_VIEWS) \
-	   --env LEVEL BLOCK_VIEWS THREADS --out build/shp_top/placed.odb build/shp_top/placed.def \
+	        flow/sdc/shp_top.sdc $(PIPE_VIEWS) \
+	   --env LEVEL THREADS --out build/shp_top/placed.odb build/shp_top/placed.def \
 	   -- $(layout_cmd) flow/place.tcl
 
-# each routed level as a block: LEF, and Liberty from an SDC without drivers, one corner a session. The top's own
-# layout is built on the views of the pipe's base, and everything after it on those of the pipe's final layout.
-BASE_VIEWS = build/%s/base_views
-PIPE_BASE_VIEWS = $(foreach view,shp_pipe.lef shp_pipe_ss.lib shp_pipe_ff.lib shp_pipe_clock.txt,build/shp_pipe/base_views/$(view))
-
-abstract-pipe-base: base-pipe
-	@for corner in SS TT FF; do \
-	   CORNER=$$corner LEVEL=shp_pipe FINAL=base $(STAGE) --name abstract-pipe-base-$$corner \
-	     --stamp build/shp_pipe/abstract_base_$$corner.stamp --log build/shp_pipe/logs/abstract_base_$$corner.log \
-	     --in build/shp_pipe/base.odb build/shp_pipe/base_slow.spef build/shp_pipe/base_fast.spef flow/load.tcl \
-	          flow/abstract.tcl flow/settings/shp_pipe.tcl flow/sdc/shp_pipe.sdc flow/sdc/shp_pipe.abstract.sdc \
-	     --env LEVEL CORNER FINAL THREADS --out build/shp_pipe/base_views/shp_pipe.lef \
-	          build/shp_pipe/base_views/shp_pipe_clock.txt \
-	          build/shp_pipe/base_views/shp_pipe_$$(echo $$corner | tr A-Z a-z).lib \
-	     -- $(layout_cmd) flow/abstract.tcl || exit 1; \
-	 done
-
+# each routed level as a block: LEF, and Liberty from an SDC without drivers, one corner a session
 abstract-pipe abstract-top: abstract-%: final-%
 	@for corner in SS TT FF; do \
 	   CORNER=$$corner LEVEL=shp_$* $(STAGE) --name abstract-$*-$$corner --stamp build/shp_$*/abstract_$$corner.stamp \
@@ -131,52 +96,38 @@ STAGE_TCL = flow/load.tcl flow/report.tcl flow/settings/shp_$(1).tcl flow/sdc/sh
 PIPE_VIEWS = build/shp_pipe/shp_pipe.lef build/shp_pipe/shp_pipe_ss.lib build/shp_pipe/shp_pipe_ff.lib \
              build/shp_pipe/shp_pipe_clock.txt
 views = $(if $(filter top,$(1)),$(PIPE_VIEWS))
-base_views = $(if $(filter top,$(1)),$(PIPE_BASE_VIEWS))
 
 cts-pipe cts-top: cts-%: place-%
-	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name cts-$* --stamp build/shp_$*/cts.stamp --log build/shp_$*/logs/cts.log \
-	   --in build/shp_$*/placed.odb $(call STAGE_TCL,$*) flow/cts.tcl $(call base_views,$*) \
-	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/cts.odb build/shp_$*/cts.def \
+	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name cts-$* --stamp build/shp_$*/cts.stamp --log build/shp_$*/logs/cts.log \
+	   --in build/shp_$*/placed.odb $(call STAGE_TCL,$*) flow/cts.tcl $(call views,$*) \
+	   --env LEVEL CORNERS THREADS --out build/shp_$*/cts.odb build/shp_$*/cts.def \
 	   -- $(layout_cmd) flow/cts.tcl
 
 grt-pipe grt-top: grt-%: cts-%
-	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name grt-$* --stamp build/shp_$*/grt.stamp --log build/shp_$*/logs/grt.log \
-	   --in build/shp_$*/cts.odb $(call STAGE_TCL,$*) flow/grt.tcl $(call base_views,$*) \
-	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/grt.odb build/shp_$*/grt_figures.txt \
+	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name grt-$* --stamp build/shp_$*/grt.stamp --log build/shp_$*/logs/grt.log \
+	   --in build/shp_$*/cts.odb $(call STAGE_TCL,$*) flow/grt.tcl $(call views,$*) \
+	   --env LEVEL CORNERS THREADS --out build/shp_$*/grt.odb build/shp_$*/grt_figures.txt \
 	   -- $(layout_cmd) flow/grt.tcl
 
 route-pipe route-top: route-%: grt-%
-	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name route-$* --stamp build/shp_$*/route.stamp --log build/shp_$*/logs/route.log \
-	   --in build/shp_$*/grt.odb build/shp_$*/grt_figures.txt $(call STAGE_TCL,$*) flow/route.tcl $(call base_views,$*) \
-	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/route.odb build/shp_$*/route.def \
+	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name route-$* --stamp build/shp_$*/route.stamp --log build/shp_$*/logs/route.log \
+	   --in build/shp_$*/grt.odb build/shp_$*/grt_figures.txt $(call STAGE_TCL,$*) flow/route.tcl $(call views,$*) \
+	   --env LEVEL CORNERS THREADS --out build/shp_$*/route.odb build/shp_$*/route.def \
 	   -- $(layout_cmd) flow/route.tcl
 
 eco-pipe eco-top: eco-%: route-%
-	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" $(STAGE) --name eco-$* --stamp build/shp_$*/eco.stamp --log build/shp_$*/logs/eco.log \
-	   --in build/shp_$*/route.odb $(call STAGE_TCL,$*) flow/eco.tcl $(call base_views,$*) \
-	   --env LEVEL BLOCK_VIEWS CORNERS THREADS --out build/shp_$*/eco.odb build/shp_$*/eco.def \
+	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name eco-$* --stamp build/shp_$*/eco.stamp --log build/shp_$*/logs/eco.log \
+	   --in build/shp_$*/route.odb $(call STAGE_TCL,$*) flow/eco.tcl $(call views,$*) \
+	   --env LEVEL CORNERS THREADS --out build/shp_$*/eco.odb build/shp_$*/eco.def build/shp_$*/reports/eco_drc.rpt \
 	   -- $(layout_cmd) flow/eco.tcl
 
-# the routed base of each level, filled and extracted
-base-pipe base-top: base-%: eco-%
-	@LEVEL=shp_$* BLOCK_VIEWS=$(BASE_VIEWS) CORNERS="$(CORNERS)" FINAL=base $(STAGE) --name base-$* \
-	   --stamp build/shp_$*/base.stamp --log build/shp_$*/logs/base.log \
-	   --in build/shp_$*/eco.odb $(call STAGE_TCL,$*) flow/finish.tcl $(call base_views,$*) \
-	   --env LEVEL BLOCK_VIEWS CORNERS FINAL THREADS \
-	   --out build/shp_$*/base.odb build/shp_$*/base.def build/shp_$*/base.v build/shp_$*/base_slow.spef \
-	         build/shp_$*/base_fast.spef \
-	   -- $(layout_cmd) flow/finish.tcl
-
-# the top's final layout is its base, timed on the views of the pipe's final layout
-final-top: base-top abstract-pipe
-	@LEVEL=shp_top CORNERS="$(CORNERS)" $(STAGE) --name final-top --stamp build/shp_top/final.stamp \
-	   --log build/shp_top/logs/final.log \
-	   --in build/shp_top/base.odb build/shp_top/base_slow.spef build/shp_top/base_fast.spef $(call STAGE_TCL,top) \
-	        flow/retime.tcl $(PIPE_VIEWS) \
+final-pipe final-top: final-%: eco-%
+	@LEVEL=shp_$* CORNERS="$(CORNERS)" $(STAGE) --name final-$* --stamp build/shp_$*/final.stamp --log build/shp_$*/logs/final.log \
+	   --in build/shp_$*/eco.odb build/shp_$*/reports/eco_drc.rpt $(call STAGE_TCL,$*) flow/finish.tcl $(call views,$*) \
 	   --env LEVEL CORNERS THREADS \
-	   --out build/shp_top/final.odb build/shp_top/final.def build/shp_top/final.v build/shp_top/final_slow.spef \
-	         build/shp_top/final_fast.spef \
-	   -- $(layout_cmd) flow/retime.tcl
+	   --out build/shp_$*/final.odb build/shp_$*/final.def build/shp_$*/final.v build/shp_$*/final_slow.spef \
+	         build/shp_$*/final_fast.spef build/shp_$*/final_figures.txt \
+	   -- $(layout_cmd) flow/finish.tcl
 
 # GDS by KLayout from the final DEF and the kit's cells; the SRAMs have no layout
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
@@ -234,12 +185,11 @@ views-fails: views
 	   echo "views-fails: the missing ground pin was not caught"; exit 1; \
 	 else echo "views-fails: caught, as it must be"; fi
 
-# CI: the flow at full size through detailed routing, its ECO and the final netlists at both levels, held to the
-# flow's own checks. The pipe's final layout is its patched base, with layout checks of its own; the top's final DEF
-# is its base DEF (make top-base-check), whose layout checks are the eco stage's.
+# CI: the flow at full size through detailed routing, its ECO and the final layouts at both levels, held to the
+# flow's own checks
 ci-flow: final-pipe final-top
 	$(PYTHON) flow/flow_check.py shp_pipe shp_top --stage eco
-	$(PYTHON) flow/flow_check.py shp_pipe --stage final
+	$(PYTHON) flow/flow_check.py shp_pipe shp_top --stage final
 
 # the flow check must reject a negative slack that signoff/pending does not list
 ci-flow-fails:
@@ -269,8 +219,7 @@ signoff: finish-pipe finish-top flat views
 	 $(SIGNOFF) run signoff/shp_pipe.toml --out build/signoff/shp_pipe || status=1; \
 	 $(SIGNOFF) run signoff/shp_top.toml --out build/signoff/shp_top || status=1; \
 	 $(PYTHON) flow/flow_check.py shp_pipe shp_top --stage eco || status=1; \
-	 $(PYTHON) flow/flow_check.py shp_pipe --stage final || status=1; \
-	 $(MAKE) base-rtl-check base-rtl-check-fails top-base-check top-base-check-fails patch-check-fails || status=1; \
+	 $(PYTHON) flow/flow_check.py shp_pipe shp_top --stage final || status=1; \
 	 $(PYTHON) flow/check_floorplan.py shp_pipe build/shp_pipe/final.def || status=1; \
 	 $(PYTHON) flow/check_floorplan.py shp_top build/shp_top/final.def || status=1; \
 	 $(PYTHON) flow/clock_check.py $(foreach mode,$(MODES),build/shp_top/flat_figures_$(mode).txt) || status=1; \
@@ -310,8 +259,6 @@ pictures:
 	   LEVEL=$$level $(picture_cmd) -gui flow/spare_picture.tcl > build/$$level/logs/picture_spares.log 2>&1 \
 	     && grep -q '^spare picture: ' build/$$level/logs/picture_spares.log && echo "runs/$$level.spares.png" || exit 1; \
 	 done
-	@$(picture_cmd) -gui flow/patch_picture.tcl > build/shp_pipe/logs/picture_patch.log 2>&1 \
-	   && grep -q '^patch picture: ' build/shp_pipe/logs/picture_patch.log && echo "runs/shp_pipe.patch.png"
 
 # spares of both final layouts: count, mix, area, share and the largest distance to a cluster
 spare-report:
@@ -319,41 +266,24 @@ spare-report:
 
 # every spare of the placement in the final layout, with its master and place, inputs tied, outputs open and off the
 # scan chains
-spare-check: base-pipe base-top
-	$(PYTHON) flow/spare_check.py shp_pipe --def build/shp_pipe/base.def --netlist build/shp_pipe/base.v
-	$(PYTHON) flow/spare_check.py shp_top --def build/shp_top/base.def --netlist build/shp_top/base.v
+spare-check: final-pipe final-top
+	$(PYTHON) flow/spare_check.py shp_pipe
+	$(PYTHON) flow/spare_check.py shp_top
 
 # the spare check must reject a spare moved by one site and a spare input taken off its tie net
 spare-check-fails:
 	@rm -rf build/check_fail/spares && mkdir -p build/check_fail/spares
-	@$(PYTHON) -c 'import re; text = open("build/shp_pipe/base.def").read(); \
+	@$(PYTHON) -c 'import re; text = open("build/shp_pipe/final.def").read(); \
 	  text = re.sub(r"(- spare_3_nand0 \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text); \
 	  text = text.replace("( spare_5_xor B )", "", 1); \
 	  open("build/check_fail/spares/final.def", "w").write(text)'
-	@if $(PYTHON) flow/spare_check.py shp_pipe --def build/check_fail/spares/final.def --netlist build/shp_pipe/base.v \
+	@if $(PYTHON) flow/spare_check.py shp_pipe --def build/check_fail/spares/final.def \
 	     > build/check_fail/spares/check.log; then \
 	   echo "spare-check-fails: the moved spare and the cut input were not caught"; exit 1; \
 	 elif grep -q "^FAIL shp_pipe: spare_3_nand0 moved" build/check_fail/spares/check.log \
 	      && grep -q "^FAIL shp_pipe: spare_5_xor/B is unconnected" build/check_fail/spares/check.log; then \
 	   grep "^FAIL" build/check_fail/spares/check.log; echo "spare-check-fails: caught, as it must be"; \
 	 else cat build/check_fail/spares/check.log; echo "spare-check-fails: the check failed for another reason"; exit 1; fi
-
-# the top keeps its own layout through the pipe's fix: its final DEF is its base DEF
-top-base-check: final-top
-	@$(PYTHON) flow/same_layout.py build/shp_top/base.def build/shp_top/final.def
-
-# the check must reject a top whose final layout has one cell moved by a site
-top-base-check-fails:
-	@rm -rf build/check_fail/top_base && mkdir -p build/check_fail/top_base
-	@$(PYTHON) -c 'import re; text = open("build/shp_top/final.def").read(); \
-	  text = re.sub(r"(\n\s*- spare_1_inv0 \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
-	  open("build/check_fail/top_base/final.def", "w").write(text)'
-	@if $(PYTHON) flow/same_layout.py build/shp_top/base.def build/check_fail/top_base/final.def \
-	     > build/check_fail/top_base/check.log; then \
-	   echo "top-base-check-fails: the moved cell was not caught"; exit 1; \
-	 elif grep -Eq "^  final: +- spare_1_inv0 " build/check_fail/top_base/check.log; then \
-	   echo "top-base-check-fails: caught, as it must be"; \
-	 else cat build/check_fail/top_base/check.log; echo "top-base-check-fails: failed for another reason"; exit 1; fi
 
 validate:
 	$(SIGNOFF) validate signoff/shp_pipe.toml
@@ -463,7 +393,7 @@ handoff: floorplan-top
 reset-figures:
 	@rm -rf build/checks/reset && mkdir -p build/checks/reset
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Irtl --top-module reset_bench \
-	   --Mdir build/checks/reset/obj -o bench $(TOP_NEW_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	   --Mdir build/checks/reset/obj -o bench $(TOP_RTL) $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv \
 	     tb/integration/reset_bench.sv \
 	   > build/checks/reset/build.log 2>&1 || { tail -20 build/checks/reset/build.log; exit 1; }
 	@build/checks/reset/obj/bench +verilator+seed+1 > build/checks/reset/figures.txt 2>&1
@@ -525,4 +455,3 @@ clock-check-fails:
 	@if $(PYTHON) flow/clock_check.py build/check_fail/clock/flat_figures_func.txt | grep -q 'FAIL skew 130.0 ps'; then \
 	   echo "clock-check-fails: skew caught, as it must be"; \
 	 else echo "clock-check-fails: the skew was not caught"; exit 1; fi
-include flow/patch.mk

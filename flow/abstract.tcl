@@ -1,23 +1,19 @@
 source flow/load.tcl
-# the base's views, for the top's own layout, go to a folder of their own
-set final [expr {[info exists env(FINAL)] ? $env(FINAL) : "final"}]
-set views [expr {$final eq "final" ? $build : "$build/${final}_views"}]
-file mkdir $views
-read_db $build/$final.odb
+read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/$level.abstract.sdc
 set_propagated_clock [all_clocks]
 
 # ASAP7 has one set of extraction rules, so the typical view reads the slow corner's parasitics.
 set parasitics [dict get {SS slow TT slow FF fast} $corner]
-read_spef $build/${final}_$parasitics.spef
+read_spef $build/final_$parasitics.spef
 
 # one corner in this session, so that the view keeps its own clock-to-output times
 set suffix [string tolower $corner]
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }
-write_timing_model -library_name ${level}_$suffix $views/${level}_$suffix.lib
+write_timing_model -library_name ${level}_$suffix $build/${level}_$suffix.lib
 
 # mean late arrival at the block's own core_clk registers and SRAMs, with no driver at its pin, for the top's tree
 if {$corner eq "SS"} {
@@ -34,7 +30,7 @@ if {$corner eq "SS"} {
             }
         }
     }
-    set record [open $views/${level}_clock.txt w]
+    set record [open $build/${level}_clock.txt w]
     puts $record "core_clk_latency_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]"
     puts $record "core_clk_latency_min_ps [format %.1f [tcl::mathfunc::min {*}$arrivals]]"
     puts $record "core_clk_latency_max_ps [format %.1f [tcl::mathfunc::max {*}$arrivals]]"

@@ -165,7 +165,7 @@ if {[llength $block_clocks]} {
     # the blocks' own latency, as their views give it without a driver
     set block_latency 0
     foreach name $blocks {
-        set record [dict create {*}[read [open [format $block_views $name]/${name}_clock.txt]]]
+        set record [dict create {*}[read [open build/$name/${name}_clock.txt]]]
         set block_latency [expr {max($block_latency, [dict get $record core_clk_latency_mean_ps])}]
     }
 

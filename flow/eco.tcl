@@ -40,7 +40,12 @@ for {set round 0} {$round < 2} {incr round} {
 puts "eco: $rounds rounds of repair, $failing corner checks failed before the last"
 global_connect
 stage_report eco
-layout_checks eco [expr {$rounds ? "$build/reports/eco_drc.rpt" : "$build/reports/route_drc.rpt"}]
+
+# without a round the routing stage's markers stand, and the final stage reads them from here
+if {!$rounds} {
+    file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+}
+layout_checks eco $build/reports/eco_drc.rpt
 
 write_db $build/eco.odb
 write_def $build/eco.def

@@ -1,7 +1,5 @@
 source flow/load.tcl
 source flow/report.tcl
-# the routed base of each level; the pipe's final layout is its base with the patch, the top's its base re-timed
-set final [expr {[info exists env(FINAL)] ? $env(FINAL) : "final"}]
 read_db $build/eco.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/$level.sdc
@@ -17,11 +15,14 @@ check_placement -verbose
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 foreach scene {slow fast} {
-    write_spef $build/${final}_$scene.spef
-    read_spef -corner $scene $build/${final}_$scene.spef
+    write_spef $build/final_$scene.spef
+    read_spef -corner $scene $build/final_$scene.spef
 }
-stage_report $final
+stage_report final
 
-write_db $build/$final.odb
-write_def $build/$final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/$final.v
+# fill adds no wire, so the router's markers are those of the eco stage's last pass
+layout_checks final $build/reports/eco_drc.rpt
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v

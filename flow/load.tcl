@@ -12,10 +12,8 @@ foreach vt {R L SL} {
 foreach macro $srams {
     read_lef $platform/lef/$macro.lef
 }
-# the top's own layout is built on the partition's base views, and timed at the end on its final ones
-set block_views [expr {[info exists env(BLOCK_VIEWS)] ? $env(BLOCK_VIEWS) : "build/%s"}]
 foreach block $blocks {
-    read_lef [format $block_views $block]/$block.lef
+    read_lef build/$block/$block.lef
 }
 
 # one corner, or slow and fast together where a stage repairs hold
@@ -42,6 +40,6 @@ foreach scene [expr {[llength $scenes] ? $scenes : {single}}] {
         read_liberty {*}$for_scene $libs/$macro.lib
     }
     foreach block $blocks {
-        read_liberty {*}$for_scene [format $block_views $block]/${block}_[string tolower $lib_corner].lib
+        read_liberty {*}$for_scene build/$block/${block}_[string tolower $lib_corner].lib
     }
 }

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import math
-import os
 import re
 import sys
 from pathlib import Path
@@ -96,11 +95,7 @@ def read_settings(level):
 def main():
     level = sys.argv[1]
     settings = read_settings(level)
-    # The top is laid out on the partition's base views (BLOCK_VIEWS, a path with %s for the block), which its
-    # floorplan stage waits for; the final views may not be written yet when make runs stages side by side.
-    views = os.environ.get("BLOCK_VIEWS")
-    pipe_lefs = [Path(views % "shp_pipe") / "shp_pipe.lef"] if views else list(Path("build").glob("*/shp_pipe.lef"))
-    sizes = lef_sizes(CELL_LEFS + list(PLATFORM.glob("fake*.lef")) + pipe_lefs)
+    sizes = lef_sizes(CELL_LEFS + list(PLATFORM.glob("fake*.lef")) + list(Path("build").glob("*/shp_pipe.lef")))
     if level == "shp_pipe":
         die_width, die_height, derivation = pipe_outline(settings, sizes)
     else:

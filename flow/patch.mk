@@ -1,3 +1,7 @@
+# Release 1.2's layouts were built with this file at commit 7802595: both levels' bases from release 1.1's RTL
+# (flow/base_rtl.py), the pipe's final layout by this ECO of the calendar's fix, and the top's base timed on its
+# views. The present build synthesizes both levels from the present RTL, and the Makefile does not include this file.
+
 # ECO of the pipe's routed base: the new RTL is synthesized into PATCH and proved against the routed netlist of BASE at
 # every endpoint; the logic behind the endpoints that differ is mapped onto BASE's spare cells in metal only (spares)
 # or placed as new cells beside the base's (placed), the touched nets are routed again, and the patched netlist is
@@ -19,7 +23,8 @@ PATCH_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 PATCH_LAYOUT_TCL = flow/load.tcl flow/report.tcl flow/settings/shp_pipe.tcl flow/sdc/shp_pipe.sdc
 
-.PHONY: patch-synth patch-compute patch-apply patch-pipe patch-check-fails final-pipe
+.PHONY: patch-synth patch-compute patch-apply patch-pipe patch-check-fails final-pipe base-rtl-check \
+        base-rtl-check-fails top-base-check top-base-check-fails
 
 patch-synth:
 	@mkdir -p $(PATCH)
@@ -96,3 +101,36 @@ patch-check-fails:
 	 elif grep -q "^eco_patch check: FAIL" $(PATCH)/eco/check_fail.log; then \
 	   echo "patch-check-fails: caught, as it must be"; \
 	 else echo "patch-check-fails: the check failed for another reason"; exit 1; fi
+
+# every file of the base's RTL must equal release 1.1's
+base-rtl-check:
+	@$(PYTHON) flow/base_rtl.py shp_pipe shp_top
+
+# the check must reject a base file that differs from the release by one line
+base-rtl-check-fails:
+	@rm -rf build/check_fail/base_rtl && mkdir -p build/check_fail/base_rtl
+	@cp -r designs rtl build/check_fail/base_rtl/
+	@file=$$($(PYTHON) flow/base_rtl.py --list shp_pipe | tr ' ' '\n' | grep lane.sv | head -1); \
+	 echo "// changed" >> build/check_fail/base_rtl/$$file
+	@if $(PYTHON) flow/base_rtl.py shp_pipe --root build/check_fail/base_rtl > build/check_fail/base_rtl/check.log; then \
+	   echo "base-rtl-check-fails: the changed file was not caught"; exit 1; \
+	 elif grep -q '^FAIL shp_pipe: rtl/.*lane.sv differs from' build/check_fail/base_rtl/check.log; then \
+	   echo "base-rtl-check-fails: caught, as it must be"; \
+	 else cat build/check_fail/base_rtl/check.log; echo "base-rtl-check-fails: failed for another reason"; exit 1; fi
+
+# the top keeps its own layout through the pipe's fix: its final DEF is its base DEF
+top-base-check: final-top
+	@$(PYTHON) flow/same_layout.py build/shp_top/base.def build/shp_top/final.def
+
+# the check must reject a top whose final layout has one cell moved by a site
+top-base-check-fails:
+	@rm -rf build/check_fail/top_base && mkdir -p build/check_fail/top_base
+	@$(PYTHON) -c 'import re; text = open("build/shp_top/final.def").read(); \
+	  text = re.sub(r"(\n\s*- spare_1_inv0 \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  open("build/check_fail/top_base/final.def", "w").write(text)'
+	@if $(PYTHON) flow/same_layout.py build/shp_top/base.def build/check_fail/top_base/final.def \
+	     > build/check_fail/top_base/check.log; then \
+	   echo "top-base-check-fails: the moved cell was not caught"; exit 1; \
+	 elif grep -Eq "^  final: +- spare_1_inv0 " build/check_fail/top_base/check.log; then \
+	   echo "top-base-check-fails: caught, as it must be"; \
+	 else cat build/check_fail/top_base/check.log; echo "top-base-check-fails: failed for another reason"; exit 1; fi
