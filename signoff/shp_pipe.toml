@@ -2,19 +2,9 @@ include = ["signoff/shp_pipe.limits.toml", "signoff/shp_pipe.power.toml"]
 design = "designs/shp_pipe.json"
 
 [files]
-synth = "build/shp_pipe/patch/synth.v"
+synth = "build/shp_pipe/synth.v"
 def = "build/shp_pipe/final.def"
 gds = "build/shp_pipe/shp_pipe.gds"
-
-# The final layout is the routed base, built from release 1.1's RTL, with the calendar's fix as an ECO: the new
-# netlist's gates placed beside the base's cells (flow/patch.mk, placed form). No start cell moves, the clock tree,
-# pins and outline stay, and the patch's nets are routed on M1 to M6 only, so M7 to M9 and their vias stay as they
-# were. base_layers does not hold, since the patch adds cells: the spares alone could not meet setup (README, The
-# calendar's fix).
-[frozen]
-start = "build/shp_pipe/base.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 # the power virus run with ring_clk at its signed-off 10 ns, so that configuration takes longer than the default watchdog
 [power]

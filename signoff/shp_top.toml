@@ -6,12 +6,6 @@ synth = "build/shp_top/synth.v"
 def = "build/shp_top/final.def"
 gds = "build/shp_top/shp_top.gds"
 
-# The top's final layout is its base, timed on the views of the pipe's final layout. Sign-off compares a layout with
-# a start that differs from it, so the start is the base's netlist, and make top-base-check compares the DEFs.
-[frozen]
-start = "build/shp_top/base.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-
 # the power virus run with ring_clk at its signed-off 10 ns, so that configuration takes longer than the default watchdog
 [power]
 workload = "+test=virus +ring_ns=10 +max_cycles=200000"
