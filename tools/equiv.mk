@@ -6,21 +6,14 @@ CHECK_NETLIST ?= placed
 CHECK_SOURCES ?= .
 
 # the flow's last netlist against the RTL, scan outputs off and scan_en held low
-equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py $(1) \
-        --stages $(if $(filter shp_pipe,$(1)),$(PIPE_CHECK_STAGES),$(CHECK_FROM)/$(1)/stages) \
+equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/equiv.py $(1) --stages $(CHECK_FROM)/$(1)/stages \
         --source-root $(CHECK_SOURCES) --budget $(EQUIV_BUDGET) --threads $(CHECK_THREADS)
 
 .PHONY: equiv-pipe equiv-top equiv-fails
 
-# The pipe's final netlist carries the calendar's fix and implements the present RTL, whose synthesis stages are the
-# patch stage's; its earlier netlists implement the base's RTL, release 1.1's calendar. The top's layout is built from
-# the base's RTL list.
-PIPE_CHECK_RTL = $(if $(filter final,$(CHECK_NETLIST)),$(PIPE_NEW_RTL),$(PIPE_RTL))
-PIPE_CHECK_STAGES = $(if $(filter final,$(CHECK_NETLIST)),$(CHECK_FROM)/shp_pipe/patch/stages,$(CHECK_FROM)/shp_pipe/stages)
-
 equiv-pipe:
 	$(call equiv,shp_pipe) --netlist $(CHECK_FROM)/shp_pipe/$(CHECK_NETLIST).v --work build/checks/equiv/shp_pipe \
-	  --macros $(SRAMS) --files $(PIPE_CHECK_RTL)
+	  --macros $(SRAMS) --files $(PIPE_RTL)
 
 equiv-top:
 	$(call equiv,shp_top) --netlist $(CHECK_FROM)/shp_top/$(CHECK_NETLIST).v --work build/checks/equiv/shp_top \
@@ -35,7 +28,7 @@ equiv-fails:
 	  assert count == 1, "no buffer drives desc_ready"; \
 	  open("build/checks/equiv_fail/netlist.v", "w").write(text)'
 	@if $(call equiv,shp_pipe) --netlist build/checks/equiv_fail/netlist.v --work build/checks/equiv_fail/shp_pipe \
-	     --macros $(SRAMS) --files $(PIPE_CHECK_RTL); then \
+	     --macros $(SRAMS) --files $(PIPE_RTL); then \
 	   echo "equiv-fails: the inverted output was not caught"; exit 1; \
 	 elif grep -q "NOT-EQUIVALENT" build/checks/equiv_fail/shp_pipe/result.txt; then \
 	   echo "equiv-fails: caught, as it must be"; \
