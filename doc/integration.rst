@@ -46,8 +46,7 @@ Released set: runs 53 and 54, commit ``7802595``
        from ``flow/sdc/LEVEL.abstract.sdc``, which has no driving cells
    * - Netlist
      - ``LEVEL.v``
-     - final stage, without fill and tap cells: the patch stage (``flow/eco_finish.tcl``) for the partition, and
-       the base's finish (``flow/finish.tcl``) for the top
+     - final stage (``flow/finish.tcl``), without fill and tap cells
    * - Parasitics
      - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - the same stages
@@ -434,7 +433,7 @@ with are gated. Sign-off's ``clock_tree`` frozen check then lists it as an added
 Checks
 ~~~~~~
 
-``make spare-check`` runs ``flow/spare_check.py`` on both base layouts against ``build/LEVEL/spares.txt``: the
+``make spare-check`` runs ``flow/spare_check.py`` on both final layouts against ``build/LEVEL/spares.txt``: the
 same spares, masters, places and orientations, still ``FIXED``, every input on its cluster's tie net, every output
 unloaded, tie nets that load spares alone, no spare at a chain's end, and the same spares in the final netlist.
 ``make spare-check-fails`` shows it failing on a partition DEF with one spare moved by a site and one spare input
@@ -444,8 +443,9 @@ then not judged.
 A later fix
 ~~~~~~~~~~~
 
-A logic fix reaches the routed partition through the patch stage of ``flow/patch.mk``, which ``make final-pipe``
-runs on the base:
+Release 1.2's calendar fix reached the routed partition through the patch stage of ``flow/patch.mk``, which
+``make final-pipe`` ran on the base at commit ``7802595``. The present build does not include that file, and
+synthesizes both levels from the present RTL. The stage worked in three steps:
 
 1. ``patch-synth`` synthesizes the present RTL into ``build/shp_pipe/patch`` with the flow's own script.
 2. ``patch-compute`` (``flow/eco_patch.py``) proves the base's netlist against it at every endpoint (``flow/eco_prove.py``
