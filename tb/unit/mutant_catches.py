@@ -17,7 +17,7 @@ MUTANTS = {
          "(1'b0 && spare0_lane_q[LANES])"),
     ]),
     "top 95": (["+lag_wrap", "+verilator+error+limit+10"], [
-        ("rtl/shp_calendar.sv", 98, "lag_q + 1'b1;", "(lag_q + 1'b1) & ~LAG_W'(1 << 12);"),
+        ("rtl/shp_calendar.sv", 99, "lag_q + 1'b1;", "(lag_q + 1'b1) & ~LAG_W'(1 << 12);"),
     ]),
     # Sign-off names line 137, the multiplexer whose other input is the
     # decrement of line 139; the hold is the register's enable. Store 0 only,
@@ -26,10 +26,10 @@ MUTANTS = {
         ("rtl/cal_free_list.sv", 1, "module cal_free_list (", "module cal_free_list #(parameter bit MUTANT = 1'b0) ("),
         ("rtl/cal_free_list.sv", 139, "free_count_q <= free_count_q - 1'b1;",
          "free_count_q <= (free_count_q - 1'b1) ^ (MUTANT ? 9'h040 : 9'h000);"),
-        ("rtl/shp_calendar.sv", 537, "cal_free_list u_free (", "cal_free_list #(.MUTANT(k == 0)) u_free ("),
+        ("rtl/shp_calendar.sv", 539, "cal_free_list u_free (", "cal_free_list #(.MUTANT(k == 0)) u_free ("),
     ]),
     "partition 90": (["+accept_gap"], [
-        ("rtl/shp_calendar.sv", 144, "(!i1_valid_q || !i2_valid_q || !r_valid_q",
+        ("rtl/shp_calendar.sv", 146, "(!i1_valid_q || !i2_valid_q || !r_valid_q",
          "(!i1_valid_q || !1'b1 || !r_valid_q"),
     ]),
 }
