@@ -4,7 +4,6 @@ package lane_model_pkg;
   localparam longint UNSIGNED_MAX = (64'sd1 <<< 30) - 1;
 
   localparam int KIND_NEW       = 0;
-  localparam int KIND_REINS     = 1;
   localparam int KIND_REFRESH   = 2;
   localparam int KIND_SWEEP     = 3;
   localparam int KIND_CFG_READ  = 4;

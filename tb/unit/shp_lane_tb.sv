@@ -22,6 +22,7 @@ module shp_lane_tb;
   logic                  defer_valid;
   logic [DESC_W-1:0]     defer_desc;
   logic [29:0]           defer_delay;
+  logic                  defer_urgent;
   logic                  defer_ready;
   logic                  rel_valid;
   logic [DESC_W-1:0]     rel_desc;
@@ -59,6 +60,7 @@ module shp_lane_tb;
     .defer_valid    (defer_valid),
     .defer_desc     (defer_desc),
     .defer_delay    (defer_delay),
+    .defer_urgent   (defer_urgent),
     .defer_ready    (defer_ready),
     .rel_valid      (rel_valid),
     .rel_desc       (rel_desc),
@@ -212,6 +214,63 @@ module shp_lane_tb;
   bit          throughput_on        = 0;
   int          throughput_decisions = 0;
 
+  // the decision seen at the multiply stage in this cycle
+  bit decided_new     = 0;
+  bit decided_conform = 0;
+
+  // Release and deferral places are replayed two cycles late, once the multiply stage has shown
+  // every issue up to the replayed cycle.
+  localparam int RELEASE_PLACES = 4;
+  localparam int DEFER_PLACES   = 4;
+  localparam int EVENTS         = 16;
+
+  // With rel_ready high in every second cycle a waiting reinsertion finds a place within two
+  // cycles, because at most three places are reservations in flight and new descriptors leave
+  // the freed place to it. Decides fall in alternate cycles, so it enters one cycle later at most.
+  localparam int REINS_WAIT_LIMIT = 3;
+
+  typedef struct {
+    int     ordinal;
+    longint deadline;
+    bit     excused;
+  } order_t;
+
+  bit     event_reset         [EVENTS];
+  bit     event_init          [EVENTS];
+  bit     event_bist          [EVENTS];
+  bit     event_issue         [EVENTS];
+  bit     event_issue_new     [EVENTS];
+  bit     event_decide_new    [EVENTS];
+  bit     event_decide_conform[EVENTS];
+  bit     event_new_arrive    [EVENTS];
+  bit     event_reins_arrive  [EVENTS];
+  bit     event_reins_enter   [EVENTS];
+  bit     event_release       [EVENTS];
+  bit     event_defer_taken   [EVENTS];
+  bit     event_urgent        [EVENTS];
+
+  int     release_used        = 0;
+  int     defer_used          = 0;
+  int     new_waiting         = 0;
+  int     reins_waiting       = 0;
+  int     reins_entered       = 0;
+  int     slot_parity         = -1;
+  longint last_reins_enter    = -1;
+  longint reins_arrivals [$];
+  order_t reins_orders   [$];
+
+  // reinsertion waits, counted from the cycle it reached the head of the lane's queue
+  int     reins_wait_max      = 0;
+  int     reins_wait_total    = 0;
+  int     reins_entries       = 0;
+
+  // place rules exercised
+  int     cover_new_held      = 0;
+  int     cover_last_left     = 0;
+  int     cover_decide_block  = 0;
+  int     cover_urgent        = 0;
+  int     release_parity      = -1;
+
   // $fatal keeps the exit code non-zero in a simulator that runs on after $error
   function automatic void bench_fail(input string reason);
     $display("BENCH FAIL: %s", reason);
@@ -309,7 +368,6 @@ module shp_lane_tb;
     bit           conform;
     longint       tokens_after;
     taken_t       taken;
-    taken_t       reinsertion;
     int           slots;
 
     kind         = int'(dut.multiply_kind_q);
@@ -329,36 +387,32 @@ module shp_lane_tb;
     end
 
     // forwarding coverage
-    if (kind != KIND_REINS) begin
-      if (history_cycle[0] == issue_cycle - 2 && history_kind[0] != KIND_REINS &&
-          history_kind[0] != KIND_CFG_READ) begin
-        if (history_endpoint[0] == endpoint) begin
-          cover_one_slot++;
-          if (history_time[0] != present_time) cover_one_slot_unit++;
-          if (history_kind[0] == KIND_CFG_WRITE) cover_cfg_write_forward++;
-          if (history_kind[0] == KIND_REFRESH) cover_refresh_forward++;
-          if (kind == KIND_REFRESH) cover_refresh_after++;
-          // a rate written two slots back arrives through the decision in between
-          if (history_cycle[1] == issue_cycle - 4 && history_kind[1] == KIND_CFG_WRITE &&
-              history_endpoint[1] == endpoint && history_time[0] != present_time) begin
-            cover_cfg_write_rate++;
-          end
-          if (history_kind[0] == KIND_SWEEP) cover_sweep_forward++;
-          if (kind == KIND_CFG_READ) cover_cfg_read_forward++;
-        end else if ((history_endpoint[0] ^ 1) == endpoint) begin
-          cover_twin++;
-        end else if ((history_endpoint[0] & 1) == (endpoint & 1)) begin
-          cover_same_sram++;
+    if (history_cycle[0] == issue_cycle - 2 && history_kind[0] != KIND_CFG_READ) begin
+      if (history_endpoint[0] == endpoint) begin
+        cover_one_slot++;
+        if (history_time[0] != present_time) cover_one_slot_unit++;
+        if (history_kind[0] == KIND_CFG_WRITE) cover_cfg_write_forward++;
+        if (history_kind[0] == KIND_REFRESH) cover_refresh_forward++;
+        if (kind == KIND_REFRESH) cover_refresh_after++;
+        // a rate written two slots back arrives through the decision in between
+        if (history_cycle[1] == issue_cycle - 4 && history_kind[1] == KIND_CFG_WRITE &&
+            history_endpoint[1] == endpoint && history_time[0] != present_time) begin
+          cover_cfg_write_rate++;
         end
-      end
-      if (history_cycle[1] == issue_cycle - 4 && history_kind[1] != KIND_REINS &&
-          history_kind[1] != KIND_CFG_READ && history_endpoint[1] == endpoint &&
-          !(history_cycle[0] == issue_cycle - 2 && history_endpoint[0] == endpoint)) begin
-        cover_two_slots++;
-        if (history_time[1] != present_time) cover_two_slots_unit++;
-        if (history_kind[1] == KIND_CFG_WRITE) cover_cfg_write_forward++;
+        if (history_kind[0] == KIND_SWEEP) cover_sweep_forward++;
         if (kind == KIND_CFG_READ) cover_cfg_read_forward++;
+      end else if ((history_endpoint[0] ^ 1) == endpoint) begin
+        cover_twin++;
+      end else if ((history_endpoint[0] & 1) == (endpoint & 1)) begin
+        cover_same_sram++;
       end
+    end
+    if (history_cycle[1] == issue_cycle - 4 && history_kind[1] != KIND_CFG_READ && history_endpoint[1] == endpoint &&
+        !(history_cycle[0] == issue_cycle - 2 && history_endpoint[0] == endpoint)) begin
+      cover_two_slots++;
+      if (history_time[1] != present_time) cover_two_slots_unit++;
+      if (history_kind[1] == KIND_CFG_WRITE) cover_cfg_write_forward++;
+      if (kind == KIND_CFG_READ) cover_cfg_read_forward++;
     end
 
     // decisions one and two slots after a ring write on their endpoint
@@ -438,11 +492,10 @@ module shp_lane_tb;
           if (endpoint_of(taken.desc) != endpoint) begin
             fail($sformatf("new descriptor endpoint %0d, decided %0d", endpoint_of(taken.desc), endpoint));
           end
-          if (reins_taken.size() > 0 && reins_taken[0].cycle + 1 <= issue_cycle) begin
-            fail("new descriptor decided before a waiting reinsertion");
-          end
           model_charge(endpoint, present_time, longint'(taken.desc[LENGTH_LSB +: LENGTH_W]) * 64, conform,
                        tokens_after);
+          decided_new     = 1;
+          decided_conform = conform;
           if (conform) begin
             conform_count++;
             credits_expected++;
@@ -461,24 +514,137 @@ module shp_lane_tb;
         end
       end
 
-      KIND_REINS: begin
-        reins_count++;
-        if (throughput_on) throughput_decisions++;
-        if (reins_taken.size() == 0) begin
-          fail("reinsertion decided that was never taken");
-        end else begin
-          reinsertion = reins_taken.pop_front();
-          if (endpoint_of(reinsertion.desc) != endpoint) fail("reinsertion endpoint");
-          if (endpoint == ENDPOINTS_PER_LANE - 1) top_tunnel_reins++;
-          if (reinsertion.desc[DESC_W-1:LINK_LSB] != '0) cover_calendar_bits++;
-          reins_release_count++;
-          credits_expected++;
-          expected_releases.push_back({28'd0, 1'b1, reinsertion.desc[98:0]});
-        end
+      // a reinsertion leaves the bucket alone, so no slot may carry one
+      default: fail($sformatf("issue slot taken by a decision of kind %0d", kind));
+    endcase
+  endfunction
+
+  // A new descriptor reserves a release and a deferral place at issue, and its decide stage hands
+  // back the one that its outcome does not use. A reinsertion takes a release place as it enters.
+  function automatic void follow_places();
+    longint k;
+    int     at;
+    bit     room_new;
+    longint arrived;
+    longint head_from;
+    order_t order;
+
+    at = int'(cycle % EVENTS);
+    event_reset[at]        = !rst_n;
+    event_init[at]         = init_done;
+    event_bist[at]         = bist_active;
+    event_new_arrive[at]   = rst_n && new_valid && new_ready;
+    event_reins_arrive[at] = rst_n && reins_valid && reins_ready;
+    event_reins_enter[at]  = rst_n && dut.u_release_queue.push && dut.u_release_queue.wr_data[FLAG_DEFERRED];
+    event_release[at]      = rst_n && rel_valid && rel_ready;
+    event_defer_taken[at]  = rst_n && defer_valid && defer_ready;
+    event_urgent[at]       = defer_urgent;
+    at = int'((cycle + 2) % EVENTS);
+    event_decide_new[at]     = decided_new;
+    event_decide_conform[at] = decided_new && decided_conform;
+    if (cycle < 2) return;
+    at = int'((cycle - 2) % EVENTS);
+    event_issue[at]     = dut.multiply_valid_q;
+    event_issue_new[at] = decided_new;
+
+    // a reset in the next two cycles flushes the issue of cycle k before the multiply stage
+    k = cycle - 2;
+    if (event_reset[at] || event_reset[(at + 1) % EVENTS] || event_reset[(at + 2) % EVENTS]) begin
+      release_used  = 0;
+      defer_used    = 0;
+      new_waiting   = 0;
+      reins_waiting = 0;
+      slot_parity   = -1;
+      reins_arrivals.delete();
+      reins_orders.delete();
+      return;
+    end
+
+    if (event_issue[at]) begin
+      if (slot_parity < 0) begin
+        slot_parity = int'(k % 2);
+      end else if (int'(k % 2) != slot_parity) begin
+        fail("decision issued off the lane's slot phase");
+      end
+    end
+
+    if (event_init[at]) begin
+      room_new = (reins_waiting > 0) ? (release_used < RELEASE_PLACES - 1) : (release_used < RELEASE_PLACES);
+      room_new = room_new && (defer_used < DEFER_PLACES);
+      if (event_issue_new[at] && (release_used >= RELEASE_PLACES || defer_used >= DEFER_PLACES)) begin
+        fail($sformatf("new descriptor issued with %0d release and %0d deferral places in use", release_used,
+                       defer_used));
+      end else if (event_issue_new[at] && reins_waiting > 0 && release_used >= RELEASE_PLACES - 1) begin
+        fail($sformatf("new descriptor issued into the last release place, %0d in use, while a reinsertion waited",
+                       release_used));
+      end
+      if (event_reins_enter[at] && event_decide_new[at]) begin
+        fail("reinsertion entered the release queue in the decide cycle of a new descriptor");
+      end
+      if (event_reins_enter[at] && (reins_waiting == 0 || release_used >= RELEASE_PLACES)) begin
+        fail($sformatf("reinsertion entered the release queue with %0d waiting and %0d places in use",
+                       reins_waiting, release_used));
+      end
+      if (reins_waiting > 0 && release_used < RELEASE_PLACES && !event_decide_new[at] && !event_bist[at] &&
+          !event_reins_enter[at]) begin
+        fail($sformatf("reinsertion waited with %0d of 4 release places in use and no decision writing the queue",
+                       release_used));
+      end
+      if (event_urgent[at] != (defer_used == DEFER_PLACES)) begin
+        fail($sformatf("defer_urgent %0b with %0d of 4 deferral places in use", event_urgent[at], defer_used));
+      end
+      if (slot_parity >= 0 && int'(k % 2) == slot_parity && !event_bist[at] && !event_issue[at] &&
+          new_waiting > 0 && room_new) begin
+        fail($sformatf("issue slot left empty with a new descriptor waiting, places in use: release %0d, deferral %0d",
+                       release_used, defer_used));
       end
 
-      default: fail($sformatf("decision of unknown kind %0d", kind));
-    endcase
+      if (event_issue_new[at] && reins_waiting > 0) begin
+        reins_orders.push_back('{ordinal: reins_entered, deadline: k + 4, excused: 0});
+        if (release_used == RELEASE_PLACES - 2) cover_last_left++;
+      end
+      if (slot_parity >= 0 && int'(k % 2) == slot_parity && !event_bist[at] && !event_issue[at] &&
+          new_waiting > 0 && reins_waiting > 0 && release_used == RELEASE_PLACES - 1 && defer_used < DEFER_PLACES) begin
+        cover_new_held++;
+      end
+      if (reins_waiting > 0 && release_used < RELEASE_PLACES && event_decide_new[at]) cover_decide_block++;
+      if (event_urgent[at]) cover_urgent++;
+    end
+
+    // reinsertion waits
+    if (event_reins_arrive[at]) reins_arrivals.push_back(k);
+    if (event_reins_enter[at] && reins_arrivals.size() > 0) begin
+      arrived   = reins_arrivals.pop_front();
+      head_from = (arrived + 1 > last_reins_enter + 1) ? arrived + 1 : last_reins_enter + 1;
+      if (int'(k - head_from) > reins_wait_max) reins_wait_max = int'(k - head_from);
+      reins_wait_total += int'(k - head_from);
+      reins_entries++;
+      last_reins_enter = k;
+    end
+
+    release_used  += int'(event_issue_new[at]) + int'(event_reins_enter[at]) -
+                     int'(event_decide_new[at] && !event_decide_conform[at]) - int'(event_release[at]);
+    defer_used    += int'(event_issue_new[at]) - int'(event_decide_conform[at]) - int'(event_defer_taken[at]);
+    new_waiting   += int'(event_new_arrive[at]) - int'(event_issue_new[at]);
+    reins_waiting += int'(event_reins_arrive[at]) - int'(event_reins_enter[at]);
+    reins_entered += int'(event_reins_enter[at]);
+    if (release_used < 0 || release_used > RELEASE_PLACES || defer_used < 0 || defer_used > DEFER_PLACES ||
+        new_waiting < 0 || reins_waiting < 0) begin
+      fail($sformatf("places out of range: release %0d, deferral %0d, new waiting %0d, reinsertions waiting %0d",
+                     release_used, defer_used, new_waiting, reins_waiting));
+    end
+
+    // The interface's order: a reinsertion that waits when a new descriptor is issued leaves
+    // ahead of it. The memory test stops the reinsertion, so a window that holds it is excused.
+    foreach (reins_orders[i]) begin
+      if (event_bist[at]) reins_orders[i].excused = 1;
+    end
+    while (reins_orders.size() > 0 && reins_orders[0].deadline <= k + 1) begin
+      order = reins_orders.pop_front();
+      if (!order.excused && reins_entered <= order.ordinal) begin
+        fail("new descriptor decided ahead of a reinsertion that waited at its issue");
+      end
+    end
   endfunction
 
   // transfers, decisions and checks, then the next drive values
@@ -487,10 +653,15 @@ module shp_lane_tb;
     bit                new_next;
     bit                reins_next;
     defer_expect_t     expected;
+    taken_t            taken;
 
     cycle <= cycle + 1;
+    decided_new     = 0;
+    decided_conform = 0;
 
     if (!rst_n) begin
+      // the slot in the multiply stage was issued before the reset
+      decided_new = dut.multiply_valid_q && int'(dut.multiply_kind_q) == KIND_NEW;
       new_taken.delete();
       reins_taken.delete();
       expected_releases.delete();
@@ -529,6 +700,9 @@ module shp_lane_tb;
       end
       if (reins_valid && reins_ready) begin
         reins_taken.push_back('{desc: reins_desc, cycle: cycle});
+        reins_count++;
+        credits_expected++;
+        if (reins_desc[DESC_W-1:LINK_LSB] != '0) cover_calendar_bits++;
       end
 
       // decisions
@@ -552,7 +726,19 @@ module shp_lane_tb;
         release_out_count++;
         checks++;
         if (int'(rel_desc[TUNNEL_LSB +: TUNNEL_W]) == ENDPOINTS_PER_LANE * LANES - 1) top_tunnel_releases++;
-        if (expected_releases.size() == 0) begin
+        // Reinsertions and conforming decisions each leave in their own order. Their order
+        // against each other is checked at the release queue.
+        if (rel_desc[FLAG_DEFERRED]) begin
+          if (reins_taken.size() == 0) begin
+            fail($sformatf("unexpected reinsertion release %h", rel_desc));
+          end else begin
+            taken = reins_taken.pop_front();
+            desc  = {28'd0, 1'b1, taken.desc[98:0]};
+            reins_release_count++;
+            if (endpoint_of(taken.desc) == ENDPOINTS_PER_LANE - 1) top_tunnel_reins++;
+            if (rel_desc !== desc) fail($sformatf("release %h, expected reinsertion %h", rel_desc, desc));
+          end
+        end else if (expected_releases.size() == 0) begin
           fail($sformatf("unexpected release %h", rel_desc));
         end else begin
           desc = expected_releases.pop_front();
@@ -638,9 +824,12 @@ module shp_lane_tb;
       end
       reins_valid <= reins_next;
 
-      rel_ready   <= !release_hold && int'($urandom_range(99)) < release_percent;
+      rel_ready   <= !release_hold && int'($urandom_range(99)) < release_percent &&
+                     (release_parity < 0 || int'((cycle + 1) % 2) == release_parity);
       defer_ready <= !defer_hold && int'($urandom_range(99)) < defer_percent;
     end
+
+    follow_places();
   end
 
   // refresh watchdog
@@ -916,7 +1105,7 @@ module shp_lane_tb;
     for (int i = 0; i < 40; i++) send(70, random_length());
     cycles(300);
     // the deferral places are all taken now, and reinsertions still go to release
-    if (dut.defer_room || new_to_send.size() == 0) fail("deferrals not backed up into the new queue");
+    if (!defer_urgent || new_to_send.size() == 0) fail("deferrals not backed up into the new queue");
     reins_before = reins_release_count;
     for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(70, 64)));
     cycles(200);
@@ -1015,21 +1204,54 @@ module shp_lane_tb;
     if (throughput_decisions < 4080) fail("throughput below 99.6% of the slots");
     wait_idle();
 
-    // throughput, every descriptor deferred once and released at its reinsertion
-    queue_cfg_write(74, (8 << 8), (0 << 3));
-    wait_idle();
-    auto_reins_percent = 100;
-    for (int i = 0; i < 4000; i++) send(74, random_length());
-    cycles(300);
-    throughput_decisions = 0;
-    throughput_on        = 1;
-    cycles(8192);
-    throughput_on = 0;
-    $display("T8 throughput, deferred then reinserted: %0d decisions in 4096 slots (%0.2f%%)",
-             throughput_decisions, 100.0 * throughput_decisions / 4096.0);
-    if (throughput_decisions < 4080) fail("throughput below 99.6% of the slots");
-    wait_idle();
-    auto_reins_percent = 0;
+    // Reinsertions take no slot, so beside a stream of them the lane releases more descriptors
+    // than it has slots. A new descriptor still leaves the last release place to a waiting
+    // reinsertion, which costs the stream some slots.
+    begin
+      int reins_from;
+
+      for (int i = 0; i < 6000; i++) send(72, random_length());
+      for (int i = 0; i < 4000; i++) reins_to_send.push_back(make_reins(make_desc(72, random_length())));
+      reins_percent = 40;
+      cycles(200);
+      reins_from           = reins_entered;
+      throughput_decisions = 0;
+      throughput_on        = 1;
+      cycles(8192);
+      throughput_on = 0;
+      $display("T8 throughput, conforming beside reinsertions: %0d decisions in 4096 slots (%0.2f%%), %0d reinsertions",
+               throughput_decisions, 100.0 * throughput_decisions / 4096.0, reins_entered - reins_from);
+      if (throughput_decisions + reins_entered - reins_from <= 4096) begin
+        fail("no more releases than slots beside reinsertions");
+      end
+      new_to_send.delete();
+      reins_to_send.delete();
+      wait_idle();
+      reins_percent = 100;
+    end
+
+    // throughput, every descriptor deferred once and released at its reinsertion, which needs
+    // one decision for each descriptor
+    begin
+      int reins_from;
+
+      queue_cfg_write(74, (8 << 8), (0 << 3));
+      wait_idle();
+      auto_reins_percent = 100;
+      for (int i = 0; i < 4000; i++) send(74, random_length());
+      cycles(300);
+      reins_from           = reins_entered;
+      throughput_decisions = 0;
+      throughput_on        = 1;
+      cycles(8192);
+      throughput_on = 0;
+      $display("T8 throughput, deferred then reinserted: %0d decisions in 4096 slots (%0.2f%%), %0d reinsertions",
+               throughput_decisions, 100.0 * throughput_decisions / 4096.0, reins_entered - reins_from);
+      if (throughput_decisions + reins_entered - reins_from <= 4096) fail("no more releases than slots");
+      if (reins_entered - reins_from < throughput_decisions - 16) fail("reinsertions fell behind the deferrals");
+      wait_idle();
+      auto_reins_percent = 0;
+    end
 
     // memory test stops issue
     reads_before = cfg_read_count;
@@ -1249,6 +1471,45 @@ module shp_lane_tb;
     $display("T13 tunnel 2047: %0d releases, %0d deferrals, %0d reinsertions", top_tunnel_releases,
              top_tunnel_defers, top_tunnel_reins);
 
+    // reinsertions beside a conforming stream that keeps a new descriptor waiting, with
+    // rel_ready high in every second cycle
+    // In the first variant each release frees its place in an issue cycle, which is also a decide
+    // cycle of the stream, so a new descriptor would take every place if none were left to the
+    // reinsertion. The second frees places in the other cycles, the third at random.
+    queue_cfg_write(72, (31 << 8), 127);
+    wait_idle();
+    for (int variant = 0; variant < 3; variant++) begin
+      int     new_from;
+      int     reins_from;
+      int     wait_from;
+      longint from;
+
+      new_from         = new_count;
+      reins_from       = reins_entries;
+      wait_from        = reins_wait_total;
+      reins_wait_max   = 0;
+      from             = cycle;
+      release_parity   = (variant == 0) ? (slot_parity + 1) % 2 : ((variant == 1) ? slot_parity : -1);
+      release_percent  = (variant == 2) ? 50 : 100;
+      reins_percent    = 20;
+      for (int i = 0; i < 1500; i++) send(72, random_length());
+      for (int i = 0; i < 300; i++) reins_to_send.push_back(make_reins(make_desc(72, random_length())));
+      wait_idle();
+      $display("T14 reinsertions beside conforming descriptors, releases %s: %0d reinsertions, longest wait %0d cycles, mean %0.2f, %0d new in %0d cycles",
+               (variant == 0) ? "in issue cycles" : ((variant == 1) ? "between issue cycles" : "at random"),
+               reins_entries - reins_from, reins_wait_max,
+               real'(reins_wait_total - wait_from) / real'(reins_entries - reins_from), new_count - new_from,
+               cycle - from);
+      if (reins_entries - reins_from != 300) fail("reinsertions lost beside the conforming stream");
+      if (variant < 2 && reins_wait_max > REINS_WAIT_LIMIT) begin
+        fail($sformatf("reinsertion waited %0d cycles at the head of its queue, %0d allowed", reins_wait_max,
+                       REINS_WAIT_LIMIT));
+      end
+    end
+    release_parity  = -1;
+    release_percent = 100;
+    reins_percent   = 100;
+
     // summary
     if (credits_seen != credits_expected) begin
       fail($sformatf("credits %0d, expected %0d", credits_seen, credits_expected));
@@ -1258,7 +1519,8 @@ module shp_lane_tb;
         cover_refresh_forward == 0 || cover_refresh_after == 0 || cover_sweep_forward == 0 ||
         cover_cfg_write_rate == 0 || cover_clamp == 0 || cover_saturate == 0 || cover_calendar_bits == 0 ||
         cover_long_idle == 0 || cover_write_new[1] == 0 || cover_write_new[2] == 0 || cover_write_new_unit == 0 ||
-        cover_write_refresh[1] == 0 || cover_write_refresh[2] == 0) begin
+        cover_write_refresh[1] == 0 || cover_write_refresh[2] == 0 || cover_new_held == 0 || cover_last_left == 0 ||
+        cover_decide_block == 0 || cover_urgent == 0) begin
       fail("coverage hole");
     end
     $display("coverage: d1 %0d d1-unit %0d d2 %0d d2-unit %0d twin %0d same-SRAM %0d cfgw-fwd %0d cfgr-fwd %0d",
@@ -1267,6 +1529,8 @@ module shp_lane_tb;
     $display("coverage: refresh-fwd %0d/%0d sweep-fwd %0d cfgw-rate-unit %0d clamp %0d saturate %0d cal-bits %0d long-idle %0d",
              cover_refresh_forward, cover_refresh_after, cover_sweep_forward, cover_cfg_write_rate, cover_clamp,
              cover_saturate, cover_calendar_bits, cover_long_idle);
+    $display("places: new held for a reinsertion %0d, last place left %0d, reinsertion behind a decision %0d, urgent cycles %0d",
+             cover_new_held, cover_last_left, cover_decide_block, cover_urgent);
     $display("decisions: %0d new, %0d reinsertions, %0d refreshes, %0d sweeps, %0d ring reads, %0d ring writes",
              new_count, reins_count, refresh_count, sweep_count, cfg_read_count, cfg_write_count);
     $display("outputs: %0d releases, %0d deferrals, %0d credits; %0d checks, %0d cycles",
