@@ -71,6 +71,9 @@ BENCHES["calendar"][3].extend([
 # runs for sign-off's surviving mutants, from a second include
 BENCHES["calendar"][3].extend([["+lag_wrap", "+verilator+error+limit+10"], ["+accept_gap"]])
 
+# the lane arbiter's urgent-first rule, from a third include
+BENCHES["calendar"][3].append(["+urgent_first"])
+
 
 def known_miss(name, plusargs):
     return KNOWN_MISSES.get((name, plusargs[0] if plusargs else "default"))

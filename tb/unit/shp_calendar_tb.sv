@@ -49,6 +49,7 @@ module shp_calendar_tb
   logic [LANES-1:0]             ins_valid;
   logic [LANES-1:0][DESC_W-1:0] ins_desc;
   logic [LANES-1:0][29:0]       ins_delay;
+  logic [LANES-1:0]             ins_urgent;
   logic [LANES-1:0]             ins_ready;
   logic [LANES-1:0]             ext_valid;
   logic [DESC_W-1:0]            ext_desc;
@@ -72,6 +73,7 @@ module shp_calendar_tb
     .ins_valid    (ins_valid),
     .ins_desc     (ins_desc),
     .ins_delay    (ins_delay),
+    .ins_urgent   (ins_urgent),
     .ins_ready    (ins_ready),
     .ext_valid    (ext_valid),
     .ext_desc     (ext_desc),
@@ -1107,6 +1109,9 @@ module shp_calendar_tb
     cycles(300);
     findings();
     mutant_runs();
+    if ($test$plusargs("urgent_first")) begin
+      arb_urgent_first();
+    end
 
     if ($test$plusargs("long_deferral")) begin
       long_deferral();
@@ -1508,5 +1513,6 @@ module shp_calendar_tb
 
   `include "shp_calendar_findings.svh"
   `include "shp_calendar_mutants.svh"
+  `include "shp_calendar_arbiter.svh"
 
 endmodule
