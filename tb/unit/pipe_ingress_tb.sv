@@ -78,6 +78,20 @@ module pipe_ingress_tb;
   int       blocked_transfers;
   realtime  last_edge;
 
+  // reservation rule: in use, the descriptor in the input register and, while ready is high, the
+  // one that it can still admit, against 511
+  int       outstanding;
+  int       most_outstanding;
+  int       skid_model;
+  int       counted;
+  bit       room_known;
+  bit       ready_due;
+  bit       in_register;
+  bit       skid_in;
+  int       skid_out;
+  int       ready_rises_at_511;
+  bit       credit_once;
+
   function automatic logic [DESC_W-1:0] make_desc(input bit unserved);
     logic [DESC_W-1:0] d;
     int                tunnel;
@@ -111,6 +125,9 @@ module pipe_ingress_tb;
         head[l] = tail[l];
         held[l] = 0;
       end
+      outstanding    = 0;
+      skid_model     = 0;
+      room_known     = 1'b0;
       model_reserved = 0;
       model_drops    = 0;
       take_pending   = 1'b0;
@@ -137,6 +154,8 @@ module pipe_ingress_tb;
       if (int'(reserved) > most_reserved) begin
         most_reserved = int'(reserved);
       end
+      in_register     = take_pending || drop_pending;
+      skid_in         = take_pending;
       model_reserved += int'(take_pending) - credit_pending;
       credit_pending  = $countones(credit_return);
       model_drops    += int'(drop_pending);
@@ -149,6 +168,23 @@ module pipe_ingress_tb;
         errors++;
       end
 
+      // Ready follows the reservations counted in the last cycle. It must be high when they left
+      // one free with the skid and the input register empty and nothing else holding it.
+      if (room_known && desc_ready && (counted > CAL_ENTRIES - 1)) begin
+        $error("cycle %0d: ready high with %0d reservations counted", cycle, counted);
+        errors++;
+      end
+      if (room_known && ready_due && !desc_ready) begin
+        $error("cycle %0d: ready low with %0d reservations counted and the input idle", cycle, counted);
+        errors++;
+      end
+      if (room_known && ready_due && desc_ready && counted == CAL_ENTRIES - 1) begin
+        ready_rises_at_511++;
+      end
+      counted    = int'(reserved) + int'(in_register) + int'(desc_ready);
+      ready_due  = (counted <= CAL_ENTRIES - 1) && (skid_model == 0) && !in_register && init_done && !bist_active;
+      room_known = 1'b1;
+
       // port transfer
       if (desc_valid && desc_ready) begin
         if (reset_seen || bist_seen || !init_seen) begin
@@ -159,6 +195,14 @@ module pipe_ingress_tb;
           drop_pending = 1'b1;
         end else begin
           accepted++;
+          outstanding++;
+          if (outstanding > most_outstanding) begin
+            most_outstanding = outstanding;
+          end
+          if (outstanding > CAL_ENTRIES) begin
+            $error("cycle %0d: descriptor taken with %0d reservations already in use", cycle, outstanding - 1);
+            errors++;
+          end
           take_pending = 1'b1;
           key           = int'(desc_data[TUNNEL_LSB +: TUNNEL_W]) % LANES;
           key           = (key << 24) | tail[key]++;
@@ -172,8 +216,10 @@ module pipe_ingress_tb;
         $error("cycle %0d: lane valid %b is not one-hot", cycle, lane_valid);
         errors++;
       end
+      skid_out = 0;
       for (int l = 0; l < LANES; l++) begin
         if (lane_valid[l] && lane_ready[l]) begin
+          skid_out++;
           if (head[l] == tail[l]) begin
             $error("cycle %0d: lane %0d got an unexpected descriptor", cycle, l);
             errors++;
@@ -199,6 +245,7 @@ module pipe_ingress_tb;
           held[l]++;
         end
       end
+      skid_model += int'(skid_in) - skid_out;
     end
 
     reset_seen = !rst_n;
@@ -215,10 +262,12 @@ module pipe_ingress_tb;
     for (int l = 0; l < LANES; l++) begin
       lane_ready[l]    = chance(ready_pct);
       credit_return[l] = 1'b0;
-      if (rst_n && (held[l] > 0) && chance(credit_pct)) begin
+      if (rst_n && (held[l] > 0) && (chance(credit_pct) || credit_once)) begin
         credit_return[l] = 1'b1;
+        credit_once      = 1'b0;
         held[l]--;
         returned++;
+        outstanding--;
       end
     end
   end
@@ -249,6 +298,9 @@ module pipe_ingress_tb;
     source_on   = 1'b1;
     errors      = 0;
     least_latency = 1000;
+    most_outstanding   = 0;
+    ready_rises_at_511 = 0;
+    credit_once        = 1'b0;
 
     // reset and sweep: the source keeps offering, nothing may be taken
     run(6);
@@ -306,11 +358,31 @@ module pipe_ingress_tb;
     credit_pct = 0;
     drop_pct   = 0;
     run(800);
-    if ((reserved < 10'(CAL_ENTRIES - 2)) || desc_ready) begin
-      $error("reservations: %0d in use, ready %0b", reserved, desc_ready);
+    if ((reserved != 10'(CAL_ENTRIES)) || desc_ready) begin
+      $error("reservations: %0d in use after a full-rate stream, ready %0b", reserved, desc_ready);
       errors++;
     end
     $display("reservations: %0d in use, ready low", reserved);
+
+    // One return while ready is low and a descriptor waits at the port leaves 511 in use with the
+    // input register empty, so ready must rise and take the 512th, and only that one.
+    for (int turn = 0; turn < 3; turn++) begin
+      int taken_before;
+      int rises_before;
+      run(20);
+      taken_before = accepted;
+      rises_before = ready_rises_at_511;
+      @(negedge clk);
+      credit_once = 1'b1;
+      run(10);
+      if ((accepted != taken_before + 1) || (reserved != 10'(CAL_ENTRIES)) || desc_ready ||
+          (ready_rises_at_511 != rises_before + 1)) begin
+        $error("one return after a pause: %0d taken, %0d in use, ready %0b", accepted - taken_before, reserved,
+               desc_ready);
+        errors++;
+      end
+    end
+    $display("reservations: the 512th taken after a pause, %0d times ready rose with 511 counted", ready_rises_at_511);
     credit_pct = 2;
     run(300);
     credit_pct = 30;
@@ -350,9 +422,10 @@ module pipe_ingress_tb;
       $error("%0d transfers while blocked", blocked_transfers);
       errors++;
     end
-    if ((delivered < 3000) || (dropped < 300) || (most_reserved < CAL_ENTRIES - 2) || (returned < 3000)) begin
-      $error("coverage short: %0d delivered, %0d dropped, %0d most reserved, %0d returned", delivered, dropped,
-             most_reserved, returned);
+    if ((delivered < 3000) || (dropped < 300) || (most_reserved != CAL_ENTRIES) || (most_outstanding != CAL_ENTRIES) ||
+        (returned < 3000) || (ready_rises_at_511 < 3)) begin
+      $error("coverage short: %0d delivered, %0d dropped, %0d most reserved, %0d returned, %0d rises at 511",
+             delivered, dropped, most_reserved, returned, ready_rises_at_511);
       errors++;
     end
     $display("total: %0d delivered, %0d dropped, %0d returned, most reserved %0d", delivered, dropped, returned,
