@@ -36,6 +36,9 @@ BENCHES = {
     "ovl_broadcast": ("ovl_broadcast_tb",
                       PKG + ICG + ["rtl/ovl_pick.sv", "rtl/ovl_broadcast.sv", "tb/unit/ovl_broadcast_tb.sv"],
                       ["-Irtl"], [[]]),
+    "ring_node": ("ring_node_tb",
+                  PKG + ["rtl/sync_2ff.sv", "rtl/ring_node.sv", "tb/unit/ring_node_tb.sv"],
+                  ["--no-sched-zero-delay", "--timescale", "1ps/1ps"], [[], ["+from_acknowledge"]]),
     "ring": ("ring_chain_tb",
              PKG + ["rtl/sync_2ff.sv", "rtl/ring_node.sv", "rtl/pipe_ring_node.sv", "rtl/ring_ctrl.sv",
                     "rtl/mbist_ctrl.sv", "tb/unit/ring_cfg_model.sv", "tb/unit/ring_chain_tb.sv"],
@@ -58,7 +61,10 @@ BENCHES = {
 # runs that fail on the frozen RTL, by bench and first plusarg ("default" for
 # none). Such a run is reported with its log and must keep failing, so that a
 # fix shows up as a failure here.
-KNOWN_MISSES = {}
+KNOWN_MISSES = {
+    ("ring_node", "+from_acknowledge"): "a core reset after the core side's acknowledge and before the ring side "
+                                        "takes it performs the access again after the reset",
+}
 
 # runs for the review of the take race, one for each finding, from an include
 # beside the bench
