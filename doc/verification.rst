@@ -9,14 +9,18 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs nine unit testbenches in Verilator: calendar (eighteen runs), ingress, lane
+``tb/unit/run_units.py`` builds and runs ten unit testbenches in Verilator: calendar (nineteen runs), ingress, lane
 (two seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
-broadcast, release, ring nodes (two seeds), spine and tenant buckets (two seeds and ``ring_pace``). The calendar's
-long deferral run takes about 60 seconds, and its other runs a few seconds each after the build.
+broadcast, release, ring node (two runs), ring nodes (two seeds), spine and tenant buckets (two seeds and
+``ring_pace``). The calendar's long deferral run takes about 60 seconds, and its other runs a few seconds each after
+the build. With the reinsertion, ingress and ring node changes of the Warthog-SHP specification, ``make unit`` passed
+every bench but the listed miss in 2 minutes 36 seconds, pinned to three cores. The top testbench and sign-off were
+not run on that revision.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. No run is listed at present. ``replace_wait``, for finding F1 of the Warthog-SHP
+removed together with the fix. One run is listed at present, the ring node's ``from_acknowledge`` (see the ring
+node bench below). ``replace_wait``, for finding F1 of the Warthog-SHP
 design review, section Review of the take race, was listed until the interface's bound counted the wait behind
 re-placements (see The wait behind re-placements below). Until the calendar kept a raced entry's slot, four calendar
 runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late placement
@@ -37,6 +41,12 @@ insertion offered while stage 1, 2 or 3 is empty must be taken in that cycle, un
 first. Every commit into the next slot to be extracted must take that slot's head from the prefetch flops, and
 every other commit from the SRAM word, the last commit or the held copy. This check reads the calendar's choice of
 source, because the two sources hold the same head at every commit.
+
+Every lane insertion of every run is also checked against the arbiter of the Warthog-SHP specification, section
+Calendar. No lane may be taken while another offering lane has ``ins_urgent`` high, and the lane taken must be the
+first candidate after the last lane taken, the candidates being the urgent offering lanes, or every offering lane when
+none is urgent. A lane that stays a candidate is therefore passed over at most three times in a row, which is checked
+as well. ``ins_urgent`` is low in every run but ``urgent_first``.
 
 The bench also follows every entry of the two stores. A walked descriptor must come from the entry it was written to,
 and no entry may be written while it holds one. Each store's free count must equal 256 less the entries written to it
@@ -89,10 +99,115 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
                    after the catch-up are timed from their offer
 ``accept_gap``     three insertions around each of 192 slot starts, one, a free cycle and two back to back, so that
                    stage 1 is full, stage 2 empty and stage 3 held by a prefetch read (16 times)
+``urgent_first``   urgent flags at random for 20,000 cycles, then four modelled lanes, each issuing every second cycle
+                   into four deferral places, offering each deferral eight cycles after its issue and urgent while all
+                   four places are in use. With 0.99 arrivals a cycle, 40% of them on lane 0, for 30,000 cycles every
+                   lane must keep up with its arrivals to within 100, and with 3,000 waiting in every lane each must
+                   take at least 24% of the insertions in 8,000 cycles
 ================== ================================================================================================
 
-The lane bench checks that every reinsertion is released without touching its bucket, whatever bits 127:99 hold, and
-that reinsertions still reach release while the deferral queue is full.
+In ``urgent_first`` lane 0 took 11,699 of 29,711 insertions (39.4%) with at most 9 descriptors waiting for issue, and
+with every lane full each lane took 1,990 of 7,960. The longest wait of an offer was 42 cycles, on lane 3. Each check
+was seen to fail on an arbiter changed in a copy of the RTL:
+
+======================================== ===========================================================================
+Arbiter                                  Outcome
+======================================== ===========================================================================
+urgent requests ignored (``chosen`` is   17,822 lanes taken ahead of an urgent lane, the first at cycle 302. Lane 0
+``request``)                             took 10,750 insertions for 11,754 arrivals, with 1,001 waiting for issue
+fixed priority (``grant`` is             15,391 takes out of round robin order, an urgent lane passed over up to
+``lower_first``)                         5,991 times in a row, and with every lane full lanes 2 and 3 took 1,457 and
+                                         434 of 7,891 insertions
+======================================== ===========================================================================
+
+The lane bench follows the release and deferral places of the Warthog-SHP specification, section Lane (Reinsertion
+and Deferral room). A new descriptor reserves one place in each queue of four at issue, and its decide stage hands
+back the one that its outcome does not use. A reinsertion takes a release place as it enters the release queue, which
+the bench sees at that queue's write port. The places are replayed two cycles late, once the multiply stage has shown
+every issue, and in every cycle:
+
+* a new descriptor is issued only with a release and a deferral place, and not into the last release place while a
+  reinsertion waits;
+* a reinsertion never enters the release queue in the decide cycle of a new descriptor, and enters in every other
+  cycle in which it waits with a place free, outside the memory test;
+* an issue slot that no ring access, refresh or sweep takes goes to a waiting new descriptor that has room, and no
+  decision of any other kind is seen;
+* ``defer_urgent`` is high exactly while all four deferral places are in use;
+* a reinsertion that waits when a new descriptor is issued enters the release queue before that descriptor's
+  decision, the order of the Warthog-SHP interface, section Order.
+
+Releases are matched at the port by bit 99, reinsertions and conforming decisions each in their own order. Every
+reinsertion is released without touching its bucket, whatever bits 127:99 hold, and reinsertions still reach release
+while the deferral queue is full. The throughput runs count new decisions in a window of 4,096 slots:
+
+========================================================= ========================== ==========================
+Stream                                                    Seed 1                     Seed 2
+========================================================= ========================== ==========================
+all conforming                                            4,088 decisions            4,088 decisions
+conforming, beside reinsertions offered in 40% of cycles  3,379 and 3,115 reinserted  3,400 and 3,125 reinserted
+every descriptor deferred once and reinserted             3,852 and 3,857 reinserted  3,852 and 3,856 reinserted
+========================================================= ========================== ==========================
+
+The first must reach 4,080 decisions. The other two must release more descriptors than the lane has slots, which a
+lane that spends a slot on each reinsertion cannot. A new descriptor leaves the last release place to a waiting
+reinsertion, which costs the conforming stream some slots.
+
+T14 sends 1,500 conforming descriptors and 300 reinsertions with ``rel_ready`` high in every second cycle: first in
+the cycles that free a place in an issue slot, where a new descriptor would take every freed place if it left none,
+then in the other cycles, then at random in half of the cycles. In the first two a reinsertion must enter within 3
+cycles of reaching the head of its queue. A place is freed within two cycles, because at most three places are
+reservations in flight, and decides fall in alternate cycles. The longest waits were 2 and 1 cycles, and 5 and 7 at
+random (seeds 1 and 2). Each check was seen to fail on seed 1, on the lane of commit 36110e8, which still decided
+reinsertions (with the ``defer_urgent`` connection removed from a copy of the bench), or with one line changed in a
+copy of the RTL:
+
+============================================= =================================================================
+Lane                                          First error
+============================================= =================================================================
+commit 36110e8                                issue slot taken by a decision of kind 1 (cycle 1,427). With the
+                                              error limit raised, both reinsertion throughput runs fail (1,031 and
+                                              3,057, 2,043 and 2,045 releases) and T14 waits 5 cycles
+new descriptors held back in a cycle in       issue slot left empty with a new descriptor waiting (cycle 13,555)
+which a reinsertion enters
+reinsertion taken in a decide cycle           reinsertion entered the release queue in the decide cycle of a new
+                                              descriptor (cycle 13,415), then conforming releases out of order. The
+                                              lane's own assertion stops the run unless the error limit is raised
+last release place not left to a waiting      new descriptor issued into the last release place, 3 in use, while a
+reinsertion                                   reinsertion waited (cycle 13,423)
+reinsertion taken only while no new           reinsertion waited with 1 of 4 release places in use (cycle 1,630),
+descriptor waits                              new descriptor decided ahead of a reinsertion that waited at its issue
+                                              (1,634). With the error limit raised, T14 waits 3,002 and 3,996 cycles
+``defer_urgent`` tied low                     ``defer_urgent`` 0 with 4 of 4 deferral places in use (cycle 1,606)
+============================================= =================================================================
+
+The ingress bench predicts ``desc_ready`` from the reservation rule of the Warthog-SHP specification, section Ingress.
+From ``reserved``, its own record of the input register and ``desc_ready``, ready must be low in the next cycle when
+these count 512, and high when they leave one free with the skid buffer and the input register empty, the sweep done and
+no memory test. A transfer that would hold a 513th reservation fails. A full-rate stream without returns must stop at
+exactly 512 in use, and then three single returns, each with a descriptor waiting at the port, must each let exactly the
+512th in, with ready rising at 511 counted. On the ingress of commit 36110e8, which required two free reservations
+whatever ready was, the run fails 170 times with ``ready low with 511 reservations counted and the input idle`` and at
+all three returns. With ready left out of the count in a copy of the RTL, the full-rate stream takes a 513th reservation
+(``descriptor taken with 512 reservations already in use``).
+
+The ring node bench runs one ``ring_node`` with ``ring_clk`` at 10 ns and ``core_clk`` near 0.833 ns with a slow drift,
+and counts every access started and every access performed (``acc_done`` taken with ``acc_valid``) on the core side.
+Address, data and kind must hold while ``acc_valid`` is high. A core reset of 8 edges starts at each core cycle from the
+core's acknowledge to past the last response flit (111 trials), and one of 150 edges at every fifth (23). The ring edge
+that takes the acknowledge is found from the first response flit. Each reset from that edge on, 87 during the response
+and 13 after it, must leave the access started and performed exactly once, with one correct response and no start in the
+next 60 ring cycles (Warthog-SHP specification, section Register ring). A reset while the request waits for the core
+side (7, two of them with the request arriving during a reset of 200 edges) or while the core side holds the access in
+progress (36) must see it performed exactly once, after the reset (Warthog-SHP interface, section Resets and modes). On
+the ring node of commit 36110e8, which held the request through the response, 64 of the resets from the take on start
+the access a second time. A core reset that raises the acknowledge instead of clearing it, in a copy of the RTL, loses
+27 of the 43 held accesses.
+
+A reset after the core's acknowledge and before the ring side takes it finds the request still high, and the access is
+performed again after the reset. In the default run 21 of the 34 resets in that window did so, every reset of 8 edges
+from 0 to 19 core cycles after the acknowledge and one of 150 edges at 0. The run ``from_acknowledge`` counts them as
+errors and is listed as a known miss. The specification's Register ring section promises only that a reset during the
+response cannot start the access again.
 
 The tenant buckets bench opens a configuration access when ``cfg_req`` rises. The addressed bank must take exactly one
 configuration slot for it, of the addressed word, before the access's only acknowledge, and a slot or an acknowledge
@@ -410,9 +525,10 @@ copies ``rtl/`` under ``build/``, makes the change in the text of the named line
 copy and requires the run named for it to end in a failed check. The target fails on an edit whose text is not found
 exactly once and on its line, on a failed build, on a passing run and on a run that ends without a failed check. In
 the copy of top 101 the change sits behind a parameter that only store 0's instance sets. ``make
-unit-mutant-catches-fails`` shows the target reporting top 12 alive under ``phase_sweep``. On this revision the target
-took 1 minute 44 seconds and 1 minute 56 seconds in two runs at three threads, and its failing case 27 and 29 seconds.
-Both are part of ``make ci``:
+unit-mutant-catches-fails`` shows the target reporting top 12 alive under ``phase_sweep``. The calendar's ``ins_urgent``
+port moved the edited lines of top 95, partition 90 and top 101 to 99, 146 and 539, and the edits are otherwise
+unchanged. On this revision the target took 1 minute 36 seconds and 1 minute 56 seconds in two runs at three threads,
+and its failing case 30 seconds. Both are part of ``make ci``:
 
 ============ ================ ==================================================================================
 Mutant       Run              First error
@@ -423,9 +539,9 @@ top 101      ``late_behind``  store 0 counts 191 free entries, 255 are free
 partition 90 ``accept_gap``   insertion offered with stage 2 empty not taken, lag 0 slots
 ============ ================ ==================================================================================
 
-Each of the four copies was also run by hand through all eighteen calendar runs. Top 12 fails only ``forced_lag``,
-top 95 fails ``lag_wrap`` and the default run, top 101 fails every run, and partition 90 fails ``accept_gap`` and the
-default run.
+Before ``urgent_first`` was added, each of the four copies was also run by hand through all eighteen calendar runs.
+Top 12 fails only ``forced_lag``, top 95 fails ``lag_wrap`` and the default run, top 101 fails every run, and
+partition 90 fails ``accept_gap`` and the default run.
 
 The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
 takes at most twelve runs.
@@ -556,3 +672,15 @@ Known weaknesses
   the bound stretches an access in the bench, not in the design.
 * The pass-through check finds the scan pins by name and runs on the final top only. Its walk never ended on another
   pipe's pass-through pin, so the branch that accepts one is exercised only with the pin handed to it as an endpoint.
+* The lane bench sees a reinsertion enter the release queue at that queue's write port inside the lane, so a renamed
+  signal breaks its build. The calendar bench drives ``ins_urgent`` from a model of the lanes' deferral places, and
+  the lane bench checks ``defer_urgent`` against the same rule, but no unit bench runs a lane and the calendar
+  together.
+* A lane offered more than it can carry loses slots to the reinsertion's release place: 94% of its slots with every
+  descriptor deferred and reinserted, and 82.5% beside reinsertions offered in 40% of cycles. The Warthog-SHP
+  specification, section Throughput, needs half of them.
+* A core reset after the core side's acknowledge and before the ring side takes it, about 1.6 ring cycles at 10 ns,
+  performs the access again after the reset (the ring node's ``from_acknowledge``, a known miss). A memory test start
+  repeated that way would run the test again. No bench runs that case.
+* The ingress bench requires ready to rise only with the skid buffer and the input register empty. Elsewhere it checks
+  only that ready is low when the reservations counted reach 512.
