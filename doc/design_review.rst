@@ -492,3 +492,79 @@ fault was in the text, the specification was corrected from the RTL. The finding
      - minor
      - As F5.
      - calendar unit run ``commit_take``
+
+Review of the reinsertion path
+------------------------------
+
+The lanes were changed so that a reinsertion takes no decision slot and enters its lane's release queue in any cycle
+in which the decide stage does not write it, the calendar's arbiter was given a priority for lanes whose deferral room
+is used up, the reservation rule of ``desc_ready`` was changed so that the 512th reservation can be taken after a pause,
+and the ring node's ring side was changed to drop its request as it takes the acknowledge. The changed specification
+was reviewed against the requirements and the Warthog-SHP interface alone, without the RTL, and the throughput
+derivation was recomputed. Each finding was then settled against the RTL and the testbenches: the arbiter's and the
+ring node's were confirmed and led to RTL changes, the others were faults of the text, which was corrected. The review
+found no deadlock between release places, deferral places and reservations, and confirmed the budgets of 1.996
+decisions and 0.996 insertions a cycle and the 516 cycles that the reservations cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The text did not say where a reservation is taken. Read as taken at steering behind the skid buffer, a
+       descriptor waiting in the skid is counted nowhere, and with 511 in use and lane 0's new queue full, two
+       descriptors enter and take reservations 512 and 513. The 513th deferral then waits at the commit for an entry
+       that only a take can free, and no slot is taken while it waits. Refuted for the RTL: the reservation is taken
+       as the descriptor leaves the input register for the skid.
+     - minor
+     - The specification's Calendar reservations section says where the reservation is taken and why an extra one
+       would stop the calendar.
+     - ingress unit bench (no transfer takes a 513th reservation, a full-rate stream stops at 512); testbench run
+       ``fill`` with ``+last_reservation``
+   * - H2
+     - The urgent-first arbiter starves a light lane. With lanes 0 to 2 backlogged, the lane served least recently
+       is always out of deferral room again, so the urgent group is never empty, and a single deferral of lane 3 waits
+       until a refresh or ring slot happens to cost a heavy lane its issue. The wait is unbounded and adds to the
+       deferral's lateness.
+     - serious
+     - A request passed over by 16 grants is served first, ahead of the urgent lanes, so a deferral waits at the
+       arbiter for at most 19 grants. A threshold of four grants cost 3 to 4 releases in 1,000 cycles with the tunnels
+       in random order.
+     - calendar unit run ``urgent_first`` and the arbiter check in every calendar run; ``make throughput``
+   * - H3
+     - A core reset in the cycles after the core side raises its acknowledge cuts it to a pulse. The ring side can
+       still take it and answer, while the core side, out of reset with the request still high, takes the answered
+       request again and performs it after the sweep, so a memory test start runs twice. The ring node bench
+       repeated the access in 21 of 34 resets in that window with the request dropped at the acknowledge alone.
+     - serious
+     - The acknowledge falls only with the request and is not cleared by a core reset, and the request's synchronizer
+       has no core reset. A request without an acknowledge at the reset is still served after it.
+     - ring node unit bench (a core reset at every phase from the acknowledge to the last response flit, and while a
+       request waits or is in progress); testbench run ``bist`` with ``+answered_reset``
+   * - H4
+     - A ring reset under a configuration access that waits for the sweep would leave the core side to read the
+       address and data after the ring side has cleared them. Refuted for the RTL: the core side copies the
+       operation, address and data into its own registers when it takes the request.
+     - minor
+     - The specification's Register ring section says so.
+     - testbench run ``ring_reset``; ring chain unit bench
+   * - H5
+     - The residence budget gave 478 cycles as if it were a bound. Newest-first lists put the entry with the longest
+       wait for its slot last in its walk, 573 cycles from stage 0 at a delay of 5 units, and with the calendar as the
+       limit the full queues ahead of it add their places.
+     - minor
+     - The specification states the budget as a mean that counts the places ahead of the calendar, about 492 cycles
+       at 5 units against the 516 that the reservations cover.
+     - ``make throughput`` (delays of 2 to 5 units)
+   * - H6
+     - Wording. The reservations text still spoke of a second decision, the stage table sent conforming descriptors
+       to release from the write stage, the interface's order row said the reinsertion is decided first, the
+       reinsertion queue was not defined, and the reuse of a deferral place freed by a take was not stated.
+     - minor
+     - Each was corrected from the RTL.
+     - read again after the change

@@ -18,7 +18,7 @@ Sizes
 ================================ ============= =========================================================================
 Quantity                         Value         Derivation
 ================================ ============= =========================================================================
-Lanes a pipe (``LANES``)         4             two decisions a cycle, twice the one decision that a descriptor needs
+Lanes a pipe (``LANES``)         4             two decisions a cycle against the one a cycle that descriptors need
 Endpoints a lane                 512           2,048 tunnels over four lanes
 Time unit                        64 cycles     53.3 ns; a refill between two decisions of one lane is 0 or 1 unit
 Stamp                            14 bits       wraps after 16,384 units (874 us)
@@ -66,7 +66,7 @@ skid buffer behind the input register can take two more descriptors, the sweep i
 and a calendar reservation is free. The reservations count the descriptor in the input register and, while
 ``desc_ready`` is high, the one that it can still admit, so the 512th reservation is taken as soon as it is free. A
 descriptor whose tunnel is 512 x ``LANES`` or more is dropped and counted. Any
-other takes one reservation and enters the new queue of lane ``tunnel % LANES``.
+other takes one reservation and enters the new queue of lane ``tunnel % LANES``, four places a lane.
 
 Calendar reservations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -123,15 +123,16 @@ Refill rounding. Each update adds ``floor(elapsed x rate)`` tokens and drops the
 therefore earns one token a unit less than its rate at most, which is 2.34 Mb/s.
 
 Reinsertion. A descriptor that the calendar hands back is due, because the calendar keeps every entry until its last
-lap. The lane releases it and hands its reservation back, and its bucket is not touched, so it needs no decision. It
-enters the lane's release queue in any cycle in which the decide stage does not write that queue. A new descriptor
+lap. It waits in the lane's reinsertion queue of two places. The lane releases it and hands its reservation back, and
+its bucket is not touched, so it needs no decision. It enters the lane's release queue in any cycle in which the decide stage does not write that queue. A new descriptor
 reserves a release place at issue, because its outcome is known only at the decide stage, and while a reinsertion waits
 it is issued only if it leaves a place for the reinsertion.
 
 Deferral room. A new descriptor also reserves a place in the lane's deferral queue of four at issue, and the decide
-stage hands back the place that a conforming descriptor does not use. From issue until the calendar takes a deferral
-is at least eight cycles, so a lane that issues every second cycle needs its four places to turn over without a wait.
-A lane whose places are all in use asks the calendar's arbiter with priority.
+stage hands back the place that a conforming descriptor does not use. A place taken at issue is free again eight cycles
+later at the earliest, in the cycle after the calendar takes the deferral, so the four places let a lane issue every
+second cycle only while the calendar takes each deferral without a wait. A lane whose places are all in use asks the
+calendar's arbiter with priority (see Calendar).
 
 Ring access. A write of an endpoint's configuration replaces rate and burst and sets the tokens to the burst and the
 stamp to the present time. A read returns the record as the decisions before it left it. Both take one slot.
@@ -340,7 +341,7 @@ one, so the upstream queues stay full and ``desc_ready`` falls in about 0.4% of 
 with more than its share of the descriptors uses up its deferral room first and is then served first, so it is not
 held to a quarter of the insertions. The walk reads one entry a cycle against 0.992 needed and stops only when the
 output queue is full, behind a lane whose reinsertion queue is full, and a lane takes a reinsertion in every cycle in
-which its decide stage writes no release.
+which its decide stage writes no release and its release queue has a place.
 
 A deferred descriptor holds its reservation from the input register until its release, so the 512 reservations cover
 a mean residence of 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits 64 ``d`` cycles and
