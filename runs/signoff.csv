@@ -1,16 +1,16 @@
 name,figure,value
 shp_pipe,bench_bank_release_per_kcycle,999
 shp_pipe,bench_conform_latency_cycles,12
-shp_pipe,bench_cycles,19873
+shp_pipe,bench_cycles,56614
 shp_pipe,bench_flip_release_per_kcycle,1000
-shp_pipe,bench_long_deferral_margin_cycles,235
+shp_pipe,bench_long_deferral_margin_cycles,139
 shp_pipe,bench_long_deferral_max_laps,3.1
-shp_pipe,bench_measure_end_ns,16109
-shp_pipe,bench_measure_start_ns,9444.1
+shp_pipe,bench_measure_end_ns,46569.3
+shp_pipe,bench_measure_start_ns,21578.4
 shp_pipe,bench_release_per_kcycle,996.2
-shp_pipe,bench_shaped_gbps,99.75
+shp_pipe,bench_shaped_gbps,99.975
 shp_pipe,bench_virus_deferred_once_pct,100
-shp_pipe,bench_virus_desc_toggle_pct,76.64
+shp_pipe,bench_virus_desc_toggle_pct,76.75
 shp_pipe,bench_virus_release_per_kcycle,996.2
 shp_pipe,cell_area_um2,12415.5
 shp_pipe,core_area_um2,32265.4
@@ -22,7 +22,7 @@ shp_pipe,max_delays_ns,0.833
 shp_pipe,period_ns,0.833
 shp_pipe,power_mw,91.4437
 shp_pipe,setup_slack_ns,0.034584
-shp_pipe,synth_cells,66949
+shp_pipe,synth_cells,65391
 shp_pipe,timed_endpoints,103194
 shp_pipe,wire_length_um,551325
 shp_top,bench_bank_release_per_kcycle,999
