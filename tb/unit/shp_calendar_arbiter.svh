@@ -1,19 +1,24 @@
   // lane arbiter checks and the urgent_first run, included into shp_calendar_tb
 
+  localparam int ARB_AGE   = 16;
+  localparam int ARB_BOUND = 19;
+
   // urgency: 0 held low, 1 random, 2 from each lane's deferral room
   int      arb_mode;
   int      arb_urgent_percent;
   int      arb_last;
-  int      arb_urgent_skips [LANES];
-  int      arb_plain_skips [LANES];
-  int      arb_urgent_skips_max;
-  int      arb_plain_skips_max;
   longint  arb_offered_from [LANES];
   longint  arb_wait_max [LANES];
   int      arb_taken [LANES];
   int      arb_urgent_jumps;
   int      arb_urgent_rounds;
   int      arb_plain_rounds;
+
+  // grants that passed over each waiting lane, counted from the ports
+  int      arb_passed [LANES];
+  int      arb_passed_max;
+  int      arb_aged_takes;
+  int      arb_aged_jumps;
 
   // lane model: descriptors waiting for issue and deferral places in use
   longint  arb_backlog [LANES];
@@ -28,19 +33,19 @@
     arb_mode = 0;
     arb_urgent_percent = 30;
     arb_last = -1;
-    arb_urgent_skips_max = 0;
-    arb_plain_skips_max = 0;
     arb_urgent_jumps = 0;
     arb_urgent_rounds = 0;
     arb_plain_rounds = 0;
+    arb_passed_max = 0;
+    arb_aged_takes = 0;
+    arb_aged_jumps = 0;
     arb_arrivals_on = 1'b0;
     arb_arrival_rate = 0;
     for (int l = 0; l < LANES; l++) begin
-      arb_urgent_skips[l] = 0;
-      arb_plain_skips[l] = 0;
       arb_offered_from[l] = -1;
       arb_wait_max[l] = 0;
       arb_taken[l] = 0;
+      arb_passed[l] = 0;
       arb_backlog[l] = 0;
       arb_places[l] = 0;
       arb_backlog_max[l] = 0;
@@ -58,11 +63,12 @@
     return -1;
   endfunction
 
-  // Urgent requests are served first, round robin among themselves, and the rest round robin
-  // after them. Both rounds move one pointer, the last lane taken, so a lane that stays a
-  // candidate of one round sees at most LANES - 1 other lanes taken ahead of it.
+  // Lanes passed over by 16 grants go first, then the urgent lanes, then the rest, each group round robin from
+  // the last lane taken. A pass is counted only in a cycle that takes a lane, as the arbiter counts it, and a
+  // lane that offers nothing in such a cycle starts again from zero.
   always @(posedge clk) begin
     logic [LANES-1:0] taken;
+    logic [LANES-1:0] aged;
     logic [LANES-1:0] urgent;
     logic [LANES-1:0] candidates;
     int               lane;
@@ -71,14 +77,16 @@
     if (!rst_n) begin
       arb_last = -1;
       for (int l = 0; l < LANES; l++) begin
-        arb_urgent_skips[l] = 0;
-        arb_plain_skips[l] = 0;
+        arb_passed[l] = 0;
         arb_offered_from[l] = -1;
       end
     end else begin
-      taken      = ins_valid & ins_ready;
-      urgent     = ins_valid & ins_urgent;
-      candidates = (urgent != '0) ? urgent : ins_valid;
+      taken  = ins_valid & ins_ready;
+      urgent = ins_valid & ins_urgent;
+      for (int l = 0; l < LANES; l++) begin
+        aged[l] = ins_valid[l] && (arb_passed[l] >= ARB_AGE);
+      end
+      candidates = (aged != '0) ? aged : (urgent != '0) ? urgent : ins_valid;
       for (int l = 0; l < LANES; l++) begin
         if (ins_valid[l] && arb_offered_from[l] < 0) begin
           arb_offered_from[l] = wall;
@@ -87,7 +95,9 @@
       if ($countones(taken) == 1) begin
         lane = $clog2(int'(taken));
         checks++;
-        if (urgent != '0 && !urgent[lane]) begin
+        if (aged != '0 && !aged[lane]) begin
+          fail($sformatf("lane %0d taken ahead of lanes %b passed over by %0d grants", lane, aged, ARB_AGE));
+        end else if (urgent != '0 && !urgent[lane] && aged == '0) begin
           fail($sformatf("lane %0d taken ahead of urgent lanes %b", lane, urgent));
         end else if (arb_last >= 0) begin
           expected = arb_next(candidates, arb_last);
@@ -96,7 +106,12 @@
                            candidates, expected));
           end
         end
-        if (urgent != '0) begin
+        if (aged != '0) begin
+          arb_aged_takes++;
+          if ((urgent & ~aged) != '0) begin
+            arb_aged_jumps++;
+          end
+        end else if (urgent != '0) begin
           arb_urgent_rounds++;
           if (arb_last >= 0 && arb_next(ins_valid, arb_last) != lane) begin
             arb_urgent_jumps++;
@@ -107,25 +122,13 @@
 
         for (int l = 0; l < LANES; l++) begin
           if (l == lane || !ins_valid[l]) begin
-            arb_urgent_skips[l] = 0;
-            arb_plain_skips[l] = 0;
-          end else if (urgent[l]) begin
-            arb_urgent_skips[l]++;
-            arb_plain_skips[l] = 0;
-          end else if (urgent == '0) begin
-            arb_plain_skips[l]++;
-            arb_urgent_skips[l] = 0;
+            arb_passed[l] = 0;
           end else begin
-            arb_urgent_skips[l] = 0;
-            arb_plain_skips[l] = 0;
-          end
-          if (arb_urgent_skips[l] > arb_urgent_skips_max) arb_urgent_skips_max = arb_urgent_skips[l];
-          if (arb_plain_skips[l] > arb_plain_skips_max) arb_plain_skips_max = arb_plain_skips[l];
-          if (arb_urgent_skips[l] >= LANES) begin
-            fail($sformatf("urgent lane %0d passed over %0d times in a row", l, arb_urgent_skips[l]));
-          end
-          if (arb_plain_skips[l] >= LANES) begin
-            fail($sformatf("lane %0d passed over %0d times in a row with no lane urgent", l, arb_plain_skips[l]));
+            arb_passed[l]++;
+            if (arb_passed[l] > arb_passed_max) arb_passed_max = arb_passed[l];
+            if (arb_passed[l] == ARB_BOUND + 1) begin
+              fail($sformatf("lane %0d passed over by %0d grants, %0d allowed", l, arb_passed[l], ARB_BOUND));
+            end
           end
         end
 
@@ -194,6 +197,12 @@
              arb_backlog_max[3]);
   endtask
 
+  task automatic arb_passes_report(string name);
+    $display("%s: %0d rounds with an urgent lane, %0d of them ahead of plain round robin, %0d rounds without; %0d takes of a lane passed over by %0d grants, %0d of them ahead of an urgent lane; at most %0d grants passed over a waiting lane",
+             name, arb_urgent_rounds, arb_urgent_jumps, arb_plain_rounds, arb_aged_takes, ARB_AGE, arb_aged_jumps,
+             arb_passed_max);
+  endtask
+
   // Arrivals at the given rate in 1,000 and shares in percent, or a backlog preloaded in every
   // lane, for the given cycles. With arrivals below the calendar's 0.996 a cycle every lane must
   // keep up with its own, within 100 descriptors, and with every lane full each must have a fair
@@ -259,8 +268,6 @@
 
     drain(2 * LAP, "urgent first");
     report("urgent first", from);
-    $display("urgent first: %0d rounds with an urgent lane, %0d of them ahead of plain round robin, %0d rounds without; at most %0d and %0d lanes taken ahead of a waiting urgent and plain candidate",
-             arb_urgent_rounds, arb_urgent_jumps, arb_plain_rounds, arb_urgent_skips_max, arb_plain_skips_max);
-    finish_bench(arb_urgent_jumps >= 1000 && arb_plain_rounds >= 1000 && arb_urgent_skips_max == LANES - 1 &&
-                 arb_plain_skips_max == LANES - 1);
+    arb_passes_report("urgent first");
+    finish_bench(arb_urgent_jumps >= 1000 && arb_plain_rounds >= 1000 && arb_aged_jumps >= 100);
   endtask
