@@ -77,8 +77,8 @@ BENCHES["calendar"][3].extend([
 # runs for sign-off's surviving mutants, from a second include
 BENCHES["calendar"][3].extend([["+lag_wrap", "+verilator+error+limit+10"], ["+accept_gap"]])
 
-# the lane arbiter's urgent-first rule, from a third include
-BENCHES["calendar"][3].append(["+urgent_first"])
+# the lane arbiter's order and its bound on a lane passed over, from a third include
+BENCHES["calendar"][3].extend([["+urgent_first"], ["+aged_lanes"]])
 
 
 def known_miss(name, plusargs):

@@ -1,12 +1,13 @@
-  // lane arbiter checks and the urgent_first run, included into shp_calendar_tb
+  // lane arbiter checks and the urgent_first and aged_lanes runs, included into shp_calendar_tb
 
   localparam int ARB_AGE   = 16;
   localparam int ARB_BOUND = 19;
 
-  // urgency: 0 held low, 1 random, 2 from each lane's deferral room
+  // urgency: 0 held low, 1 random, 2 from each lane's deferral room, 3 held high on the lanes of arb_steady
   int      arb_mode;
   int      arb_urgent_percent;
   int      arb_last;
+  logic [LANES-1:0] arb_steady;
   longint  arb_offered_from [LANES];
   longint  arb_wait_max [LANES];
   int      arb_taken [LANES];
@@ -16,6 +17,7 @@
 
   // grants that passed over each waiting lane, counted from the ports
   int      arb_passed [LANES];
+  int      arb_passed_at_take [LANES];
   int      arb_passed_max;
   int      arb_aged_takes;
   int      arb_aged_jumps;
@@ -33,6 +35,7 @@
     arb_mode = 0;
     arb_urgent_percent = 30;
     arb_last = -1;
+    arb_steady = '0;
     arb_urgent_jumps = 0;
     arb_urgent_rounds = 0;
     arb_plain_rounds = 0;
@@ -46,6 +49,7 @@
       arb_wait_max[l] = 0;
       arb_taken[l] = 0;
       arb_passed[l] = 0;
+      arb_passed_at_take[l] = 0;
       arb_backlog[l] = 0;
       arb_places[l] = 0;
       arb_backlog_max[l] = 0;
@@ -120,6 +124,7 @@
           arb_plain_rounds++;
         end
 
+        arb_passed_at_take[lane] = arb_passed[lane];
         for (int l = 0; l < LANES; l++) begin
           if (l == lane || !ins_valid[l]) begin
             arb_passed[l] = 0;
@@ -176,6 +181,7 @@
       case (arb_mode)
         1:       ins_urgent[l] = int'($urandom % 100) < arb_urgent_percent;
         2:       ins_urgent[l] = (arb_places[l] == 4);
+        3:       ins_urgent[l] = arb_steady[l];
         default: ins_urgent[l] = 1'b0;
       endcase
     end
@@ -270,4 +276,92 @@
     report("urgent first", from);
     arb_passes_report("urgent first");
     finish_bench(arb_urgent_jumps >= 1000 && arb_plain_rounds >= 1000 && arb_aged_jumps >= 100);
+  endtask
+
+  task automatic arb_feed_steady();
+    for (int l = 0; l < LANES; l++) begin
+      if (arb_steady[l] && lane_queue[l].size() < 2) begin
+        queue_item(l, 1 + longint'($urandom % 4), wall);
+      end
+    end
+  endtask
+
+  // One to three lanes stay urgent and always offer, while each other lane offers one deferral that is not urgent.
+  // Such a deferral can be taken only once it is aged, so it waits 16 grants and then for the aged lanes ahead of it.
+  task automatic arb_aged_lanes();
+    int               from;
+    int               checked;
+    int               group_checked;
+    int               longest [LANES];
+    int               taken_before [LANES];
+    logic [LANES-1:0] single;
+    logic [LANES-1:0] waiting;
+    longint           start;
+    late_limit = 2 * SLOT_CYCLES;
+    from = extracted_count;
+    checked = 0;
+    arb_mode = 3;
+
+    for (int urgent_lanes = LANES - 1; urgent_lanes >= 1; urgent_lanes--) begin
+      longest[urgent_lanes] = 0;
+      group_checked = checked;
+      for (int trial = 0; trial < 16; trial++) begin
+        arb_steady = '0;
+        for (int k = 0; k < urgent_lanes; k++) begin
+          arb_steady[(trial + k) % LANES] = 1'b1;
+        end
+        single = ~arb_steady;
+
+        // urgent traffic first, so that the round robin stands at another lane in each trial
+        for (int turn = 0; turn <= trial % 8 + 2; turn++) begin
+          arb_feed_steady();
+          @(posedge clk);
+        end
+
+        for (int l = 0; l < LANES; l++) begin
+          taken_before[l] = arb_taken[l];
+          if (single[l]) begin
+            queue_item(l, 1 + longint'($urandom % 4), wall);
+          end
+        end
+        waiting = single;
+        start = wall;
+        while (waiting != '0 && wall - start < 200) begin
+          arb_feed_steady();
+          @(posedge clk);
+          for (int l = 0; l < LANES; l++) begin
+            if (waiting[l] && arb_taken[l] != taken_before[l]) begin
+              waiting[l] = 1'b0;
+              checked++;
+              if (arb_passed_at_take[l] > longest[urgent_lanes]) longest[urgent_lanes] = arb_passed_at_take[l];
+              if (arb_passed_at_take[l] > ARB_BOUND) begin
+                fail($sformatf("aged lanes: lane %0d taken after %0d grants beside urgent lanes %b, %0d allowed", l,
+                               arb_passed_at_take[l], arb_steady, ARB_BOUND));
+              end
+            end
+          end
+        end
+        checks++;
+        if (waiting != '0) begin
+          fail($sformatf("aged lanes: lanes %b not taken in 200 cycles beside urgent lanes %b", waiting, arb_steady));
+        end
+
+        arb_steady = '0;
+        for (int l = 0; l < LANES; l++) begin
+          lane_queue[l].delete();
+        end
+        while (shown_valid.sum() with (int'(item)) != 0) begin
+          @(posedge clk);
+        end
+        cycles(16);
+      end
+      $display("aged lanes: beside %0d urgent lanes %0d single deferrals taken, the last after %0d grants",
+               urgent_lanes, checked - group_checked, longest[urgent_lanes]);
+    end
+    arb_mode = 0;
+
+    drain(2 * LAP, "aged lanes");
+    report("aged lanes", from);
+    arb_passes_report("aged lanes");
+    finish_bench(checked == 16 * (1 + 2 + 3) && longest[LANES - 1] >= ARB_AGE && longest[1] >= ARB_AGE + 2);
   endtask

@@ -1112,6 +1112,9 @@ module shp_calendar_tb
     if ($test$plusargs("urgent_first")) begin
       arb_urgent_first();
     end
+    if ($test$plusargs("aged_lanes")) begin
+      arb_aged_lanes();
+    end
 
     if ($test$plusargs("long_deferral")) begin
       long_deferral();
