@@ -235,8 +235,9 @@ module ring_node_tb;
 
   // A core reset that starts after the core's acknowledge. From the ring edge that takes the
   // acknowledge the request is low, so the access must not start again. Before that edge the
-  // ring side still holds the request, and the access is performed again after the reset,
-  // which only the run from_acknowledge counts as an error.
+  // request is still high, and the acknowledge, which a core reset leaves set, must keep the
+  // access from starting again. The run from_acknowledge fails on a second access there, and
+  // the default run only counts it.
   task automatic response_phase(input int offset, input int edges, input logic write);
     logic [15:0] address;
     logic [63:0] data;

@@ -61,10 +61,7 @@ BENCHES = {
 # runs that fail on the frozen RTL, by bench and first plusarg ("default" for
 # none). Such a run is reported with its log and must keep failing, so that a
 # fix shows up as a failure here.
-KNOWN_MISSES = {
-    ("ring_node", "+from_acknowledge"): "a core reset after the core side's acknowledge and before the ring side "
-                                        "takes it performs the access again after the reset",
-}
+KNOWN_MISSES = {}
 
 # runs for the review of the take race, one for each finding, from an include
 # beside the bench
