@@ -9,22 +9,22 @@ the bench's own arithmetic both come from the specification.
 Unit testbenches
 ----------------
 
-``tb/unit/run_units.py`` builds and runs ten unit testbenches in Verilator: calendar (nineteen runs), ingress, lane
+``tb/unit/run_units.py`` builds and runs ten unit testbenches in Verilator: calendar (twenty runs), ingress, lane
 (two seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring node (two runs), ring nodes (two seeds), spine and tenant buckets (two seeds and
 ``ring_pace``). The calendar's long deferral run takes about 60 seconds, and its other runs a few seconds each after
-the build. With the reinsertion, ingress and ring node changes of the Warthog-SHP specification, ``make unit`` passed
-every bench but the listed miss in 2 minutes 36 seconds, pinned to three cores. The top testbench and sign-off were
-not run on that revision.
+the build. With the calendar arbiter's aging and the ring node's acknowledge kept through a core reset, ``make unit``
+passed every bench in 3 minutes 3 seconds, pinned to three cores. The top testbench and sign-off were not run on that
+revision.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
-removed together with the fix. One run is listed at present, the ring node's ``from_acknowledge`` (see the ring
-node bench below). ``replace_wait``, for finding F1 of the Warthog-SHP
-design review, section Review of the take race, was listed until the interface's bound counted the wait behind
-re-placements (see The wait behind re-placements below). Until the calendar kept a raced entry's slot, four calendar
-runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late placement
-described at the end of this section.
+removed together with the fix. No run is listed at present. The ring node's ``from_acknowledge`` was listed until the
+ring node kept its acknowledge through a core reset (see the ring node bench below). ``replace_wait``, for finding F1
+of the Warthog-SHP design review, section Review of the take race, was listed until the interface's bound counted the
+wait behind re-placements (see The wait behind re-placements below). Until the calendar kept a raced entry's slot,
+four calendar runs were listed: ``exact_race``, ``take_race``, ``forced_lag`` and the default run, each for the late
+placement described at the end of this section.
 
 The calendar bench follows every descriptor through the lap count of the Warthog-SHP specification, section Calendar.
 Its first placement must go to the expected slot with the expected lap count, each re-placement must keep the slot and
@@ -43,10 +43,13 @@ every other commit from the SRAM word, the last commit or the held copy. This ch
 source, because the two sources hold the same head at every commit.
 
 Every lane insertion of every run is also checked against the arbiter of the Warthog-SHP specification, section
-Calendar. No lane may be taken while another offering lane has ``ins_urgent`` high, and the lane taken must be the
-first candidate after the last lane taken, the candidates being the urgent offering lanes, or every offering lane when
-none is urgent. A lane that stays a candidate is therefore passed over at most three times in a row, which is checked
-as well. ``ins_urgent`` is low in every run but ``urgent_first``.
+Calendar. For each offering lane the bench counts the grants to other lanes, from ``ins_valid`` and ``ins_ready``
+alone. The count moves only in a cycle in which a lane is taken, and returns to zero when the lane is taken or offers
+nothing in such a cycle. A lane passed over by 16 grants is aged. No lane may be taken while another offering lane is
+aged, or, while none is aged, while another offering lane has ``ins_urgent`` high. The lane taken must be the first
+candidate after the last lane taken, the candidates being the aged offering lanes, else the urgent ones, else every
+offering lane. No offering lane may be passed over by more than 19 grants. ``ins_urgent`` is low in every run but
+``urgent_first`` and ``aged_lanes``.
 
 The bench also follows every entry of the two stores. A walked descriptor must come from the entry it was written to,
 and no entry may be written while it holds one. Each store's free count must equal 256 less the entries written to it
@@ -103,21 +106,36 @@ default            random traffic, delays from 0 to 4 laps around whole laps, th
                    into four deferral places, offering each deferral eight cycles after its issue and urgent while all
                    four places are in use. With 0.99 arrivals a cycle, 40% of them on lane 0, for 30,000 cycles every
                    lane must keep up with its arrivals to within 100, and with 3,000 waiting in every lane each must
-                   take at least 24% of the insertions in 8,000 cycles
+                   take at least 24% of the insertions in 8,000 cycles. At least 100 aged lanes must be taken ahead
+                   of an urgent one
+``aged_lanes``     one, two or three lanes urgent with an insertion always offered, and one deferral that is not
+                   urgent on each other lane, 16 trials of each with the lanes and the round robin's position moved.
+                   Each single deferral must be taken within 200 cycles, and the last one taken must have waited 16
+                   grants beside three urgent lanes and 18 beside one
 ================== ================================================================================================
 
-In ``urgent_first`` lane 0 took 11,699 of 29,711 insertions (39.4%) with at most 9 descriptors waiting for issue, and
-with every lane full each lane took 1,990 of 7,960. The longest wait of an offer was 42 cycles, on lane 3. Each check
-was seen to fail on an arbiter changed in a copy of the RTL:
+In ``urgent_first`` lane 0 took 11,713 of 29,696 insertions (39.4%) with at most 11 descriptors waiting for issue,
+and with every lane full each lane took 1,990 or 1,991 of 7,961. The longest wait of an offer was 17 cycles. An aged
+lane was taken 206 times, 147 of them ahead of an urgent lane, and no lane was passed over by more than 16 grants. In
+``aged_lanes`` every single deferral was taken, the last after 16, 17 and 18 grants beside three, two and one urgent
+lane. Each check was seen to fail on an arbiter changed in a copy of the RTL, with the error limit raised:
 
 ======================================== ===========================================================================
 Arbiter                                  Outcome
 ======================================== ===========================================================================
-urgent requests ignored (``chosen`` is   17,822 lanes taken ahead of an urgent lane, the first at cycle 302. Lane 0
-``request``)                             took 10,750 insertions for 11,754 arrivals, with 1,001 waiting for issue
-fixed priority (``grant`` is             15,391 takes out of round robin order, an urgent lane passed over up to
-``lower_first``)                         5,991 times in a row, and with every lane full lanes 2 and 3 took 1,457 and
-                                         434 of 7,891 insertions
+urgent requests ignored (``chosen`` is   In ``urgent_first`` 17,822 lanes taken ahead of an urgent lane, the first
+the aged requests, else ``request``)     at cycle 302. Lane 0 took 10,750 insertions for 11,754 arrivals, with 1,001
+                                         waiting for issue. In ``aged_lanes`` 96 lanes taken ahead of an urgent
+                                         lane, and no lane aged
+fixed priority (``grant`` is             In ``urgent_first`` 14,807 takes out of round robin order, and with every
+``lower_first``)                         lane full lanes 2 and 3 took 1,106 and 778 of 7,884 insertions. In
+                                         ``aged_lanes`` 644 takes out of round robin order
+aging removed (``chosen`` is the         In ``urgent_first`` 621 lanes taken ahead of an aged lane, the first at
+urgent requests, else ``request``)       cycle 408, and 51 lanes passed over by 20 grants. Offers waited up to 42
+                                         cycles. In the first trial of ``aged_lanes``, with lanes 0 to 2 urgent,
+                                         lane 1 is taken ahead of the aged lane 3 at cycle 320, and lane 3 is
+                                         passed over by 20 grants at cycle 323. None of the 96 single deferrals is
+                                         taken within 200 cycles
 ======================================== ===========================================================================
 
 The lane bench follows the release and deferral places of the Warthog-SHP specification, section Lane (Reinsertion
@@ -200,14 +218,15 @@ next 60 ring cycles (Warthog-SHP specification, section Register ring). A reset 
 side (7, two of them with the request arriving during a reset of 200 edges) or while the core side holds the access in
 progress (36) must see it performed exactly once, after the reset (Warthog-SHP interface, section Resets and modes). On
 the ring node of commit 36110e8, which held the request through the response, 64 of the resets from the take on start
-the access a second time. A core reset that raises the acknowledge instead of clearing it, in a copy of the RTL, loses
-27 of the 43 held accesses.
+the access a second time. A core reset that raises the acknowledge, in a copy of the RTL, loses 42 of the 43 held
+accesses in both runs.
 
-A reset after the core's acknowledge and before the ring side takes it finds the request still high, and the access is
-performed again after the reset. In the default run 21 of the 34 resets in that window did so, every reset of 8 edges
-from 0 to 19 core cycles after the acknowledge and one of 150 edges at 0. The run ``from_acknowledge`` counts them as
-errors and is listed as a known miss. The specification's Register ring section promises only that a reset during the
-response cannot start the access again.
+A reset after the core's acknowledge and before the ring side takes it finds the request still high. A core reset
+clears neither the acknowledge nor the request's synchronizer, so the access must not be performed again (Warthog-SHP
+specification, section Register ring). The run ``from_acknowledge`` fails on such a second access, and the default run
+only counts it. None of the 34 resets in that window repeats the access. With the request's synchronizer given back
+its core reset in a copy of the RTL, 21 of them do, every reset of 8 edges from 0 to 19 core cycles after the
+acknowledge and one of 150 edges at 0, and ``from_acknowledge`` fails while the default run passes.
 
 The tenant buckets bench opens a configuration access when ``cfg_req`` rises. The addressed bank must take exactly one
 configuration slot for it, of the addressed word, before the access's only acknowledge, and a slot or an acknowledge
@@ -596,8 +615,8 @@ exactly once and on its line, on a failed build, on a passing run and on a run t
 the copy of top 101 the change sits behind a parameter that only store 0's instance sets. ``make
 unit-mutant-catches-fails`` shows the target reporting top 12 alive under ``phase_sweep``. The calendar's ``ins_urgent``
 port moved the edited lines of top 95, partition 90 and top 101 to 99, 146 and 539, and the edits are otherwise
-unchanged. On this revision the target took 1 minute 36 seconds and 1 minute 56 seconds in two runs at three threads,
-and its failing case 30 seconds. Both are part of ``make ci``:
+unchanged. On this revision the target took 2 minutes 5 seconds at three threads, and its failing case 31 seconds. Both
+are part of ``make ci``:
 
 ============ ================ ==================================================================================
 Mutant       Run              First error
@@ -756,8 +775,8 @@ Known weaknesses
 * A lane offered more than it can carry loses slots to the reinsertion's release place: 94% of its slots with every
   descriptor deferred and reinserted, and 82.5% beside reinsertions offered in 40% of cycles. The Warthog-SHP
   specification, section Throughput, needs half of them.
-* A core reset after the core side's acknowledge and before the ring side takes it, about 1.6 ring cycles at 10 ns,
-  performs the access again after the reset (the ring node's ``from_acknowledge``, a known miss). A memory test start
-  repeated that way would run the test again. No bench runs that case.
+* The arbiter's bound of 19 grants is checked in every calendar run but never reached. The longest wait seen is 18
+  grants, in ``aged_lanes`` beside one urgent lane. The bench's lanes hold an offer until it is taken, so no run has a
+  lane that stops offering between two grants.
 * The ingress bench requires ready to rise only with the skid buffer and the input register empty. Elsewhere it checks
   only that ready is low when the reservations counted reach 512.
