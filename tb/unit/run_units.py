@@ -61,10 +61,7 @@ BENCHES = {
 # runs that fail on the frozen RTL, by bench and first plusarg ("default" for
 # none). Such a run is reported with its log and must keep failing, so that a
 # fix shows up as a failure here.
-KNOWN_MISSES = {
-    ("ring_node", "+from_acknowledge"): "a core reset after the core side's acknowledge and before the ring side "
-                                        "takes it performs the access again after the reset",
-}
+KNOWN_MISSES = {}
 
 # runs for the review of the take race, one for each finding, from an include
 # beside the bench
@@ -77,8 +74,8 @@ BENCHES["calendar"][3].extend([
 # runs for sign-off's surviving mutants, from a second include
 BENCHES["calendar"][3].extend([["+lag_wrap", "+verilator+error+limit+10"], ["+accept_gap"]])
 
-# the lane arbiter's urgent-first rule, from a third include
-BENCHES["calendar"][3].append(["+urgent_first"])
+# the lane arbiter's order and its bound on a lane passed over, from a third include
+BENCHES["calendar"][3].extend([["+urgent_first"], ["+aged_lanes"]])
 
 
 def known_miss(name, plusargs):

@@ -1,19 +1,26 @@
-  // lane arbiter checks and the urgent_first run, included into shp_calendar_tb
+  // lane arbiter checks and the urgent_first and aged_lanes runs, included into shp_calendar_tb
 
-  // urgency: 0 held low, 1 random, 2 from each lane's deferral room
+  localparam int ARB_AGE   = 16;
+  localparam int ARB_BOUND = 19;
+
+  // urgency: 0 held low, 1 random, 2 from each lane's deferral room, 3 held high on the lanes of arb_steady
   int      arb_mode;
   int      arb_urgent_percent;
   int      arb_last;
-  int      arb_urgent_skips [LANES];
-  int      arb_plain_skips [LANES];
-  int      arb_urgent_skips_max;
-  int      arb_plain_skips_max;
+  logic [LANES-1:0] arb_steady;
   longint  arb_offered_from [LANES];
   longint  arb_wait_max [LANES];
   int      arb_taken [LANES];
   int      arb_urgent_jumps;
   int      arb_urgent_rounds;
   int      arb_plain_rounds;
+
+  // grants that passed over each waiting lane, counted from the ports
+  int      arb_passed [LANES];
+  int      arb_passed_at_take [LANES];
+  int      arb_passed_max;
+  int      arb_aged_takes;
+  int      arb_aged_jumps;
 
   // lane model: descriptors waiting for issue and deferral places in use
   longint  arb_backlog [LANES];
@@ -28,19 +35,21 @@
     arb_mode = 0;
     arb_urgent_percent = 30;
     arb_last = -1;
-    arb_urgent_skips_max = 0;
-    arb_plain_skips_max = 0;
+    arb_steady = '0;
     arb_urgent_jumps = 0;
     arb_urgent_rounds = 0;
     arb_plain_rounds = 0;
+    arb_passed_max = 0;
+    arb_aged_takes = 0;
+    arb_aged_jumps = 0;
     arb_arrivals_on = 1'b0;
     arb_arrival_rate = 0;
     for (int l = 0; l < LANES; l++) begin
-      arb_urgent_skips[l] = 0;
-      arb_plain_skips[l] = 0;
       arb_offered_from[l] = -1;
       arb_wait_max[l] = 0;
       arb_taken[l] = 0;
+      arb_passed[l] = 0;
+      arb_passed_at_take[l] = 0;
       arb_backlog[l] = 0;
       arb_places[l] = 0;
       arb_backlog_max[l] = 0;
@@ -58,11 +67,12 @@
     return -1;
   endfunction
 
-  // Urgent requests are served first, round robin among themselves, and the rest round robin
-  // after them. Both rounds move one pointer, the last lane taken, so a lane that stays a
-  // candidate of one round sees at most LANES - 1 other lanes taken ahead of it.
+  // Lanes passed over by 16 grants go first, then the urgent lanes, then the rest, each group round robin from
+  // the last lane taken. A pass is counted only in a cycle that takes a lane, as the arbiter counts it, and a
+  // lane that offers nothing in such a cycle starts again from zero.
   always @(posedge clk) begin
     logic [LANES-1:0] taken;
+    logic [LANES-1:0] aged;
     logic [LANES-1:0] urgent;
     logic [LANES-1:0] candidates;
     int               lane;
@@ -71,14 +81,16 @@
     if (!rst_n) begin
       arb_last = -1;
       for (int l = 0; l < LANES; l++) begin
-        arb_urgent_skips[l] = 0;
-        arb_plain_skips[l] = 0;
+        arb_passed[l] = 0;
         arb_offered_from[l] = -1;
       end
     end else begin
-      taken      = ins_valid & ins_ready;
-      urgent     = ins_valid & ins_urgent;
-      candidates = (urgent != '0) ? urgent : ins_valid;
+      taken  = ins_valid & ins_ready;
+      urgent = ins_valid & ins_urgent;
+      for (int l = 0; l < LANES; l++) begin
+        aged[l] = ins_valid[l] && (arb_passed[l] >= ARB_AGE);
+      end
+      candidates = (aged != '0) ? aged : (urgent != '0) ? urgent : ins_valid;
       for (int l = 0; l < LANES; l++) begin
         if (ins_valid[l] && arb_offered_from[l] < 0) begin
           arb_offered_from[l] = wall;
@@ -87,7 +99,9 @@
       if ($countones(taken) == 1) begin
         lane = $clog2(int'(taken));
         checks++;
-        if (urgent != '0 && !urgent[lane]) begin
+        if (aged != '0 && !aged[lane]) begin
+          fail($sformatf("lane %0d taken ahead of lanes %b passed over by %0d grants", lane, aged, ARB_AGE));
+        end else if (urgent != '0 && !urgent[lane] && aged == '0) begin
           fail($sformatf("lane %0d taken ahead of urgent lanes %b", lane, urgent));
         end else if (arb_last >= 0) begin
           expected = arb_next(candidates, arb_last);
@@ -96,7 +110,12 @@
                            candidates, expected));
           end
         end
-        if (urgent != '0) begin
+        if (aged != '0) begin
+          arb_aged_takes++;
+          if ((urgent & ~aged) != '0) begin
+            arb_aged_jumps++;
+          end
+        end else if (urgent != '0) begin
           arb_urgent_rounds++;
           if (arb_last >= 0 && arb_next(ins_valid, arb_last) != lane) begin
             arb_urgent_jumps++;
@@ -105,27 +124,16 @@
           arb_plain_rounds++;
         end
 
+        arb_passed_at_take[lane] = arb_passed[lane];
         for (int l = 0; l < LANES; l++) begin
           if (l == lane || !ins_valid[l]) begin
-            arb_urgent_skips[l] = 0;
-            arb_plain_skips[l] = 0;
-          end else if (urgent[l]) begin
-            arb_urgent_skips[l]++;
-            arb_plain_skips[l] = 0;
-          end else if (urgent == '0) begin
-            arb_plain_skips[l]++;
-            arb_urgent_skips[l] = 0;
+            arb_passed[l] = 0;
           end else begin
-            arb_urgent_skips[l] = 0;
-            arb_plain_skips[l] = 0;
-          end
-          if (arb_urgent_skips[l] > arb_urgent_skips_max) arb_urgent_skips_max = arb_urgent_skips[l];
-          if (arb_plain_skips[l] > arb_plain_skips_max) arb_plain_skips_max = arb_plain_skips[l];
-          if (arb_urgent_skips[l] >= LANES) begin
-            fail($sformatf("urgent lane %0d passed over %0d times in a row", l, arb_urgent_skips[l]));
-          end
-          if (arb_plain_skips[l] >= LANES) begin
-            fail($sformatf("lane %0d passed over %0d times in a row with no lane urgent", l, arb_plain_skips[l]));
+            arb_passed[l]++;
+            if (arb_passed[l] > arb_passed_max) arb_passed_max = arb_passed[l];
+            if (arb_passed[l] == ARB_BOUND + 1) begin
+              fail($sformatf("lane %0d passed over by %0d grants, %0d allowed", l, arb_passed[l], ARB_BOUND));
+            end
           end
         end
 
@@ -173,6 +181,7 @@
       case (arb_mode)
         1:       ins_urgent[l] = int'($urandom % 100) < arb_urgent_percent;
         2:       ins_urgent[l] = (arb_places[l] == 4);
+        3:       ins_urgent[l] = arb_steady[l];
         default: ins_urgent[l] = 1'b0;
       endcase
     end
@@ -192,6 +201,12 @@
              name, arb_taken[0], arb_taken[1], arb_taken[2], arb_taken[3], arb_wait_max[0], arb_wait_max[1],
              arb_wait_max[2], arb_wait_max[3], arb_backlog_max[0], arb_backlog_max[1], arb_backlog_max[2],
              arb_backlog_max[3]);
+  endtask
+
+  task automatic arb_passes_report(string name);
+    $display("%s: %0d rounds with an urgent lane, %0d of them ahead of plain round robin, %0d rounds without; %0d takes of a lane passed over by %0d grants, %0d of them ahead of an urgent lane; at most %0d grants passed over a waiting lane",
+             name, arb_urgent_rounds, arb_urgent_jumps, arb_plain_rounds, arb_aged_takes, ARB_AGE, arb_aged_jumps,
+             arb_passed_max);
   endtask
 
   // Arrivals at the given rate in 1,000 and shares in percent, or a backlog preloaded in every
@@ -259,8 +274,94 @@
 
     drain(2 * LAP, "urgent first");
     report("urgent first", from);
-    $display("urgent first: %0d rounds with an urgent lane, %0d of them ahead of plain round robin, %0d rounds without; at most %0d and %0d lanes taken ahead of a waiting urgent and plain candidate",
-             arb_urgent_rounds, arb_urgent_jumps, arb_plain_rounds, arb_urgent_skips_max, arb_plain_skips_max);
-    finish_bench(arb_urgent_jumps >= 1000 && arb_plain_rounds >= 1000 && arb_urgent_skips_max == LANES - 1 &&
-                 arb_plain_skips_max == LANES - 1);
+    arb_passes_report("urgent first");
+    finish_bench(arb_urgent_jumps >= 1000 && arb_plain_rounds >= 1000 && arb_aged_jumps >= 100);
+  endtask
+
+  task automatic arb_feed_steady();
+    for (int l = 0; l < LANES; l++) begin
+      if (arb_steady[l] && lane_queue[l].size() < 2) begin
+        queue_item(l, 1 + longint'($urandom % 4), wall);
+      end
+    end
+  endtask
+
+  // One to three lanes stay urgent and always offer, while each other lane offers one deferral that is not urgent.
+  // Such a deferral can be taken only once it is aged, so it waits 16 grants and then for the aged lanes ahead of it.
+  task automatic arb_aged_lanes();
+    int               from;
+    int               checked;
+    int               group_checked;
+    int               longest [LANES];
+    int               taken_before [LANES];
+    logic [LANES-1:0] single;
+    logic [LANES-1:0] waiting;
+    longint           start;
+    late_limit = 2 * SLOT_CYCLES;
+    from = extracted_count;
+    checked = 0;
+    arb_mode = 3;
+
+    for (int urgent_lanes = LANES - 1; urgent_lanes >= 1; urgent_lanes--) begin
+      longest[urgent_lanes] = 0;
+      group_checked = checked;
+      for (int trial = 0; trial < 16; trial++) begin
+        arb_steady = '0;
+        for (int k = 0; k < urgent_lanes; k++) begin
+          arb_steady[(trial + k) % LANES] = 1'b1;
+        end
+        single = ~arb_steady;
+
+        // urgent traffic first, so that the round robin stands at another lane in each trial
+        for (int turn = 0; turn <= trial % 8 + 2; turn++) begin
+          arb_feed_steady();
+          @(posedge clk);
+        end
+
+        for (int l = 0; l < LANES; l++) begin
+          taken_before[l] = arb_taken[l];
+          if (single[l]) begin
+            queue_item(l, 1 + longint'($urandom % 4), wall);
+          end
+        end
+        waiting = single;
+        start = wall;
+        while (waiting != '0 && wall - start < 200) begin
+          arb_feed_steady();
+          @(posedge clk);
+          for (int l = 0; l < LANES; l++) begin
+            if (waiting[l] && arb_taken[l] != taken_before[l]) begin
+              waiting[l] = 1'b0;
+              checked++;
+              if (arb_passed_at_take[l] > longest[urgent_lanes]) longest[urgent_lanes] = arb_passed_at_take[l];
+              if (arb_passed_at_take[l] > ARB_BOUND) begin
+                fail($sformatf("aged lanes: lane %0d taken after %0d grants beside urgent lanes %b, %0d allowed", l,
+                               arb_passed_at_take[l], arb_steady, ARB_BOUND));
+              end
+            end
+          end
+        end
+        checks++;
+        if (waiting != '0) begin
+          fail($sformatf("aged lanes: lanes %b not taken in 200 cycles beside urgent lanes %b", waiting, arb_steady));
+        end
+
+        arb_steady = '0;
+        for (int l = 0; l < LANES; l++) begin
+          lane_queue[l].delete();
+        end
+        while (shown_valid.sum() with (int'(item)) != 0) begin
+          @(posedge clk);
+        end
+        cycles(16);
+      end
+      $display("aged lanes: beside %0d urgent lanes %0d single deferrals taken, the last after %0d grants",
+               urgent_lanes, checked - group_checked, longest[urgent_lanes]);
+    end
+    arb_mode = 0;
+
+    drain(2 * LAP, "aged lanes");
+    report("aged lanes", from);
+    arb_passes_report("aged lanes");
+    finish_bench(checked == 16 * (1 + 2 + 3) && longest[LANES - 1] >= ARB_AGE && longest[1] >= ARB_AGE + 2);
   endtask
