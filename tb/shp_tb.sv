@@ -165,6 +165,12 @@ module shp_tb;
   longint  workload_debt;
   longint  workload_tokens [PIPES][TUNNELS];
   longint  workload_stamp [PIPES][TUNNELS];
+  bit      workload_random;
+  int      workload_share;
+  longint  workload_others [PIPES];
+  longint  workload_turns [PIPES][4];
+  longint  workload_delay_min;
+  longint  workload_delay_max;
 
   int      tenant_rate [TENANTS];
   int      tenant_burst [TENANTS];
@@ -384,6 +390,10 @@ module shp_tb;
     r.droppable = core_in_reset || sweeping;
     if (workload_on) begin
       workload_charge(p, data);
+      if (r.outcome == OUTCOME_DEFER) begin
+        workload_delay_min = min_long(workload_delay_min, r.delay_high);
+        workload_delay_max = max_long(workload_delay_max, r.delay_high);
+      end
       if (r.outcome != OUTCOME_DEFER) begin
         fail($sformatf("pipe %0d tunnel %0d: bench arithmetic gives outcome %0d at the first decision, deferral needed",
                        p, data[98:88], r.outcome));
@@ -549,6 +559,28 @@ module shp_tb;
     return (33 * index) % TUNNELS;
   endfunction
 
+  // Lane 0 takes the share (in percent) of the descriptors and lanes 1 to 3 the rest in turn. Within its lane a tunnel
+  // is taken in turn or drawn at random, from the bench's seed. At a share of 25 in turn this is tunnel 33 k mod 2048
+  // for descriptor k.
+  function automatic int workload_pick(input int p, input longint k);
+    int lane;
+    int index;
+    if (workload_random) begin
+      lane = (int'($urandom % 100) < workload_share) ? 0 : 1 + int'($urandom % 3);
+      index = int'($urandom % (workload_tunnels / 4));
+    end else begin
+      if ((k * workload_share) % 100 < workload_share) begin
+        lane = 0;
+      end else begin
+        lane = 1 + int'(workload_others[p] % 3);
+        workload_others[p]++;
+      end
+      index = int'(workload_turns[p][lane] % (workload_tunnels / 4));
+      workload_turns[p][lane]++;
+    end
+    return workload_tunnel(4 * index + lane);
+  endfunction
+
   function automatic int flip_tenant(input int p, input int index);
     return 8 * (index + 16) + 2 * p + index % 2;
   endfunction
@@ -583,7 +615,7 @@ module shp_tb;
     length = 64;
     case (stream_kind[p])
       STREAM_WORKLOAD: begin
-        tunnel = workload_tunnel(int'(k % workload_tunnels));
+        tunnel = workload_pick(p, k);
         tenant = p;
         length = workload_length(p, tunnel, cycle + 1);
       end
@@ -1300,12 +1332,19 @@ module shp_tb;
     real    debt_units;
     real    lowest;
     longint longest;
+    string  order;
 
     if (!$value$plusargs("workload_tunnels=%d", workload_tunnels)) begin
       workload_tunnels = 64;
     end
     if (!$value$plusargs("workload_debt_units=%f", debt_units)) begin
       debt_units = 3.5;
+    end
+    if (!$value$plusargs("workload_order=%s", order)) begin
+      order = "turn";
+    end
+    if (!$value$plusargs("workload_lane_share=%d", workload_share)) begin
+      workload_share = 25;
     end
     workload_debt = longint'($ceil(debt_units * real'(rate_numerator(WORKLOAD_RATE)) / 256.0));
     longest = ceil_div(burst_tokens(SMALL_BURST) + workload_debt, TOKENS_PER_BYTE);
@@ -1316,6 +1355,23 @@ module shp_tb;
     if (workload_debt <= 0 || longest > 16383) begin
       fail($sformatf("workload: a debt of %0.2f units needs a first length of %0d bytes", debt_units, longest));
       return;
+    end
+    if (order != "turn" && order != "random") begin
+      fail($sformatf("workload: order %s, turn or random needed", order));
+      return;
+    end
+    if (workload_share < 0 || workload_share > 100) begin
+      fail($sformatf("workload: lane share of %0d%%, 0 to 100 needed", workload_share));
+      return;
+    end
+    workload_random = (order == "random");
+    workload_delay_min = 1 << 30;
+    workload_delay_max = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      workload_others[p] = 0;
+      for (int l = 0; l < 4; l++) begin
+        workload_turns[p][l] = 0;
+      end
     end
 
     // configuration through the ring, then the warm-up, the window and the drain
@@ -1334,6 +1390,7 @@ module shp_tb;
     end
     note($sformatf("workload: %0d tunnels a pipe, %0d tokens (%0.2f units) of debt after each charge, first length %0d",
                    workload_tunnels, workload_debt, debt_units, longest));
+    note($sformatf("workload: tunnel order %s, %0d%% of the descriptors in lane 0", order, workload_share));
     wait_cycles(8);
 
     workload_on = 1'b1;
@@ -1345,6 +1402,8 @@ module shp_tb;
       $display("note: pipe %0d: %0d releases in the worst %0d cycles of the window", p,
                window_span_min(p, WORKLOAD_SPAN), WORKLOAD_SPAN);
     end
+    $display("note: workload: deferrals of %0d to %0d units at the first decision in the bench's bucket model",
+             workload_delay_min, workload_delay_max);
     $display("FIGURE release_per_kcycle %0.1f", lowest);
     if (lowest < 992.0) begin
       fail($sformatf("workload: %0.1f releases per 1,000 cycles, at least 992 needed", lowest));
