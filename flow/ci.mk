@@ -70,18 +70,28 @@ $(RTL_BENCH)/obj/bench: $(TOP_NEW_RTL) $(BENCH_FILES) tb/shp_tb_over_order.svh
 	@verilator $(BENCH_OPTIONS) --Mdir $(RTL_BENCH)/obj -o bench $(TOP_NEW_RTL) $(BENCH_FILES) \
 	   > $(RTL_BENCH)/build.log 2>&1 || { tail -20 $(RTL_BENCH)/build.log; exit 1; }
 
-# the workload run at four loads (tunnels a pipe and units of debt), each needing 992 releases in 1,000 cycles
-THROUGHPUT_CASES = 64:3.5 256:4 16:2 256:1
+# The workload run at loads of tunnels a pipe, units of debt, tunnel order and lane 0's share of the descriptors in
+# percent, each needing 992 releases in 1,000 cycles. The random draws follow the bench's default seed.
+THROUGHPUT_CASES = 64:3.5:turn:25 256:4:turn:25 16:2:turn:25 256:1:turn:25 64:3.5:random:25 16:2:random:25 \
+                   256:4:random:25 64:3.5:turn:40
+
+# one run of the shell's load into its log, then its figure, the fewest releases of a pipe in 1,000 cycles and the
+# verdict
+define workload_run
+set -- $$(echo $$load | tr : ' '); \
+log=$(RTL_BENCH)/workload_$$1_$$2_$$3_$$4.log; \
+$(RTL_BENCH)/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=$$1 +workload_debt_units=$$2 \
+  +workload_order=$$3 +workload_lane_share=$$4 > $$log 2>&1; \
+figure=$$(awk '/^FIGURE release_per_kcycle/ {print $$3}' $$log); \
+worst=$$(awk '/releases in the worst 1000 cycles/ {print $$4}' $$log | sort -n | head -1); \
+verdict=$$(grep '^BENCH' $$log | tail -1); \
+echo "$@: $$1 tunnels, $$2 units, order $$3, lane share $$4%: $${figure:-no figure} releases in 1,000 cycles," \
+     "worst 1,000 cycles $${worst:-none}, $${verdict:-no verdict}"
+endef
 
 throughput: $(RTL_BENCH)/obj/bench
 	@failed=0; for load in $(THROUGHPUT_CASES); do \
-	   tunnels=$${load%:*}; debt=$${load#*:}; log=$(RTL_BENCH)/workload_$${tunnels}_$${debt}.log; \
-	   $(RTL_BENCH)/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=$$tunnels \
-	     +workload_debt_units=$$debt > $$log 2>&1; \
-	   figure=$$(awk '/^FIGURE release_per_kcycle/ {print $$3}' $$log); \
-	   verdict=$$(grep '^BENCH' $$log | tail -1); \
-	   echo "throughput: +workload_tunnels=$$tunnels +workload_debt_units=$$debt:" \
-	        "$${figure:-no figure} releases in 1,000 cycles, $${verdict:-no verdict}"; \
+	   $(workload_run); \
 	   if [ -z "$$figure" ] || [ "$$verdict" != "BENCH PASS" ] || \
 	      awk -v figure="$$figure" 'BEGIN { exit !(figure < 992) }'; then failed=1; fi; \
 	 done; \
