@@ -1,6 +1,6 @@
 # function checks, then the layout flow beside them
 .PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails \
-        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets throughput
+        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets throughput throughput-fails
 
 CI_OUT = build/ci
 
@@ -97,6 +97,20 @@ throughput: $(RTL_BENCH)/obj/bench
 	 done; \
 	 if [ $$failed = 1 ]; then echo "throughput: FAIL"; exit 1; fi; echo "throughput: PASS"
 
+# With 70% of the descriptors in lane 0, that lane alone must decide 0.7 descriptors a cycle against the 0.499 that a
+# lane can, so the pipe carries at most 713 in 1,000 cycles. The run must fail on the figure alone.
+THROUGHPUT_FAIL_CASE = 64:3.5:turn:70
+
+throughput-fails: $(RTL_BENCH)/obj/bench
+	@load=$(THROUGHPUT_FAIL_CASE); $(workload_run); \
+	 if [ "$$verdict" = "BENCH PASS" ]; then \
+	   echo "throughput-fails: the overloaded lane was not caught"; exit 1; \
+	 elif [ -n "$$figure" ] && awk -v figure="$$figure" 'BEGIN { exit !(figure < 992) }' && \
+	      [ "$$(grep -c '^error:' $$log)" = 1 ] && \
+	      grep -q "^error: .*workload: $$figure releases per 1,000 cycles, at least 992 needed$$" $$log; then \
+	   echo "throughput-fails: caught, as it must be"; \
+	 else echo "throughput-fails: the run failed for another reason"; exit 1; fi
+
 function-pipe function-top: function-%:
 	$(SIGNOFF) run signoff/shp_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-$*
 
@@ -108,5 +122,5 @@ ci-layout: ci-flow
 ci-checks: equiv-pipe equiv-top equiv-fails scan-check scan-check-fails fourstate-check fourstate-check-fails slvt-share
 
 ci: tool-check unit unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets model-test \
-    ring-reset-bound ring-reset-bound-fails
+    ring-reset-bound ring-reset-bound-fails throughput throughput-fails
 	$(MAKE) -j3 function-pipe function-top ci-layout
