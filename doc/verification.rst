@@ -219,8 +219,9 @@ Run                                Checks
                                    bucket, so every descriptor is deferred once. The releases of each pipe are
                                    counted over 30,000 cycles after 4,000, and the run fails below 992 in 1,000
                                    cycles in the slowest pipe (``release_per_kcycle``) or on a descriptor that
-                                   conforms at its first decision. ``+workload_tunnels`` and
-                                   ``+workload_debt_units`` set the load
+                                   conforms at its first decision. ``+workload_tunnels``,
+                                   ``+workload_debt_units``, ``+workload_order`` and ``+workload_lane_share`` set
+                                   the load (section Throughput)
 ``virus``                          power virus. Every pipe takes one descriptor a cycle, each deferred exactly once,
                                    and the top takes four charges a cycle. The handle, length, tenant and endpoint at
                                    each pipe's input are inverted every cycle and each lane bit in three cycles of
@@ -306,25 +307,59 @@ lane to read the bucket. That unit is taken 8 cycles after the transfer, about t
 read in the unit before or after, and the clamp at the first decision of a tunnel, move the debt by one unit. A
 descriptor held at the input is charged in the account at the cycle it is taken.
 
-``make throughput`` builds the bench from the files of the top's design file and runs the workload at four loads. It
-prints each ``release_per_kcycle`` and fails if one is below 992 or a run fails. On the RTL of commit ``3ff3637``,
-which this revision leaves unchanged, the four pipes gave the same figures:
+The figure is claimed for the condition, not for one stream, so the run also takes other orders and spreads of the
+descriptors over the lanes (lane = tunnel mod 4). Lane 0 takes a share of the descriptors and lanes 1 to 3 the rest in
+turn. Within its lane a tunnel is taken in turn or drawn at random from the bench's seed (``+seed``, 1 by default).
+The default, a share of 25% in turn, is the stream of tunnels 33i mod 2048. A tunnel drawn again before its bucket
+refills a byte gets a length of one byte, and up to a byte more debt. The run prints the range of the delays at the
+first decision in the bench's bucket model.
 
-========= ======= ================= ============== ===============
-Tunnels   Debt    Delays computed   Releases in    Fewest in any
-a pipe    (units) (units)           1,000 cycles   1,000 cycles
-========= ======= ================= ============== ===============
-64        3.5     2 to 5            972.5          944
-256       4       2 to 5            972.5          944
-16        2       2 to 3            985.6          972
-256       1       1                 996.1          996
-========= ======= ================= ============== ===============
+========================== ======= ==========================================
+Plusarg                    Default Load
+========================== ======= ==========================================
+``+workload_tunnels``      64      tunnels a pipe, a multiple of 4
+``+workload_debt_units``   3.5     debt after each charge, in units
+``+workload_order``        turn    ``turn`` or ``random``
+``+workload_lane_share``   25      percent of the descriptors in lane 0
+========================== ======= ==========================================
 
-The delays were read at the lanes' deferral outputs by a probe added by hand to a copy of the bench. At 3.5 and at 4
-units, 68 of the 132,476 deferrals took 2 units, 19,164 took 3, 104,872 took 4 and 8,372 took 5. The first two loads
-give the same figures, because a debt of 3.5 or 4 units rounds up to the same delay, also when it moves by a unit.
-Only the lightest load meets 992, so ``workload`` and ``make throughput`` fail on this RTL, and the target is not part
-of ``make ci``.
+``make throughput`` builds the bench from the files of the top's design file and runs the workload at eight loads. It
+prints each ``release_per_kcycle``, the mean of the slowest pipe over the 30,000-cycle window, and the fewest releases
+of any pipe in 1,000 consecutive cycles of the window. It fails if a mean is below 992 or a run fails. On the RTL of
+commit ``6c940cb`` every load passes, and the four pipes of a load in turn gave the same figures:
+
+========= ======= ======= ======= ============ ============== ===============
+Tunnels   Debt    Order   Lane 0  Delays       Releases in    Fewest in any
+a pipe    (units)         share   (units)      1,000 cycles   1,000 cycles
+========= ======= ======= ======= ============ ============== ===============
+64        3.5     turn    25%     4            996.2          995
+256       4       turn    25%     4            996.2          995
+16        2       turn    25%     2 to 3       996.2          995
+256       1       turn    25%     1            996.1          996
+64        3.5     random  25%     3 to 4       993.6          982
+16        2       random  25%     2 to 3       992.2          981
+256       4       random  25%     3 to 5       993.3          975
+64        3.5     turn    40%     3 to 4       994.7          987
+========= ======= ======= ======= ============ ============== ===============
+
+The delays are those of the bench's bucket model, not read at the lanes. A probe at the lanes' deferral outputs,
+added by hand to a copy of the bench, found 2 to 5 units at 3.5 and at 4 units on the RTL of commit ``3ff3637``,
+where the first three loads gave 972.5, 972.5 and 985.6 and only the lightest met 992. Drawn at random, the loads
+carry 2.6 to 4.0 fewer releases in 1,000 cycles than in turn, and the load of 16 tunnels at 2 units keeps a margin
+of 0.2. With ``+seed=2`` and ``+seed=3`` the load of 64 tunnels gave 993.5 and 992.9, and with ``+seed=2`` the load
+of 16 tunnels gave 992.9.
+
+``make throughput-fails`` runs 64 tunnels at 3.5 units in turn with 70% of the descriptors in lane 0. That lane must
+then decide 0.7 descriptors a cycle, where a lane can decide 0.499 (a quarter of the 1.996 of the specification,
+section Throughput), so a pipe carries at most 713 in 1,000 cycles. The run must fail with exactly one error, the
+workload's figure below 992::
+
+    throughput-fails: 64 tunnels, 3.5 units, order turn, lane share 70%: 583.5 releases in 1,000 cycles, worst 1,000 cycles 568, BENCH FAIL: 1 errors
+    throughput-fails: caught, as it must be
+
+At 583.5 lane 0 decides 408 descriptors in 1,000 cycles. Why it stays below 499 was not examined. Both targets are
+part of ``make ci`` and share one bench build, about 7 minutes with 3 jobs. The eight loads then take about 50
+seconds and the failing case 5.
 
 Runs that fail on the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,7 +660,7 @@ Known weaknesses
   the bound stretches an access in the bench, not in the design.
 * The workload's debt is set at the unit in which the bench expects the lane's read, so the delays that the lanes
   compute lie within a unit of the chosen debt. With a debt of one unit, a descriptor read a unit later than that
-  would conform at its first decision and fail the run. None did at the four loads of ``make throughput``.
+  would conform at its first decision and fail the run. None did at the eight loads of ``make throughput``.
 * ``bist +answered_reset`` places each reset from the latency of a status read of the top, and finds its offset from
   the response at ``ring_out``, with the 16 ``ring_clk`` cycles from the top's node to the port that the Warthog-SHP
   interface, section Register ring, gives. It runs only resets after the response header left the node. A reset
