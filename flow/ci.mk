@@ -1,6 +1,6 @@
 # function checks, then the layout flow beside them
 .PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails \
-        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets throughput
+        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets throughput throughput-fails
 
 CI_OUT = build/ci
 
@@ -30,8 +30,8 @@ unit-mutant-catches-fails:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# the top testbench at the specified 10 ns ring_clk, where the ring access held by the core reset is longest in
-# ring cycles
+# the top testbench on the present RTL; its core_reset run at the specified 10 ns ring_clk, where the ring access
+# held by the core reset is longest in ring cycles
 TOP_BENCH = build/checks/top_bench
 BENCH_JOBS ?= 2
 BENCH_FILES = $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv tb/tb_model_pkg.sv tb/shp_tb.sv
@@ -62,30 +62,49 @@ ring-reset-bound-fails: $(TOP_BENCH)/obj/bench
 	   echo "ring-reset-bound-fails: caught, as it must be"; \
 	 else echo "ring-reset-bound-fails: the run failed for another reason"; exit 1; fi
 
-# the top testbench on the present RTL, as the top's design file lists it
-RTL_BENCH = build/checks/rtl_bench
+# the throughput runs share the top testbench's build
+RTL_BENCH = $(TOP_BENCH)
 
-$(RTL_BENCH)/obj/bench: $(TOP_NEW_RTL) $(BENCH_FILES) tb/shp_tb_over_order.svh
-	@mkdir -p $(RTL_BENCH)
-	@verilator $(BENCH_OPTIONS) --Mdir $(RTL_BENCH)/obj -o bench $(TOP_NEW_RTL) $(BENCH_FILES) \
-	   > $(RTL_BENCH)/build.log 2>&1 || { tail -20 $(RTL_BENCH)/build.log; exit 1; }
+# The workload run at loads of tunnels a pipe, units of debt, tunnel order and lane 0's share of the descriptors in
+# percent, each needing 992 releases in 1,000 cycles. The random draws follow the bench's default seed.
+THROUGHPUT_CASES = 64:3.5:turn:25 256:4:turn:25 16:2:turn:25 256:1:turn:25 64:3.5:random:25 16:2:random:25 \
+                   256:4:random:25 64:3.5:turn:40
 
-# the workload run at four loads (tunnels a pipe and units of debt), each needing 992 releases in 1,000 cycles
-THROUGHPUT_CASES = 64:3.5 256:4 16:2 256:1
+# one run of the shell's load into its log, then its figure, the fewest releases of a pipe in 1,000 cycles and the
+# verdict
+define workload_run
+set -- $$(echo $$load | tr : ' '); \
+log=$(RTL_BENCH)/workload_$$1_$$2_$$3_$$4.log; \
+$(RTL_BENCH)/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=$$1 +workload_debt_units=$$2 \
+  +workload_order=$$3 +workload_lane_share=$$4 > $$log 2>&1; \
+figure=$$(awk '/^FIGURE release_per_kcycle/ {print $$3}' $$log); \
+worst=$$(awk '/releases in the worst 1000 cycles/ {print $$4}' $$log | sort -n | head -1); \
+verdict=$$(grep '^BENCH' $$log | tail -1); \
+echo "$@: $$1 tunnels, $$2 units, order $$3, lane share $$4%: $${figure:-no figure} releases in 1,000 cycles," \
+     "worst 1,000 cycles $${worst:-none}, $${verdict:-no verdict}"
+endef
 
 throughput: $(RTL_BENCH)/obj/bench
 	@failed=0; for load in $(THROUGHPUT_CASES); do \
-	   tunnels=$${load%:*}; debt=$${load#*:}; log=$(RTL_BENCH)/workload_$${tunnels}_$${debt}.log; \
-	   $(RTL_BENCH)/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=$$tunnels \
-	     +workload_debt_units=$$debt > $$log 2>&1; \
-	   figure=$$(awk '/^FIGURE release_per_kcycle/ {print $$3}' $$log); \
-	   verdict=$$(grep '^BENCH' $$log | tail -1); \
-	   echo "throughput: +workload_tunnels=$$tunnels +workload_debt_units=$$debt:" \
-	        "$${figure:-no figure} releases in 1,000 cycles, $${verdict:-no verdict}"; \
+	   $(workload_run); \
 	   if [ -z "$$figure" ] || [ "$$verdict" != "BENCH PASS" ] || \
 	      awk -v figure="$$figure" 'BEGIN { exit !(figure < 992) }'; then failed=1; fi; \
 	 done; \
 	 if [ $$failed = 1 ]; then echo "throughput: FAIL"; exit 1; fi; echo "throughput: PASS"
+
+# With 70% of the descriptors in lane 0, that lane alone must decide 0.7 descriptors a cycle against the 0.499 that a
+# lane can, so the pipe carries at most 713 in 1,000 cycles. The run must fail on the figure alone.
+THROUGHPUT_FAIL_CASE = 64:3.5:turn:70
+
+throughput-fails: $(RTL_BENCH)/obj/bench
+	@load=$(THROUGHPUT_FAIL_CASE); $(workload_run); \
+	 if [ "$$verdict" = "BENCH PASS" ]; then \
+	   echo "throughput-fails: the overloaded lane was not caught"; exit 1; \
+	 elif [ -n "$$figure" ] && awk -v figure="$$figure" 'BEGIN { exit !(figure < 992) }' && \
+	      [ "$$(grep -c '^error:' $$log)" = 1 ] && \
+	      grep -q "^error: .*workload: $$figure releases per 1,000 cycles, at least 992 needed$$" $$log; then \
+	   echo "throughput-fails: caught, as it must be"; \
+	 else echo "throughput-fails: the run failed for another reason"; exit 1; fi
 
 function-pipe function-top: function-%:
 	$(SIGNOFF) run signoff/shp_$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-$*
@@ -98,5 +117,5 @@ ci-layout: ci-flow
 ci-checks: equiv-pipe equiv-top equiv-fails scan-check scan-check-fails fourstate-check fourstate-check-fails slvt-share
 
 ci: tool-check unit unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets model-test \
-    ring-reset-bound ring-reset-bound-fails
+    ring-reset-bound ring-reset-bound-fails throughput throughput-fails
 	$(MAKE) -j3 function-pipe function-top ci-layout
