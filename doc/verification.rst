@@ -495,11 +495,11 @@ At 583.5 lane 0 decides 408 descriptors in 1,000 cycles. Why it stays below 499 
 part of ``make ci`` and share one bench build, about 7 minutes with 3 jobs. The eight loads then take about 50
 seconds and the failing case 5.
 
-Runs that fail on the RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Runs that fail without the mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three runs of the bench list fail on the RTL of commit ``3ff3637``. They stay in the list, as misses, until the RTL
-is mended:
+Three runs of the bench list fail on the RTL of commit ``3ff3637``, which has neither the lanes' reinsertion path,
+the ingress reservation rule nor the ring node's acknowledge of the present RTL, and pass on the present RTL:
 
 ============================ ======================================================================================
 Run                          Errors
