@@ -755,11 +755,14 @@ module shp_calendar
   assign used = used_q;
 
 `ifndef SYNTHESIS
-  // a random start holds any state until the first reset, so the checks wait for one
+  // A random start holds any state until the first reset, so the checks wait for one. The units' reset copies
+  // start at random values of their own, so a reset at the first edge may not have reached the other units.
+  bit first_edge = 1'b1;
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    first_edge <= 1'b0;
+    if (rst_n === 1'b0 && !first_edge) begin
       reset_seen <= 1'b1;
     end
   end

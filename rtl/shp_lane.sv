@@ -228,11 +228,6 @@ module shp_lane
 
   assign issue_valid = issue_sweep || issue_cfg || issue_refresh || issue_new;
 
-  // A reinsertion is due and leaves the bucket alone, so it takes no issue slot. It enters the release queue
-  // in any cycle in which no decision writes that queue.
-  assign reins_take = !(decide_valid_q && (decide_kind_q == KIND_NEW)) && !bist_active && init_done_q &&
-                      reins_head_valid && release_room;
-
   always_comb begin
     issue_kind     = KIND_NEW;
     issue_endpoint = endpoint_of(new_head[TUNNEL_LSB +: TUNNEL_W]);
@@ -577,6 +572,10 @@ module shp_lane
   logic defer_start;
 
   assign decide_new    = decide_valid_q && (decide_kind_q == KIND_NEW);
+
+  // A reinsertion is due and leaves the bucket alone, so it takes no issue slot. It enters the release queue
+  // in any cycle in which no decision writes that queue.
+  assign reins_take    = !decide_new && !bist_active && init_done_q && reins_head_valid && release_room;
   assign release_write = decide_new || reins_take;
   assign release_push  = (decide_new && conform) || reins_take;
   assign defer_start   = decide_new && !conform;
@@ -758,11 +757,14 @@ module shp_lane
   // verilator lint_on UNUSEDSIGNAL
 
 `ifndef SYNTHESIS
-  // a random start holds any state until the first reset, so the checks wait for one
+  // A random start holds any state until the first reset, so the checks wait for one. The units' reset copies
+  // start at random values of their own, so a reset at the first edge may not have reached the other units.
+  bit first_edge = 1'b1;
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    first_edge <= 1'b0;
+    if (rst_n === 1'b0 && !first_edge) begin
       reset_seen <= 1'b1;
     end
   end
