@@ -27,16 +27,16 @@ shp_pipe,timed_endpoints,103194
 shp_pipe,wire_length_um,551325
 shp_top,bench_bank_release_per_kcycle,999
 shp_top,bench_conform_latency_cycles,12
-shp_top,bench_cycles,19873
+shp_top,bench_cycles,56614
 shp_top,bench_flip_release_per_kcycle,1000
-shp_top,bench_long_deferral_margin_cycles,235
+shp_top,bench_long_deferral_margin_cycles,139
 shp_top,bench_long_deferral_max_laps,3.1
-shp_top,bench_measure_end_ns,16109
-shp_top,bench_measure_start_ns,9444.1
+shp_top,bench_measure_end_ns,46569.3
+shp_top,bench_measure_start_ns,21578.4
 shp_top,bench_release_per_kcycle,996.2
-shp_top,bench_shaped_gbps,99.75
+shp_top,bench_shaped_gbps,99.975
 shp_top,bench_virus_deferred_once_pct,100
-shp_top,bench_virus_desc_toggle_pct,76.64
+shp_top,bench_virus_desc_toggle_pct,76.75
 shp_top,bench_virus_release_per_kcycle,996.2
 shp_top,cell_area_um2,11674.8
 shp_top,core_area_um2,173490
