@@ -17,13 +17,13 @@ unit-mutant-catches:
 unit-mutant-catches-buckets:
 	$(PYTHON) tb/unit/bucket_mutant.py cfg_busy --build build/mutants
 
-# top 12 under a run that never holds a lane must be reported alive
+# top 13 under a run that never holds a lane must be reported alive
 unit-mutant-catches-fails:
 	@mkdir -p build/check_fail
-	@if $(PYTHON) tb/unit/mutant_catches.py "top 12" --run +phase_sweep --build build/check_fail/unit_mutants \
+	@if $(PYTHON) tb/unit/mutant_catches.py "top 13" --run +phase_sweep --build build/check_fail/unit_mutants \
 	     --threads $(MUTANT_THREADS) > build/check_fail/unit_mutants.log 2>&1; then \
 	   echo "unit-mutant-catches-fails: the surviving mutant was not reported"; exit 1; \
-	 elif grep -q '^NOT CAUGHT top 12: +phase_sweep passes, the mutant survives' build/check_fail/unit_mutants.log; then \
+	 elif grep -q '^NOT CAUGHT top 13: +phase_sweep passes, the mutant survives' build/check_fail/unit_mutants.log; then \
 	   echo "unit-mutant-catches-fails: reported, as it must be"; \
 	 else cat build/check_fail/unit_mutants.log; echo "unit-mutant-catches-fails: failed for another reason"; exit 1; fi
 

@@ -12,7 +12,7 @@ ROOT = run_units.ROOT
 
 # name: (run, edits as (file, line, text found exactly once in the file, replacement))
 MUTANTS = {
-    "top 12": (["+forced_lag"], [
+    "top 13": (["+forced_lag"], [
         ("rtl/cal_out_queue.sv", 120, "((spare_count_q != 2'd0) && spare0_lane_q[LANES])",
          "(1'b0 && spare0_lane_q[LANES])"),
     ]),
