@@ -28,6 +28,12 @@ MUTANTS = {
          "free_count_q <= (free_count_q - 1'b1) ^ (MUTANT ? 9'h040 : 9'h000);"),
         ("rtl/shp_calendar.sv", 539, "cal_free_list u_free (", "cal_free_list #(.MUTANT(k == 0)) u_free ("),
     ]),
+    # Sign-off names line 51, the count's register. Bit 3 of lane 1 reads 0
+    # wherever the count is read, and only the increment reads that bit.
+    "partition 9": (["+aged_lanes"], [
+        ("rtl/cal_arbiter.sv", 59, "passed_q[i] <= passed_q[i] + 1'b1;",
+         "passed_q[i] <= (passed_q[i] & ~((i == 1) ? 5'b01000 : 5'b00000)) + 1'b1;"),
+    ]),
     "partition 90": (["+accept_gap"], [
         ("rtl/shp_calendar.sv", 146, "(!i1_valid_q || !i2_valid_q || !r_valid_q",
          "(!i1_valid_q || !1'b1 || !r_valid_q"),
