@@ -7,7 +7,7 @@ CI_OUT = build/ci
 unit:
 	$(PYTHON) tb/unit/run_units.py --build build/unit
 
-# the calendar's surviving sign-off mutants, each in a copy of the RTL, must fail their unit runs
+# the surviving sign-off mutants of the lane and the calendar, each in a copy of the RTL, must fail their unit runs
 MUTANT_THREADS ?= 3
 
 unit-mutant-catches:
@@ -23,7 +23,8 @@ unit-mutant-catches-fails:
 	@if $(PYTHON) tb/unit/mutant_catches.py "top 13" --run +phase_sweep --build build/check_fail/unit_mutants \
 	     --threads $(MUTANT_THREADS) > build/check_fail/unit_mutants.log 2>&1; then \
 	   echo "unit-mutant-catches-fails: the surviving mutant was not reported"; exit 1; \
-	 elif grep -q '^NOT CAUGHT top 13: +phase_sweep passes, the mutant survives' build/check_fail/unit_mutants.log; then \
+	 elif grep -q '^NOT CAUGHT top 13: calendar +phase_sweep passes, the mutant survives' \
+	        build/check_fail/unit_mutants.log; then \
 	   echo "unit-mutant-catches-fails: reported, as it must be"; \
 	 else cat build/check_fail/unit_mutants.log; echo "unit-mutant-catches-fails: failed for another reason"; exit 1; fi
 
