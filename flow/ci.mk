@@ -1,6 +1,7 @@
 # function checks, then the layout flow beside them
 .PHONY: ci unit model-test function-pipe function-top ci-layout ci-checks ring-reset-bound ring-reset-bound-fails \
-        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets throughput throughput-fails
+        unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets arbiter-mutant-proof \
+        arbiter-mutant-proof-fails throughput throughput-fails
 
 CI_OUT = build/ci
 
@@ -27,6 +28,20 @@ unit-mutant-catches-fails:
 	        build/check_fail/unit_mutants.log; then \
 	   echo "unit-mutant-catches-fails: reported, as it must be"; \
 	 else cat build/check_fail/unit_mutants.log; echo "unit-mutant-catches-fails: failed for another reason"; exit 1; fi
+
+# the calendar arbiter with request[2] stuck at one in 'request & aged' grants as the design does behind the lanes'
+# deferral queues, and differs where a lane may withdraw its offer
+arbiter-mutant-proof:
+	$(PYTHON) tb/unit/arbiter_mutant_proof.py --build build/arbiter_mutant
+
+arbiter-mutant-proof-fails:
+	@mkdir -p build/check_fail
+	@if $(PYTHON) tb/unit/arbiter_mutant_proof.py --free-request --build build/check_fail/arbiter_mutant \
+	     > build/check_fail/arbiter_mutant.log 2>&1; then \
+	   echo "arbiter-mutant-proof-fails: the withdrawn offer was not caught"; exit 1; \
+	 elif grep -q '^DIFFERENT: .* behind a lane that may withdraw its offer' build/check_fail/arbiter_mutant.log; then \
+	   echo "arbiter-mutant-proof-fails: caught, as it must be"; \
+	 else cat build/check_fail/arbiter_mutant.log; echo "arbiter-mutant-proof-fails: failed for another reason"; exit 1; fi
 
 model-test:
 	$(PYTHON) -m unittest discover -s model
@@ -117,6 +132,6 @@ ci-layout: ci-flow
 
 ci-checks: equiv-pipe equiv-top equiv-fails scan-check scan-check-fails fourstate-check fourstate-check-fails slvt-share
 
-ci: tool-check unit unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets model-test \
-    ring-reset-bound ring-reset-bound-fails throughput throughput-fails
+ci: tool-check unit unit-mutant-catches unit-mutant-catches-fails unit-mutant-catches-buckets arbiter-mutant-proof \
+    arbiter-mutant-proof-fails model-test ring-reset-bound ring-reset-bound-fails throughput throughput-fails
 	$(MAKE) -j3 function-pipe function-top ci-layout
