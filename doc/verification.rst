@@ -516,23 +516,41 @@ Run                          Errors
 Mutants
 -------
 
-Sign-off draws 30 mutants from all of the RTL and 20 from its control logic. In the whole sign-off runs of runs
-record 011 (runs 31 and 32), the top caught 28 of 30 and 17 of 20, and the partition 30 of 30 and 18 of 20. With the
-over-limit order check added, the same layouts were signed off again: the top catches 29 of 30 (97%, the bar is 85%)
-and 17 of 20 (85%, the bar is 70%), and the partition 30 of 30 (100%) and 18 of 20 (90%). Each survivor was rebuilt by hand in a copy of the RTL, with the
-change in the named instance only. A survivor is caught by a run, proved equal at the ports of the module that holds
-it, or left open for the reason given. The survivors at the top are:
+Sign-off draws 30 mutants from all of the RTL and 20 from its control logic at each level, and requires 85% and 70%
+of them to be caught. Its mutation runs use the top testbench, and a mutant that its own equivalence check proves
+equal counts as caught. On the present RTL it reports:
+
+========== ======================================= =======================================
+Level      All of the RTL                          Control logic
+========== ======================================= =======================================
+top        26 of 30 (86.7%), 4 of them proved      17 of 20 (85%), 1 of them proved equal
+           equal
+partition  29 of 30 (96.7%), 1 of them proved      18 of 20 (90%), 1 of them proved equal
+           equal
+========== ======================================= =======================================
+
+Each survivor was rebuilt by hand in a copy of the RTL, with the change in the named instance only. A survivor is
+caught by a unit run, proved equal at the ports of the module that holds it, or shown to be equal in the pipe where
+no run can reach it. Sign-off does not run the unit benches, so its figures still count their catches as survivors.
+The survivors at the top are top 3, 6, 12 and 13, from all of the RTL, and top 95, 101 and 102, from the control
+logic:
 
 ============================================ =========================================================================
 Mutant                                       Outcome
 ============================================ =========================================================================
-``ovl_broadcast``: ``below_q[10]`` stuck     caught by the over-limit order check (``+over_order``). Tenants 11 to
-at one in the window's join test             31 of group 20 go over together, and tenant 10 goes over six charges
-                                             later, behind the last one sent. The broadcast sends the next pending
-                                             tenant after the last one sent, so tenant 10 must reach the pipes after
-                                             tenant 31. The mutant sends it 17 cycles before tenant 31
-``tenant_buckets``: ``!cfg_busy_q`` stuck    caught by the unit run ``ring_pace``. The configuration access is
-at one                                       repeated with the same data four cycles after the first, so a second slot
+top 3, ``shp_lane``: ``writeback_valid_q``   caught by the lane unit bench, both seeds. The write-back registers take
+stuck at one in lane 3 of pipe 2             the decide stage's record in every slot, so with the valid bit stuck the
+                                             next decision of the same endpoint takes its record from them however old
+                                             it is, and refills it by at most one unit of its rate, where the design
+                                             refills it for the whole time since its stamp. The bucket is left short
+                                             of tokens and later deferrals are too long. In T4 the deferrals of
+                                             endpoint 70 are held back and then let go, and the first decision after
+                                             the pause gives a delay of 39,551 units where the model gives 39,545
+                                             (cycle 43,702 of seed 1, and cycle 42,852 of seed 2). With the stuck bit
+                                             in the memory's write enable alone, so that the last record is written
+                                             again in every slot, both seeds pass
+top 6, ``tenant_buckets``: ``!cfg_busy_q``   caught by the unit run ``ring_pace``. The configuration access is
+stuck at one                                 repeated with the same data four cycles after the first, so a second slot
                                              and a second acknowledge come with no access open, and where the two
                                              straddle a unit edge the stamp read back is a unit later than the
                                              acknowledge. The top testbench misses it because the ring controller
@@ -540,8 +558,30 @@ at one                                       repeated with the same data four cy
                                              acknowledge is ignored, the ring's answer comes from the first, and the
                                              repeat shows only as an earlier fall of ``chg_ready`` in a bank that is
                                              short of entries
-calendar: bit 12 of the lag counter stuck    caught by the calendar unit runs ``lag_wrap`` and the default run. The
-at zero in pipe 0                            count wraps from 4,095 slots to zero, so egress must stall for 4,096
+top 12, ``cal_arbiter``: ``request[2]``      caught by no run, and equal in the pipe. The mutant differs from the
+stuck at one in ``request & aged`` in        design only while lane 2 is aged and does not request. A lane's request
+pipe 3                                       is its deferral queue's valid, which falls only at the lane's transfer,
+                                             in a cycle in which the arbiter advances and grants that lane and so
+                                             clears its count, or at a core reset, which reaches the lanes and the
+                                             calendar in the same cycle and clears both. The count rises only while
+                                             the lane requests, so no lane is aged while its request is low. At the
+                                             arbiter's own ports a lane that withdraws an aged offer shows the mutant.
+                                             The specification gives the calendar's insertion port no rule of its
+                                             own, and its only source is the deferral queue, which never withdraws an
+                                             offer, so such a run would test a calendar outside the design. All twenty
+                                             calendar unit runs pass with the mutant (run by hand), because their
+                                             lanes hold an offer until it is taken. ``make arbiter-mutant-proof``
+                                             proves the argument (below)
+top 13, ``cal_out_queue``: the first spare   caught by the calendar unit run ``forced_lag``. A lane is held for more
+place left out of ``again_held`` in pipe 3   than a lap with an entry going round again in that place. The pointer
+                                             does not stop behind it and is 0 slots behind after 300 slots of the
+                                             hold, where the run fails (cycle 40,188). With more errors allowed, the
+                                             pointer takes the entry's slot again before the entry is re-placed, and
+                                             the entry leaves from slot 525, a lap after its slot 269. The top
+                                             testbench never holds a lane for a lap. The same mutation was top 12 in
+                                             the sign-off of the lap count
+top 95, calendar: bit 12 of the lag counter  caught by the calendar unit runs ``lag_wrap`` and the default run. The
+stuck at zero in pipe 0                      count wraps from 4,095 slots to zero, so egress must stall for 4,096
                                              slots (524,288 cycles) with the list walk held. ``lag_wrap`` lets the
                                              walk go in the slot after the wrap, where the lag then reads 65,535 and
                                              the pointer takes slots ahead of wall time. The bench's lag check fails
@@ -552,9 +592,9 @@ at zero in pipe 0                            count wraps from 4,095 slots to zer
                                              other slot, the pointer stays 4,096 slots behind wall time and every
                                              later insertion is timed correctly, so there only the lag check sees the
                                              mutant. The top testbench never stalls egress for 4,096 slots
-``cal_free_list``: bit 6 of store 0's free   caught by the store check of every calendar unit run, and listed for
-count inverted where an entry is taken and   ``late_behind``. Sign-off names line 137, whose multiplexer takes the
-none released, in pipe 3                     decrement of line 139 on its other input, while the hold is the
+top 101, ``cal_free_list``: bit 6 of store   caught by the store check of every calendar unit run, and listed for
+0's free count inverted where an entry is    ``late_behind``. Sign-off names line 137, whose multiplexer takes the
+taken and none released, in pipe 3           decrement of line 139 on its other input, while the hold is the
                                              register's enable. The first insertion into store 0 without a release
                                              leaves 191 free entries where 255 are free, and the check fails there
                                              (cycle 2,309 of ``late_behind``). The count only chooses the store of an
@@ -564,9 +604,9 @@ none released, in pipe 3                     decrement of line 139 on its other 
                                              check, ``late_behind`` failed on the mutant only because its longest
                                              commit wait fell from 243 cycles to 24, below the 100 that the run
                                              requires
-``shp_lane``: ``decide_base_q`` loaded       proved equal at the lane's ports. The register is read only in the
-in every cycle in lane 0 of pipe 0           decide cycle that follows a refill, and the write-back registers that
-                                             take its sum are read only while their valid bits are set
+top 102, ``shp_lane``: ``decide_base_q``     proved equal at the lane's ports (``top102`` below). The register is
+loaded in every cycle in lane 0 of pipe 0    read only in the decide cycle that follows a refill, and the write-back
+                                             registers that take its sum are read only while their valid bits are set
 ============================================ =========================================================================
 
 ``make unit-mutant-catches-buckets`` (``tb/unit/bucket_mutant.py``) puts the repeated configuration access into a copy
@@ -580,11 +620,49 @@ no access open (3,964 and 3,848) to a second slot for one access (1 and 97). Bef
 default run failed at the first read after the configuration of every tenant (``read of tenant 0 not seen by the
 model``), because the repeat's acknowledge answered the next access.
 
-The partition's survivors, from earlier sign-offs and from runs 31 and 32, are:
+The partition's survivors are partition 9, from all of the RTL, and partition 90 and 104, from the control logic:
 
 ============================================ =========================================================================
 Mutant                                       Outcome
 ============================================ =========================================================================
+partition 9, ``cal_arbiter``: bit 3 of lane  caught by the calendar unit runs ``aged_lanes`` and ``urgent_first``.
+1's passed-over count stuck at zero          Bit 8 of the flattened ``passed_q`` is bit 3 of lane 1's count, which
+                                             then runs from 7 back to 0 and never ages the lane. ``aged_lanes`` fails
+                                             at cycle 403, where lane 0 is taken while lane 1 has been passed over by
+                                             16 grants. With no error limit it reports 4,435 errors, among them 24
+                                             trials in which lane 1's single deferral is not taken within 200 cycles
+                                             beside urgent lanes, and a lane passed over by up to 201 grants.
+                                             ``urgent_first`` fails at cycle 408 in the same way, and reports 184
+                                             errors and up to 34 grants with the error limit at 1,000
+partition 90, ``shp_calendar``:              caught by the accept check in ``accept_gap`` and in the default run. The
+``i2_valid_q`` stuck at one in the accept    mutant refuses an insertion for one cycle when stage 2 is empty and
+test                                         stages 1 and 3 are full in the cycle of a heads prefetch or a blocked
+                                             commit. ``accept_gap`` makes that case with the prefetch read after an
+                                             odd slot's take, and the check fails at its first (cycle 1,793 of the
+                                             run). The insertion, or an entry going round again, is taken in the next
+                                             cycle, and a deferral that is one cycle later lies within the bounds of
+                                             the Warthog-SHP interface, section Shaping, so no check at the ports sees
+                                             it
+partition 104, ``shp_lane``: ``phase_q``     proved equal at the lane's ports (``pipe104`` below). The mutant loads
+inverted in the choice of the second         the second write-back endpoint on phase 1 rather than phase 0, so in a
+write-back endpoint in lane 0                phase-0 cycle it already holds the newer endpoint, and in a phase-1
+                                             cycle both copies hold the older one. Forwarding compares it only in
+                                             refill cycles, and these always fall on phase 1 because slots issue
+                                             only on phase 0. No bench can catch it. The lane unit bench, both seeds,
+                                             passes with the mutant in a copy of the RTL
+============================================ =========================================================================
+
+Survivors of earlier sign-offs that the present one does not list were caught, when they were drawn, by these runs:
+
+============================================ =========================================================================
+Mutant                                       Outcome
+============================================ =========================================================================
+``ovl_broadcast``: ``below_q[10]`` stuck     caught by the over-limit order check (``+over_order``) of the top
+at one in the window's join test             testbench. Tenants 11 to 31 of group 20 go over together, and tenant 10
+                                             goes over six charges later, behind the last one sent. The broadcast
+                                             sends the next pending tenant after the last one sent, so tenant 10 must
+                                             reach the pipes after tenant 31. The mutant sends it 17 cycles before
+                                             tenant 31
 ``lane_recip``: bit 4 of the table select    caught by ``latency``. The select is the inverted mantissa, so entries
 stuck at one in lane 2                       16 lower are read and delays grow by up to 6%. A deferral of 144 units
                                              or more at mantissa 16 leaves past the quiet pipe's bound
@@ -594,77 +672,48 @@ address register inverted                    but in the order 1, 0, 3, 2, so it 
 ``shp_lane``: the refresh pointer advanced   caught by ``ring_reset``. Refreshes come 1,024 cycles apart, so the
 in every cycle in lane 3                     pointer returns to the same endpoint, and endpoints 0 to 2 keep stamps
                                              that are not those of their refresh slots
-``shp_calendar``: ``i2_valid_q`` stuck at    caught by the accept check in ``accept_gap`` and in the default run. The
-one in the accept test                       mutant refuses an insertion for one cycle when stage 2 is empty and
-                                             stages 1 and 3 are full in the cycle of a heads prefetch or a blocked
-                                             commit. ``accept_gap`` makes that case with the prefetch read after an
-                                             odd slot's take, and the check fails at its first (cycle 1,793 of the
-                                             run). The insertion is taken in the next cycle, and a deferral that is
-                                             one cycle later lies within the bounds of the Warthog-SHP interface,
-                                             section Shaping, so no check at the ports sees it
-``shp_lane``: ``phase_q`` inverted in the    proved equal at the lane's ports. The register is read only in refill
-choice of the second write-back endpoint     cycles, which always fall on phase one, and there it holds the same
-in lane 0                                    endpoint either way
 ============================================ =========================================================================
 
 The mutant of the remaining-delay scaling went with that unit when the calendar came to carry the exact remaining
-delay.
+delay. The figures of earlier sign-offs are given in run records 011 and 013.
 
-The lap count changed the RTL, so sign-off drew new mutants in runs 35 and 36 (record 013). The partition caught 30 of
-30 and 18 of 20, and the top 28 of 30 (93%) and 17 of 20 (85%). Their survivors:
+``make unit-mutant-catches`` (``tb/unit/mutant_catches.py``) keeps the six catches of the lane and the calendar. For
+each mutant it copies ``rtl/`` under ``build/``, makes the change in the text of the named line, builds the mutant's
+bench on the copy and requires the run named for it to end in a failed check. The target fails on an edit whose text
+is not found exactly once and on its line, on a failed build, on a passing run and on a run that ends without a failed
+check. In the copy of top 101 the change sits behind a parameter that only store 0's instance sets. In the copy of top
+3 the register reads one from the first reset edge on, in the lane whose ``LANE_ID`` is 3, which is the lane bench's.
+The lane bench stops at its thirtieth error. ``make unit-mutant-catches-fails`` shows the target reporting top 13
+alive under ``phase_sweep``. A copy with the stuck bit in the lane memory's write enable alone, checked by hand
+through the same script, was reported alive under seed 1 of the lane bench. The edits of the earlier catches still
+find their text on their lines of the present RTL: 120 for top 13, 99 for top 95, 1, 139 and 539 for top 101, and 146
+for partition 90. On this revision the target took 2 minutes 41 seconds at three threads, and its failing case 32
+seconds. Both are part of ``make ci``:
 
-============================================ =========================================================================
-Mutant                                       Outcome
-============================================ =========================================================================
-top 6, ``tenant_buckets``: ``!cfg_busy_q``   caught by the unit run ``ring_pace``, as above. Sign-off's mutation run
-stuck at one                                 uses the top testbench, where it survives
-top 12, ``cal_out_queue``: the first spare   caught by the calendar unit run ``+forced_lag``. A lane is held for more
-place left out of ``again_held`` in pipe 3   than a lap with an entry going round again in that place. The pointer
-                                             does not stop behind it and is 0 slots behind after 300 slots of the
-                                             hold, where the run fails (cycle 40,188). With more errors allowed, the
-                                             pointer takes the entry's slot again before the entry is re-placed, and
-                                             the entry leaves from slot 525, a lap after its slot 269. The top
-                                             testbench never holds a lane for a lap
-top 95, calendar: bit 12 of the lag counter  caught by ``lag_wrap``, as above
-stuck at zero in pipe 0
-top 101, ``cal_free_list``: bit 6 of store   caught by the store check, as above
-0's free count inverted in pipe 3
-top 102, ``shp_lane``: ``decide_base_q``     proved equal at the lane's ports (``top102`` below)
-loaded in every cycle in lane 0 of pipe 0
-partition 90, ``shp_calendar``:              caught by ``accept_gap``, as above. The accept test now also admits an
-``i2_valid_q`` stuck at one in the accept    entry going round again, which is refused for the same cycle and taken in
-test                                         the next, one cycle later and within the bound
-partition 104, ``shp_lane``: ``phase_q``     proved equal at the lane's ports (``pipe104`` below). The mutant loads
-inverted in the choice of the second         the second write-back endpoint on phase 1 rather than phase 0, so in a
-write-back endpoint in lane 0                phase-0 cycle it already holds the newer endpoint, and in a phase-1
-                                             cycle both copies hold the older one. Forwarding compares it only in
-                                             refill cycles, and these always fall on phase 1 because slots issue
-                                             only on phase 0. No bench can catch it: the lane unit bench, both
-                                             seeds, passes with the mutant in a copy of the RTL
-============================================ =========================================================================
+============ ================================= ================================================================
+Mutant       Run                               First error
+============ ================================= ================================================================
+top 3        lane ``+seed=1``                  delay 39551, expected 39545 (cycle 43,702)
+top 13       calendar ``forced_lag``           lane hold: entry with a lap walked 1 times, pointer 0 slots behind
+top 95       calendar ``lag_wrap``             lag 0 slots, 4102 slots started and 6 taken, then nine releases
+                                               before their slots
+top 101      calendar ``late_behind``          store 0 counts 191 free entries, 255 are free
+partition 9  calendar ``aged_lanes``           lane 0 taken ahead of lanes 0010 passed over by 16 grants
+partition 90 calendar ``accept_gap``           insertion offered with stage 2 empty not taken, lag 0 slots
+============ ================================= ================================================================
 
-``make unit-mutant-catches`` (``tb/unit/mutant_catches.py``) keeps the calendar's four catches. For each mutant it
-copies ``rtl/`` under ``build/``, makes the change in the text of the named line, builds the calendar bench on the
-copy and requires the run named for it to end in a failed check. The target fails on an edit whose text is not found
-exactly once and on its line, on a failed build, on a passing run and on a run that ends without a failed check. In
-the copy of top 101 the change sits behind a parameter that only store 0's instance sets. ``make
-unit-mutant-catches-fails`` shows the target reporting top 12 alive under ``phase_sweep``. The calendar's ``ins_urgent``
-port moved the edited lines of top 95, partition 90 and top 101 to 99, 146 and 539, and the edits are otherwise
-unchanged. On this revision the target took 2 minutes 5 seconds at three threads, and its failing case 31 seconds. Both
-are part of ``make ci``:
+Before ``urgent_first`` was added, each copy of top 13, 95, 101 and partition 90 was also run by hand through all
+eighteen calendar runs of the time. Top 13 fails only ``forced_lag``, top 95 fails ``lag_wrap`` and the default run,
+top 101 fails every run, and partition 90 fails ``accept_gap`` and the default run.
 
-============ ================ ==================================================================================
-Mutant       Run              First error
-============ ================ ==================================================================================
-top 12       ``forced_lag``   lane hold: entry with a lap walked 1 times, pointer 0 slots behind
-top 95       ``lag_wrap``     lag 0 slots, 4102 slots started and 6 taken, then nine releases before their slots
-top 101      ``late_behind``  store 0 counts 191 free entries, 255 are free
-partition 90 ``accept_gap``   insertion offered with stage 2 empty not taken, lag 0 slots
-============ ================ ==================================================================================
-
-Before ``urgent_first`` was added, each of the four copies was also run by hand through all eighteen calendar runs.
-Top 12 fails only ``forced_lag``, top 95 fails ``lag_wrap`` and the default run, top 101 fails every run, and
-partition 90 fails ``accept_gap`` and the default run.
+``make arbiter-mutant-proof`` (``tb/unit/arbiter_mutant_proof.py``) checks the argument for top 12 with SBY and
+ABC's PDR. Its harness (``tb/unit/arbiter_request_check.sv``) puts four copies of the lane's deferral queue in front
+of the design's arbiter and of a copy with the mutant, connected as the calendar connects its arbiter, with the
+calendar's opening of the lanes, the pushes into the queues and the urgent flags left free. It proves that the two
+grant alike in every cycle after the first reset, in about a second. The calendar's state follows the grants, so the
+two pipes stay equal. ``make arbiter-mutant-proof-fails`` lets each request take any value in each cycle, and the same
+check then finds lane 2 granted by the mutant alone in frame 17 of its trace, after the lane was aged and withdrew
+its offer. Both targets are part of ``make ci``.
 
 The over-limit order check runs ahead of the memory test of every SRAM at once, in the same run, because sign-off
 takes at most twelve runs.
@@ -747,12 +796,16 @@ Target                          Pin moved                           Outcome
 Known weaknesses
 ----------------
 
-* Top 6 of ``tenant_buckets`` is caught only by that unit's bench, and the calendar's mutants 12, 95, 101 and 90
-  only by the calendar's unit bench. Sign-off does not run the unit benches, so its own figures still count them as
-  survivors. Mutants 101 and 90 are caught by checks that read the calendar's free counts and stage flags, and
-  nothing at the calendar's ports shows them. The stand-in proofs of equal mutants start from zeros or from a
-  reset of any state both copies share, and do not cover registers without a reset that power up differently in the
-  two copies. The invariant of ``pipe104`` is written by hand and holds only because the step proves it.
+* Top 6 of ``tenant_buckets`` is caught only by that unit's bench, top 3 only by the lane's, and the calendar's
+  mutants top 13, 95 and 101 and partition 9 and 90 only by the calendar's unit bench. Sign-off does not run the unit
+  benches, so its own figures still count them as survivors. Mutants 101 and 90 are caught by checks that read the
+  calendar's free counts and stage flags, and nothing at the calendar's ports shows them. The stand-in proofs of
+  equal mutants start from zeros or from a reset of any state both copies share, and do not cover registers without a
+  reset that power up differently in the two copies. The invariant of ``pipe104`` is written by hand and holds only
+  because the step proves it.
+* Top 12 is caught by no run. Its proof covers the arbiter from the RTL and four deferral queues connected to it in
+  the proof's harness, not the pipe, so a change to how the pipe connects a lane's deferral queue to the calendar, or
+  the calendar its arbiter, must be carried into the harness by hand.
 * The 20 ps spine allowance and the 500 ps spine budget of the partition ports are reasoned; only ``rel_ready`` was
   measured on a routed top.
 * The top testbench's ``long_deferral`` run reaches 3.1 laps. Lap counts above that are checked only by the calendar's
