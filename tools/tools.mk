@@ -20,7 +20,7 @@ export THREADS SYNTH_EFFORT
 # every tool that the flow calls must be on the path
 .PHONY: tool-check
 tool-check:
-	@for tool in $(GATESYN) $(LAYPNR) $(OPENROAD) $(SIGNOFF) $(PYTHON) poppy eqcheck verilator klayout; do \
+	@for tool in $(GATESYN) $(LAYPNR) $(OPENROAD) $(SIGNOFF) $(PYTHON) poppy eqcheck verilator klayout sby; do \
 	   command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	 done
 
