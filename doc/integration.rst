@@ -24,7 +24,7 @@ Hand-off views
 that netlist ports, LEF pins and Liberty pins agree, and writes a ``MANIFEST`` that lists every file with its size
 and SHA-256 and the commit it was built from. None of the views is committed.
 
-Released set: runs 53 and 54, commit ``7802595``
+Released set: runs 57 and 58, commit ``c7ade11``
 
 .. list-table::
    :header-rows: 1
@@ -564,47 +564,50 @@ Known weaknesses and open items
    * - Item
      - State
    * - Starting utilization
-     - Met. The frozen partition core is 62.6% full at the start with the spares, 62.0% without (65.9% routed,
-       run 53), inside the floorplan check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design review, D1, closed).
+     - Met. The frozen partition core is 62.6% full at the start with the spares, 62.0% without (65.6% routed,
+       run 57), inside the floorplan check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design
+       review, D1, closed).
    * - Cells against the plan
-     - The chip has 390,838 routed cells (four partitions of 78,743 and the top's 75,866, runs 53 and 54) against
-       about 312,000 in the plan; the spares and the calendar's fix are counted. The partition synthesizes to 66,949
-       cells against about 70,000, and the top's own logic to 63,123 against about 32,000, within its locked limit
-       of 64,000.
+     - The chip has 386,299 routed cells (four partitions of 77,288 and the top's 77,147, runs 57 and 58) against
+       about 312,000 in the plan; the spares are counted. The partition synthesizes to 65,391 cells against about
+       70,000, and the top's own logic to 63,521 against about 32,000, within its locked limit of 64,000.
    * - Open review findings
      - D6 stands as a record: the calendar cost table's figure for the frozen RTL (69,282 cells) comes from a
        synthesis that the run table does not record. D7 is narrowed: the top testbench reaches 3.1 laps, and lap
        counts above that are checked only by the calendar's unit bench. An entry with laps whose slot is taken
        while it is in the calendar's pipeline leaves one slot later, within the bound.
    * - Surviving mutants
-     - Sign-off's mutation run uses the top testbench, where five mutants survive that unit runs catch: the
-       calendar's ``again_held`` spare place (``forced_lag``), bit 12 of its lag counter (``lag_wrap``), bit 6 of a
-       free count (the store check of every calendar run), ``i2_valid_q`` stuck at one in its accept test
-       (``accept_gap``), and a repeated tenant configuration access (``ring_pace``). The top's ``decide_base_q``
-       mutant and the partition's ``phase_q`` mutant in a lane are proved equal at the lane's ports. The details are
-       in the Warthog-SHP verification, section Mutants.
+     - Sign-off's mutation run uses the top testbench. At the top 26 of 30 and 17 of 20 mutants are caught, and at
+       the partition 29 of 30 and 18 of 20 (runs 57 and 58). Unit runs catch seven survivors: a lane's write-back
+       valid flag stuck at one (the lane bench), the calendar's ``again_held`` spare place (``forced_lag``), bit 12
+       of its lag counter (``lag_wrap``), bit 6 of a free count (the store check of every calendar run), a bit of
+       the arbiter's passed-over count (``aged_lanes``), ``i2_valid_q`` stuck at one in its accept test
+       (``accept_gap``), and a repeated tenant configuration access (``ring_pace``). The arbiter's request term
+       stuck at one beside an aged lane is caught by no run: a model of the pipe's deferral queues around the
+       arbiter proves it equal, not the pipe's RTL. The top's ``decide_base_q`` mutant and the partition's
+       ``phase_q`` mutant in a lane are proved equal at the lane's ports. The details are in the Warthog-SHP
+       verification, section Mutants.
    * - Bench-run limit
-     - Sign-off takes at most twelve testbench runs, about 20 s in all. The planted-fault memory tests share a
-       run, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
-       SRAM. Every run but the first memory test uses ``ring_clk`` at 1.7 ns. CI runs ``core_reset`` again at
-       the specified 10 ns, where its access held across the reset and sweep takes 101 ``ring_clk`` cycles
-       against a bound of 148.
+     - Sign-off takes at most twelve testbench runs, about 26 s in all. The planted-fault memory tests share a
+       run with the core resets around the top's answer (``+answered_reset``), the last reservation follows the
+       fill, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
+       SRAM. The answered resets run with ``ring_clk`` at 10 ns and every other run at 1.7 ns. CI runs
+       ``core_reset`` again at the specified 10 ns, where its access held across the reset and sweep takes 101
+       ``ring_clk`` cycles against a bound of 148, and the workload at eight loads (``make throughput``).
    * - SRAMs
      - Typical views only, so SRAM timing, power and drop are estimates. Their layouts are not in the GDS.
    * - Physical checks
      - Sign-off's DRC deck ran on 69 of 345 windows of the partition and 365 of 1,825 of the top, and markers in
        rules that stock blocks also break are not judged. The kit has no LVS deck, so the metal was traced to the
        cells' pins and no device was extracted.
-   * - Calendar fix
-     - Taken as an ECO with 329 new cells placed beside the partition's base, not in the metal alone: the spares
-       cannot carry the patch at the clock (records 016 and 017). The patch adds no flop, so the scan chains are
-       those of the base. The bases of both levels still hold release 1.1's calendar, and a later metal-only
-       fix starts from the release's final layout.
+   * - Release 1.2's ECO
+     - Release 1.2 took the calendar's fix as an ECO of 329 cells placed beside the partition's base (records 016
+       and 017). Release 1.3 lays both levels out from the present RTL, and the patch stage stays in the tree,
+       outside the build and CI, for the layouts of commit ``7802595``. No metal-only fix has been made on the
+       spares.
    * - Equivalence
-     - The partition's final netlist is proved equal to the present RTL by the equivalence checker and by the patch stage's proof at
-       every endpoint, and the top's to the RTL that its layout was built from, with ``scan_en`` at 0 and the scan
-       outputs left out. In
-       sign-off's RTL check of the partition, 239 of 50,900 compare points rest on 20,000 random cycles.
+     - Each level's final netlist is proved equal to the present RTL by the equivalence checker, with ``scan_en``
+       at 0 and the scan outputs left out.
    * - Timing exceptions
      - The multicycle paths on the pipes' scan pass-through are proved by the project's own pass-through check, not by
        sign-off, whose exceptions check still lists them. The 20 ps and 500 ps
@@ -614,9 +617,20 @@ Known weaknesses and open items
        shifting only.
    * - Spare cells
      - A spare flop put to use is not on a scan chain, and no spare is covered by scan. The spares' own function
-       is not simulated, as they drive nothing in the base layers. In the rebuild with spares the top's VSS drop
-       is 1.315% of its 1.4%, at a clock buffer at the end of a row beside the east tenant SRAM column (run 40,
-       record 015), and the top's setup slack fell from +46.6 to +34.2 ps.
+       is not simulated, as they drive nothing.
    * - Supply
      - Drop is static with ideal supplies at the feed points. Package and bump resistance, dynamic drop and
        electromigration were not analysed.
+   * - Throughput margins
+     - With every descriptor deferred once, the tunnels in random order carry 992.2 to 993.6 releases in 1,000
+       cycles against 992 (``make throughput``, on the RTL of commit ``6c940cb``), so the load of 16 tunnels at 2
+       units keeps a margin of 0.2, and their fewest in any 1,000 cycles are 975 to 982. With 70% of the
+       descriptors on one lane a pipe carries 583.5, below the 713 that the lane's decisions allow, and the
+       cause was not examined. Traffic of which only a part is deferred was tried only in a scratch copy of the
+       testbench, not committed: in random order over 64 tunnels with a debt of half a unit, where about 6% of the
+       descriptors conform, a pipe carried about 874, because the release places that new descriptors reserve at
+       issue then fill a lane's release queue and hold its issue, and the skid buffer's single output stalls the
+       other lanes behind it.
+   * - Arbiter bound
+     - The calendar's arbiter bounds a deferral's wait at 19 grants. The calendar unit bench reaches 18 and checks
+       the bound in every run, and its lanes never withdraw an offer, as the lanes of a pipe never do.
