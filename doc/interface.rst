@@ -136,7 +136,8 @@ in its lane's queues or in egress. Each descriptor ahead of it in the walk of it
 calendar's pointer lags behind wall time, can add two cycles. A descriptor inserted into the slot that the calendar is
 about to take can hold that take for a cycle, and adds one cycle more. Entries going round again take the calendar's
 insertion pipeline ahead of a deferral, and the calendar times the deferral from the cycle in which its arbiter takes
-it, so each entry going round again that the arbiter takes while the deferral waits there adds one cycle. While egress
+it, so each entry going round again that the arbiter takes while the deferral waits there adds one cycle, and so does
+each deferral of another lane that the arbiter takes first, at most 19. While egress
 stalls, the calendar's extraction stops and every deferred descriptor is released later by as much. While the
 calendar's pointer lags 256 slots or more behind wall time, as after a long egress stall, the arbiter takes no
 deferral, so a deferral waits at the calendar for as long and is released later by as much.
@@ -198,7 +199,8 @@ which therefore read 0 after power-up. The reset reaches the pipes through the t
 ``core_rst_n`` low until the sweep of the bucket memories ends after the release, and no descriptor is taken in that
 time. ``desc_pN_ready`` rises at the 1,032nd edge that samples ``core_rst_n`` high, 1,031 cycles after the first. A
 descriptor taken in the six cycles before the reset arrives is discarded with the others in flight. A ring access to the
-core domain that is waiting or in progress is held and completed after the sweep, so the ring does not hang.
+core domain that is waiting or in progress is held and completed after the sweep, so the ring does not hang. An access
+that the core domain has acknowledged is not performed again, even where the reset falls before its response is sent.
 
 A ring reset alone drops any ring flit and any packet in progress in the ring nodes. An access that the core domain has
 already taken, whether it is still waiting or in progress, completes there without an acknowledge, so a new request can
