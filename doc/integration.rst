@@ -9,12 +9,12 @@ sends one descriptor a cycle to each pipe, egress takes the releases across a ch
 master on the west edge configures and tests the block on ``ring_clk``. The block is supplied from bumps directly
 over it.
 
-Release 1.2 (commit ``7802595``) was rebuilt from a clean checkout by one ``make signoff``: the partition in run 53
-and the top in run 54, both SIGNOFF PASS with their ``frozen`` checks applicable, followed by ``signoff run
---release`` at both levels (run record 019). It adds spare cells to both levels' base layers and carries the
-calendar's fix as an ECO on the partition's routed base (see Spare cells, A later fix). Release 1.1 (commit
-``c9710b4``, runs 37 and 38, record 014) was the first signed-off release, and release 1.0 (commit ``10b768d``,
-runs 33 and 34, record 012) missed the partition's starting utilization at 73.1%. Ports, registers and their rules
+Release 1.3 (commit ``c7ade11``) was rebuilt from a clean checkout by one ``make signoff``, which synthesized and
+laid out both levels from the present RTL: the partition in run 57 and the top in run 58, both SIGNOFF PASS (run
+record 020). Release 1.2 (commit ``7802595``, runs 53 and 54, record 019) carried the calendar's fix as an ECO on
+layouts built from release 1.1's RTL (see A later fix). Release 1.1 (commit ``c9710b4``, runs 37 and 38, record 014)
+was the first signed-off release, and release 1.0 (commit ``10b768d``, runs 33 and 34, record 012) missed the
+partition's starting utilization at 73.1%. Ports, registers and their rules
 are in the Warthog-SHP interface, and sizes and their derivations in the Warthog-SHP specification.
 
 Hand-off views
@@ -202,25 +202,25 @@ nodes, the ring's spine stages and the ring reset stages, 879 registers in all, 
    * - Figure
      - Value
      - Source
-   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (80,005
+   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (80,085
        sinks), late arrival at SS
-     - 376.0 to 426.4 ps
-     - flat timing, runs 53 and 54, ``build/shp_top/flat_figures_func.txt``
+     - 404.7 to 468.0 ps
+     - flat timing, runs 57 and 58, ``build/shp_top/flat_figures_func.txt``
    * - ``core_clk`` skew over the same sinks (targets: 650 ps insertion, 120 ps skew)
-     - 50.4 ps
+     - 63.3 ps
      - the same
    * - ``core_clk`` inside a partition, late arrival at SS from its own pin with no driver
-     - 229.5 to 268.9 ps, mean 253.6
-     - run 53, ``build/shp_pipe/shp_pipe_clock.txt``
+     - 257.5 to 294.5 ps, mean 275.2
+     - run 57, ``build/shp_pipe/shp_pipe_clock.txt``
    * - ``ring_clk`` insertion from the top's pin to all 879 ring registers of both levels, late arrival at SS
-     - 417.0 to 450.9 ps, skew 33.9 ps
-     - flat timing, runs 53 and 54
+     - 417.1 to 434.1 ps, skew 17.1 ps
+     - flat timing, runs 57 and 58
    * - Mean arrival that the budgets count from, midway between early and late, SS, TT, FF
      - ``core_clk`` 365.5, 271.0 and 216.9 ps, ``ring_clk`` 417.9, 320.3 and 264.6 ps
      - sign-off of run 38
    * - Setup slack at SS, hold slack at FF, both levels flat
-     - +8.1 ps, +6.9 ps
-     - flat timing, runs 53 and 54
+     - +21.0 ps, +4.7 ps
+     - flat timing, runs 57 and 58
 
 The insertion and skew of ``core_clk`` are the same in all three modes (``flat_figures_mbist.txt``,
 ``flat_figures_scan_shift.txt``). The earliest sinks are lane registers of partition 0 and the latest are
@@ -301,14 +301,14 @@ Modes and test
 --------------
 
 The case values are those of ``flow/sdc/shp_top.sdc`` and ``flow/sdc/shp_pipe.sdc``, and the slacks those of the
-flat timing of runs 53 and 54 (``build/shp_top/flat_figures_MODE.txt``):
+flat timing of runs 57 and 58 (``build/shp_top/flat_figures_MODE.txt``):
 
 =============== ============ ============ ============ ============== =====================================
 Mode            ``core_clk`` ``ring_clk`` ``scan_en``  ``test_mode``  Flat setup at SS, hold at FF
 =============== ============ ============ ============ ============== =====================================
-``func``        0.833 ns     10 ns        0            0              +8.1 ps, +6.9 ps
-``scan_shift``  10 ns        10 ns        1            1              +578.2 ps, +6.9 ps
-``mbist``       0.833 ns     10 ns        0            0              +8.1 ps, +6.9 ps
+``func``        0.833 ns     10 ns        0            0              +21.0 ps, +4.7 ps
+``scan_shift``  10 ns        10 ns        1            1              +442.9 ps, +4.7 ps
+``mbist``       0.833 ns     10 ns        0            0              +21.0 ps, +4.7 ps
 =============== ============ ============ ============ ============== =====================================
 
 In ``mbist`` the partition's SDC also holds its ``bist_active`` port at 1. The top has no such port, so its
@@ -511,17 +511,16 @@ static, with ideal supplies at the feed points, at TT and 0.70 V:
 ================================================== ======= ======= ======= ==================
 Drop at the virus power                            VDD     VSS     Limit   Source
 ================================================== ======= ======= ======= ==================
-Partition alone, sign-off                          0.543%  0.517%  1.0%    run 53
-Top, partitions fed at their pin centres, sign-off 0.893%  1.315%  1.4%    run 54
-Sign-off's two levels added at a pin centre        0.902%  0.908%  2.4%    runs 53 and 54
-Flat grid of both levels, worst partition point    0.926%  0.954%  2.4%    runs 53 and 54
-Flat grid of both levels, worst top cell           0.896%  1.308%  2.4%    runs 53 and 54
+Partition alone, sign-off                          0.543%  0.736%  1.0%    run 57
+Top, partitions fed at their pin centres, sign-off 0.904%  0.984%  1.4%    run 58
+Sign-off's two levels added at a pin centre        0.899%  1.122%  2.4%    runs 57 and 58
+Flat grid of both levels, worst partition point    0.926%  1.204%  2.4%    runs 57 and 58
+Flat grid of both levels, worst top cell           0.917%  0.970%  2.4%    runs 57 and 58
 ================================================== ======= ======= ======= ==================
 
 The worst flat points of the partitions are the slot heads SRAM of partition 1 (VDD) and the clock buffer beside the
-store SRAMs of partition 3 (VSS, ``sram_clock_buffer_1110296`` in the flattened grid). The top's worst cells stand at
-(413.1, 129.1) um, beside the east tenant SRAM column, where its sign-off reads 1.315% (VSS) at a clock buffer
-(record 015).
+store SRAMs of partition 3 (VSS, ``sram_clock_buffer_1010569`` in the partition). The top's worst VSS cells stand
+at (311.5, 118.8) um, where its sign-off reads 0.984% at a clock buffer.
 
 Power
 ~~~~~
@@ -533,7 +532,7 @@ the top at four charges a cycle). The activity comes from a run without cell del
 ================================== ===================== ==============================================
 Figure                             Partition             Top with its four partitions
 ================================== ===================== ==============================================
-Power at the virus                 91.52 mW (run 53)     455.33 mW (run 54)
+Power at the virus                 90.35 mW (run 57)     452.75 mW (run 58)
 SRAMs, estimated (runs 37, 38)     47.14 mW              241.48 mW, 52.92 mW of it the tenant SRAMs
 Clock tree, leakage (runs 37, 38)  8.97 mW, 1.49 mW      7.75 mW, 1.14 mW in the top's own logic
 Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 29)
@@ -541,7 +540,7 @@ Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 
 
 The ``workload`` run (one descriptor a cycle in every pipe, each deferred once) was last measured by sign-off on the
 layouts of runs 27 and 29. Sign-off has judged the virus since, and the workload was not measured on runs 31 to
-52. In runs 53 and 54 the top's own logic draws 89.25 mW of the 455.33 mW, beside four partitions of 91.52 mW. The clock tree figures add the clock buffers and the clock
+52. In runs 57 and 58 the partitions draw 90.35 mW each of the top's 452.75 mW. The clock tree figures add the clock buffers and the clock
 gates from sign-off's power of each instance (``build/signoff/LEVEL/power/instances.tsv``).
 
 Estimates

@@ -91,3 +91,37 @@ Sign-off's other figures of runs 55 and 56: partition setup +27.4 ps, hold +6.9 
 (VSS), 90.35 mW; top setup +44.0 ps, hold +3.2 ps, drop 0.904% (VDD) and 0.984% (VSS), 452.75 mW. Mutants: partition
 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20, with the survivors listed in the Warthog-SHP verification, section
 Mutants.
+
+Release run
+-----------
+
+Runs 57 and 58 are the release run of commit ``c7ade11``, from a clean clone with ``build/`` linked to an empty
+folder and an empty ``HOME``. ``make signoff`` ended with exit status 0 after 127 minutes, while a CI trial ran
+beside it. The four DEF files equal those of runs 55 and 56 (SHA-256), and sign-off's figures came out the same.
+Lines from its log::
+
+    SIGNOFF PASS shp_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS shp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    shp_pipe: starting utilization 62.6% with the spares, 62.0% without them
+    flat core_clk: 80085 sinks, insertion 404.7 to 468.0 ps, skew 63.3 ps
+    VSS flat partitions 1.204% at u_pipe3__sram_clock_buffer_1010569 (621.3780, 114.4800), within the 2.4% budget
+    VSS flat top cells 0.970% at FILLER_436_5748 (311.5260, 118.8000)
+    top102: proved equal by the stand-in, eqcheck gave no answer, all 1007 s
+    pipe104: proved equal by the stand-in, eqcheck gave no answer, all 649 s
+    shp_top netlist: four-state reset check passed
+
+=========================================== ================== ==================
+Item                                        Runs 53, 54        Runs 57, 58
+=========================================== ================== ==================
+Releases in 1,000 cycles, specified load    972.5              996.2
+Partition, setup at SS and hold at FF       +22.7 ps, +9.4 ps  +27.4 ps, +6.9 ps
+Partition, drop VDD and VSS                 0.543%, 0.517%     0.543%, 0.736%
+Partition, power at the virus               91.52 mW           90.35 mW
+Top, setup at SS and hold at FF             +34.2 ps, +7.1 ps  +44.0 ps, +3.2 ps
+Top, drop VDD and VSS                       0.893%, 1.315%     0.904%, 0.984%
+Top, power at the virus                     455.33 mW          452.75 mW
+Flat skew of ``core_clk``                   50.4 ps            63.3 ps
+=========================================== ================== ==================
+
+A CI trial (``.ci/run`` from a clean clone, empty ``HOME``) of commit ``7e1ec3e`` exited 0 after 31 minutes, with
+the release run beside it. The top's hold slack of +3.2 ps is the thinnest margin of the release.

@@ -65,6 +65,10 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 52  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    018
 53  pipe  66,949     final     +8.1      0          +10.0    0        0     32,265   65.9% 019
 54  top   63,123     final     +25.3     0          +6.9     0        0     173,490  --    019
+55  pipe  65,391     final     +21.0     0          +6.9     0        0     32,265   65.6% 020
+56  top   63,521     final     +40.9     0          +4.7     0        0     173,490  --    020
+57  pipe  65,391     final     +21.0     0          +6.9     0        0     32,265   65.6% 020
+58  top   63,521     final     +40.9     0          +4.7     0        0     173,490  --    020
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -112,3 +116,9 @@ layout is run 40's.
 Runs 53 and 54 are the release run of commit ``7802595``, the same flow with the mended failing case of the top's
 same-layout check (record 019). Their DEF files are those of runs 51 and 52, byte for byte, and ``make signoff``
 exited 0.
+
+Runs 55 and 56 are the first layouts of the present RTL, built by the flow that takes every level from synthesis to
+its final layout, and their first ``make signoff`` (commit ``39b9e6b``, record 020). Runs 57 and 58 are the release
+run of commit ``c7ade11``; their DEF files are those of runs 55 and 56, byte for byte. WNS and hold are the flow's
+final figures at the slow and fast corners; sign-off reads +27.4 and +6.9 ps for the partition and +44.0 and +3.2 ps
+for the top.
