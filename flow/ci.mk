@@ -82,9 +82,11 @@ ring-reset-bound-fails: $(TOP_BENCH)/obj/bench
 RTL_BENCH = $(TOP_BENCH)
 
 # The workload run at loads of tunnels a pipe, units of debt, tunnel order and lane 0's share of the descriptors in
-# percent, each needing 992 releases in 1,000 cycles. The random draws follow the bench's default seed.
+# percent, each needing 992 releases in 1,000 cycles. At a debt of a unit or more every descriptor is deferred; at 0
+# and half a unit in random order about half and about a tenth conform, and at -1.5 units all do. The random draws
+# follow the bench's default seed.
 THROUGHPUT_CASES = 64:3.5:turn:25 256:4:turn:25 16:2:turn:25 256:1:turn:25 64:3.5:random:25 16:2:random:25 \
-                   256:4:random:25 64:3.5:turn:40
+                   256:4:random:25 64:3.5:turn:40 64:0:random:25 64:0.5:random:25 64:0.5:turn:25 64:-1.5:random:25
 
 # one run of the shell's load into its log, then its figure, the fewest releases of a pipe in 1,000 cycles and the
 # verdict
@@ -118,7 +120,7 @@ throughput-fails: $(RTL_BENCH)/obj/bench
 	   echo "throughput-fails: the overloaded lane was not caught"; exit 1; \
 	 elif [ -n "$$figure" ] && awk -v figure="$$figure" 'BEGIN { exit !(figure < 992) }' && \
 	      [ "$$(grep -c '^error:' $$log)" = 1 ] && \
-	      grep -q "^error: .*workload: $$figure releases per 1,000 cycles, at least 992 needed$$" $$log; then \
+	      grep -q "^error: .*workload: $$figure releases per 1,000 cycles at .*, at least 992 needed$$" $$log; then \
 	   echo "throughput-fails: caught, as it must be"; \
 	 else echo "throughput-fails: the run failed for another reason"; exit 1; fi
 

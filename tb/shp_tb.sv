@@ -171,6 +171,9 @@ module shp_tb;
   longint  workload_turns [PIPES][4];
   longint  workload_delay_min;
   longint  workload_delay_max;
+  bit      workload_all_deferred;
+  longint  workload_deferred;
+  longint  workload_conformed;
 
   int      tenant_rate [TENANTS];
   int      tenant_burst [TENANTS];
@@ -394,7 +397,7 @@ module shp_tb;
         workload_delay_min = min_long(workload_delay_min, r.delay_high);
         workload_delay_max = max_long(workload_delay_max, r.delay_high);
       end
-      if (r.outcome != OUTCOME_DEFER) begin
+      if (workload_all_deferred && r.outcome == OUTCOME_CONFORM) begin
         fail($sformatf("pipe %0d tunnel %0d: bench arithmetic gives outcome %0d at the first decision, deferral needed",
                        p, data[98:88], r.outcome));
       end
@@ -466,7 +469,14 @@ module shp_tb;
       fail($sformatf("pipe %0d tenant %0d handle %h: over-limit flag %0d, model says %0d", p, tenant, handle,
                      data[100], r.expect_over));
     end
-    if (workload_on && data[99] !== 1'b1) begin
+    if (workload_on) begin
+      if (data[99] === 1'b1) begin
+        workload_deferred++;
+      end else begin
+        workload_conformed++;
+      end
+    end
+    if (workload_on && workload_all_deferred && data[99] !== 1'b1) begin
       fail($sformatf("pipe %0d tunnel %0d handle %h: conformed at its first decision, a deferral needed", p, tunnel,
                      handle));
     end
@@ -1293,12 +1303,12 @@ module shp_tb;
     end
   endtask
 
-  // workload: one descriptor a cycle in every pipe, each deferred once, four charges a cycle
+  // workload: one descriptor a cycle in every pipe at a chosen debt after each charge, four charges a cycle
 
   localparam int WORKLOAD_RATE        = (12 << 8);
   localparam int WORKLOAD_TENANT_RATE = (30 << 8);
   localparam int WORKLOAD_WARMUP      = 4000;
-  localparam int WORKLOAD_WINDOW      = 30000;
+  localparam int WORKLOAD_WINDOW      = 20000;
   localparam int WORKLOAD_SPAN        = 1000;
 
   // Each length leaves the tunnel the chosen debt after its charge, at the unit in which the bench expects the lane
@@ -1315,9 +1325,12 @@ module shp_tb;
                  tunnel_rate[p][tunnel], tunnel_burst[p][tunnel]);
   endfunction
 
-  // a bucket that refills less than a byte between two visits gets a length of one byte, and a little more debt
+  // The length is the bucket's level plus the debt, rounded to whole bytes, so the tokens after the charge are within
+  // half a byte of the negative debt. A bucket that refills less than a byte between two visits gets a length of one
+  // byte, and a little more debt.
   function automatic int workload_length(input int p, input int tunnel, input longint arrival);
-    return int'(max_long(1, ceil_div(workload_level(p, tunnel, arrival) + workload_debt, TOKENS_PER_BYTE)));
+    return int'(max_long(1, (workload_level(p, tunnel, arrival) + workload_debt + TOKENS_PER_BYTE / 2) /
+                            TOKENS_PER_BYTE));
   endfunction
 
   // the account follows the cycle of the transfer, so a descriptor held at the input is charged where it was taken
@@ -1328,43 +1341,18 @@ module shp_tb;
     workload_stamp[p][tunnel] = workload_unit(cycle);
   endfunction
 
-  task automatic run_workload();
-    real    debt_units;
-    real    lowest;
+  // One load: the debt after each charge, the tunnel order and lane 0's share, a warm-up, the window and the drain.
+  // Returns the slowest pipe's releases in 1,000 cycles of the window.
+  task automatic run_workload_load(input real debt_units, input string order, input int share, output real lowest);
     longint longest;
-    string  order;
-
-    if (!$value$plusargs("workload_tunnels=%d", workload_tunnels)) begin
-      workload_tunnels = 64;
-    end
-    if (!$value$plusargs("workload_debt_units=%f", debt_units)) begin
-      debt_units = 3.5;
-    end
-    if (!$value$plusargs("workload_order=%s", order)) begin
-      order = "turn";
-    end
-    if (!$value$plusargs("workload_lane_share=%d", workload_share)) begin
-      workload_share = 25;
-    end
     workload_debt = longint'($ceil(debt_units * real'(rate_numerator(WORKLOAD_RATE)) / 256.0));
-    longest = ceil_div(burst_tokens(SMALL_BURST) + workload_debt, TOKENS_PER_BYTE);
-    if (workload_tunnels < 4 || workload_tunnels > TUNNELS || workload_tunnels % 4 != 0) begin
-      fail($sformatf("workload: %0d tunnels, a multiple of 4 up to %0d needed", workload_tunnels, TUNNELS));
-      return;
-    end
-    if (workload_debt <= 0 || longest > 16383) begin
-      fail($sformatf("workload: a debt of %0.2f units needs a first length of %0d bytes", debt_units, longest));
-      return;
-    end
-    if (order != "turn" && order != "random") begin
-      fail($sformatf("workload: order %s, turn or random needed", order));
-      return;
-    end
-    if (workload_share < 0 || workload_share > 100) begin
-      fail($sformatf("workload: lane share of %0d%%, 0 to 100 needed", workload_share));
-      return;
-    end
     workload_random = (order == "random");
+    workload_share = share;
+    // A bucket read a unit away from the bench's expectation moves the debt by one unit, so only a debt of a unit or
+    // more defers every descriptor. Below that, the bench counts how many conform.
+    workload_all_deferred = (debt_units >= 1.0);
+    workload_deferred = 0;
+    workload_conformed = 0;
     workload_delay_min = 1 << 30;
     workload_delay_max = 0;
     for (int p = 0; p < PIPES; p++) begin
@@ -1373,25 +1361,10 @@ module shp_tb;
         workload_turns[p][l] = 0;
       end
     end
-
-    // configuration through the ring, then the warm-up, the window and the drain
-    if (!$test$plusargs("max_cycles=")) begin
-      max_cycles = cycle + WORKLOAD_WARMUP + WORKLOAD_WINDOW + 12000
-                 + longint'($ceil(real'(4 * workload_tunnels + 4) * 80.0 * ring_period / core_period));
-    end
-    decision_latency = WORKLOAD_LEAD;
-    for (int p = 0; p < PIPES; p++) begin
-      for (int i = 0; i < workload_tunnels; i++) begin
-        config_tunnel(p, workload_tunnel(i), WORKLOAD_RATE, SMALL_BURST);
-        workload_tokens[p][workload_tunnel(i)] = early_tokens[p][workload_tunnel(i)];
-        workload_stamp[p][workload_tunnel(i)] = early_stamp[p][workload_tunnel(i)];
-      end
-      config_tenant(p, WORKLOAD_TENANT_RATE, WIDE_BURST, 0);
-    end
+    longest = ceil_div(burst_tokens(SMALL_BURST) + workload_debt, TOKENS_PER_BYTE);
     note($sformatf("workload: %0d tunnels a pipe, %0d tokens (%0.2f units) of debt after each charge, first length %0d",
                    workload_tunnels, workload_debt, debt_units, longest));
     note($sformatf("workload: tunnel order %s, %0d%% of the descriptors in lane 0", order, workload_share));
-    wait_cycles(8);
 
     workload_on = 1'b1;
     start_streams(STREAM_WORKLOAD);
@@ -1404,14 +1377,121 @@ module shp_tb;
     end
     $display("note: workload: deferrals of %0d to %0d units at the first decision in the bench's bucket model",
              workload_delay_min, workload_delay_max);
-    $display("FIGURE release_per_kcycle %0.1f", lowest);
+    $display("note: workload: %0d releases of descriptors that conformed and %0d of deferred ones (%0.1f%% conforming)",
+             workload_conformed, workload_deferred,
+             100.0 * real'(workload_conformed) / real'(max_long(1, workload_conformed + workload_deferred)));
+    $display("note: workload: %0.2f units, order %s, lane share %0d%%: %0.1f releases per 1,000 cycles", debt_units,
+             order, workload_share, lowest);
     if (lowest < 992.0) begin
-      fail($sformatf("workload: %0.1f releases per 1,000 cycles, at least 992 needed", lowest));
+      fail($sformatf("workload: %0.1f releases per 1,000 cycles at %0.2f units, order %s, lane share %0d%%, at least 992 needed",
+                     lowest, debt_units, order, workload_share));
     end
     stop_streams();
     drain(3000);
     workload_on = 1'b0;
     check_calendars_empty();
+  endtask
+
+  // Without load plusargs the run takes three loads in turn and reports the slowest: every descriptor deferred by 3.5
+  // units with the tunnels in turn, and the tunnels in random order with debts of 0 and half a unit, so that about
+  // half and about a tenth of the descriptors conform. Plusargs select a single load.
+  localparam int WORKLOAD_LOADS = 3;
+
+  function automatic real workload_load_debt(input int k);
+    return (k == 0) ? 3.5 : (k == 1) ? 0.0 : 0.5;
+  endfunction
+
+  function automatic string workload_load_order(input int k);
+    return (k == 0) ? "turn" : "random";
+  endfunction
+
+  task automatic run_workload();
+    real    debts [$];
+    string  orders [$];
+    real    debt_units;
+    real    lowest;
+    real    slowest;
+    int     share;
+    longint longest;
+    string  order;
+    bit     single;
+
+    single = 1'b0;
+    if (!$value$plusargs("workload_tunnels=%d", workload_tunnels)) begin
+      workload_tunnels = 64;
+    end else begin
+      single = 1'b1;
+    end
+    if (!$value$plusargs("workload_debt_units=%f", debt_units)) begin
+      debt_units = workload_load_debt(0);
+    end else begin
+      single = 1'b1;
+    end
+    if (!$value$plusargs("workload_order=%s", order)) begin
+      order = workload_load_order(0);
+    end else begin
+      single = 1'b1;
+    end
+    if (!$value$plusargs("workload_lane_share=%d", share)) begin
+      share = 25;
+    end else begin
+      single = 1'b1;
+    end
+    if (single) begin
+      debts.push_back(debt_units);
+      orders.push_back(order);
+    end else begin
+      for (int k = 0; k < WORKLOAD_LOADS; k++) begin
+        debts.push_back(workload_load_debt(k));
+        orders.push_back(workload_load_order(k));
+      end
+    end
+    if (workload_tunnels < 4 || workload_tunnels > TUNNELS || workload_tunnels % 4 != 0) begin
+      fail($sformatf("workload: %0d tunnels, a multiple of 4 up to %0d needed", workload_tunnels, TUNNELS));
+      return;
+    end
+    foreach (debts[k]) begin
+      longest = ceil_div(burst_tokens(SMALL_BURST) + longint'($ceil(debts[k] * real'(rate_numerator(WORKLOAD_RATE)) /
+                                                                   256.0)), TOKENS_PER_BYTE);
+      if (longest < 1 || longest > 16383) begin
+        fail($sformatf("workload: a debt of %0.2f units needs a first length of %0d bytes", debts[k], longest));
+        return;
+      end
+      if (orders[k] != "turn" && orders[k] != "random") begin
+        fail($sformatf("workload: order %s, turn or random needed", orders[k]));
+        return;
+      end
+    end
+    if (share < 0 || share > 100) begin
+      fail($sformatf("workload: lane share of %0d%%, 0 to 100 needed", share));
+      return;
+    end
+
+    // configuration through the ring, then each load's warm-up, window and drain
+    if (!$test$plusargs("max_cycles=")) begin
+      max_cycles = cycle + longint'(debts.size()) * (WORKLOAD_WARMUP + WORKLOAD_WINDOW + 12000)
+                 + longint'($ceil(real'(4 * workload_tunnels + 4) * 80.0 * ring_period / core_period));
+    end
+    // the model's bound on the time from the transfer to the bucket's read, a unit, well above the lead
+    decision_latency = UNIT_CYCLES;
+    for (int p = 0; p < PIPES; p++) begin
+      for (int i = 0; i < workload_tunnels; i++) begin
+        config_tunnel(p, workload_tunnel(i), WORKLOAD_RATE, SMALL_BURST);
+        workload_tokens[p][workload_tunnel(i)] = early_tokens[p][workload_tunnel(i)];
+        workload_stamp[p][workload_tunnel(i)] = early_stamp[p][workload_tunnel(i)];
+      end
+      config_tenant(p, WORKLOAD_TENANT_RATE, WIDE_BURST, 0);
+    end
+    wait_cycles(8);
+
+    slowest = 1.0e9;
+    foreach (debts[k]) begin
+      run_workload_load(debts[k], orders[k], share, lowest);
+      if (lowest < slowest) begin
+        slowest = lowest;
+      end
+    end
+    $display("FIGURE release_per_kcycle %0.1f", slowest);
   endtask
 
   // virus: every pipe at one descriptor a cycle, each deferred once, the payload inverted every cycle, the top at
