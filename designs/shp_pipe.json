@@ -7,7 +7,6 @@
     "rtl/cal_out_queue.sv",
     "rtl/cal_slot_valid.sv",
     "rtl/clock_gate.sv",
-    "rtl/ingress_skid.sv",
     "rtl/lane_outq.sv",
     "rtl/lane_recip.sv",
     "rtl/mbist_collar.sv",

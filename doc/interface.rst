@@ -132,7 +132,9 @@ releases it without touching its bucket.
 A descriptor is never released before its due time. Where its lane, the calendar and egress are free, it is released
 at most two calendar slots (256 cycles) plus 1/4096 of its delay after it, however many laps of the calendar (32,768
 cycles each) it waits. The lane, the calendar and egress are free when no other descriptor is ahead of it in its slot,
-in its lane's queues or in egress. Each descriptor ahead of it in the walk of its slot, and each one walked while the
+in its lane's queues or in egress. A lane's new descriptors count as ahead of a due one, because they take release
+places first, for up to 64 cycles, after which the lane issues no new descriptor until the due one enters its release
+queue. Each descriptor ahead of it in the walk of its slot, and each one walked while the
 calendar's pointer lags behind wall time, can add two cycles. A descriptor inserted into the slot that the calendar is
 about to take can hold that take for a cycle, and adds one cycle more. Entries going round again take the calendar's
 insertion pipeline ahead of a deferral, and the calendar times the deferral from the cycle in which its arbiter takes

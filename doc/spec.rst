@@ -61,12 +61,14 @@ The pipe keeps a 20-bit count of ``core_clk`` cycles from its core reset. Bits 1
 Ingress
 ~~~~~~~
 
-The input register takes a descriptor whenever ``desc_ready`` was high. ``desc_ready`` is a register, high when the
-skid buffer behind the input register can take two more descriptors, the sweep is done, the memory test is not running
-and a calendar reservation is free. The reservations count the descriptor in the input register and, while
-``desc_ready`` is high, the one that it can still admit, so the 512th reservation is taken as soon as it is free. A
-descriptor whose tunnel is 512 x ``LANES`` or more is dropped and counted. Any
-other takes one reservation and enters the new queue of lane ``tunnel % LANES``, four places a lane.
+The input register takes a descriptor whenever ``desc_ready`` was high. A descriptor whose tunnel is 512 x ``LANES``
+or more is dropped and counted. Any other takes one reservation and is written from the input register straight into
+the new queue of lane ``tunnel % LANES``, seven places a lane, so a lane that cannot issue holds up no other lane's
+descriptors. ``desc_ready`` is a register, high when every lane's new queue has room for the descriptor in the input
+register if it is that lane's and for two more (the one that a high ``desc_ready`` can still admit and the one that the
+new value admits), the sweep is done, the memory test is not running and a calendar reservation is free. The
+reservations count the descriptor in the input register and, while ``desc_ready`` is high, the one that it can still
+admit, so the 512th reservation is taken as soon as it is free.
 
 Calendar reservations
 ~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +76,7 @@ Calendar reservations
 A descriptor may need a calendar entry at its decision, and an entry is freed only when the walk reads it, which
 needs its slot to be taken. A slot is not taken while an insertion waits at the commit, so a deferral that found no
 free entry would stop the calendar for good. Every new descriptor therefore takes a reservation as it leaves the input
-register for the skid buffer, before it enters a lane. There are 512 reservations, one for each entry. A reservation is
+register for its lane's new queue. There are 512 reservations, one for each entry. A reservation is
 handed back when the descriptor conforms at its decision or when its lane releases it after the calendar. The
 reservations count every descriptor between the input register and its release that is not known to conform, so a
 deferral always finds a free entry.
@@ -124,9 +126,12 @@ therefore earns one token a unit less than its rate at most, which is 2.34 Mb/s.
 
 Reinsertion. A descriptor that the calendar hands back is due, because the calendar keeps every entry until its last
 lap. It waits in the lane's reinsertion queue of two places. The lane releases it and hands its reservation back, and
-its bucket is not touched, so it needs no decision. It enters the lane's release queue in any cycle in which the decide stage does not write that queue. A new descriptor
-reserves a release place at issue, because its outcome is known only at the decide stage, and while a reinsertion waits
-it is issued only if it leaves a place for the reinsertion.
+its bucket is not touched, so it needs no decision. The lane's release queue has six places. A new descriptor reserves
+one at issue, because its outcome is known only at the decide stage. New descriptors come first: a reinsertion enters
+the release queue in a cycle in which the decide stage does not write that queue and only while at least two places
+stay free for the decisions in flight, so a backlog of due descriptors waits in the calendar and never holds up a
+decision. A reinsertion that has waited 64 cycles at the head of the reinsertion queue stops the issue of new
+descriptors until it enters, so conforming traffic cannot starve the calendar.
 
 Deferral room. A new descriptor also reserves a place in the lane's deferral queue of four at issue, and the decide
 stage hands back the place that a conforming descriptor does not use. A place taken at issue is free again eight cycles
@@ -286,7 +291,9 @@ its slot comes round again, even behind a lane that stalls. The store never bloc
 holds a reservation, and the 512 reservations match the 512 entries, so a free entry exists for each entry in the
 pipeline, and the walk stops when the output queue is full, which leaves both stores to the commit.
 
-A reinsertion waits only for a release place, which new descriptors leave to it, so the wheel always drains.
+A reinsertion waits for a release place. New descriptors come first, but after 64 cycles of waiting a reinsertion
+stops its lane's issue, the decisions in flight complete, egress drains the lane's release queue and the reinsertion
+enters, so the wheel always drains while egress takes releases.
 
 Lap count. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
 536,838,144 tokens, and at one token a unit their delay is as many units, just under 2^29. With a lag of at most 255
@@ -315,8 +322,9 @@ fail, because the walk reads only when that queue has room.
 Release
 ~~~~~~~
 
-Each lane has a release queue of four entries. A round-robin arbiter takes one descriptor a cycle into a stage of two
-entries, from which the output register loads. The tenant's over-limit bit is read as the output register loads and
+Each lane's release queue of six places (see Lane) passes its head into a queue of two entries for that lane in
+``shp_release``. A round-robin arbiter takes one descriptor a cycle from those queues into a stage of two entries, from
+which the output register loads. The tenant's over-limit bit is read as the output register loads and
 returned as bit 100. Each release sends one charge of
 its tenant and length, and a release waits while the charge register is full. The 1,024 over-limit bits are set and
 cleared by the top's updates and cleared by a core reset.
@@ -333,24 +341,44 @@ the release transfer.
 Throughput
 ~~~~~~~~~~
 
-With every descriptor deferred once at one descriptor a cycle, each descriptor needs one decision and one insertion.
-The lanes need 0.992 decisions a cycle against 1.996, so a lane with a quarter of the descriptors uses half of its
-slots, and a reinsertion takes a release place but no slot. The calendar needs 0.992 insertions a cycle against 0.996
-(see Slot width) and is the limit. Its arbiter must find a deferral waiting in nearly every cycle in which it can take
-one, so the upstream queues stay full and ``desc_ready`` falls in about 0.4% of cycles, the calendar's margin. A lane
-with more than its share of the descriptors uses up its deferral room first and is then served first, so it is not
-held to a quarter of the insertions. The walk reads one entry a cycle against 0.992 needed and stops only when the
-output queue is full, behind a lane whose reinsertion queue is full, and a lane takes a reinsertion in every cycle in
-which its decide stage writes no release and its release queue has a place.
+Every descriptor needs one decision and, at its release, a release place in its lane and one cycle of the release
+port. A deferred descriptor also needs one insertion. At 992 descriptors in 1,000 cycles with a share ``c`` of them
+conforming, the lanes need 0.992 decisions a cycle against 1.996, the calendar needs ``0.992 (1 - c)`` insertions
+against 0.996 (see Slot width), and the release port needs 0.992 against 1. With every descriptor deferred the
+calendar is the limit; otherwise nothing is loaded beyond 99.6%, but the release port must find a descriptor in nearly
+every cycle.
+
+Releases reach the port unevenly. The descriptors deferred into one slot become due together and the walk hands them
+out at up to one a cycle, while the conforming ones come from the decisions, and a lane may briefly receive more than
+its quarter of the descriptors when the tunnels come in random order. The release port cannot run ahead of the input,
+so any cycle in which ``desc_ready`` is low for want of room is lost for good. Three rules keep that room:
+
+* New descriptors come first in a lane's release queue (see Reinsertion), so a due backlog waits in the calendar, whose
+  walk stops behind a lane that cannot take its reinsertion, and holds up no decision. The port keeps working through
+  that backlog in the cycles that the conforming descriptors leave free. A reinsertion that has waited 64 cycles stops
+  its lane's issue until it enters.
+* Ingress writes each descriptor straight into its lane's new queue, so a lane that waits for release or deferral room
+  holds up the other lanes only once its own queue is nearly full. A lane with a quarter of the descriptors receives
+  0.25 a cycle and decides up to 0.499.
+* The release queue's six places hold the two decisions in flight and four released descriptors, and the queue of two
+  in ``shp_release`` behind it brings a lane's places to eight.
+
+With every descriptor deferred, the calendar's arbiter must find a deferral waiting in nearly every cycle in which it
+can take one, so the upstream queues stay full and ``desc_ready`` falls in about 0.4% of cycles, the calendar's margin.
+A lane with more than its share of the descriptors uses up its deferral room first and is then served first, so it is
+not held to a quarter of the insertions.
 
 A deferred descriptor holds its reservation from the input register until its release, so the 512 reservations cover
 a mean residence of 516 cycles at 992 descriptors in 1,000 cycles. A deferral of ``d`` units waits 64 ``d`` cycles and
 on average half a slot, 64 cycles, from stage 0 to the take of its slot, then on average 64 cycles for the walk of its
 list, which is pushed at the head. While the calendar is the limit the places ahead of it are full, and they add their
-number of cycles: the input register, the skid buffer's three, four new descriptors and four deferral places a lane,
-and the stages between, about 44 in all. That is a mean of about 492 cycles at ``d`` = 5, within the 516, so the
-figure of 992 holds for delays of up to 5 units (320 cycles). Longer delays at full rate are limited by the
-reservations, as intended, and ``desc_ready`` falls.
+number of cycles: the input register, seven new descriptors and four deferral places a lane, and the stages between,
+about 53 in all. That is a mean of about 501 cycles at ``d`` = 5, within the 516, so the figure of 992 holds for delays
+of up to 5 units (320 cycles). Longer delays at full rate are limited by the reservations, as intended, and
+``desc_ready`` falls. With part of the descriptors conforming, fewer reservations are held, since a conforming
+descriptor hands its reservation back at its decision.
+
+The testbench's workload run measures these loads; the figures are in the verification document, section Throughput.
 
 With ``LANES`` = 2 and no descriptor deferred, a pipe carries at least 992 descriptors in 1,000 cycles while its
 descriptors alternate between the two lanes, since each lane then decides every second cycle. Traffic spread unevenly

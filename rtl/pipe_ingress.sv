@@ -13,10 +13,10 @@ module pipe_ingress
   input  logic [DESC_W-1:0]    desc_data,
   output logic                 desc_ready,
 
-  // lane new queues
+  // lane new queues, which always have room for what ingress sends
   output logic [LANES-1:0]     lane_valid,
   output logic [DESC_W-1:0]    lane_desc,
-  input  logic [LANES-1:0]     lane_ready,
+  input  logic [LANES-1:0][NEW_COUNT_W-1:0] lane_count,
 
   // calendar reservations handed back by the lanes
   input  logic [LANES-1:0]     credit_return,
@@ -29,13 +29,11 @@ module pipe_ingress
   // bits 127:99 are reserved and zero at the input, so only 98:0 are carried
   localparam int KEEP_W     = TUNNEL_LSB + TUNNEL_W;
   localparam int LANE_W     = $clog2(LANES);
-  localparam int SKID_DEPTH = 4;
-  localparam int SKID_W     = $clog2(SKID_DEPTH + 1);
   localparam int CREDIT_W   = $clog2(LANES + 1);
   localparam int SERVED     = ENDPOINTS_PER_LANE * LANES;
 
-  localparam logic [SKID_W-1:0] SKID_LIMIT    = SKID_W'(SKID_DEPTH - 2);
-  localparam logic [9:0]        RESERVE_LIMIT = 10'(CAL_ENTRIES - 1);
+  localparam logic [NEW_COUNT_W-1:0] NEW_LIMIT     = NEW_COUNT_W'(NEW_QUEUE_DEPTH - 2);
+  localparam logic [9:0]             RESERVE_LIMIT = 10'(CAL_ENTRIES - 1);
 
   logic [DESC_W-1:KEEP_W] unused_reserved;
   logic                   in_valid_q;
@@ -48,11 +46,10 @@ module pipe_ingress
   logic                   take;
   logic                   drop;
 
-  logic [SKID_W-1:0]      skid_count;
-  logic [KEEP_W-1:0]      skid_desc;
   logic [LANES-1:0]       credit_q;
   logic [CREDIT_W-1:0]    credits;
-  logic                   skid_room;
+  logic [LANES-1:0]       lane_room;
+  logic                   queue_room;
   logic                   reserve_room;
 
   assign unused_reserved = desc_data[DESC_W-1:KEEP_W];
@@ -82,23 +79,9 @@ module pipe_ingress
     assign steer_lane[l] = (lane_number == LANE_W'(l));
   end
 
-  ingress_skid #(
-    .LANES (LANES),
-    .WIDTH (KEEP_W),
-    .DEPTH (SKID_DEPTH)
-  ) u_skid (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (take),
-    .in_lane    (steer_lane),
-    .in_desc    (in_desc_q),
-    .lane_valid (lane_valid),
-    .lane_desc  (skid_desc),
-    .lane_ready (lane_ready),
-    .count      (skid_count)
-  );
-
-  assign lane_desc = {{(DESC_W - KEEP_W){1'b0}}, skid_desc};
+  // each descriptor goes straight to its lane's new queue, so a full lane holds up no other lane's descriptors
+  assign lane_valid = steer_lane & {LANES{take}};
+  assign lane_desc  = {{(DESC_W - KEEP_W){1'b0}}, in_desc_q};
 
   // reservations; returns are registered first, so they count one cycle late
   always_ff @(posedge clk) begin
@@ -133,17 +116,22 @@ module pipe_ingress
     end
   end
 
-  // Ready is a register, so the skid must have room for the descriptor in the input register, one that a high ready
-  // can still let in and the one that the new ready admits. The reservations count the second only while ready is
-  // high, so the last one can be taken after a pause.
-  assign skid_room    = (skid_count + SKID_W'(in_valid_q)) <= SKID_LIMIT;
+  // Ready is a register, so every lane's new queue must have room for the descriptor in the input register if it is
+  // that lane's, and for two more of unknown lane: one that a high ready can still let in and the one that the new
+  // ready admits. The reservations count the second only while ready is high, so the last one can be taken after a
+  // pause.
+  for (genvar l = 0; l < LANES; l++) begin : g_room
+    assign lane_room[l] = (lane_count[l] + NEW_COUNT_W'(take && steer_lane[l])) <= NEW_LIMIT;
+  end
+
+  assign queue_room   = &lane_room;
   assign reserve_room = (reserved + 10'(in_valid_q) + 10'(desc_ready)) <= RESERVE_LIMIT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= skid_room && reserve_room && init_done && !bist_active;
+      desc_ready <= queue_room && reserve_room && init_done && !bist_active;
     end
   end
 

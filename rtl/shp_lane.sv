@@ -13,7 +13,7 @@ module shp_lane
   // new descriptors from ingress
   input  logic                 new_valid,
   input  logic [DESC_W-1:0]    new_desc,
-  output logic                 new_ready,
+  output logic [NEW_COUNT_W-1:0] new_count,
 
   // reinsertions from the calendar
   input  logic                 reins_valid,
@@ -54,12 +54,14 @@ module shp_lane
 
   // sizes and codes
   localparam int DESC_KEEP_W       = FLAG_DEFERRED;
-  localparam int NEW_FIFO_DEPTH    = 4;
+  localparam int NEW_FIFO_DEPTH    = NEW_QUEUE_DEPTH;
   localparam int REINS_FIFO_DEPTH  = 2;
-  localparam int RELEASE_DEPTH     = 4;
+  localparam int RELEASE_DEPTH     = 6;
   localparam int DEFER_DEPTH       = 4;
   localparam int RELEASE_COUNT_W   = $clog2(RELEASE_DEPTH + 1);
   localparam int DEFER_COUNT_W     = $clog2(DEFER_DEPTH + 1);
+  localparam int REINS_PATIENCE    = 64;
+  localparam int REINS_WAIT_W      = $clog2(REINS_PATIENCE + 1);
 
   localparam logic [2:0] KIND_NEW       = 3'd0;
   localparam logic [2:0] KIND_REFRESH   = 3'd2;
@@ -191,22 +193,36 @@ module shp_lane
     .count     (reins_fifo_count)
   );
 
-  assign new_ready   = new_fifo_ready && init_done_q;
+  assign new_count   = new_fifo_count;
   assign reins_ready = reins_fifo_ready && init_done_q;
 
   // Every slot that may release or defer reserves room in both output queues at issue, because its
   // outcome is not known until the decide stage. The decision hands back the entry it does not use.
-  // A new descriptor leaves the last release place to a waiting reinsertion, so the wheel always drains.
+  // New descriptors come first: a reinsertion takes a release place only while two stay free for the
+  // decisions in flight, so a backlog of due descriptors waits in the calendar and never holds up issue.
+  // A reinsertion that has waited REINS_PATIENCE cycles stops new issue until it enters, which bounds its wait.
   logic [RELEASE_COUNT_W-1:0] release_used_q;
   logic [DEFER_COUNT_W-1:0]   defer_used_q;
-  logic                       release_room;
+  logic [REINS_WAIT_W-1:0]    reins_wait_q;
+  logic                       reins_overdue;
   logic                       release_room_new;
+  logic                       release_room_reins;
   logic                       defer_room;
 
-  assign release_room     = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH));
-  assign release_room_new = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH - 1)) ||
-                            (release_room && !reins_head_valid);
-  assign defer_room       = (defer_used_q < DEFER_COUNT_W'(DEFER_DEPTH));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reins_wait_q <= '0;
+    end else if (!reins_head_valid || reins_take) begin
+      reins_wait_q <= '0;
+    end else if (!reins_overdue) begin
+      reins_wait_q <= reins_wait_q + 1'b1;
+    end
+  end
+
+  assign reins_overdue      = (reins_wait_q == REINS_WAIT_W'(REINS_PATIENCE));
+  assign release_room_new   = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH)) && !reins_overdue;
+  assign release_room_reins = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH - 2));
+  assign defer_room         = (defer_used_q < DEFER_COUNT_W'(DEFER_DEPTH));
 
   // The ring request is registered before issue to keep the partition's ports off the issue path.
   // The ring node holds endpoint and kind while the request is high.
@@ -574,8 +590,8 @@ module shp_lane
   assign decide_new    = decide_valid_q && (decide_kind_q == KIND_NEW);
 
   // A reinsertion is due and leaves the bucket alone, so it takes no issue slot. It enters the release queue
-  // in any cycle in which no decision writes that queue.
-  assign reins_take    = !decide_new && !bist_active && init_done_q && reins_head_valid && release_room;
+  // in any cycle in which no decision writes that queue and two release places stay free.
+  assign reins_take    = !decide_new && !bist_active && init_done_q && reins_head_valid && release_room_reins;
   assign release_write = decide_new || reins_take;
   assign release_push  = (decide_new && conform) || reins_take;
   assign defer_start   = decide_new && !conform;
@@ -753,7 +769,7 @@ module shp_lane
   // verilator lint_off UNUSEDSIGNAL
   logic unused;
   assign unused = ^{now[UNIT_CYCLES_LOG2-1:0], new_desc[DESC_W-1:DESC_KEEP_W], reins_desc[DESC_W-1:DESC_KEEP_W],
-                    new_fifo_count, reins_fifo_count, defer_fifo_ready, release_count, defer_count};
+                    reins_fifo_count, defer_fifo_ready, release_count, defer_count};
   // verilator lint_on UNUSEDSIGNAL
 
 `ifndef SYNTHESIS
@@ -771,6 +787,9 @@ module shp_lane
 
   always @(posedge clk) begin
     if (reset_seen && rst_n === 1'b1) begin
+      if (new_valid) begin
+        assert (new_fifo_ready && init_done_q) else $error("shp_lane: new descriptor with no room in the new queue");
+      end
       if (issue_new) begin
         assert (32'(new_head[TUNNEL_LSB +: TUNNEL_W]) % LANES == LANE_ID)
           else $error("shp_lane: new descriptor of another lane");

@@ -74,7 +74,7 @@ module shp_pipe
 
   logic [LANES-1:0]                 new_valid;
   logic [DESC_W-1:0]                new_desc;
-  logic [LANES-1:0]                 new_ready;
+  logic [LANES-1:0][NEW_COUNT_W-1:0] new_count;
   logic [LANES-1:0]                 credit_return;
 
   logic [LANES-1:0]                 defer_valid;
@@ -200,7 +200,7 @@ module shp_pipe
     .desc_ready    (desc_ready),
     .lane_valid    (new_valid),
     .lane_desc     (new_desc),
-    .lane_ready    (new_ready),
+    .lane_count    (new_count),
     .credit_return (credit_return),
     .drop_count    (drop_count),
     .reserved      (reserved)
@@ -219,7 +219,7 @@ module shp_pipe
       .init_done      (lane_init_done[l]),
       .new_valid      (new_valid[l]),
       .new_desc       (new_desc),
-      .new_ready      (new_ready[l]),
+      .new_count      (new_count[l]),
       .reins_valid    (reins_valid[l]),
       .reins_desc     (reins_desc),
       .reins_ready    (reins_ready[l]),

@@ -45,6 +45,10 @@ package shp_pkg;
 
   // lanes
   localparam int ENDPOINTS_PER_LANE = 512;
+
+  // a lane's new queue, which ingress fills without a handshake
+  localparam int NEW_QUEUE_DEPTH  = 7;
+  localparam int NEW_COUNT_W      = $clog2(NEW_QUEUE_DEPTH + 1);
   localparam int LANE_REFRESH_SLOTS = 512;
 
   // tenants

@@ -67,7 +67,7 @@ module shp_release
   for (genvar l = 0; l < LANES; l++) begin : g_queue
     release_queue #(
       .WIDTH (KEEP_W),
-      .DEPTH (4)
+      .DEPTH (2)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),

@@ -47,7 +47,7 @@ BENCHES = {
               PKG + WRAPPERS + MACROS + ["rtl/mbist_ctrl.sv", "tb/unit/mbist_ctrl_tb.sv"],
               ["--timescale", "1ps/1ps"], [[], ["+sram_fault=mbist_ctrl_tb.u_tp0.u_mem"]]),
     "ingress": ("pipe_ingress_tb",
-                PKG + ["rtl/ingress_skid.sv", "rtl/pipe_ingress.sv", "tb/unit/pipe_ingress_tb.sv"],
+                PKG + ["rtl/pipe_ingress.sv", "tb/unit/pipe_ingress_tb.sv"],
                 ["--assert"], [[]]),
     "release": ("shp_release_tb",
                 PKG + ICG + ["rtl/release_queue.sv", "rtl/shp_release.sv", "tb/unit/shp_release_tb.sv"],
