@@ -134,7 +134,8 @@ at most two calendar slots (256 cycles) plus 1/4096 of its delay after it, howev
 cycles each) it waits. The lane, the calendar and egress are free when no other descriptor is ahead of it in its slot,
 in its lane's queues or in egress. A lane's new descriptors count as ahead of a due one, because they take release
 places first, for up to 64 cycles, after which the lane issues no new descriptor until the due one enters its release
-queue. Each descriptor ahead of it in the walk of its slot, and each one walked while the
+queue. A due descriptor of another lane ahead of it in the calendar's output holds it back by up to 16 cycles plus the
+time that lane needs to free a release place. Each descriptor ahead of it in the walk of its slot, and each one walked while the
 calendar's pointer lags behind wall time, can add two cycles. A descriptor inserted into the slot that the calendar is
 about to take can hold that take for a cycle, and adds one cycle more. Entries going round again take the calendar's
 insertion pipeline ahead of a deferral, and the calendar times the deferral from the cycle in which its arbiter takes
@@ -161,7 +162,7 @@ Two decisions on one tunnel, in any spacing                 Each sees the bucket
 Descriptors of one tunnel that both conform at first        Released in arrival order
 decision
 A conforming descriptor and an earlier one of its tunnel    Order is free. The conforming one may leave first
-that waits on the calendar
+that was deferred and is not yet released
 Deferred descriptors of one tunnel, or of one slot          Order is free
 Reinsertion and new descriptor at one lane                  Order is free. The reinsertion takes no decision slot
 Two insertions into one slot, in any spacing                Both are kept and both are extracted

@@ -63,8 +63,8 @@ Ingress
 
 The input register takes a descriptor whenever ``desc_ready`` was high. A descriptor whose tunnel is 512 x ``LANES``
 or more is dropped and counted. Any other takes one reservation and is written from the input register straight into
-the new queue of lane ``tunnel % LANES``, seven places a lane, so a lane that cannot issue holds up no other lane's
-descriptors. ``desc_ready`` is a register, high when every lane's new queue has room for the descriptor in the input
+the new queue of lane ``tunnel % LANES``, seven places a lane, so a lane that cannot issue holds up the other lanes
+only once its own queue is nearly full. A lane's count includes the descriptor written at the same edge. ``desc_ready`` is a register, high when every lane's new queue has room for the descriptor in the input
 register if it is that lane's and for two more (the one that a high ``desc_ready`` can still admit and the one that the
 new value admits), the sweep is done, the memory test is not running and a calendar reservation is free. The
 reservations count the descriptor in the input register and, while ``desc_ready`` is high, the one that it can still
@@ -130,8 +130,10 @@ its bucket is not touched, so it needs no decision. The lane's release queue has
 one at issue, because its outcome is known only at the decide stage. New descriptors come first: a reinsertion enters
 the release queue in a cycle in which the decide stage does not write that queue and only while at least two places
 stay free for the decisions in flight, so a backlog of due descriptors waits in the calendar and never holds up a
-decision. A reinsertion that has waited 64 cycles at the head of the reinsertion queue stops the issue of new
-descriptors until it enters, so conforming traffic cannot starve the calendar.
+decision. A reinsertion that has waited 64 cycles at the head of the reinsertion queue, or 16 cycles while the
+calendar's output waits for this lane, stops the issue of new descriptors until it enters. Conforming traffic
+therefore cannot starve the calendar, and one lane's backlog holds the other lanes' due descriptors back by about 16
+cycles for each of its reinsertions ahead of them in the walk.
 
 Deferral room. A new descriptor also reserves a place in the lane's deferral queue of four at issue, and the decide
 stage hands back the place that a conforming descriptor does not use. A place taken at issue is free again eight cycles
@@ -247,7 +249,7 @@ its head in the flops.
 A core reset in mid-walk clears the stage valid flags, the slot-valid flops, the walk, the output queue, both free lists
 (all 512 entries free), the pointer and its lag, the prefetch state and the count of entries in use, so an entry in
 flight is discarded with the others and no entry is used twice. The same reset clears the ingress's count of
-reservations. The memory test stops the stages, the walk and the pointer from its first cycle, so no take or commit
+reservations, and in each lane the counts of release and deferral places in use and the reinsertion's wait. The memory test stops the stages, the walk and the pointer from its first cycle, so no take or commit
 falls in it, and the core reset that must follow it clears the calendar. The rule is formed from registers that exist,
 so it adds no flop, and the scan chains and the calendar's scan behaviour are unchanged.
 
@@ -291,8 +293,8 @@ its slot comes round again, even behind a lane that stalls. The store never bloc
 holds a reservation, and the 512 reservations match the 512 entries, so a free entry exists for each entry in the
 pipeline, and the walk stops when the output queue is full, which leaves both stores to the commit.
 
-A reinsertion waits for a release place. New descriptors come first, but after 64 cycles of waiting a reinsertion
-stops its lane's issue, the decisions in flight complete, egress drains the lane's release queue and the reinsertion
+A reinsertion waits for a release place. New descriptors come first, but after 64 cycles of waiting (16 while the
+output queue waits for its lane) a reinsertion stops its lane's issue, the decisions in flight complete, egress drains the lane's release queue and the reinsertion
 enters, so the wheel always drains while egress takes releases.
 
 Lap count. The longest deferral is the largest debt at the lowest rate. 512 descriptors of 16,383 bytes owe
@@ -323,8 +325,10 @@ Release
 ~~~~~~~
 
 Each lane's release queue of six places (see Lane) passes its head into a queue of two entries for that lane in
-``shp_release``. A round-robin arbiter takes one descriptor a cycle from those queues into a stage of two entries, from
-which the output register loads. The tenant's over-limit bit is read as the output register loads and
+``shp_release``. An arbiter takes one descriptor a cycle from those queues into a stage of two entries, from which the
+output register loads. It serves first the lanes whose new queue holds three or more descriptors (a flag registered
+from the lanes' counts), and ahead of them a lane passed over by 16 grants, each group round robin. A lane whose
+descriptors all conform is therefore not held to a quarter of the port while other lanes' due backlog waits. The tenant's over-limit bit is read as the output register loads and
 returned as bit 100. Each release sends one charge of
 its tenant and length, and a release waits while the charge register is full. The 1,024 over-limit bits are set and
 cleared by the top's updates and cleared by a core reset.
@@ -345,8 +349,8 @@ Every descriptor needs one decision and, at its release, a release place in its 
 port. A deferred descriptor also needs one insertion. At 992 descriptors in 1,000 cycles with a share ``c`` of them
 conforming, the lanes need 0.992 decisions a cycle against 1.996, the calendar needs ``0.992 (1 - c)`` insertions
 against 0.996 (see Slot width), and the release port needs 0.992 against 1. With every descriptor deferred the
-calendar is the limit; otherwise nothing is loaded beyond 99.6%, but the release port must find a descriptor in nearly
-every cycle.
+calendar is the limit. Otherwise the release port must find a descriptor in nearly every cycle, and a lane whose
+descriptors conform needs its share of the port at once, however much due backlog the other lanes hold.
 
 Releases reach the port unevenly. The descriptors deferred into one slot become due together and the walk hands them
 out at up to one a cycle, while the conforming ones come from the decisions, and a lane may briefly receive more than
@@ -362,6 +366,9 @@ so any cycle in which ``desc_ready`` is low for want of room is lost for good. T
   0.25 a cycle and decides up to 0.499.
 * The release queue's six places hold the two decisions in flight and four released descriptors, and the queue of two
   in ``shp_release`` behind it brings a lane's places to eight.
+* The release arbiter serves first a lane whose new queue holds three or more, so a lane that falls behind is drained
+  before its queue reaches the five at which ``desc_ready`` falls, even when its conforming descriptors come in
+  bursts or the other lanes hold the due backlog.
 
 With every descriptor deferred, the calendar's arbiter must find a deferral waiting in nearly every cycle in which it
 can take one, so the upstream queues stay full and ``desc_ready`` falls in about 0.4% of cycles, the calendar's margin.

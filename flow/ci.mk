@@ -81,24 +81,27 @@ ring-reset-bound-fails: $(TOP_BENCH)/obj/bench
 # the throughput runs share the top testbench's build
 RTL_BENCH = $(TOP_BENCH)
 
-# The workload run at loads of tunnels a pipe, units of debt, tunnel order and lane 0's share of the descriptors in
-# percent, each needing 992 releases in 1,000 cycles. At a debt of a unit or more every descriptor is deferred; at 0
-# and half a unit in random order about half and about a tenth conform, and at -1.5 units all do. The random draws
-# follow the bench's default seed.
+# The workload run at loads of tunnels a pipe, units of debt, tunnel order, lane 0's share of the descriptors in
+# percent and, optionally, the number of lanes whose tunnels conform and a period in cycles of alternate conforming
+# and deferred traffic. Each load needs 992 releases in 1,000 cycles. At a debt of a unit or more every descriptor is
+# deferred; at 0 and half a unit in random order about half and about a tenth conform, and at -1.5 units all do. The
+# random draws follow the bench's default seed.
 THROUGHPUT_CASES = 64:3.5:turn:25 256:4:turn:25 16:2:turn:25 256:1:turn:25 64:3.5:random:25 16:2:random:25 \
-                   256:4:random:25 64:3.5:turn:40 64:0:random:25 64:0.5:random:25 64:0.5:turn:25 64:-1.5:random:25
+                   256:4:random:25 64:3.5:turn:40 64:0:random:25 64:0.5:random:25 64:0.5:turn:25 64:-1.5:random:25 \
+                   64:5:random:25:2:0 64:1:random:25:2:0 64:5:random:25:0:128 64:5:random:25:0:256
 
 # one run of the shell's load into its log, then its figure, the fewest releases of a pipe in 1,000 cycles and the
 # verdict
 define workload_run
-set -- $$(echo $$load | tr : ' '); \
-log=$(RTL_BENCH)/workload_$$1_$$2_$$3_$$4.log; \
+set -- $$(echo $$load:0:0 | tr : ' '); \
+log=$(RTL_BENCH)/workload_$$1_$$2_$$3_$$4_$$5_$$6.log; \
 $(RTL_BENCH)/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=$$1 +workload_debt_units=$$2 \
-  +workload_order=$$3 +workload_lane_share=$$4 > $$log 2>&1; \
+  +workload_order=$$3 +workload_lane_share=$$4 +workload_conform_lanes=$$5 +workload_period=$$6 > $$log 2>&1; \
 figure=$$(awk '/^FIGURE release_per_kcycle/ {print $$3}' $$log); \
 worst=$$(awk '/releases in the worst 1000 cycles/ {print $$4}' $$log | sort -n | head -1); \
 verdict=$$(grep '^BENCH' $$log | tail -1); \
-echo "$@: $$1 tunnels, $$2 units, order $$3, lane share $$4%: $${figure:-no figure} releases in 1,000 cycles," \
+echo "$@: $$1 tunnels, $$2 units, order $$3, lane share $$4%, conforming lanes $$5, period $$6:" \
+     "$${figure:-no figure} releases in 1,000 cycles," \
      "worst 1,000 cycles $${worst:-none}, $${verdict:-no verdict}"
 endef
 

@@ -61,6 +61,7 @@ module shp_lane
   localparam int RELEASE_COUNT_W   = $clog2(RELEASE_DEPTH + 1);
   localparam int DEFER_COUNT_W     = $clog2(DEFER_DEPTH + 1);
   localparam int REINS_PATIENCE    = 64;
+  localparam int REINS_HOLD        = 16;
   localparam int REINS_WAIT_W      = $clog2(REINS_PATIENCE + 1);
 
   localparam logic [2:0] KIND_NEW       = 3'd0;
@@ -200,10 +201,12 @@ module shp_lane
   // outcome is not known until the decide stage. The decision hands back the entry it does not use.
   // New descriptors come first: a reinsertion takes a release place only while two stay free for the
   // decisions in flight, so a backlog of due descriptors waits in the calendar and never holds up issue.
-  // A reinsertion that has waited REINS_PATIENCE cycles stops new issue until it enters, which bounds its wait.
+  // A reinsertion that has waited REINS_PATIENCE cycles stops new issue until it enters, and so does one that has
+  // waited REINS_HOLD cycles while the calendar's output waits for this lane, since that holds every lane's due ones.
   logic [RELEASE_COUNT_W-1:0] release_used_q;
   logic [DEFER_COUNT_W-1:0]   defer_used_q;
   logic [REINS_WAIT_W-1:0]    reins_wait_q;
+  logic                       reins_held_q;
   logic                       reins_overdue;
   logic                       release_room_new;
   logic                       release_room_reins;
@@ -211,15 +214,24 @@ module shp_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reins_held_q <= 1'b0;
+    end else begin
+      reins_held_q <= reins_valid && !reins_fifo_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       reins_wait_q <= '0;
     end else if (!reins_head_valid || reins_take) begin
       reins_wait_q <= '0;
-    end else if (!reins_overdue) begin
+    end else if (reins_wait_q != REINS_WAIT_W'(REINS_PATIENCE)) begin
       reins_wait_q <= reins_wait_q + 1'b1;
     end
   end
 
-  assign reins_overdue      = (reins_wait_q == REINS_WAIT_W'(REINS_PATIENCE));
+  assign reins_overdue      = (reins_wait_q == REINS_WAIT_W'(REINS_PATIENCE)) ||
+                              ((reins_wait_q >= REINS_WAIT_W'(REINS_HOLD)) && reins_held_q);
   assign release_room_new   = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH)) && !reins_overdue;
   assign release_room_reins = (release_used_q < RELEASE_COUNT_W'(RELEASE_DEPTH - 2));
   assign defer_room         = (defer_used_q < DEFER_COUNT_W'(DEFER_DEPTH));

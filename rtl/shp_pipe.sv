@@ -75,6 +75,7 @@ module shp_pipe
   logic [LANES-1:0]                 new_valid;
   logic [DESC_W-1:0]                new_desc;
   logic [LANES-1:0][NEW_COUNT_W-1:0] new_count;
+  logic [LANES-1:0]                 lane_busy;
   logic [LANES-1:0]                 credit_return;
 
   logic [LANES-1:0]                 defer_valid;
@@ -206,6 +207,11 @@ module shp_pipe
     .reserved      (reserved)
   );
 
+  // a lane whose new queue holds three or more asks the release arbiter for priority
+  for (genvar l = 0; l < LANES; l++) begin : g_busy
+    assign lane_busy[l] = (new_count[l] >= NEW_COUNT_W'(3));
+  end
+
   // lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     shp_lane #(
@@ -284,6 +290,7 @@ module shp_pipe
     .in_valid    (lane_rel_valid),
     .in_desc     (lane_rel_desc),
     .in_ready    (lane_rel_ready),
+    .lane_busy   (lane_busy),
     .ovl_valid   (ovl_valid_q),
     .ovl_tenant  (ovl_tenant_q),
     .ovl_over    (ovl_over_q),

@@ -12,6 +12,7 @@ module shp_release
   input  logic [LANES-1:0]     in_valid,
   input  logic [LANES-1:0][DESC_W-1:0] in_desc,
   output logic [LANES-1:0]     in_ready,
+  input  logic [LANES-1:0]     lane_busy,
 
   // over-limit updates from the top, already registered
   input  logic                 ovl_valid,
@@ -38,10 +39,7 @@ module shp_release
 
   logic [LANES-1:0]             head_valid;
   logic [LANES-1:0][KEEP_W-1:0] head_desc;
-  logic [LANES-2:0]             last_q;
-  logic [LANES-1:0]             after_last;
-  logic [LANES-1:0]             upper_request;
-  logic [LANES-1:0]             candidates;
+  logic [LANES-1:0]             busy_q;
   logic [LANES-1:0]             pick;
   logic [LANES-1:0]             grant;
   logic [KEEP_W-1:0]            chosen;
@@ -81,25 +79,28 @@ module shp_release
     );
   end
 
-  // round robin, starting after the lane granted last; last_q is all zero when that was the top lane
-  assign after_last[0] = 1'b0;
-
-  for (genvar l = 1; l < LANES; l++) begin : g_after
-    assign after_last[l] = |last_q[l-1:0];
-  end
-
-  assign upper_request = head_valid & after_last;
-  assign candidates    = (upper_request != '0) ? upper_request : head_valid;
-  assign pick          = candidates & (~candidates + 1'b1);
-  assign grant         = stage_ready ? pick : '0;
-
+  // Lanes whose new queue is filling go first, so that no lane's queue holds desc_ready low while another lane's due
+  // backlog takes the port. A lane passed over 16 times goes ahead of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_q <= '0;
-    end else if (grant != '0) begin
-      last_q <= grant[LANES-2:0];
+      busy_q <= '0;
+    end else begin
+      busy_q <= lane_busy;
     end
   end
+
+  cal_arbiter #(
+    .WIDTH (LANES)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (head_valid),
+    .urgent  (busy_q),
+    .advance (stage_ready && (head_valid != '0)),
+    .grant   (pick)
+  );
+
+  assign grant = stage_ready ? pick : '0;
 
   always_comb begin
     chosen = '0;

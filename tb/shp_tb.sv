@@ -172,6 +172,8 @@ module shp_tb;
   longint  workload_delay_min;
   longint  workload_delay_max;
   bit      workload_all_deferred;
+  int      workload_conform_lanes;
+  longint  workload_period;
   longint  workload_deferred;
   longint  workload_conformed;
 
@@ -1329,8 +1331,18 @@ module shp_tb;
   // half a byte of the negative debt. A bucket that refills less than a byte between two visits gets a length of one
   // byte, and a little more debt.
   function automatic int workload_length(input int p, input int tunnel, input longint arrival);
-    return int'(max_long(1, (workload_level(p, tunnel, arrival) + workload_debt + TOKENS_PER_BYTE / 2) /
-                            TOKENS_PER_BYTE));
+    return int'(max_long(1, (workload_level(p, tunnel, arrival) + workload_debt_at(tunnel, arrival) +
+                             TOKENS_PER_BYTE / 2) / TOKENS_PER_BYTE));
+  endfunction
+
+  // Conformance can be grouped: the tunnels of lanes below workload_conform_lanes, or every tunnel in alternate
+  // periods of workload_period cycles, take a debt of -1.5 units and conform.
+  function automatic longint workload_debt_at(input int tunnel, input longint arrival);
+    if (tunnel % 4 < workload_conform_lanes ||
+        (workload_period > 0 && ((arrival - reset_cycle) / workload_period) % 2 == 0)) begin
+      return -longint'(3 * rate_numerator(WORKLOAD_RATE) / 512);
+    end
+    return workload_debt;
   endfunction
 
   // the account follows the cycle of the transfer, so a descriptor held at the input is charged where it was taken
@@ -1350,7 +1362,7 @@ module shp_tb;
     workload_share = share;
     // A bucket read a unit away from the bench's expectation moves the debt by one unit, so only a debt of a unit or
     // more defers every descriptor. Below that, the bench counts how many conform.
-    workload_all_deferred = (debt_units >= 1.0);
+    workload_all_deferred = (debt_units >= 1.0) && workload_conform_lanes == 0 && workload_period == 0;
     workload_deferred = 0;
     workload_conformed = 0;
     workload_delay_min = 1 << 30;
@@ -1365,6 +1377,12 @@ module shp_tb;
     note($sformatf("workload: %0d tunnels a pipe, %0d tokens (%0.2f units) of debt after each charge, first length %0d",
                    workload_tunnels, workload_debt, debt_units, longest));
     note($sformatf("workload: tunnel order %s, %0d%% of the descriptors in lane 0", order, workload_share));
+    if (workload_conform_lanes > 0) begin
+      note($sformatf("workload: the tunnels of lanes 0 to %0d conform", workload_conform_lanes - 1));
+    end
+    if (workload_period > 0) begin
+      note($sformatf("workload: every tunnel conforms in alternate periods of %0d cycles", workload_period));
+    end
 
     workload_on = 1'b1;
     start_streams(STREAM_WORKLOAD);
@@ -1392,13 +1410,18 @@ module shp_tb;
     check_calendars_empty();
   endtask
 
-  // Without load plusargs the run takes three loads in turn and reports the slowest: every descriptor deferred by 3.5
-  // units with the tunnels in turn, and the tunnels in random order with debts of 0 and half a unit, so that about
-  // half and about a tenth of the descriptors conform. Plusargs select a single load.
-  localparam int WORKLOAD_LOADS = 3;
+  // Without load plusargs the run takes four loads in turn and reports the slowest: every descriptor deferred by 3.5
+  // units with the tunnels in turn, the tunnels in random order with debts of 0 and half a unit, so that about half
+  // and about a tenth of the descriptors conform, and in random order with the tunnels of lanes 0 and 1 conforming
+  // and the rest deferred by 5 units. Plusargs select a single load.
+  localparam int WORKLOAD_LOADS = 4;
 
   function automatic real workload_load_debt(input int k);
-    return (k == 0) ? 3.5 : (k == 1) ? 0.0 : 0.5;
+    return (k == 0) ? 3.5 : (k == 1) ? 0.0 : (k == 2) ? 0.5 : 5.0;
+  endfunction
+
+  function automatic int workload_load_conform_lanes(input int k);
+    return (k == 3) ? 2 : 0;
   endfunction
 
   function automatic string workload_load_order(input int k);
@@ -1408,6 +1431,7 @@ module shp_tb;
   task automatic run_workload();
     real    debts [$];
     string  orders [$];
+    int     conform_lanes [$];
     real    debt_units;
     real    lowest;
     real    slowest;
@@ -1437,13 +1461,25 @@ module shp_tb;
     end else begin
       single = 1'b1;
     end
+    if (!$value$plusargs("workload_conform_lanes=%d", workload_conform_lanes)) begin
+      workload_conform_lanes = 0;
+    end else begin
+      single = 1'b1;
+    end
+    if (!$value$plusargs("workload_period=%d", workload_period)) begin
+      workload_period = 0;
+    end else begin
+      single = 1'b1;
+    end
     if (single) begin
       debts.push_back(debt_units);
       orders.push_back(order);
+      conform_lanes.push_back(workload_conform_lanes);
     end else begin
       for (int k = 0; k < WORKLOAD_LOADS; k++) begin
         debts.push_back(workload_load_debt(k));
         orders.push_back(workload_load_order(k));
+        conform_lanes.push_back(workload_load_conform_lanes(k));
       end
     end
     if (workload_tunnels < 4 || workload_tunnels > TUNNELS || workload_tunnels % 4 != 0) begin
@@ -1466,6 +1502,11 @@ module shp_tb;
       fail($sformatf("workload: lane share of %0d%%, 0 to 100 needed", share));
       return;
     end
+    if (workload_conform_lanes < 0 || workload_conform_lanes > 3 || workload_period < 0) begin
+      fail($sformatf("workload: %0d conforming lanes and a period of %0d cycles, 0 to 3 and at least 0 needed",
+                     workload_conform_lanes, workload_period));
+      return;
+    end
 
     // configuration through the ring, then each load's warm-up, window and drain
     if (!$test$plusargs("max_cycles=")) begin
@@ -1486,6 +1527,7 @@ module shp_tb;
 
     slowest = 1.0e9;
     foreach (debts[k]) begin
+      workload_conform_lanes = conform_lanes[k];
       run_workload_load(debts[k], orders[k], share, lowest);
       if (lowest < slowest) begin
         slowest = lowest;
