@@ -15,7 +15,7 @@ module shp_lane_tb;
   logic                  init_done;
   logic                  new_valid;
   logic [DESC_W-1:0]     new_desc;
-  logic                  new_ready;
+  logic [NEW_COUNT_W-1:0] new_queue_count;
   logic                  reins_valid;
   logic [DESC_W-1:0]     reins_desc;
   logic                  reins_ready;
@@ -53,7 +53,7 @@ module shp_lane_tb;
     .init_done      (init_done),
     .new_valid      (new_valid),
     .new_desc       (new_desc),
-    .new_ready      (new_ready),
+    .new_count      (new_queue_count),
     .reins_valid    (reins_valid),
     .reins_desc     (reins_desc),
     .reins_ready    (reins_ready),
@@ -220,20 +220,17 @@ module shp_lane_tb;
 
   // Release and deferral places are replayed two cycles late, once the multiply stage has shown
   // every issue up to the replayed cycle.
-  localparam int RELEASE_PLACES = 4;
+  localparam int RELEASE_PLACES = 6;
+  localparam int REINS_PLACES   = 4;
   localparam int DEFER_PLACES   = 4;
+  localparam int REINS_PATIENCE = 64;
   localparam int EVENTS         = 16;
 
-  // With rel_ready high in every second cycle a waiting reinsertion finds a place within two
-  // cycles, because at most three places are reservations in flight and new descriptors leave
-  // the freed place to it. Decides fall in alternate cycles, so it enters one cycle later at most.
-  localparam int REINS_WAIT_LIMIT = 3;
-
-  typedef struct {
-    int     ordinal;
-    longint deadline;
-    bit     excused;
-  } order_t;
+  // A reinsertion that has waited REINS_PATIENCE cycles stops new issue. The decisions already
+  // issued have written the release queue four cycles later, and at most three of the six places
+  // must then be released before it may enter. With rel_ready high in every second cycle that
+  // takes six cycles.
+  localparam int REINS_WAIT_LIMIT = REINS_PATIENCE + 6;
 
   bit     event_reset         [EVENTS];
   bit     event_init          [EVENTS];
@@ -248,6 +245,7 @@ module shp_lane_tb;
   bit     event_release       [EVENTS];
   bit     event_defer_taken   [EVENTS];
   bit     event_urgent        [EVENTS];
+  int     event_new_count     [EVENTS];
 
   int     release_used        = 0;
   int     defer_used          = 0;
@@ -257,7 +255,6 @@ module shp_lane_tb;
   int     slot_parity         = -1;
   longint last_reins_enter    = -1;
   longint reins_arrivals [$];
-  order_t reins_orders   [$];
 
   // reinsertion waits, counted from the cycle it reached the head of the lane's queue
   int     reins_wait_max      = 0;
@@ -265,10 +262,12 @@ module shp_lane_tb;
   int     reins_entries       = 0;
 
   // place rules exercised
-  int     cover_new_held      = 0;
-  int     cover_last_left     = 0;
+  int     cover_new_first     = 0;
+  int     cover_reins_held    = 0;
+  int     cover_overdue       = 0;
   int     cover_decide_block  = 0;
   int     cover_urgent        = 0;
+  int     new_queue_most      = 0;
   int     release_parity      = -1;
 
   // $fatal keeps the exit code non-zero in a simulator that runs on after $error
@@ -525,15 +524,17 @@ module shp_lane_tb;
     longint k;
     int     at;
     bit     room_new;
+    bit     overdue;
+    int     head_wait;
     longint arrived;
     longint head_from;
-    order_t order;
 
     at = int'(cycle % EVENTS);
     event_reset[at]        = !rst_n;
     event_init[at]         = init_done;
     event_bist[at]         = bist_active;
-    event_new_arrive[at]   = rst_n && new_valid && new_ready;
+    event_new_arrive[at]   = rst_n && new_valid;
+    event_new_count[at]    = int'(new_queue_count);
     event_reins_arrive[at] = rst_n && reins_valid && reins_ready;
     event_reins_enter[at]  = rst_n && dut.u_release_queue.push && dut.u_release_queue.wr_data[FLAG_DEFERRED];
     event_release[at]      = rst_n && rel_valid && rel_ready;
@@ -556,7 +557,6 @@ module shp_lane_tb;
       reins_waiting = 0;
       slot_parity   = -1;
       reins_arrivals.delete();
-      reins_orders.delete();
       return;
     end
 
@@ -568,26 +568,39 @@ module shp_lane_tb;
       end
     end
 
+    // the new queue's count shows every descriptor written and not yet issued
+    if (event_new_count[at] != new_waiting) begin
+      fail($sformatf("new_count %0d with %0d new descriptors waiting", event_new_count[at], new_waiting));
+    end
+    if (event_new_count[at] > new_queue_most) new_queue_most = event_new_count[at];
+
+    // the head reinsertion's wait, counted from the cycle it reached the head
+    head_wait = 0;
+    if (reins_waiting > 0 && reins_arrivals.size() > 0) begin
+      head_from = (reins_arrivals[0] + 1 > last_reins_enter + 1) ? reins_arrivals[0] + 1 : last_reins_enter + 1;
+      head_wait = int'(k - head_from);
+    end
+    overdue = (reins_waiting > 0) && (head_wait >= REINS_PATIENCE);
+
     if (event_init[at]) begin
-      room_new = (reins_waiting > 0) ? (release_used < RELEASE_PLACES - 1) : (release_used < RELEASE_PLACES);
-      room_new = room_new && (defer_used < DEFER_PLACES);
+      room_new = (release_used < RELEASE_PLACES) && (defer_used < DEFER_PLACES) && !overdue;
       if (event_issue_new[at] && (release_used >= RELEASE_PLACES || defer_used >= DEFER_PLACES)) begin
         fail($sformatf("new descriptor issued with %0d release and %0d deferral places in use", release_used,
                        defer_used));
-      end else if (event_issue_new[at] && reins_waiting > 0 && release_used >= RELEASE_PLACES - 1) begin
-        fail($sformatf("new descriptor issued into the last release place, %0d in use, while a reinsertion waited",
-                       release_used));
+      end else if (event_issue_new[at] && overdue) begin
+        fail($sformatf("new descriptor issued while a reinsertion had waited %0d cycles at the head of its queue",
+                       head_wait));
       end
       if (event_reins_enter[at] && event_decide_new[at]) begin
         fail("reinsertion entered the release queue in the decide cycle of a new descriptor");
       end
-      if (event_reins_enter[at] && (reins_waiting == 0 || release_used >= RELEASE_PLACES)) begin
-        fail($sformatf("reinsertion entered the release queue with %0d waiting and %0d places in use",
+      if (event_reins_enter[at] && (reins_waiting == 0 || release_used >= REINS_PLACES)) begin
+        fail($sformatf("reinsertion entered the release queue with %0d waiting and %0d of 6 places in use",
                        reins_waiting, release_used));
       end
-      if (reins_waiting > 0 && release_used < RELEASE_PLACES && !event_decide_new[at] && !event_bist[at] &&
+      if (reins_waiting > 0 && release_used < REINS_PLACES && !event_decide_new[at] && !event_bist[at] &&
           !event_reins_enter[at]) begin
-        fail($sformatf("reinsertion waited with %0d of 4 release places in use and no decision writing the queue",
+        fail($sformatf("reinsertion waited with %0d of 6 release places in use and no decision writing the queue",
                        release_used));
       end
       if (event_urgent[at] != (defer_used == DEFER_PLACES)) begin
@@ -595,19 +608,17 @@ module shp_lane_tb;
       end
       if (slot_parity >= 0 && int'(k % 2) == slot_parity && !event_bist[at] && !event_issue[at] &&
           new_waiting > 0 && room_new) begin
-        fail($sformatf("issue slot left empty with a new descriptor waiting, places in use: release %0d, deferral %0d",
-                       release_used, defer_used));
+        fail($sformatf("issue slot left empty with a new descriptor waiting, places in use: release %0d, deferral %0d, head reinsertion waited %0d",
+                       release_used, defer_used, head_wait));
       end
 
-      if (event_issue_new[at] && reins_waiting > 0) begin
-        reins_orders.push_back('{ordinal: reins_entered, deadline: k + 4, excused: 0});
-        if (release_used == RELEASE_PLACES - 2) cover_last_left++;
-      end
+      if (event_issue_new[at] && reins_waiting > 0 && release_used >= REINS_PLACES) cover_new_first++;
+      if (reins_waiting > 0 && release_used >= REINS_PLACES && !event_decide_new[at]) cover_reins_held++;
       if (slot_parity >= 0 && int'(k % 2) == slot_parity && !event_bist[at] && !event_issue[at] &&
-          new_waiting > 0 && reins_waiting > 0 && release_used == RELEASE_PLACES - 1 && defer_used < DEFER_PLACES) begin
-        cover_new_held++;
+          new_waiting > 0 && overdue && release_used < RELEASE_PLACES && defer_used < DEFER_PLACES) begin
+        cover_overdue++;
       end
-      if (reins_waiting > 0 && release_used < RELEASE_PLACES && event_decide_new[at]) cover_decide_block++;
+      if (reins_waiting > 0 && release_used < REINS_PLACES && event_decide_new[at]) cover_decide_block++;
       if (event_urgent[at]) cover_urgent++;
     end
 
@@ -629,21 +640,9 @@ module shp_lane_tb;
     reins_waiting += int'(event_reins_arrive[at]) - int'(event_reins_enter[at]);
     reins_entered += int'(event_reins_enter[at]);
     if (release_used < 0 || release_used > RELEASE_PLACES || defer_used < 0 || defer_used > DEFER_PLACES ||
-        new_waiting < 0 || reins_waiting < 0) begin
+        new_waiting < 0 || new_waiting > NEW_QUEUE_DEPTH || reins_waiting < 0) begin
       fail($sformatf("places out of range: release %0d, deferral %0d, new waiting %0d, reinsertions waiting %0d",
                      release_used, defer_used, new_waiting, reins_waiting));
-    end
-
-    // The interface's order: a reinsertion that waits when a new descriptor is issued leaves
-    // ahead of it. The memory test stops the reinsertion, so a window that holds it is excused.
-    foreach (reins_orders[i]) begin
-      if (event_bist[at]) reins_orders[i].excused = 1;
-    end
-    while (reins_orders.size() > 0 && reins_orders[0].deadline <= k + 1) begin
-      order = reins_orders.pop_front();
-      if (!order.excused && reins_entered <= order.ordinal) begin
-        fail("new descriptor decided ahead of a reinsertion that waited at its issue");
-      end
     end
   endfunction
 
@@ -690,10 +689,11 @@ module shp_lane_tb;
         end
         if (sweep_next != 511 && sweep_next != 512) fail("init_done before the sweep's end");
       end
-      if (!init_done && (new_ready || reins_ready)) fail("ready before init_done");
+      if (!init_done && reins_ready) fail("reins_ready before init_done");
 
       // input transfers
-      if (new_valid && new_ready) begin
+      if (new_valid) begin
+        if (int'(new_queue_count) >= NEW_QUEUE_DEPTH) fail("new descriptor written into a full new queue");
         new_taken.push_back('{desc: new_desc, cycle: cycle});
         if (first_new_taken < 0) first_new_taken = cycle;
         if (latency_armed && new_desc[63:0] == latency_handle) latency_taken = cycle;
@@ -809,14 +809,17 @@ module shp_lane_tb;
         cfg_wdata    <= cfg_current.write ? cfg_current.wdata : 20'($urandom);
       end
 
-      // sources hold valid and data until taken
-      new_next = new_valid && !new_ready;
-      if (!new_next && new_to_send.size() > 0 && int'($urandom_range(99)) < new_percent) begin
+      // Like ingress, new descriptors are written without a handshake, and only after the sweep and with a
+      // place left in the new queue after this edge's write.
+      new_next = 0;
+      if (init_done && int'(new_queue_count) + int'(new_valid) < NEW_QUEUE_DEPTH && new_to_send.size() > 0 &&
+          int'($urandom_range(99)) < new_percent) begin
         new_desc <= new_to_send.pop_front();
         new_next = 1;
       end
       new_valid <= new_next;
 
+      // the reinsertion source holds valid and data until taken
       reins_next = reins_valid && !reins_ready;
       if (!reins_next && reins_to_send.size() > 0 && int'($urandom_range(99)) < reins_percent) begin
         reins_desc <= reins_to_send.pop_front();
@@ -939,8 +942,8 @@ module shp_lane_tb;
     rst_n = 1'b1;
     wait (init_done);
     wait_idle();
-    if (first_new_taken != init_cycle) begin
-      fail($sformatf("first new descriptor taken %0d cycles after init_done", first_new_taken - init_cycle));
+    if (first_new_taken != init_cycle + 1) begin
+      fail($sformatf("first new descriptor written %0d cycles after init_done", first_new_taken - init_cycle));
     end
     if (first_cfg_issue < 0 || first_cfg_issue > init_cycle + 1) fail("ring access not in the first slot");
     if (sweep_count != 512) fail($sformatf("%0d sweeps", sweep_count));
@@ -1104,8 +1107,13 @@ module shp_lane_tb;
     count_before = defer_out_count;
     for (int i = 0; i < 40; i++) send(70, random_length());
     cycles(300);
-    // the deferral places are all taken now, and reinsertions still go to release
+    // the deferral places are all taken now, the new queue holds all seven places, and reinsertions still go to
+    // release
     if (!defer_urgent || new_to_send.size() == 0) fail("deferrals not backed up into the new queue");
+    if (int'(new_queue_count) != NEW_QUEUE_DEPTH || new_taken.size() != NEW_QUEUE_DEPTH) begin
+      fail($sformatf("new queue holds %0d with %0d written and not decided, deferrals held", new_queue_count,
+                     new_taken.size()));
+    end
     reins_before = reins_release_count;
     for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(70, 64)));
     cycles(200);
@@ -1113,8 +1121,8 @@ module shp_lane_tb;
     if (reins_release_count - reins_before != 6 || reins_taken.size() != 0 || expected_releases.size() != 0) begin
       fail($sformatf("%0d of 6 reinsertions released while the deferrals were held", reins_release_count - reins_before));
     end
-    $display("T4 defer_ready low: %0d deferrals held in the lane, %0d descriptors waiting in its queues, %0d reinsertions released",
-             expected_defers.size(), new_taken.size(), reins_release_count - reins_before);
+    $display("T4 defer_ready low: %0d deferrals held in the lane, %0d descriptors in its new queue, %0d reinsertions released",
+             expected_defers.size(), new_queue_count, reins_release_count - reins_before);
     defer_hold = 0;
     wait_idle();
     release_hold = 1;
@@ -1124,7 +1132,16 @@ module shp_lane_tb;
     for (int i = 0; i < 6; i++) reins_to_send.push_back(make_reins(make_desc(72, 64)));
     cycles(400);
     if (release_out_count != count_before) fail("releases flowed while rel_ready was low");
-    $display("T4 rel_ready low: %0d releases held in the lane", expected_releases.size());
+    // the six release places hold conforming descriptors and at most four reinsertions
+    if (expected_releases.size() + reins_entered - reins_release_count != RELEASE_PLACES ||
+        reins_entered - reins_release_count > REINS_PLACES || int'(new_queue_count) != NEW_QUEUE_DEPTH ||
+        new_taken.size() != NEW_QUEUE_DEPTH) begin
+      fail($sformatf("rel_ready low: %0d conforming and %0d reinsertions held, new queue %0d, %0d not decided",
+                     expected_releases.size(), reins_entered - reins_release_count, new_queue_count,
+                     new_taken.size()));
+    end
+    $display("T4 rel_ready low: %0d conforming and %0d reinsertions held in the release queue, %0d in the new queue",
+             expected_releases.size(), reins_entered - reins_release_count, new_queue_count);
     release_hold = 0;
     wait_idle();
     defer_percent   = 30;
@@ -1205,8 +1222,8 @@ module shp_lane_tb;
     wait_idle();
 
     // Reinsertions take no slot, so beside a stream of them the lane releases more descriptors
-    // than it has slots. A new descriptor still leaves the last release place to a waiting
-    // reinsertion, which costs the stream some slots.
+    // than it has slots. New descriptors come first, and the reinsertions take the cycles and
+    // places that they leave.
     begin
       int reins_from;
 
@@ -1471,39 +1488,54 @@ module shp_lane_tb;
     $display("T13 tunnel 2047: %0d releases, %0d deferrals, %0d reinsertions", top_tunnel_releases,
              top_tunnel_defers, top_tunnel_reins);
 
-    // reinsertions beside a conforming stream that keeps a new descriptor waiting, with
-    // rel_ready high in every second cycle
-    // In the first variant each release frees its place in an issue cycle, which is also a decide
-    // cycle of the stream, so a new descriptor would take every place if none were left to the
-    // reinsertion. The second frees places in the other cycles, the third at random.
+    // Reinsertions beside a conforming stream that never lets the new queue run dry. With rel_ready
+    // high in every cycle or in every second cycle, on either phase of the issue slots, every
+    // reinsertion must enter within REINS_WAIT_LIMIT cycles of reaching the head of its queue. In
+    // every second cycle egress takes only what the stream brings, so the reinsertions wait for
+    // the patience. The last variant releases at random in half of the cycles.
     queue_cfg_write(72, (31 << 8), 127);
     wait_idle();
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 4; variant++) begin
       int     new_from;
       int     reins_from;
       int     wait_from;
+      int     overdue_from;
       longint from;
+      string  pattern;
 
       new_from         = new_count;
       reins_from       = reins_entries;
       wait_from        = reins_wait_total;
+      overdue_from     = cover_overdue;
       reins_wait_max   = 0;
       from             = cycle;
-      release_parity   = (variant == 0) ? (slot_parity + 1) % 2 : ((variant == 1) ? slot_parity : -1);
-      release_percent  = (variant == 2) ? 50 : 100;
+      release_parity   = (variant == 1) ? slot_parity : ((variant == 2) ? (slot_parity + 1) % 2 : -1);
+      release_percent  = (variant == 3) ? 50 : 100;
       reins_percent    = 20;
-      for (int i = 0; i < 1500; i++) send(72, random_length());
-      for (int i = 0; i < 300; i++) reins_to_send.push_back(make_reins(make_desc(72, random_length())));
+      case (variant)
+        0:       pattern = "always";
+        1:       pattern = "in issue cycles";
+        2:       pattern = "between issue cycles";
+        default: pattern = "at random";
+      endcase
+      for (int i = 0; i < 100; i++) reins_to_send.push_back(make_reins(make_desc(72, random_length())));
+      while (reins_entries - reins_from < 100 && cycle - from < 100000) begin
+        while (new_to_send.size() < 8) send(72, random_length());
+        @(negedge clk);
+      end
+      new_to_send.delete();
       wait_idle();
-      $display("T14 reinsertions beside conforming descriptors, releases %s: %0d reinsertions, longest wait %0d cycles, mean %0.2f, %0d new in %0d cycles",
-               (variant == 0) ? "in issue cycles" : ((variant == 1) ? "between issue cycles" : "at random"),
-               reins_entries - reins_from, reins_wait_max,
+      $display("T14 reinsertions beside a conforming stream, rel_ready %s: %0d reinsertions, longest wait %0d cycles, mean %0.2f, %0d new decided, %0d slots held by a reinsertion past its patience, %0d cycles",
+               pattern, reins_entries - reins_from, reins_wait_max,
                real'(reins_wait_total - wait_from) / real'(reins_entries - reins_from), new_count - new_from,
-               cycle - from);
-      if (reins_entries - reins_from != 300) fail("reinsertions lost beside the conforming stream");
-      if (variant < 2 && reins_wait_max > REINS_WAIT_LIMIT) begin
+               cover_overdue - overdue_from, cycle - from);
+      if (reins_entries - reins_from != 100) fail("reinsertions lost beside the conforming stream");
+      if (variant < 3 && reins_wait_max > REINS_WAIT_LIMIT) begin
         fail($sformatf("reinsertion waited %0d cycles at the head of its queue, %0d allowed", reins_wait_max,
                        REINS_WAIT_LIMIT));
+      end
+      if ((variant == 1 || variant == 2) && reins_wait_max < REINS_PATIENCE) begin
+        fail($sformatf("reinsertions waited %0d cycles at most, the patience was never reached", reins_wait_max));
       end
     end
     release_parity  = -1;
@@ -1519,8 +1551,8 @@ module shp_lane_tb;
         cover_refresh_forward == 0 || cover_refresh_after == 0 || cover_sweep_forward == 0 ||
         cover_cfg_write_rate == 0 || cover_clamp == 0 || cover_saturate == 0 || cover_calendar_bits == 0 ||
         cover_long_idle == 0 || cover_write_new[1] == 0 || cover_write_new[2] == 0 || cover_write_new_unit == 0 ||
-        cover_write_refresh[1] == 0 || cover_write_refresh[2] == 0 || cover_new_held == 0 || cover_last_left == 0 ||
-        cover_decide_block == 0 || cover_urgent == 0) begin
+        cover_write_refresh[1] == 0 || cover_write_refresh[2] == 0 || cover_new_first == 0 || cover_reins_held == 0 ||
+        cover_overdue == 0 || cover_decide_block == 0 || cover_urgent == 0 || new_queue_most != NEW_QUEUE_DEPTH) begin
       fail("coverage hole");
     end
     $display("coverage: d1 %0d d1-unit %0d d2 %0d d2-unit %0d twin %0d same-SRAM %0d cfgw-fwd %0d cfgr-fwd %0d",
@@ -1529,8 +1561,8 @@ module shp_lane_tb;
     $display("coverage: refresh-fwd %0d/%0d sweep-fwd %0d cfgw-rate-unit %0d clamp %0d saturate %0d cal-bits %0d long-idle %0d",
              cover_refresh_forward, cover_refresh_after, cover_sweep_forward, cover_cfg_write_rate, cover_clamp,
              cover_saturate, cover_calendar_bits, cover_long_idle);
-    $display("places: new held for a reinsertion %0d, last place left %0d, reinsertion behind a decision %0d, urgent cycles %0d",
-             cover_new_held, cover_last_left, cover_decide_block, cover_urgent);
+    $display("places: new issued past a waiting reinsertion %0d, reinsertion held by four places in use %0d, new held past the patience %0d, reinsertion behind a decision %0d, urgent cycles %0d, new queue at most %0d",
+             cover_new_first, cover_reins_held, cover_overdue, cover_decide_block, cover_urgent, new_queue_most);
     $display("decisions: %0d new, %0d reinsertions, %0d refreshes, %0d sweeps, %0d ring reads, %0d ring writes",
              new_count, reins_count, refresh_count, sweep_count, cfg_read_count, cfg_write_count);
     $display("outputs: %0d releases, %0d deferrals, %0d credits; %0d checks, %0d cycles",
