@@ -301,6 +301,18 @@ module shp_release_tb;
     check_rotation = 1'b0;
     settle();
 
+    // egress stopped: every lane's queue of two, the stage's two entries and the output register fill
+    source_on = 1'b1;
+    lane_pct  = 100;
+    rel_pct   = 0;
+    run(40);
+    if ((pushed.num() != 2 * LANES + 3) || (in_ready != '0)) begin
+      $error("egress stopped: %0d descriptors held, %0d expected, in_ready %b", pushed.num(), 2 * LANES + 3, in_ready);
+      errors++;
+    end
+    $display("egress stopped: %0d descriptors held, in_ready %b", pushed.num(), in_ready);
+    settle();
+
     // stalls on both outputs, with over-limit updates on a few tenants
     source_on = 1'b1;
     lane_pct  = 40;
