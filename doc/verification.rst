@@ -13,9 +13,10 @@ Unit testbenches
 (two seeds, including a run past one wrap of the time base), memory test controller with a planted fault, over-limit
 broadcast, release, ring node (two runs), ring nodes (two seeds), spine and tenant buckets (two seeds and
 ``ring_pace``). The calendar's long deferral run takes about 60 seconds, and its other runs a few seconds each after
-the build. With the calendar arbiter's aging and the ring node's acknowledge kept through a core reset, ``make unit``
-passed every bench in 3 minutes 3 seconds, pinned to three cores. The top testbench and sign-off were not run on that
-revision.
+the build. On commit ``e7508b3``, with a lane's new queue of seven places and release queue of six, ``make unit``
+failed to build the ingress and lane benches, whose ports ``lane_ready`` and ``new_ready`` had gone, and passed the
+other eight. With the benches brought to the new rules it passed every bench in 1 minute 25 seconds, not pinned to
+cores. The top testbench, the throughput runs and sign-off were not run on that revision.
 
 A run that fails on the frozen RTL can be listed in the script as a known miss. It is reported as ``KNOWN MISS`` with
 the errors from its log and does not fail the unit run. If it passes, the unit run fails, so the listing must be
@@ -139,20 +140,28 @@ urgent requests, else ``request``)       cycle 408, and 51 lanes passed over by 
 ======================================== ===========================================================================
 
 The lane bench follows the release and deferral places of the Warthog-SHP specification, section Lane (Reinsertion
-and Deferral room). A new descriptor reserves one place in each queue of four at issue, and its decide stage hands
-back the one that its outcome does not use. A reinsertion takes a release place as it enters the release queue, which
-the bench sees at that queue's write port. The places are replayed two cycles late, once the multiply stage has shown
-every issue, and in every cycle:
+and Deferral room). A new descriptor reserves one of the six release places and one of the four deferral places at
+issue, and its decide stage hands back the one that its outcome does not use. A reinsertion takes a release place as
+it enters the release queue, which the bench sees at that queue's write port. Its wait is counted from the cycle in
+which it reaches the head of the reinsertion queue, the cycle after it arrives or after the one ahead of it enters.
+The places are replayed two cycles late, once the multiply stage has shown every issue, and in every cycle:
 
-* a new descriptor is issued only with a release and a deferral place, and not into the last release place while a
-  reinsertion waits;
-* a reinsertion never enters the release queue in the decide cycle of a new descriptor, and enters in every other
-  cycle in which it waits with a place free, outside the memory test;
+* a new descriptor is issued only with fewer than six release places and fewer than four deferral places in use, and
+  not while a reinsertion has waited 64 cycles or more at the head of its queue;
+* a reinsertion enters the release queue only with fewer than four places in use and never in the decide cycle of a
+  new descriptor, and it enters in every other cycle in which it waits with fewer than four in use, outside the
+  memory test;
 * an issue slot that no ring access, refresh or sweep takes goes to a waiting new descriptor that has room, and no
   decision of any other kind is seen;
-* ``defer_urgent`` is high exactly while all four deferral places are in use;
-* a reinsertion that waits when a new descriptor is issued enters the release queue before that descriptor's
-  decision, the order of the Warthog-SHP interface, section Order.
+* ``new_count`` equals the descriptors written into the new queue and not yet issued;
+* ``defer_urgent`` is high exactly while all four deferral places are in use.
+
+The bench writes new descriptors as ingress does, without a handshake, from the cycle after ``init_done`` and only
+while the new queue keeps a place after the write in flight. With ``defer_ready`` held low, and again with
+``rel_ready`` held low, the new queue must fill to seven descriptors, each later decided in order. With ``rel_ready``
+low the six release places must hold the conforming descriptors and at most four reinsertions (three and three in both
+seeds). The check that a reinsertion waiting at a new descriptor's issue enters before that descriptor's decision was
+removed, because new descriptors now come first (Warthog-SHP interface, section Shaping).
 
 Releases are matched at the port by bit 99, reinsertions and conforming decisions each in their own order. Every
 reinsertion is released without touching its bucket, whatever bits 127:99 hold, and reinsertions still reach release
@@ -162,51 +171,91 @@ while the deferral queue is full. The throughput runs count new decisions in a w
 Stream                                                    Seed 1                     Seed 2
 ========================================================= ========================== ==========================
 all conforming                                            4,088 decisions            4,088 decisions
-conforming, beside reinsertions offered in 40% of cycles  3,379 and 3,115 reinserted  3,400 and 3,125 reinserted
-every descriptor deferred once and reinserted             3,852 and 3,857 reinserted  3,852 and 3,856 reinserted
+conforming, beside reinsertions offered in 40% of cycles  4,088 and 3,122 reinserted  4,088 and 3,083 reinserted
+every descriptor deferred once and reinserted             3,853 and 3,857 reinserted  3,852 and 3,856 reinserted
 ========================================================= ========================== ==========================
 
 The first must reach 4,080 decisions. The other two must release more descriptors than the lane has slots, which a
-lane that spends a slot on each reinsertion cannot. A new descriptor leaves the last release place to a waiting
-reinsertion, which costs the conforming stream some slots.
+lane that spends a slot on each reinsertion cannot. Beside reinsertions the conforming stream keeps the 4,088 decisions
+that it makes alone, where it made 3,379 (seed 1) while new descriptors left the last release place to a waiting
+reinsertion.
 
-T14 sends 1,500 conforming descriptors and 300 reinsertions with ``rel_ready`` high in every second cycle: first in
-the cycles that free a place in an issue slot, where a new descriptor would take every freed place if it left none,
-then in the other cycles, then at random in half of the cycles. In the first two a reinsertion must enter within 3
-cycles of reaching the head of its queue. A place is freed within two cycles, because at most three places are
-reservations in flight, and decides fall in alternate cycles. The longest waits were 2 and 1 cycles, and 5 and 7 at
-random (seeds 1 and 2). Each check was seen to fail on seed 1, on the lane of commit 36110e8, which still decided
-reinsertions (with the ``defer_urgent`` connection removed from a copy of the bench), or with one line changed in a
-copy of the RTL:
+T14 keeps the new queue fed with conforming descriptors and sends 100 reinsertions, with ``rel_ready`` high in every
+cycle, in every second cycle on the phase of the issue slots, in every second cycle on the other phase, and at random
+in half of the cycles. In the first three every reinsertion must enter within 70 cycles of reaching the head of its
+queue. After 64 cycles no new descriptor is issued, the decisions already issued write the release queue within four
+cycles, and at most three of the six places must then be released, one every second cycle. In the two variants of
+every second cycle egress takes only what the stream brings, so the reinsertions must be seen to wait the full 64
+cycles. The longest waits, with the means in parentheses, were:
+
+=================================== =================== ===================
+``rel_ready``                       Seed 1              Seed 2
+=================================== =================== ===================
+every cycle                         1 (0.68)            1 (0.61)
+every second cycle, issue phase     66 (61.5)           65 (62.4)
+every second cycle, other phase     68 (33.8)           68 (34.3)
+at random, in half of the cycles    71 (18.9)           72 (19.3)
+=================================== =================== ===================
+
+Each check was seen to fail on seed 1 with one line changed in a copy of the RTL, or of the bench for the bound:
 
 ============================================= =================================================================
-Lane                                          First error
+Change                                        First error
 ============================================= =================================================================
-commit 36110e8                                issue slot taken by a decision of kind 1 (cycle 1,427). With the
-                                              error limit raised, both reinsertion throughput runs fail (1,031 and
-                                              3,057, 2,043 and 2,045 releases) and T14 waits 5 cycles
-new descriptors held back in a cycle in       issue slot left empty with a new descriptor waiting (cycle 13,555)
-which a reinsertion enters
-reinsertion taken in a decide cycle           reinsertion entered the release queue in the decide cycle of a new
-                                              descriptor (cycle 13,415), then conforming releases out of order. The
-                                              lane's own assertion stops the run unless the error limit is raised
-last release place not left to a waiting      new descriptor issued into the last release place, 3 in use, while a
-reinsertion                                   reinsertion waited (cycle 13,423)
-reinsertion taken only while no new           reinsertion waited with 1 of 4 release places in use (cycle 1,630),
-descriptor waits                              new descriptor decided ahead of a reinsertion that waited at its issue
-                                              (1,634). With the error limit raised, T14 waits 3,002 and 3,996 cycles
+reinsertion enters with four places in use    reinsertion entered the release queue with 1 waiting and 4 of 6
+                                              places in use (cycle 13,622)
+reinsertion enters only with fewer than three reinsertion waited with 3 of 6 release places in use and no
+places in use                                 decision writing the queue (cycle 1,656)
+reinsertion taken in a decide cycle           the lane's own assertion, reinsertion and decision write the
+                                              release queue together, stops the run
+new descriptor issued only with fewer than    issue slot left empty with a new descriptor waiting, places in use:
+five places in use                            release 5 (cycle 15,889)
+no patience                                   new descriptor issued while a reinsertion had waited 397 cycles at
+                                              the head of its queue (cycle 42,545)
+patience of 128 cycles                        the same at 65 cycles (cycle 1,292,059). With the error limit
+                                              raised, T14 fails at 130 and 132 cycles, 70 allowed
+patience of 32 cycles                         issue slot left empty with a new descriptor waiting, head
+                                              reinsertion waited 33 (cycle 1,292,027)
+new queue of six places                       the lane's own assertion, new descriptor with no room in the new
+                                              queue, stops the run
+``new_count`` one low in issue cycles         new_count 0 with 1 new descriptors waiting (cycle 1,035)
 ``defer_urgent`` tied low                     ``defer_urgent`` 0 with 4 of 4 deferral places in use (cycle 1,606)
+bench's bound lowered to 67 cycles            reinsertion waited 68 cycles at the head of its queue, 67 allowed
+                                              (cycle 1,301,787)
 ============================================= =================================================================
 
-The ingress bench predicts ``desc_ready`` from the reservation rule of the Warthog-SHP specification, section Ingress.
-From ``reserved``, its own record of the input register and ``desc_ready``, ready must be low in the next cycle when
-these count 512, and high when they leave one free with the skid buffer and the input register empty, the sweep done and
-no memory test. A transfer that would hold a 513th reservation fails. A full-rate stream without returns must stop at
-exactly 512 in use, and then three single returns, each with a descriptor waiting at the port, must each let exactly the
-512th in, with ready rising at 511 counted. On the ingress of commit 36110e8, which required two free reservations
-whatever ready was, the run fails 170 times with ``ready low with 511 reservations counted and the input idle`` and at
-all three returns. With ready left out of the count in a copy of the RTL, the full-rate stream takes a 513th reservation
-(``descriptor taken with 512 reservations already in use``).
+The ingress bench runs three lanes, so tunnels from 1,536 up are dropped. It models each lane's new queue of seven by
+its count, which it returns on ``lane_count``, and drains the queues at random. From those counts, ``reserved``, its
+own record of the input register and ``desc_ready``, it predicts ``desc_ready`` for the next cycle by the rule of the
+Warthog-SHP specification, section Ingress: no lane holds more than five descriptors, counting the input register's
+if it is that lane's, at most 511 reservations are counted, the sweep is done and no memory test runs. ``desc_ready``
+must equal the prediction in every cycle, so ready held low without cause fails as well as ready high without room. A
+dropped descriptor in the input register is counted among the reservations and in no lane. Every lane write must find
+a place in its queue and reach its own lane in order, exactly one cycle after the port transfer. The stimulus drains
+slowly, stalls each lane in turn for 150 cycles, and streams lane 1 into its undrained queue, which must take exactly
+seven descriptors and leave ready low. A full-rate stream without returns must stop at exactly 512 in use, and then
+three single returns, each with a descriptor waiting at the port, must each let exactly the 512th in. The run passes
+with 7,366 descriptors delivered and 1,008 dropped. Ready was low for lane room alone in 1,682 cycles and set with a
+lane at its limit 999 times. Each check was seen to fail with one line changed in a copy of the RTL:
+
+============================================= =================================================================
+Change                                        First error
+============================================= =================================================================
+lane room without the input register's        ready high against the rule, lanes hold 3 0 5, input register
+descriptor                                    lane 2 (cycle 4,095). With the error limit raised, 63 writes into
+                                              a full queue, and lane 1's stream is taken past seven
+room for one more descriptor, not two         the same first error, then 351 writes into a full queue
+room for three more descriptors               ready low without cause, lanes hold 0 4 0, input register lane 1
+                                              (cycle 1,208)
+lane of the next tunnel                       lane 1 got an unexpected descriptor (cycle 39)
+ready left out of the reservation count       ready high against the rule with 512 reservations counted (cycle
+                                              9,480), then a 513th reservation taken
+============================================= =================================================================
+
+The release bench holds ``rel_ready`` low with every lane offering. The unit must then hold exactly eleven
+descriptors with every ``in_ready`` low: each lane's queue of two of the Warthog-SHP specification, section Release,
+the stage's two entries and the output register. It does, and with the queues of four entries of the previous revision,
+in a copy of the RTL, it holds nineteen and the run fails.
 
 The ring node bench runs one ``ring_node`` with ``ring_clk`` at 10 ns and ``core_clk`` near 0.833 ns with a slow drift,
 and counts every access started and every access performed (``acc_done`` taken with ``acc_valid``) on the core side.
@@ -685,15 +734,18 @@ check. In the copy of top 101 the change sits behind a parameter that only store
 3 the register reads one from the first reset edge on, in the lane whose ``LANE_ID`` is 3, which is the lane bench's.
 The lane bench stops at its thirtieth error. ``make unit-mutant-catches-fails`` shows the target reporting top 13
 alive under ``phase_sweep``. A copy with the stuck bit in the lane memory's write enable alone, checked by hand
-through the same script, was reported alive under seed 1 of the lane bench. The edits of the earlier catches still
-find their text on their lines of the present RTL: 120 for top 13, 99 for top 95, 1, 139 and 539 for top 101, and 146
-for partition 90. On this revision the target took 2 minutes 41 seconds at three threads, and its failing case 32
-seconds. Both are part of ``make ci``:
+through the same script, was reported alive under seed 1 of the lane bench. Commit ``e7508b3`` moved top 3's two
+lines of the lane from 586 and 589 to 602 and 605 with their text unchanged, and the target failed on top 3 (text
+expected on line 586, found on line 602) until the script named the new lines. The other edits still find their text
+on their lines of the present RTL: 120 for top 13, 99 for top 95, 1, 139 and 539 for top 101, and 146 for partition
+90. On that commit the target and its failing case took 3 minutes 39 seconds together at three threads, and both
+passed. Both are part of ``make ci``:
 
 ============ ================================= ================================================================
 Mutant       Run                               First error
 ============ ================================= ================================================================
-top 3        lane ``+seed=1``                  delay 39551, expected 39545 (cycle 43,702)
+top 3        lane ``+seed=1``                  ring read of 42: fe0ff0415add756e, expected fe0ff0415add756f
+                                               (cycle 19,757), four errors in all
 top 13       calendar ``forced_lag``           lane hold: entry with a lap walked 1 times, pointer 0 slots behind
 top 95       calendar ``lag_wrap``             lag 0 slots, 4102 slots started and 6 taken, then nine releases
                                                before their slots
@@ -860,11 +912,15 @@ Known weaknesses
   signal breaks its build. The calendar bench drives ``ins_urgent`` from a model of the lanes' deferral places, and
   the lane bench checks ``defer_urgent`` against the same rule, but no unit bench runs a lane and the calendar
   together.
-* A lane offered more than it can carry loses slots to the reinsertion's release place: 94% of its slots with every
-  descriptor deferred and reinserted, and 82.5% beside reinsertions offered in 40% of cycles. The Warthog-SHP
-  specification, section Throughput, needs half of them.
+* A lane offered more than it can carry decides in 94% of its slots with every descriptor deferred and reinserted,
+  and in 99.8% beside reinsertions offered in 40% of cycles. Why the deferred stream stays at 94% was not examined. The
+  Warthog-SHP specification, section Throughput, needs half of the slots.
+* The lane bench bounds a reinsertion's wait only while ``rel_ready`` is high in at least every second cycle. With
+  ``rel_ready`` at random in half of the cycles the longest waits were 71 and 72 cycles, and no bound is checked.
 * The arbiter's bound of 19 grants is checked in every calendar run but never reached. The longest wait seen is 18
   grants, in ``aged_lanes`` beside one urgent lane. The bench's lanes hold an offer until it is taken, so no run has a
   lane that stops offering between two grants.
-* The ingress bench requires ready to rise only with the skid buffer and the input register empty. Elsewhere it checks
-  only that ready is low when the reservations counted reach 512.
+* The ingress bench counts a dropped descriptor in the input register among the reservations, as the rule's words
+  "the descriptor in the input register" read, so an ingress that left it out would fail the bench. Its lanes
+  return their count from the bench's own model. That the lanes' ``new_count`` follows the same timing is checked in
+  the lane bench, but no unit bench runs ingress and the lanes together.
