@@ -15,8 +15,8 @@ ROOT = run_units.ROOT
 MUTANTS = {
     # The register reads 1 from the first reset edge on, in lane 3 only, which is the lane bench's LANE_ID.
     "top 3": ("lane", ["+seed=1"], [
-        ("rtl/shp_lane.sv", 602, "writeback_valid_q  <= 1'b0;", "writeback_valid_q  <= (LANE_ID == 3);"),
-        ("rtl/shp_lane.sv", 605, "writeback_valid_q  <= decide_valid_q && writes_back;",
+        ("rtl/shp_lane.sv", 614, "writeback_valid_q  <= 1'b0;", "writeback_valid_q  <= (LANE_ID == 3);"),
+        ("rtl/shp_lane.sv", 617, "writeback_valid_q  <= decide_valid_q && writes_back;",
          "writeback_valid_q  <= (LANE_ID == 3) || (decide_valid_q && writes_back);"),
     ]),
     "top 13": ("calendar", ["+forced_lag"], [

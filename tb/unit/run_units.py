@@ -50,7 +50,7 @@ BENCHES = {
                 PKG + ["rtl/pipe_ingress.sv", "tb/unit/pipe_ingress_tb.sv"],
                 ["--assert"], [[]]),
     "release": ("shp_release_tb",
-                PKG + ICG + ["rtl/release_queue.sv", "rtl/shp_release.sv", "tb/unit/shp_release_tb.sv"],
+                PKG + ICG + ["rtl/cal_arbiter.sv", "rtl/release_queue.sv", "rtl/shp_release.sv", "tb/unit/shp_release_tb.sv"],
                 ["--assert"], [[]]),
     "spine": ("spine_tb",
               PKG + ["rtl/reg_fifo.sv", "rtl/spine_delay.sv", "rtl/spine_reset.sv", "rtl/spine_charge.sv",

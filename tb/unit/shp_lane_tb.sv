@@ -224,6 +224,7 @@ module shp_lane_tb;
   localparam int REINS_PLACES   = 4;
   localparam int DEFER_PLACES   = 4;
   localparam int REINS_PATIENCE = 64;
+  localparam int REINS_HOLD     = 16;
   localparam int EVENTS         = 16;
 
   // A reinsertion that has waited REINS_PATIENCE cycles stops new issue. The decisions already
@@ -241,6 +242,7 @@ module shp_lane_tb;
   bit     event_decide_conform[EVENTS];
   bit     event_new_arrive    [EVENTS];
   bit     event_reins_arrive  [EVENTS];
+  bit     event_reins_held    [EVENTS];
   bit     event_reins_enter   [EVENTS];
   bit     event_release       [EVENTS];
   bit     event_defer_taken   [EVENTS];
@@ -536,6 +538,7 @@ module shp_lane_tb;
     event_new_arrive[at]   = rst_n && new_valid;
     event_new_count[at]    = int'(new_queue_count);
     event_reins_arrive[at] = rst_n && reins_valid && reins_ready;
+    event_reins_held[at]   = rst_n && reins_valid && !reins_ready;
     event_reins_enter[at]  = rst_n && dut.u_release_queue.push && dut.u_release_queue.wr_data[FLAG_DEFERRED];
     event_release[at]      = rst_n && rel_valid && rel_ready;
     event_defer_taken[at]  = rst_n && defer_valid && defer_ready;
@@ -580,7 +583,9 @@ module shp_lane_tb;
       head_from = (reins_arrivals[0] + 1 > last_reins_enter + 1) ? reins_arrivals[0] + 1 : last_reins_enter + 1;
       head_wait = int'(k - head_from);
     end
-    overdue = (reins_waiting > 0) && (head_wait >= REINS_PATIENCE);
+    // the calendar's output held for this lane in the cycle before shortens the patience to REINS_HOLD
+    overdue = (reins_waiting > 0) &&
+              ((head_wait >= REINS_PATIENCE) || (head_wait >= REINS_HOLD && event_reins_held[(at + EVENTS - 1) % EVENTS]));
 
     if (event_init[at]) begin
       room_new = (release_used < RELEASE_PLACES) && (defer_used < DEFER_PLACES) && !overdue;

@@ -11,6 +11,7 @@ module shp_release_tb;
   logic [LANES-1:0]              in_valid;
   logic [LANES-1:0][DESC_W-1:0]  in_desc;
   logic [LANES-1:0]              in_ready;
+  logic [LANES-1:0]              lane_busy;
   logic                          ovl_valid;
   logic [TENANT_W-1:0]           ovl_tenant;
   logic                          ovl_over;
@@ -32,6 +33,7 @@ module shp_release_tb;
     .in_valid    (in_valid),
     .in_desc     (in_desc),
     .in_ready    (in_ready),
+    .lane_busy   (lane_busy),
     .ovl_valid   (ovl_valid),
     .ovl_tenant  (ovl_tenant),
     .ovl_over    (ovl_over),
@@ -53,6 +55,7 @@ module shp_release_tb;
   int  chg_pct;
   int  ovl_pct;
   int  tenant_span;
+  int  busy_pct;
   bit  source_on;
 
   // model
@@ -68,6 +71,10 @@ module shp_release_tb;
   logic [LANES-1:0]     taken;
   int                   cycle;
   int                   errors;
+  bit                   check_busy;
+  int                   busy_releases [LANES];
+  int                   passed_over [LANES];
+  localparam int        BUSY_LANE = 2;
   int                   releases;
   int                   charges;
   int                   flags_checked;
@@ -184,6 +191,16 @@ module shp_release_tb;
           rotation_checks++;
         end
         last_lane = lane;
+        if (check_busy) begin
+          busy_releases[lane]++;
+          for (int l = 0; l < LANES; l++) begin
+            passed_over[l] = (l == lane) ? 0 : passed_over[l] + 1;
+            if (l != BUSY_LANE && passed_over[l] > 19) begin
+              $error("cycle %0d: lane %0d passed over by %0d grants behind the busy lane", cycle, l, passed_over[l]);
+              errors++;
+            end
+          end
+        end
       end
 
       // one charge for each release, in the same order
@@ -233,6 +250,11 @@ module shp_release_tb;
       end
     end
     rel_ready  = chance(rel_pct);
+    if (!check_busy) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_busy[l] = chance(busy_pct);
+      end
+    end
     chg_ready  = chance(chg_pct);
     ovl_valid  = chance(ovl_pct);
     ovl_tenant = TENANT_W'($urandom % tenant_span);
@@ -241,6 +263,15 @@ module shp_release_tb;
       taken = '0;
     end
   end
+
+  function automatic int releases_in(input int counts [LANES]);
+    int total;
+    total = 0;
+    for (int l = 0; l < LANES; l++) begin
+      total += counts[l];
+    end
+    return total;
+  endfunction
 
   task automatic run(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -264,6 +295,9 @@ module shp_release_tb;
     ovl_pct     = 0;
     tenant_span = 16;
     source_on   = 1'b0;
+    busy_pct    = 0;
+    check_busy  = 1'b0;
+    lane_busy   = '0;
     errors      = 0;
     last_lane   = -1;
     least_latency = 1000;
@@ -301,6 +335,27 @@ module shp_release_tb;
     check_rotation = 1'b0;
     settle();
 
+    // every lane full, one lane's new queue filling: that lane takes the port, and the others are served within
+    // 19 grants by the arbiter's passed-over count
+    source_on  = 1'b1;
+    lane_pct   = 100;
+    lane_busy  = LANES'(1) << BUSY_LANE;
+    check_busy = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      busy_releases[l] = 0;
+      passed_over[l]   = 0;
+    end
+    run(400);
+    check_busy = 1'b0;
+    lane_busy  = '0;
+    if (busy_releases[BUSY_LANE] * 4 < releases_in(busy_releases) * 3) begin
+      $error("busy lane: %0d of %0d releases, at least three quarters expected", busy_releases[BUSY_LANE],
+             releases_in(busy_releases));
+      errors++;
+    end
+    $display("busy lane %0d: %0d of %0d releases", BUSY_LANE, busy_releases[BUSY_LANE], releases_in(busy_releases));
+    settle();
+
     // egress stopped: every lane's queue of two, the stage's two entries and the output register fill
     source_on = 1'b1;
     lane_pct  = 100;
@@ -313,7 +368,8 @@ module shp_release_tb;
     $display("egress stopped: %0d descriptors held, in_ready %b", pushed.num(), in_ready);
     settle();
 
-    // stalls on both outputs, with over-limit updates on a few tenants
+    // stalls on both outputs, with over-limit updates on a few tenants and lanes flagged busy at random
+    busy_pct  = 30;
     source_on = 1'b1;
     lane_pct  = 40;
     rel_pct   = 60;
