@@ -568,3 +568,68 @@ decisions and 0.996 insertions a cycle and the 516 cycles that the reservations 
      - minor
      - Each was corrected from the RTL.
      - read again after the change
+
+Review of the release places and the ingress path
+-------------------------------------------------
+
+Ingress was changed to write each descriptor from its input register straight into its lane's new queue of seven, in
+place of the skid buffer with a single output register. A lane's release queue grew to six places, in which new
+descriptors come first: a reinsertion enters only while two places stay free, and a reinsertion that has waited 64
+cycles stops new issue. ``shp_release``'s queue behind each lane went from four entries to two. The changed
+specification and interface were reviewed against the requirements and the plan alone, without the RTL, with a cycle
+model of the plan's queues (optimistic about the calendar, which it walks at one entry a cycle with no store waits).
+The review found no overflow of a new queue, release queue or reservation count, no deadlock (once issue stops, the
+decisions in flight finish and egress drains the release queue), and a conforming latency of 11 cycles. Its two
+findings on bounds led to RTL changes, the other two were faults of the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A due descriptor of an idle lane waits in the calendar's walk behind eight reinsertions of a lane whose
+       release places are kept at four or more by conforming traffic. Each of them waits the full 64 cycles, and
+       the calendar's output queue is held behind them, so the idle lane's descriptor is released 481 cycles after
+       its due time, against 272 by the interface's bound. A descriptor due two slots later on that lane is 295
+       cycles late against about 266, because the held walk lets the pointer lag.
+     - serious
+     - A reinsertion that has waited 16 cycles while the calendar's output queue waits for its lane (a registered
+       flag) also stops new issue until it enters. The interface's bound counts a lane's new descriptors as ahead of
+       a due one for up to 64 cycles, and each due descriptor of another lane ahead of it in the output queue as up
+       to 16 cycles plus the time that lane needs to free a release place. In the review's model the first case
+       then ended 95 cycles late.
+     - lane unit bench (the hold rule in its model of the places; with the hold at 64 cycles in a copy of the RTL
+       it fails at the first such issue). The failing case itself was not run on the RTL.
+   * - I2
+     - Tunnels spread evenly at random, those of lanes 0 and 1 conforming and the rest deferred by 5 units. Lanes 2
+       and 3 always hold due reinsertions, so the round-robin release arbiter gives lanes 0 and 1 a quarter of the
+       port each, exactly their arrival rate; their backlog then drifts without bound until a new queue reaches
+       five and ``desc_ready`` falls. The model carried 988 in 1,000 cycles, and 976 with alternate periods of 128
+       cycles in which every descriptor conforms or every one is deferred.
+     - serious
+     - The release arbiter serves first the lanes whose new queue holds three or more, and ahead of them a lane
+       passed over by 16 grants (the calendar's arbiter, reused).
+     - ``make throughput`` loads with lanes 0 and 1 conforming (5 units and 1 unit) and with alternate periods of
+       128 and 256 cycles; the fourth load of the workload run; release unit bench (a busy lane takes at least three
+       quarters of the port, every other lane is served within 19 grants)
+   * - I3
+     - A deferred descriptor that waits due in its lane's reinsertion queue behind conforming traffic is overtaken by
+       a later descriptor of its tunnel that conforms, for up to 64 cycles. The interface's order row covered this
+       only while the earlier one waits on the calendar.
+     - minor
+     - The row now covers an earlier descriptor that was deferred and is not yet released.
+     - read again after the change
+   * - I4
+     - Wording. The specification said that a lane that cannot issue holds up no other lane, which is false once its
+       new queue is nearly full, and did not say that a lane's count includes the write at the same edge or that a
+       core reset clears the lane's place counts and the reinsertion's wait. The plan still gives reinsertions
+       priority over new descriptors and ties ``desc_ready`` to the target queue alone.
+     - minor
+     - The specification's Ingress, Lane and Calendar sections were corrected, and they supersede the plan on these
+       points.
+     - ingress unit bench (``desc_ready`` against the whole rule in every cycle)

@@ -621,15 +621,18 @@ Known weaknesses and open items
      - Drop is static with ideal supplies at the feed points. Package and bump resistance, dynamic drop and
        electromigration were not analysed.
    * - Throughput margins
-     - With every descriptor deferred once, the tunnels in random order carry 992.2 to 993.6 releases in 1,000
-       cycles against 992 (``make throughput``, on the RTL of commit ``6c940cb``), so the load of 16 tunnels at 2
-       units keeps a margin of 0.2, and their fewest in any 1,000 cycles are 975 to 982. With 70% of the
-       descriptors on one lane a pipe carries 583.5, below the 713 that the lane's decisions allow, and the
-       cause was not examined. Traffic of which only a part is deferred was tried only in a scratch copy of the
-       testbench, not committed: in random order over 64 tunnels with a debt of half a unit, where about 6% of the
-       descriptors conform, a pipe carried about 874, because the release places that new descriptors reserve at
-       issue then fill a lane's release queue and hold its issue, and the skid buffer's single output stalls the
-       other lanes behind it.
+     - With every descriptor deferred once and the tunnels in random order, the load of 16 tunnels at 2 units
+       carries 993.1 to 995.0 releases in 1,000 cycles over seeds 1 to 5 (``make throughput`` and runs by hand, on
+       the RTL of commit ``ef8f8e6``), against 992; the calendar's insertions are the limit there. With 40% of the
+       descriptors on lane 0 in turn a pipe carries 993.6. With 70% on lane 0 it carries 712.6, at the 713 that the
+       lane's decisions allow. Traffic with part of the descriptors conforming carries 997.0 to 1,000.0 in the
+       loads run, which draw conformance per descriptor, by lane or in alternate periods; other groupings were
+       not tried.
+   * - Lateness behind another lane
+     - A due descriptor can wait in the calendar's output behind another lane's reinsertions, each up to 16 cycles
+       plus the time that lane needs to free a release place (see the interface's Shaping section). The design
+       review's case of an idle lane's descriptor behind eight such reinsertions was worked in a model of the plan
+       (95 cycles late with the present rules), not run on the RTL.
    * - Arbiter bound
      - The calendar's arbiter bounds a deferral's wait at 19 grants. The calendar unit bench reaches 18 and checks
        the bound in every run, and its lanes never withdraw an offer, as the lanes of a pipe never do.

@@ -147,7 +147,8 @@ which it reaches the head of the reinsertion queue, the cycle after it arrives o
 The places are replayed two cycles late, once the multiply stage has shown every issue, and in every cycle:
 
 * a new descriptor is issued only with fewer than six release places and fewer than four deferral places in use, and
-  not while a reinsertion has waited 64 cycles or more at the head of its queue;
+  not while a reinsertion has waited 64 cycles or more at the head of its queue, or 16 or more with the calendar's
+  output held for the lane (``reins_valid`` high and ``reins_ready`` low) in the cycle before;
 * a reinsertion enters the release queue only with fewer than four places in use and never in the decide cycle of a
   new descriptor, and it enters in every other cycle in which it waits with fewer than four in use, outside the
   memory test;
@@ -186,18 +187,20 @@ in half of the cycles. In the first three every reinsertion must enter within 70
 queue. After 64 cycles no new descriptor is issued, the decisions already issued write the release queue within four
 cycles, and at most three of the six places must then be released, one every second cycle. In the two variants of
 every second cycle egress takes only what the stream brings, so the reinsertions must be seen to wait the full 64
-cycles. The longest waits, with the means in parentheses, were:
+cycles. The bench's calendar offers the next reinsertion while the queue is full, so the hold rule also stops issue
+after 16 cycles. The longest waits, with the means in parentheses, were (commit ``ef8f8e6``):
 
 =================================== =================== ===================
 ``rel_ready``                       Seed 1              Seed 2
 =================================== =================== ===================
 every cycle                         1 (0.68)            1 (0.61)
-every second cycle, issue phase     66 (61.5)           65 (62.4)
-every second cycle, other phase     68 (33.8)           68 (34.3)
-at random, in half of the cycles    71 (18.9)           72 (19.3)
+every second cycle, issue phase     65 (17.2)           65 (17.7)
+every second cycle, other phase     68 (11.0)           68 (10.9)
+at random, in half of the cycles    25 (8.5)            25 (7.4)
 =================================== =================== ===================
 
-Each check was seen to fail on seed 1 with one line changed in a copy of the RTL, or of the bench for the bound:
+Each check was seen to fail on seed 1 with one line changed in a copy of the RTL, or of the bench for the bound. The
+last row was run on the RTL of commit ``ef8f8e6``, the others on that of ``e7508b3``, before the hold rule:
 
 ============================================= =================================================================
 Change                                        First error
@@ -216,6 +219,8 @@ patience of 128 cycles                        the same at 65 cycles (cycle 1,292
                                               raised, T14 fails at 130 and 132 cycles, 70 allowed
 patience of 32 cycles                         issue slot left empty with a new descriptor waiting, head
                                               reinsertion waited 33 (cycle 1,292,027)
+hold of 64 cycles in place of 16              new descriptor issued while a reinsertion had waited 17 cycles at
+                                              the head of its queue (cycle 1,292,011)
 new queue of six places                       the lane's own assertion, new descriptor with no room in the new
                                               queue, stops the run
 ``new_count`` one low in issue cycles         new_count 0 with 1 new descriptors waiting (cycle 1,035)
@@ -256,6 +261,11 @@ The release bench holds ``rel_ready`` low with every lane offering. The unit mus
 descriptors with every ``in_ready`` low: each lane's queue of two of the Warthog-SHP specification, section Release,
 the stage's two entries and the output register. It does, and with the queues of four entries of the previous revision,
 in a copy of the RTL, it holds nineteen and the run fails.
+
+With every lane offering, egress always ready and ``lane_busy`` held on lane 2, that lane must take at least three
+quarters of the releases and every other lane must be served within 19 grants. It took 327 of 396 (commit
+``ef8f8e6``). With the arbiter's urgent input tied low in a copy of the RTL it took 99 of 396 and the run failed. During
+the stalls ``lane_busy`` is set at random in 30% of cycles for each lane, and every other check of the bench holds.
 
 The ring node bench runs one ``ring_node`` with ``ring_clk`` at 10 ns and ``core_clk`` near 0.833 ns with a slow drift,
 and counts every access started and every access performed (``acc_done`` taken with ``acc_valid``) on the core side.
@@ -483,19 +493,21 @@ one error, that access at 201 cycles against 148. Both targets are part of ``mak
 Throughput
 ~~~~~~~~~~
 
-The Warthog-SHP specification, section Throughput, asks for 992 releases in 1,000 cycles with every descriptor
-deferred once, for delays of up to 5 units. The ``workload`` run sets each length from its own account of the tunnel's
-bucket, refilled by the elapsed units times the rate and clamped to the burst, at the unit in which it expects the
-lane to read the bucket. That unit is taken 8 cycles after the transfer, about the read latency of a quiet pipe. A
-read in the unit before or after, and the clamp at the first decision of a tunnel, move the debt by one unit. A
-descriptor held at the input is charged in the account at the cycle it is taken.
+The Warthog-SHP specification, section Throughput, asks for 992 releases in 1,000 cycles at one descriptor a cycle,
+whatever share of the descriptors conforms, for delays of up to 5 units and tunnels spread evenly over the lanes on
+average. The ``workload`` run offers a descriptor in every cycle of every pipe, with ``rel_ready`` always high, and
+sets each length from its own account of the tunnel's bucket, refilled by the elapsed units times the rate and clamped
+to the burst, at the unit in which it expects the lane to read the bucket, 8 cycles after the transfer. The length is
+``round((T + D) / 64)`` bytes, at least one, so the tokens after the charge are within half a byte of the debt ``-D``.
+A read in the unit before or after, and the clamp at the first decision of a tunnel, move the debt by one unit, so at
+a debt of a unit or more every descriptor is deferred (the run fails if one conforms), at 0 about half conform and at
+half a unit about a tenth. The model's bound on the time from the transfer to the bucket's read is a unit.
 
-The figure is claimed for the condition, not for one stream, so the run also takes other orders and spreads of the
-descriptors over the lanes (lane = tunnel mod 4). Lane 0 takes a share of the descriptors and lanes 1 to 3 the rest in
-turn. Within its lane a tunnel is taken in turn or drawn at random from the bench's seed (``+seed``, 1 by default).
-The default, a share of 25% in turn, is the stream of tunnels 33i mod 2048. A tunnel drawn again before its bucket
-refills a byte gets a length of one byte, and up to a byte more debt. The run prints the range of the delays at the
-first decision in the bench's bucket model.
+Lane 0 takes a share of the descriptors and lanes 1 to 3 the rest in turn. Within its lane a tunnel is taken in turn
+or drawn at random from the bench's seed (``+seed``, 1 by default). Conformance can also be grouped: the tunnels of
+the lanes below ``+workload_conform_lanes``, or every tunnel in alternate periods of ``+workload_period`` cycles, take
+a debt of -1.5 units and conform. Each load runs a warm-up of 4,000 cycles, a window of 20,000 and a drain, and the run
+prints the slowest pipe's mean over the window and the fewest releases of any pipe in 1,000 consecutive cycles.
 
 ========================== ======= ==========================================
 Plusarg                    Default Load
@@ -504,44 +516,55 @@ Plusarg                    Default Load
 ``+workload_debt_units``   3.5     debt after each charge, in units
 ``+workload_order``        turn    ``turn`` or ``random``
 ``+workload_lane_share``   25      percent of the descriptors in lane 0
+``+workload_conform_lanes`` 0      lanes whose tunnels conform
+``+workload_period``       0       cycles of each conforming or deferred period
 ========================== ======= ==========================================
 
-``make throughput`` builds the bench from the files of the top's design file and runs the workload at eight loads. It
-prints each ``release_per_kcycle``, the mean of the slowest pipe over the 30,000-cycle window, and the fewest releases
-of any pipe in 1,000 consecutive cycles of the window. It fails if a mean is below 992 or a run fails. On the RTL of
-commit ``6c940cb`` every load passes, and the four pipes of a load in turn gave the same figures:
+Without load plusargs, as in sign-off's bench list, the run takes four loads of 64 tunnels in turn and prints the
+slowest as ``FIGURE release_per_kcycle``: 3.5 units in turn, 0 and half a unit in random order, and 5 units in random
+order with lanes 0 and 1 conforming. ``make throughput`` runs 16 loads and fails if a mean is below 992 or a run
+fails. On the RTL of commit ``ef8f8e6``:
 
-========= ======= ======= ======= ============ ============== ===============
-Tunnels   Debt    Order   Lane 0  Delays       Releases in    Fewest in any
-a pipe    (units)         share   (units)      1,000 cycles   1,000 cycles
-========= ======= ======= ======= ============ ============== ===============
-64        3.5     turn    25%     4            996.2          995
-256       4       turn    25%     4            996.2          995
-16        2       turn    25%     2 to 3       996.2          995
-256       1       turn    25%     1            996.1          996
-64        3.5     random  25%     3 to 4       993.6          982
-16        2       random  25%     2 to 3       992.2          981
-256       4       random  25%     3 to 5       993.3          975
-64        3.5     turn    40%     3 to 4       994.7          987
-========= ======= ======= ======= ============ ============== ===============
+======= ======= ======= ====== =============== ============== ===============
+Tunnels Debt    Order   Lane 0 Conforming      Releases in    Fewest in any
+a pipe  (units)         share                  1,000 cycles   1,000 cycles
+======= ======= ======= ====== =============== ============== ===============
+64      3.5     turn    25%    none            996.6          995
+256     4       turn    25%    none            996.6          995
+16      2       turn    25%    none            996.6          996
+256     1       turn    25%    none            996.1          996
+64      3.5     random  25%    none            995.3          987
+16      2       random  25%    none            993.5          984
+256     4       random  25%    none            995.6          986
+64      3.5     turn    40%    none            993.6          988
+64      0       random  25%    56%             998.3          986
+64      0.5     random  25%    10%             998.8          994
+64      0.5     turn    25%    0.4%            1,000.0        1,000
+64      -1.5    random  25%    all             999.9          998
+64      5       random  25%    lanes 0, 1      998.8          985
+64      1       random  25%    lanes 0, 1      998.8          989
+64      5       random  25%    128-cycle turns 997.0          989
+64      5       random  25%    256-cycle turns 997.0          988
+======= ======= ======= ====== =============== ============== ===============
 
-The delays are those of the bench's bucket model, not read at the lanes. A probe at the lanes' deferral outputs,
-added by hand to a copy of the bench, found 2 to 5 units at 3.5 and at 4 units on the RTL of commit ``3ff3637``,
-where the first three loads gave 972.5, 972.5 and 985.6 and only the lightest met 992. Drawn at random, the loads
-carry 2.6 to 4.0 fewer releases in 1,000 cycles than in turn, and the load of 16 tunnels at 2 units keeps a margin
-of 0.2. With ``+seed=2`` and ``+seed=3`` the load of 64 tunnels gave 993.5 and 992.9, and with ``+seed=2`` the load
-of 16 tunnels gave 992.9.
+The conforming shares are those of the releases in the run. On the RTL of commit ``8b8c286``, before the change of
+the release places and the ingress path, the loads at 0 and half a unit in random order gave 846.0 and 864.0 and the
+other ten of the first twelve passed. On the RTL of commit ``e7508b3``, with that change but a round-robin release
+arbiter, the four grouped loads gave GROUPED_FIGURES. Trials of other sizes of the queues, on the first eight and the
+first two loads of the half-conforming kind, are recorded in the commit message of ``e7508b3``. With ``+seed=2`` to
+``+seed=5`` on the RTL of commit ``ef8f8e6``, the random loads gave 993.1 to 995.0 (16 tunnels at 2 units), 995.0 to
+995.5 (256 at 4), 997.9 to 998.5 (0 units), 998.5 to 999.2 (half a unit) and 998.6 to 999.3 (lanes 0 and 1
+conforming, 5 units), and every run passed.
 
 ``make throughput-fails`` runs 64 tunnels at 3.5 units in turn with 70% of the descriptors in lane 0. That lane must
 then decide 0.7 descriptors a cycle, where a lane can decide 0.499 (a quarter of the 1.996 of the specification,
 section Throughput), so a pipe carries at most 713 in 1,000 cycles. The run must fail with exactly one error, the
 workload's figure below 992::
 
-    throughput-fails: 64 tunnels, 3.5 units, order turn, lane share 70%: 583.5 releases in 1,000 cycles, worst 1,000 cycles 568, BENCH FAIL: 1 errors
+    throughput-fails: 64 tunnels, 3.5 units, order turn, lane share 70%, conforming lanes 0, period 0: 712.6 releases in 1,000 cycles, worst 1,000 cycles 705, BENCH FAIL: 1 errors
     throughput-fails: caught, as it must be
 
-At 583.5 lane 0 decides 408 descriptors in 1,000 cycles. Why it stays below 499 was not examined. Both targets are
-part of ``make ci`` and share one bench build, about 7 minutes with 3 jobs. The eight loads then take about 50
+Both targets are part of ``make ci`` and share one bench build, about 8 minutes. The 16 loads then take about 75
 seconds and the failing case 5.
 
 Runs that fail without the mends
@@ -561,6 +584,11 @@ Run                          Errors
                              status 01``. At 5.10, 6.06 and 7.10 cycles every pipe's ``desc_ready`` rose 1,031
                              cycles after the reset, the test did not run and every pipe released its descriptors
 ============================ ======================================================================================
+
+The ``workload`` run of the bench list, with its loads of part of the descriptors conforming, fails on the RTL of
+commit ``8b8c286``, before the change of the release places and the ingress path: ``workload: 846.2 releases per
+1,000 cycles at 0.00 units, order random`` and ``878.6 ... at 0.50 units``, with 13 outcome errors where a
+descriptor waited more than a unit before its decision (the run then had three loads, without the grouped one).
 
 Mutants
 -------
