@@ -614,8 +614,9 @@ findings on bounds led to RTL changes, the other two were faults of the text.
      - serious
      - The release arbiter serves first the lanes whose new queue holds three or more, and ahead of them a lane
        passed over by 16 grants (the calendar's arbiter, reused).
-     - ``make throughput`` loads with lanes 0 and 1 conforming (5 units and 1 unit) and with alternate periods of
-       128 and 256 cycles; the fourth load of the workload run; release unit bench (a busy lane takes at least three
+     - ``make throughput`` loads with lanes 0 and 1 conforming (5 units and 1 unit), which carried 984.4 and 986.3
+       on the RTL before the fix and 998.8 after, and with alternate periods of 128 and 256 cycles, which passed
+       before it too (996.4 and 997.3); the fourth load of the workload run; release unit bench (a busy lane takes at least three
        quarters of the port, every other lane is served within 19 grants)
    * - I3
      - A deferred descriptor that waits due in its lane's reinsertion queue behind conforming traffic is overtaken by

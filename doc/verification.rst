@@ -550,7 +550,8 @@ a pipe  (units)         share                  1,000 cycles   1,000 cycles
 The conforming shares are those of the releases in the run. On the RTL of commit ``8b8c286``, before the change of
 the release places and the ingress path, the loads at 0 and half a unit in random order gave 846.0 and 864.0 and the
 other ten of the first twelve passed. On the RTL of commit ``e7508b3``, with that change but a round-robin release
-arbiter, the four grouped loads gave GROUPED_FIGURES. Trials of other sizes of the queues, on the first eight and the
+arbiter, the two loads with lanes 0 and 1 conforming gave 984.4 and 986.3 and failed, and those of alternate periods of
+128 and 256 cycles gave 996.4 and 997.3 (the design review's model had predicted 976 for the first). Trials of other sizes of the queues, on the first eight and the
 first two loads of the half-conforming kind, are recorded in the commit message of ``e7508b3``. With ``+seed=2`` to
 ``+seed=5`` on the RTL of commit ``ef8f8e6``, the random loads gave 993.1 to 995.0 (16 tunnels at 2 units), 995.0 to
 995.5 (256 at 4), 997.9 to 998.5 (0 units), 998.5 to 999.2 (half a unit) and 998.6 to 999.3 (lanes 0 and 1
