@@ -41,6 +41,17 @@ MUTANTS = {
         ("rtl/cal_arbiter.sv", 59, "passed_q[i] <= passed_q[i] + 1'b1;",
          "passed_q[i] <= (passed_q[i] & ~((i == 1) ? 5'b01000 : 5'b00000)) + 1'b1;"),
     ]),
+    # Sign-off inverts bit 2 of head_valid in the arbiter's advance term. While no lane offers, the arbiter then
+    # advances with no grant and forgets the lane it served last.
+    "partition 1": ("release", [], [
+        ("rtl/shp_release.sv", 99, ".advance (stage_ready && (head_valid != '0)),",
+         ".advance (stage_ready && ((head_valid ^ LANES'(4)) != '0)),"),
+    ]),
+    # Lane 3's room ignores the descriptor in the input register; the four-lane run of the ingress bench has a lane 3.
+    "partition 16": ("ingress4", [], [
+        ("rtl/pipe_ingress.sv", 124, "NEW_COUNT_W'(take && steer_lane[l])",
+         "NEW_COUNT_W'(take && steer_lane[l] && (l != 3))"),
+    ]),
     "partition 90": ("calendar", ["+accept_gap"], [
         ("rtl/shp_calendar.sv", 146, "(!i1_valid_q || !i2_valid_q || !r_valid_q",
          "(!i1_valid_q || !1'b1 || !r_valid_q"),
@@ -51,6 +62,8 @@ MUTANTS = {
 ERROR_LINES = {
     "calendar": re.compile(r"Assertion failed"),
     "lane": re.compile(r"^ERROR cycle|Assertion failed in (?!shp_lane_tb\.bench_fail)"),
+    "release": re.compile(r"Assertion failed"),
+    "ingress4": re.compile(r"Assertion failed"),
 }
 
 

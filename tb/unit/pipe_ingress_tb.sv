@@ -1,7 +1,8 @@
 module pipe_ingress_tb;
   import shp_pkg::*;
 
-  localparam int LANES   = 3;
+  // three lanes leave tunnels to drop; a run at four covers lane 3
+  parameter  int LANES   = 3;
   localparam int SERVED  = ENDPOINTS_PER_LANE * LANES;
   localparam int KEEP_W  = TUNNEL_LSB + TUNNEL_W;
   localparam int LATENCY = 1;
@@ -110,7 +111,7 @@ module pipe_ingress_tb;
     d = {$urandom, $urandom, $urandom, $urandom};
     d[DESC_W-1:KEEP_W] = '0;
     d[LENGTH_LSB +: LENGTH_W] = LENGTH_W'(1 + ($urandom % 16383));
-    if (unserved) begin
+    if (unserved && SERVED < 2048) begin
       tunnel = SERVED + ($urandom % (2048 - SERVED));
     end else if (lane >= 0) begin
       tunnel = LANES * ($urandom % ENDPOINTS_PER_LANE) + lane;
@@ -228,7 +229,7 @@ module pipe_ingress_tb;
           blocked_transfers++;
         end
         next_in_register = 1'b1;
-        if (desc_data[TUNNEL_LSB +: TUNNEL_W] >= TUNNEL_W'(SERVED)) begin
+        if (int'(desc_data[TUNNEL_LSB +: TUNNEL_W]) >= SERVED) begin
           dropped++;
         end else begin
           accepted++;
@@ -519,7 +520,7 @@ module pipe_ingress_tb;
         errors++;
       end
     end
-    if ((reserved != 0) || (drop_count != 32'(model_drops)) || (model_drops == 0)) begin
+    if ((reserved != 0) || (drop_count != 32'(model_drops)) || (model_drops == 0 && SERVED < 2048)) begin
       $error("after drain: reserved %0d, drop count %0d of %0d", reserved, drop_count, model_drops);
       errors++;
     end
@@ -531,7 +532,7 @@ module pipe_ingress_tb;
       $error("port to lane took %0d to %0d cycles, %0d expected", least_latency, most_latency, LATENCY);
       errors++;
     end
-    if ((delivered < 3000) || (dropped < 300) || (most_reserved != CAL_ENTRIES) || (most_outstanding != CAL_ENTRIES) ||
+    if ((delivered < 3000) || (dropped < 300 && SERVED < 2048) || (most_reserved != CAL_ENTRIES) || (most_outstanding != CAL_ENTRIES) ||
         (returned < 3000) || (ready_rises_at_511 < 3) || (most_queued != NEW_QUEUE_DEPTH) || (low_for_room < 500) ||
         (high_at_limit < 500)) begin
       $error("coverage short: %0d delivered, %0d dropped, %0d most reserved, %0d returned, %0d rises at 511, %0d most queued, %0d low for room, %0d high at the limit",

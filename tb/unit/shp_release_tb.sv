@@ -56,6 +56,8 @@ module shp_release_tb;
   int  ovl_pct;
   int  tenant_span;
   int  busy_pct;
+  logic [LANES-1:0] lane_mask;
+  int  expect_lane;
   bit  source_on;
 
   // model
@@ -72,6 +74,7 @@ module shp_release_tb;
   int                   cycle;
   int                   errors;
   bit                   check_busy;
+  int                   idle_checks;
   int                   busy_releases [LANES];
   int                   passed_over [LANES];
   localparam int        BUSY_LANE = 2;
@@ -191,6 +194,15 @@ module shp_release_tb;
           rotation_checks++;
         end
         last_lane = lane;
+        if (expect_lane >= 0) begin
+          if (lane != expect_lane) begin
+            $error("cycle %0d: lane %0d released first after an idle spell, lane %0d expected", cycle, lane,
+                   expect_lane);
+            errors++;
+          end
+          expect_lane = -1;
+          idle_checks++;
+        end
         if (check_busy) begin
           busy_releases[lane]++;
           for (int l = 0; l < LANES; l++) begin
@@ -245,7 +257,7 @@ module shp_release_tb;
   always @(negedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (!rst_n || !in_valid[l] || taken[l]) begin
-        in_valid[l] = source_on && chance(lane_pct);
+        in_valid[l] = source_on && lane_mask[l] && chance(lane_pct);
         in_desc[l]  = make_desc(l);
       end
     end
@@ -296,6 +308,9 @@ module shp_release_tb;
     tenant_span = 16;
     source_on   = 1'b0;
     busy_pct    = 0;
+    lane_mask   = '1;
+    expect_lane = -1;
+    idle_checks = 0;
     check_busy  = 1'b0;
     lane_busy   = '0;
     errors      = 0;
@@ -334,6 +349,25 @@ module shp_release_tb;
     $display("saturated: %0d releases in 400 cycles", releases);
     check_rotation = 1'b0;
     settle();
+
+    // the round robin goes on after an idle spell: one descriptor of lane 1 alone, idle cycles, then one on every
+    // lane at once, of which lane 2 must leave first
+    for (int first = 0; first < LANES; first++) begin
+      lane_mask = LANES'(1) << first;
+      source_on = 1'b1;
+      lane_pct  = 100;
+      run(1);
+      settle();
+      lane_mask   = '1;
+      expect_lane = (first + 1) % LANES;
+      source_on   = 1'b1;
+      run(1);
+      settle();
+    end
+    if (idle_checks != LANES) begin
+      $error("idle spells: %0d of %0d checked", idle_checks, LANES);
+      errors++;
+    end
 
     // every lane full, one lane's new queue filling: that lane takes the port, and the others are served within
     // 19 grants by the arbiter's passed-over count
