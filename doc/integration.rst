@@ -9,9 +9,10 @@ sends one descriptor a cycle to each pipe, egress takes the releases across a ch
 master on the west edge configures and tests the block on ``ring_clk``. The block is supplied from bumps directly
 over it.
 
-Release 1.3 (commit ``c7ade11``) was rebuilt from a clean checkout by one ``make signoff``, which synthesized and
-laid out both levels from the present RTL: the partition in run 57 and the top in run 58, both SIGNOFF PASS (run
-record 020). Release 1.2 (commit ``7802595``, runs 53 and 54, record 019) carried the calendar's fix as an ECO on
+Release 1.4 (commit ``a6dd643``) was rebuilt from a clean checkout by one ``make signoff``, which synthesized and
+laid out both levels from the present RTL: the partition in run 61 and the top in run 62, both SIGNOFF PASS (run
+record 021). Release 1.3 (commit ``c7ade11``, runs 57 and 58, record 020) met the throughput only with every
+descriptor deferred. Release 1.2 (commit ``7802595``, runs 53 and 54, record 019) carried the calendar's fix as an ECO on
 layouts built from release 1.1's RTL (see A later fix). Release 1.1 (commit ``c9710b4``, runs 37 and 38, record 014)
 was the first signed-off release, and release 1.0 (commit ``10b768d``, runs 33 and 34, record 012) missed the
 partition's starting utilization at 73.1%. Ports, registers and their rules
@@ -24,7 +25,7 @@ Hand-off views
 that netlist ports, LEF pins and Liberty pins agree, and writes a ``MANIFEST`` that lists every file with its size
 and SHA-256 and the commit it was built from. None of the views is committed.
 
-Released set: runs 57 and 58, commit ``c7ade11``
+Released set: runs 61 and 62, commit ``a6dd643``
 
 .. list-table::
    :header-rows: 1
@@ -202,25 +203,25 @@ nodes, the ring's spine stages and the ring reset stages, 879 registers in all, 
    * - Figure
      - Value
      - Source
-   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (80,085
+   * - ``core_clk`` insertion from the top's pin to every register and SRAM clock pin of both levels (83,405
        sinks), late arrival at SS
-     - 404.7 to 468.0 ps
-     - flat timing, runs 57 and 58, ``build/shp_top/flat_figures_func.txt``
+     - 399.1 to 453.4 ps
+     - flat timing, runs 61 and 62, ``build/shp_top/flat_figures_func.txt``
    * - ``core_clk`` skew over the same sinks (targets: 650 ps insertion, 120 ps skew)
-     - 63.3 ps
+     - 54.3 ps
      - the same
    * - ``core_clk`` inside a partition, late arrival at SS from its own pin with no driver
-     - 257.5 to 294.5 ps, mean 275.2
-     - run 57, ``build/shp_pipe/shp_pipe_clock.txt``
+     - 249.5 to 281.1 ps, mean 266.7
+     - run 61, ``build/shp_pipe/shp_pipe_clock.txt``
    * - ``ring_clk`` insertion from the top's pin to all 879 ring registers of both levels, late arrival at SS
-     - 417.1 to 434.1 ps, skew 17.1 ps
-     - flat timing, runs 57 and 58
+     - 427.3 to 442.0 ps, skew 14.7 ps
+     - flat timing, runs 61 and 62
    * - Mean arrival that the budgets count from, midway between early and late, SS, TT, FF
      - ``core_clk`` 365.5, 271.0 and 216.9 ps, ``ring_clk`` 417.9, 320.3 and 264.6 ps
      - sign-off of run 38
    * - Setup slack at SS, hold slack at FF, both levels flat
-     - +21.0 ps, +4.7 ps
-     - flat timing, runs 57 and 58
+     - +23.5 ps, +2.6 ps
+     - flat timing, runs 61 and 62
 
 The insertion and skew of ``core_clk`` are the same in all three modes (``flat_figures_mbist.txt``,
 ``flat_figures_scan_shift.txt``). The earliest sinks are lane registers of partition 0 and the latest are
@@ -301,14 +302,14 @@ Modes and test
 --------------
 
 The case values are those of ``flow/sdc/shp_top.sdc`` and ``flow/sdc/shp_pipe.sdc``, and the slacks those of the
-flat timing of runs 57 and 58 (``build/shp_top/flat_figures_MODE.txt``):
+flat timing of runs 61 and 62 (``build/shp_top/flat_figures_MODE.txt``):
 
 =============== ============ ============ ============ ============== =====================================
 Mode            ``core_clk`` ``ring_clk`` ``scan_en``  ``test_mode``  Flat setup at SS, hold at FF
 =============== ============ ============ ============ ============== =====================================
-``func``        0.833 ns     10 ns        0            0              +21.0 ps, +4.7 ps
-``scan_shift``  10 ns        10 ns        1            1              +442.9 ps, +4.7 ps
-``mbist``       0.833 ns     10 ns        0            0              +21.0 ps, +4.7 ps
+``func``        0.833 ns     10 ns        0            0              +23.5 ps, +2.6 ps
+``scan_shift``  10 ns        10 ns        1            1              +555.0 ps, +2.6 ps
+``mbist``       0.833 ns     10 ns        0            0              +23.5 ps, +2.6 ps
 =============== ============ ============ ============ ============== =====================================
 
 In ``mbist`` the partition's SDC also holds its ``bist_active`` port at 1. The top has no such port, so its
@@ -413,7 +414,7 @@ Largest distance to a cluster    16.9 um                 27.9 um
 ================================ ======================= =======================
 
 The floorplan check counts the spares in the partition's starting utilization, since they hold their sites from the
-first placement: 62.6% with them and 62.0% without, inside its window around 63%. At the top the placement density
+first placement: 64.4% with them and 63.8% without (run 61), inside its window around 63%. At the top the placement density
 target is 0.61 instead of 0.60, which gives back the sites that the spares take.
 
 Spare flops and scan
@@ -511,16 +512,16 @@ static, with ideal supplies at the feed points, at TT and 0.70 V:
 ================================================== ======= ======= ======= ==================
 Drop at the virus power                            VDD     VSS     Limit   Source
 ================================================== ======= ======= ======= ==================
-Partition alone, sign-off                          0.543%  0.736%  1.0%    run 57
-Top, partitions fed at their pin centres, sign-off 0.904%  0.984%  1.4%    run 58
-Sign-off's two levels added at a pin centre        0.899%  1.122%  2.4%    runs 57 and 58
-Flat grid of both levels, worst partition point    0.926%  1.204%  2.4%    runs 57 and 58
-Flat grid of both levels, worst top cell           0.917%  0.970%  2.4%    runs 57 and 58
+Partition alone, sign-off                          0.564%  0.676%  1.0%    run 61
+Top, partitions fed at their pin centres, sign-off 0.737%  0.956%  1.4%    run 62
+Sign-off's two levels added at a pin centre        0.931%  1.075%  2.4%    runs 61 and 62
+Flat grid of both levels, worst partition point    1.090%  1.089%  2.4%    runs 61 and 62
+Flat grid of both levels, worst top cell           0.761%  0.953%  2.4%    runs 61 and 62
 ================================================== ======= ======= ======= ==================
 
-The worst flat points of the partitions are the slot heads SRAM of partition 1 (VDD) and the clock buffer beside the
-store SRAMs of partition 3 (VSS, ``sram_clock_buffer_1010569`` in the partition). The top's worst VSS cells stand
-at (311.5, 118.8) um, where its sign-off reads 0.984% at a clock buffer.
+The worst flat points of the partitions are a clock buffer beside the store SRAMs of partition 2 (VDD,
+``sram_clock_buffer_1011209`` in the partition) and a cell of partition 1 at (209.6, 117.7) um (VSS). The top's worst
+VSS cell is a register of tenant bank 5 at (413.2, 112.9) um, where its sign-off reads 0.956% too.
 
 Power
 ~~~~~
@@ -532,7 +533,7 @@ the top at four charges a cycle). The activity comes from a run without cell del
 ================================== ===================== ==============================================
 Figure                             Partition             Top with its four partitions
 ================================== ===================== ==============================================
-Power at the virus                 90.35 mW (run 57)     452.75 mW (run 58)
+Power at the virus                 93.43 mW (run 61)     466.81 mW (run 62)
 SRAMs, estimated (runs 37, 38)     47.14 mW              241.48 mW, 52.92 mW of it the tenant SRAMs
 Clock tree, leakage (runs 37, 38)  8.97 mW, 1.49 mW      7.75 mW, 1.14 mW in the top's own logic
 Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 29)
@@ -540,7 +541,7 @@ Power at the workload              91.39 mW (run 27)     454.74 mW (runs 27 and 
 
 The ``workload`` run (one descriptor a cycle in every pipe, each deferred once) was last measured by sign-off on the
 layouts of runs 27 and 29. Sign-off has judged the virus since, and the workload was not measured on runs 31 to
-52. In runs 57 and 58 the partitions draw 90.35 mW each of the top's 452.75 mW. The clock tree figures add the clock buffers and the clock
+52. In runs 61 and 62 the partitions draw 93.43 mW each of the top's 466.81 mW. The clock tree figures add the clock buffers and the clock
 gates from sign-off's power of each instance (``build/signoff/LEVEL/power/instances.tsv``).
 
 Estimates
@@ -563,12 +564,13 @@ Known weaknesses and open items
    * - Item
      - State
    * - Starting utilization
-     - Met. The frozen partition core is 62.6% full at the start with the spares, 62.0% without (65.6% routed,
-       run 57), inside the floorplan check's window around 63%. In release 1.0 it was 73.1% (Warthog-SHP design
+     - Met. The frozen partition core is 64.4% full at the start with the spares, 63.8% without (67.5% routed,
+       run 61), inside the floorplan check's window of 61% to 65%. The new queues and release places of release 1.4
+       took it from 62.6%. In release 1.0 it was 73.1% (Warthog-SHP design
        review, D1, closed).
    * - Cells against the plan
-     - The chip has 386,299 routed cells (four partitions of 77,288 and the top's 77,147, runs 57 and 58) against
-       about 312,000 in the plan; the spares are counted. The partition synthesizes to 65,391 cells against about
+     - The chip has 402,330 routed cells (four partitions of 81,288 and the top's 77,178, runs 61 and 62) against
+       about 312,000 in the plan; the spares are counted. The partition synthesizes to 69,068 cells against about
        70,000, and the top's own logic to 63,521 against about 32,000, within its locked limit of 64,000.
    * - Open review findings
      - D6 stands as a record: the calendar cost table's figure for the frozen RTL (69,282 cells) comes from a
@@ -577,7 +579,9 @@ Known weaknesses and open items
        while it is in the calendar's pipeline leaves one slot later, within the bound.
    * - Surviving mutants
      - Sign-off's mutation run uses the top testbench. At the top 26 of 30 and 17 of 20 mutants are caught, and at
-       the partition 29 of 30 and 18 of 20 (runs 57 and 58). Unit runs catch seven survivors: a lane's write-back
+       the partition 27 of 30 and 18 of 20 (runs 61 and 62). Unit runs catch nine survivors: the release arbiter
+       forgetting its last grant over an idle spell (the release bench), lane 3's ingress room ignoring the input
+       register (the ingress bench at four lanes), a lane's write-back
        valid flag stuck at one (the lane bench), the calendar's ``again_held`` spare place (``forced_lag``), bit 12
        of its lag counter (``lag_wrap``), bit 6 of a free count (the store check of every calendar run), a bit of
        the arbiter's passed-over count (``aged_lanes``), ``i2_valid_q`` stuck at one in its accept test
@@ -592,7 +596,7 @@ Known weaknesses and open items
        fill, the long deferrals follow the virus, and the over-limit order check precedes the memory test of every
        SRAM. The answered resets run with ``ring_clk`` at 10 ns and every other run at 1.7 ns. CI runs
        ``core_reset`` again at the specified 10 ns, where its access held across the reset and sweep takes 101
-       ``ring_clk`` cycles against a bound of 148, and the workload at eight loads (``make throughput``).
+       ``ring_clk`` cycles against a bound of 148, and the workload at sixteen loads (``make throughput``).
    * - SRAMs
      - Typical views only, so SRAM timing, power and drop are estimates. Their layouts are not in the GDS.
    * - Physical checks

@@ -596,16 +596,25 @@ Mutants
 
 Sign-off draws 30 mutants from all of the RTL and 20 from its control logic at each level, and requires 85% and 70%
 of them to be caught. Its mutation runs use the top testbench, and a mutant that its own equivalence check proves
-equal counts as caught. On the present RTL it reports:
+equal counts as caught. On the RTL of release 1.4 (runs 61 and 62) it reports:
 
 ========== ======================================= =======================================
 Level      All of the RTL                          Control logic
 ========== ======================================= =======================================
 top        26 of 30 (86.7%), 4 of them proved      17 of 20 (85%), 1 of them proved equal
            equal
-partition  29 of 30 (96.7%), 1 of them proved      18 of 20 (90%), 1 of them proved equal
-           equal
+partition  27 of 30 (90%)                          18 of 20 (90%), 2 of them proved equal
 ========== ======================================= =======================================
+
+The top's survivors are the same mutations as in release 1.3 under new numbers (3, 6, 11, 12, 94, 100 and 101 for
+top 3, 6, 13, 12, 95, 101 and 102 below). The partition's are survivor 1, the release arbiter's ``advance`` term with
+bit 2 of ``head_valid`` inverted, survivor 11, bit 3 of lane 1's passed-over count in the calendar's arbiter
+(partition 9 below), survivor 16, lane 3's ingress room with ``steer_lane[3]`` stuck at zero, and survivors 90 and
+105 (partition 90 and pipe104 below). Survivors 1 and 16 are caught by unit runs (``make unit-mutant-catches``,
+``partition 1`` and ``partition 16``): the release bench serves each lane alone, waits, then offers every lane and
+requires the next lane in turn to leave first, and the mutant sends lane 0 where lane 1 was due (cycle 526); the
+ingress bench's run at four lanes fails the ready rule at cycle 4,117 with lane 3 holding five and the input register
+holding a lane-3 descriptor.
 
 Each survivor was rebuilt by hand in a copy of the RTL, with the change in the named instance only. A survivor is
 caught by a unit run, proved equal at the ports of the module that holds it, or shown to be equal in the pipe where

@@ -106,8 +106,6 @@ Lines from its log::
     flat core_clk: 80085 sinks, insertion 404.7 to 468.0 ps, skew 63.3 ps
     VSS flat partitions 1.204% at u_pipe3__sram_clock_buffer_1010569 (621.3780, 114.4800), within the 2.4% budget
     VSS flat top cells 0.970% at FILLER_436_5748 (311.5260, 118.8000)
-    top102: proved equal by the stand-in, eqcheck gave no answer, all 1007 s
-    pipe104: proved equal by the stand-in, eqcheck gave no answer, all 649 s
     shp_top netlist: four-state reset check passed
 
 =========================================== ================== ==================

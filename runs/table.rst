@@ -69,6 +69,10 @@ Run Level Synth      Stage     WNS ps    TNS ps     Hold ps  Overflow DRC   Core
 56  top   63,521     final     +40.9     0          +4.7     0        0     173,490  --    020
 57  pipe  65,391     final     +21.0     0          +6.9     0        0     32,265   65.6% 020
 58  top   63,521     final     +40.9     0          +4.7     0        0     173,490  --    020
+59  pipe  69,068     final     +23.5     0          +7.7     0        0     32,265   67.5% 021
+60  top   63,521     final     +29.6     0          +2.6     0        0     173,490  --    021
+61  pipe  69,068     final     +23.5     0          +7.7     0        0     32,265   67.5% 021
+62  top   63,521     final     +29.6     0          +2.6     0        0     173,490  --    021
 === ===== ========== ========= ========= ========== ======== ======== ===== ======== ===== ======
 
 Runs 6 and later synthesize at high effort. Runs 13 to 15 and 16 to 18 are the placement seeds 1, 2 and 3 of one
@@ -117,8 +121,13 @@ Runs 53 and 54 are the release run of commit ``7802595``, the same flow with the
 same-layout check (record 019). Their DEF files are those of runs 51 and 52, byte for byte, and ``make signoff``
 exited 0.
 
-Runs 55 and 56 are the first layouts of the present RTL, built by the flow that takes every level from synthesis to
+Runs 55 and 56 are the first layouts of release 1.3's RTL, built by the flow that takes every level from synthesis to
 its final layout, and their first ``make signoff`` (commit ``39b9e6b``, record 020). Runs 57 and 58 are the release
 run of commit ``c7ade11``; their DEF files are those of runs 55 and 56, byte for byte. WNS and hold are the flow's
 final figures at the slow and fast corners; sign-off reads +27.4 and +6.9 ps for the partition and +44.0 and +3.2 ps
 for the top.
+
+Runs 59 and 60 are the first layouts of the RTL that carries part of the descriptors conforming at line rate, and
+their first ``make signoff`` (commit ``ef8f8e6``, record 021). Runs 61 and 62 are the release run of commit
+``a6dd643``; their DEF files are those of runs 59 and 60, byte for byte. WNS and hold are the flow's final figures at
+the slow and fast corners; sign-off reads +25.1 and +7.4 ps for the partition and +35.4 and +3.3 ps for the top.
