@@ -630,8 +630,12 @@ Known weaknesses and open items
        the RTL of commit ``ef8f8e6``), against 992; the calendar's insertions are the limit there. With 40% of the
        descriptors on lane 0 in turn a pipe carries 993.6. With 70% on lane 0 it carries 712.6, at the 713 that the
        lane's decisions allow. Traffic with part of the descriptors conforming carries 997.0 to 1,000.0 in the
-       loads run, which draw conformance per descriptor, by lane or in alternate periods; other groupings were
-       not tried.
+       loads run, which draw conformance per descriptor, by lane or in alternate spells of 128 and 256 cycles of
+       all conforming and all deferred. Longer spells miss 992: by the lane's rules the descriptors that fall due when
+       the share rises stop their lanes' issue (the specification, section Throughput; not probed in the runs). With the tunnels in random order a
+       pipe carries 991.0 at spells of 384 cycles, 978.5 at 512, 953.0 at 1,024, 940.3 at 2,048 and 937.1 at 4,096
+       with a debt of 4 units, and 951.5 and 961.5 at 512 with debts of 1 and 2 units (runs by hand on the RTL of
+       commit ``ef8f8e6``, verification document, section Throughput). Other groupings were not tried.
    * - Lateness behind another lane
      - A due descriptor can wait in the calendar's output behind another lane's reinsertions, each up to 16 cycles
        plus the time that lane needs to free a release place (see the interface's Shaping section). The design

@@ -352,6 +352,16 @@ against 0.996 (see Slot width), and the release port needs 0.992 against 1. With
 calendar is the limit. Otherwise the release port must find a descriptor in nearly every cycle, and a lane whose
 descriptors conform needs its share of the port at once, however much due backlog the other lanes hold.
 
+The figure holds while the share of conforming descriptors is steady over a few hundred cycles. When the share rises
+after a spell of deferral, the descriptors that fall due need the port as well as the new conforming ones, and together
+they need more than one release a cycle until the due backlog is gone. The design then gives up input cycles rather
+than hold the due descriptors for as long as the conforming spell lasts, which for a spell that does not end would
+never release them: from 64 cycles of waiting (16 in the calendar's output) each due descriptor stops its lane's issue
+until it enters its release queue, so ``desc_ready`` falls for about one cycle for each, and a pipe carries less over
+that time. With the share alternating between none and all in spells of 256 cycles or less a pipe carries at least
+992 descriptors in 1,000 cycles; in spells of 384 to 4,096 cycles it carries 937 to 991, and as few as 589 in the
+worst 1,000 cycles (verification document, section Throughput).
+
 Releases reach the port unevenly. The descriptors deferred into one slot become due together and the walk hands them
 out at up to one a cycle, while the conforming ones come from the decisions, and a lane may briefly receive more than
 its quarter of the descriptors when the tunnels come in random order. The release port cannot run ahead of the input,

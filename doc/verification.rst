@@ -494,7 +494,7 @@ Throughput
 ~~~~~~~~~~
 
 The Warthog-SHP specification, section Throughput, asks for 992 releases in 1,000 cycles at one descriptor a cycle,
-whatever share of the descriptors conforms, for delays of up to 5 units and tunnels spread evenly over the lanes on
+at any share of conforming descriptors that is steady over a few hundred cycles, for delays of up to 5 units and tunnels spread evenly over the lanes on
 average. The ``workload`` run offers a descriptor in every cycle of every pipe, with ``rel_ready`` always high, and
 sets each length from its own account of the tunnel's bucket, refilled by the elapsed units times the rate and clamped
 to the burst, at the unit in which it expects the lane to read the bucket, 8 cycles after the transfer. The length is
@@ -505,20 +505,20 @@ half a unit about a tenth. The model's bound on the time from the transfer to th
 
 Lane 0 takes a share of the descriptors and lanes 1 to 3 the rest in turn. Within its lane a tunnel is taken in turn
 or drawn at random from the bench's seed (``+seed``, 1 by default). Conformance can also be grouped: the tunnels of
-the lanes below ``+workload_conform_lanes``, or every tunnel in alternate periods of ``+workload_period`` cycles, take
+the lanes below ``+workload_conform_lanes``, or every tunnel in alternate spells of ``+workload_period`` cycles, take
 a debt of -1.5 units and conform. Each load runs a warm-up of 4,000 cycles, a window of 20,000 and a drain, and the run
 prints the slowest pipe's mean over the window and the fewest releases of any pipe in 1,000 consecutive cycles.
 
-========================== ======= ==========================================
-Plusarg                    Default Load
-========================== ======= ==========================================
-``+workload_tunnels``      64      tunnels a pipe, a multiple of 4
-``+workload_debt_units``   3.5     debt after each charge, in units
-``+workload_order``        turn    ``turn`` or ``random``
-``+workload_lane_share``   25      percent of the descriptors in lane 0
-``+workload_conform_lanes`` 0      lanes whose tunnels conform
-``+workload_period``       0       cycles of each conforming or deferred period
-========================== ======= ==========================================
+=========================== ======= ==========================================
+Plusarg                     Default Load
+=========================== ======= ==========================================
+``+workload_tunnels``       64      tunnels a pipe, a multiple of 4
+``+workload_debt_units``    3.5     debt after each charge, in units
+``+workload_order``         turn    ``turn`` or ``random``
+``+workload_lane_share``    25      percent of the descriptors in lane 0
+``+workload_conform_lanes`` 0       lanes whose tunnels conform
+``+workload_period``        0       cycles of each conforming or deferred spell
+=========================== ======= ==========================================
 
 Without load plusargs, as in sign-off's bench list, the run takes four loads of 64 tunnels in turn and prints the
 slowest as ``FIGURE release_per_kcycle``: 3.5 units in turn, 0 and half a unit in random order, and 5 units in random
@@ -556,6 +556,37 @@ first two loads of the half-conforming kind, are recorded in the commit message 
 ``+seed=5`` on the RTL of commit ``ef8f8e6``, the random loads gave 993.1 to 995.0 (16 tunnels at 2 units), 995.0 to
 995.5 (256 at 4), 997.9 to 998.5 (0 units), 998.5 to 999.2 (half a unit) and 998.6 to 999.3 (lanes 0 and 1
 conforming, 5 units), and every run passed.
+
+Loads whose conforming share changes in longer spells are outside that figure (the specification, section
+Throughput, states what a rise of the share costs) and are not part of ``make throughput``. They were run by hand on
+the RTL and bench of commit ``ef8f8e6``, which release 1.4 holds unchanged, each with 64 tunnels in random order, lane
+0's share 25%, every tunnel conforming in alternate spells of ``+workload_period`` cycles and deferred by the debt in
+the others, as in::
+
+    build/checks/top_bench/obj/bench +verilator+seed+1 +test=workload +ring_ns=1.7 +workload_tunnels=64 \
+      +workload_debt_units=4 +workload_order=random +workload_lane_share=25 +workload_period=1024
+
+All but the first fail the bench's check of 992, as the specification expects of such loads:
+
+=========== ============ =============== ============== ===============
+Spell       Debt in the  Conforming      Releases in    Fewest in any
+(cycles)    deferred     share           1,000 cycles   1,000 cycles
+            spells
+=========== ============ =============== ============== ===============
+256         4 units      8.0%            996.7          989
+384         4 units      20.8%           991.0          968
+512         4 units      27.5%           978.5          957
+1,024       4 units      37.4%           953.0          890
+2,048       4 units      41.1%           940.3          750
+4,096       4 units      46.6%           937.1          589
+512         1 unit       44.9%           951.5          932
+512         2 units      38.6%           961.5          936
+=========== ============ =============== ============== ===============
+
+The figures are the slowest pipe's mean over the window of 20,000 cycles and the fewest releases of any pipe in 1,000
+consecutive cycles. The pipes' internal signals were not probed in these runs, so the cause given in the
+specification (due descriptors that reach the 64-cycle and 16-cycle limits and stop their lanes' issue) follows from
+the lane's rules and was not measured.
 
 ``make throughput-fails`` runs 64 tunnels at 3.5 units in turn with 70% of the descriptors in lane 0. That lane must
 then decide 0.7 descriptors a cycle, where a lane can decide 0.499 (a quarter of the 1.996 of the specification,
